@@ -1,0 +1,486 @@
+==========================
+Nuptse-SCH specification
+==========================
+
+Nuptse-SCH is the crossbar scheduler of a 16-port cell fabric switch in ASAP7
+at 850 MHz. Each port carries 256-byte cells at 100 Gb/s. A cell time is 16
+core cycles (18.82 ns) against a line time of 20.48 ns, a speedup of 1.088. In
+every cell time the scheduler computes one matching of inputs to outputs with
+two request-grant-accept iterations, dequeues one descriptor for each matched
+input, drives the sixteen crossbar selects and refreshes the nominees of the
+matched inputs.
+
+The design has four levels. Four copies of the input tile (``sch_tile``,
+hardened as ``sch_tile_w`` in the west arm and ``sch_tile_s`` in the south arm)
+hold the queues of four inputs each. The arbiter (``sch_arb``) grants outputs
+and keeps the egress credits. The top (``sch_top``) holds the AHB-Lite slave,
+the register bank, the cell-time sequencer, the served-cell counters and the
+crossbar select registers. The ports and registers are described in the
+interface document (Nuptse-SCH interface); this document describes how the
+design meets them.
+
+Parameters
+==========
+
+========  =====  ==============================================================
+Name      Value  Meaning
+========  =====  ==============================================================
+TS_W      10     width of the last-service timestamp and of the age rank
+KEY_W     12     width of a request key, 2 + TS_W
+M         1024   timestamp range, 2 to the power TS_W
+========  =====  ==============================================================
+
+TS_W may lie between 8 and 12. It changes the request bus, the trees and the
+flow word, and never the cycle schedule or the throughput. Its value is set
+from the cell counts of the first synthesis (see Sizing).
+
+Queueing model
+==============
+
+Each input holds 64 flows and 256 cell descriptors. A flow has an output, one
+of four priorities (0 is the highest) and a FIFO of descriptors chained in the
+link RAM. A flow is active while its FIFO holds at least one descriptor.
+
+The active flows of one input, output and priority form a service list, kept
+in last-service order. A flow joins the tail of its list when it becomes active
+and when it is served while it still holds descriptors. It leaves the head of
+its list when it is served. The last-service timestamp of a flow is the
+cell-time count when it last joined its list.
+
+The nominee of input i for output o is the head flow of the highest-priority
+non-empty list of (i, o). If every list of (i, o) is empty, (i, o) has no
+nominee.
+
+Keys and ranks
+--------------
+
+The cell-time count n counts cell times from the first cell start after the
+core reset, starting at 0. Each partition keeps it modulo M as ``ct``.
+
+The key of a request is ``{priority, rank}``, and the least key wins. With
+``age = (ct - ts) mod M``:
+
+* ``rank = 0`` if the nominee is aged, else ``rank = M - 1 - age``.
+* A nominee becomes aged at the first request load at which its age is
+  M - 1, and stays aged until the nominee of (i, o) is written again.
+
+An older flow therefore has the smaller rank, a waiting nominee keeps ageing,
+and a nominee that has waited M - 1 cell times or more keeps the least rank of
+its priority. A flow that waits behind the head of its list for more than M
+cell times reads as younger than it is once it becomes nominee, since its
+timestamp is compared modulo M. Lists are served in order, so this changes only
+the order between lists, and the nominee ages again from there.
+
+Ties go to the lower input number at grant and to the lower output number at
+accept.
+
+Cell-time schedule
+==================
+
+The top's sequencer sends a cell-start pulse every 16 cycles, through the same
+number of registers to every partition. Each partition registers
+``cell_start`` once at its boundary. The cycle in which that register is high
+is phase 0 of a cell time, and the partition counts phases 0 to 15 from it.
+Edge k is the clock edge at which phase k begins, so a register loaded at edge
+k holds its new value during phase k. Edge 16 is edge 0 of the next cell time.
+
+=======  ==================================================  ====================================================  ================================
+Edge     Tile                                                Arbiter                                               Top
+=======  ==================================================  ====================================================  ================================
+0        request registers load iteration 1; deq_ready                                                             crossbar select registers load
+         sampled; enqueue pipeline takes the buffered word                                                         the previous matching
+1                                                            request capture registers load; eligibility sampled
+2                                                            first tree stage registered
+3                                                            grant registers load
+4        grant capture registers load
+5        accept registers load (iteration 1)
+6        request registers load iteration 2, matched          accept capture registers load (iteration 1)
+         inputs masked
+7                                                            request capture registers load (iteration 2)
+8                                                            first tree stage registered, iteration-1 outputs
+                                                             masked
+9                                                            grant registers load
+10       grant capture registers load
+11       accept registers load (iteration 2)
+12       refresh reads the served flow                       accept capture registers load (iteration 2)
+13                                                           match registers load, credits debited                 (match in flight)
+14       nominee written; deq_valid and deq_data load                                                              match captured, served
+                                                                                                                   counters updated
+16 (0)   refreshed keys in the request registers                                                                   crossbar select registers load
+=======  ==================================================  ====================================================  ================================
+
+One iteration takes 6 cycles and the refresh 4 (edges 12 to 16), which fills
+the cell time. Every partition boundary is registered on both sides, so a bus
+transfer between partitions takes one cycle.
+
+The refresh of every matched input, whether matched in iteration 1 or 2, runs
+at edges 12 to 16. An input matched in iteration 1 is masked in iteration 2,
+so its later refresh changes no decision, and a single slot table serves every
+input.
+
+Tile
+====
+
+The tile serves inputs 4t to 4t+3. Each input has its own enqueue unit,
+dequeue and refresh unit, nominee registers, request mask, accept tree and four
+memories. The configuration port, the cell-time counter and the feedthrough are
+shared by the tile.
+
+Memories and words
+------------------
+
+==========  =====================  ===========  =================================
+Memory      Macro                  Per input    Address
+==========  =====================  ===========  =================================
+link        fakeram7_256x34        1            descriptor
+flow        fakeram_32x46          2            flow[4:0]; flow[5] selects the RAM
+list        fakeram7_64x28         1            output * 4 + priority
+==========  =====================  ===========  =================================
+
+Flow word:
+
+=============  ===============  ===================================================
+Bits           Field            Meaning
+=============  ===============  ===================================================
+7:0            head             first descriptor of the FIFO
+15:8           tail             last descriptor of the FIFO
+21:16          next             next flow in the service list; the flow itself at
+                                the tail
+25:22          output           configured output
+27:26          priority         configured priority
+28             active           the FIFO is not empty
+29+TS_W-1:29   timestamp        last-service timestamp
+45:29+TS_W     zero
+=============  ===============  ===================================================
+
+Link word: bits 33:26 hold the next descriptor of the FIFO and bits 20:0 the
+descriptor as enqueued. Bits 25:21 are written as zero. The next field of a
+FIFO's tail is not defined.
+
+List word: bits 5:0 hold the head flow, bits 11:6 the tail flow and bits
+12+TS_W-1:12 the head flow's timestamp. The other bits are written as zero. A
+list word is valid only while the list's non-empty bit is set.
+
+Each input also keeps in flip-flops a 256-bit descriptor map (one bit per
+descriptor in use) and a 64-bit non-empty map (one bit per list, output * 4 +
+priority).
+
+Enqueue word: bits 26:21 flow, bits 20:0 descriptor. Dequeue word: bits 25:22
+output, bits 21:1 descriptor, bit 0 last (the flow's FIFO is empty after this
+dequeue).
+
+Memory slot table
+-----------------
+
+Every memory of an input is accessed only in fixed slots of the cell time.
+Refresh slots come first in the table, then enqueue, then configuration. The
+refresh writes of a cell time end at edge 0 of the next, before its enqueue
+reads, and its reads at edge 12 follow the enqueue and configuration writes of
+the same cell time, so every read sees the writes before it.
+
+====  =========================================  =====================================  ========================================
+Edge  Flow RAMs (one access an edge, either RAM)  Link RAM                               List RAM
+====  =========================================  =====================================  ========================================
+0     write t (refresh case a)
+1     read e (enqueue)
+2                                                read tail of e (e active)              read list of e (e idle)
+3     read t2 (activation, list not empty)       write d
+4     write e                                    write tail of e with next = d
+                                                 (e active)
+5     write t2 with next = e (activation,                                               write list of e (activation)
+      list not empty)
+7     read c (configuration)
+8     write c (configuration write, c idle)
+12    read f (refresh)
+13    read g (cases a, c)                        read head of f                         read list (o, p) (cases a, c) or
+                                                                                        (o, P) (case d)
+14    read t (case a)                                                                   write list (o, p) (cases a, b, c)
+15    write f
+====  =========================================  =====================================  ========================================
+
+During the initialization walk the walk owns every slot.
+
+Enqueue
+-------
+
+Each input has a one-word enqueue buffer. ``enq_ready`` is registered. It is
+high while the buffer is empty, the initialization walk has ended, and fewer
+than 256 descriptors are in use or reserved by the enqueue pipeline. A word
+transfers in a cycle with ``enq_valid`` and ``enq_ready`` both high. At edge 0
+the enqueue pipeline takes the buffered word and allocates descriptor d, the
+lowest free one in the descriptor map, and the buffer empties. An input
+therefore takes at most one enqueue per cell time, which exceeds the line rate
+of one cell per 17.4 cycles.
+
+For the word's flow e:
+
+* e active: the link RAM's tail word gets next = d, d becomes the tail, and the
+  list is unchanged.
+* e idle (activation): head = tail = d, e becomes active with timestamp ct and
+  next = e, and joins the tail of list (output, priority) of e. If that list was
+  empty, its word becomes {e, e, ct} and its non-empty bit is set.
+
+If an activation made a list non-empty and that list's priority is higher than
+the nominee's of (i, output), or (i, output) had no nominee, the nominee
+becomes e with timestamp ct. This write waits until edge 7, after the
+iteration-2 requests have loaded, so a nominee never changes between the two
+iterations of a cell time.
+
+An enqueue that arrives during the cell time in which its flow is served is
+handled in that order: enqueue at edges 1 to 5, then the refresh from edge 12,
+which reads the flow with the new descriptor.
+
+Request mask and requests
+-------------------------
+
+At edges 0 and 6 the request registers of input i load, for each output o:
+
+* ``req_valid = nominee valid and input enabled and reserved and not matched``
+* ``req_key = {priority, rank}`` from the nominee and the current ct.
+
+An input is reserved for the cell time when ``deq_ready`` was high in phase 15
+of the previous cell time (the value sampled at edge 0). An input is matched in
+iteration 2 when it accepted in iteration 1 (accept register at edge 5). The
+input enables come from the register bank.
+
+Accept tree
+-----------
+
+At edge 4 (and 10) the grant capture registers load ``gnt_valid``. In phase 4
+(and 10) each input's accept tree selects the granted output with the least key
+of its own request registers, ties to the lower output, and the accept
+registers load at edge 5 (and 11) with ``acc_valid`` and ``acc_output``. The
+arbiter grants an output only to an input that requests it, so a grant always
+has a request.
+
+Dequeue and refresh
+-------------------
+
+Input i matched to output o serves its nominee f of (i, o), with priority p,
+as it stood when the requests loaded. The accept register keeps f's flow number
+and priority, since an activation can write the nominee of (i, o) at edge 7.
+Edges are those of the slot table:
+
+* 12: read flow f.
+* 13: read link[head of f] for the dequeue word. Read the flow word g of
+  f's successor, and the list word needed below.
+* 14: load ``deq_valid`` and ``deq_data`` for one cycle. Write the list word.
+  Write the nominee of (i, o). Free the old head descriptor in the map.
+* 15 and 16: write flow f, and the flow word t of the list's old tail.
+
+The served flow f is backlogged when its FIFO still holds a descriptor after
+this one (head differs from tail), and alone when it is the only flow of its
+list (next = f). Four cases follow:
+
+====  ===================  ===============================================  ==================================
+Case  f                    List (o, p) afterwards                           New nominee of (i, o)
+====  ===================  ===============================================  ==================================
+a     backlogged, not      head g, tail f; t.next = f; f.next = f;           g with g's timestamp
+      alone                f.timestamp = ct
+b     backlogged, alone    {f, f, ct}                                       f with timestamp ct
+c     empty, not alone     head g, tail unchanged                            g with g's timestamp
+d     empty, alone         empty: non-empty bit cleared                     head of the highest-priority
+                                                                            non-empty list (o, P) with its
+                                                                            cached timestamp, or none
+====  ===================  ===============================================  ==================================
+
+If a list of (i, o) with a priority higher than p is non-empty at edge 13 (an
+activation earlier in this cell time), the nominee of (i, o) is left as the
+enqueue wrote it. The nominee's aged bit is cleared whenever it is written.
+
+The dequeue word carries the output o, the descriptor and ``last``, which is
+set in cases c and d. A reserved manager takes the word in the cycle it is
+offered (``deq_ready`` is high by the reservation rule of the interface).
+
+Configuration port
+------------------
+
+The top sends one flow access at a time on ``cfg_valid`` with ``cfg_write``,
+``cfg_input``, ``cfg_flow`` and ``cfg_wdata`` held until ``cfg_ready``. The tile
+reads the flow word at the next edge 7 and, for a write to an idle flow, writes
+output (``cfg_wdata[3:0]``) and priority (``cfg_wdata[5:4]``) at edge 8. A write
+to an active flow leaves the word unchanged and sets ``cfg_error``. ``cfg_ready``
+is a one-cycle pulse at edge 9 with ``cfg_rdata`` = {active, priority, output}
+as read at edge 7, bits 8, 5:4 and 3:0, and zero in bits 7:6.
+
+Changing the output or priority of a backlogged flow would leave it on the
+wrong list, so such writes are refused.
+
+Initialization walk
+-------------------
+
+The memories keep their words through a reset and a scan shift, and come up
+undefined. After every core reset each input writes zero to its 64 flow words
+and 64 list words, one flow and one list word an edge, in 64 cycles. The
+registers (nominees, maps, pipelines) are cleared by the reset itself. The
+tile raises ``cfg_init_done`` when all four inputs have ended the walk.
+``enq_ready`` stays low and configuration accesses wait until then.
+
+Feedthrough
+-----------
+
+The tile carries the bus of the next tile outward: requests and accepts from
+``ft_*_in`` at the far edge to ``ft_*_out`` at the bus edge, and grants from
+``ft_gnt_valid_in`` at the bus edge to ``ft_gnt_valid_out`` at the far edge.
+These are wires with buffers and no register. Tiles 0 and 3 have no tile
+further out, so the top ties their feedthrough inputs low.
+
+Arbiter
+=======
+
+The arbiter's inputs are numbered 0 to 15 in the bus order ``i * 16 + o``.
+
+Grant trees
+-----------
+
+At edge 1 (and 7) the request capture registers load all 256 requests. Each
+output has a 16:1 tree that selects the requesting input with the least key,
+ties to the lower input. The first stage, in phase 1 (and 7), reduces each
+group of four inputs to one candidate and registers it at edge 2 (and 8). The
+second stage, in phase 2 (and 8), selects among the four candidates, and the
+eligibility term is applied at its root. The grant registers load at edge 3
+(and 9) as a one-hot ``gnt_valid`` per output.
+
+In iteration 2 the outputs accepted in iteration 1 are masked in the first
+stage.
+
+Eligibility and credits
+-----------------------
+
+Each output has an 8-bit credit counter and an enable bit, both cleared by the
+core reset. While the enable is low the output is never granted and its credit
+pulses are ignored. A register write loads the counter and sets the enable.
+
+The credit port is registered at every edge. At every edge the counter adds
+the registered pulse (when enabled) and subtracts one at edge 13 when the output
+is matched in this cell time. Both apply at once. A counter at 255 that gains a
+pulse stays at 255 and sets the sticky overflow bit of the status register.
+
+The eligibility register loads at edge 1 with ``enable and count >= 1`` and
+serves both iterations of the cell time. A pulse on ``egr_credit`` in phase k
+of one cell time is in the counter from phase k + 2, so pulses up to phase 14
+count for the next cell time's eligibility.
+
+Revision B changes the eligibility term only: an output that was matched in
+the previous cell time needs ``count >= 2``.
+
+Matching
+--------
+
+The accept capture registers load at edges 6 and 12. At edge 13 the match
+registers load, for each output, the input that accepted it in either
+iteration and the priority of that request's key, and the credits of the
+matched outputs are debited. The match registers hold until the next edge 13.
+
+Top
+===
+
+Sequencer
+---------
+
+After the core reset the sequencer starts its phase counter and sends the first
+cell start 16 cycles later, then one every 16 cycles. The top's own units keep a
+copy of the phase with the same register depth as the partitions. The top also
+keeps a 32-bit cell-time count for the register bank.
+
+Crossbar selects
+----------------
+
+At edge 14 the top captures the match registers. At edge 16 the crossbar select
+register of output o loads ``{valid, input}`` and holds it for the whole cell
+time, so ``xbar_sel`` shows the matching of cell time n during cell time n + 1.
+
+Served-cell counters
+--------------------
+
+Each matched (output, priority) pair increments a 64-bit counter, 64 counters
+in all. Bits 3:0 of each counter are kept in registers, and bits 63:4 in word
+``output * 4 + priority`` of the count RAM. Words 64 to 127 of the RAM are not
+used: the macro is the smallest two-port register file of the platform that
+holds 64 words of 64 bits.
+
+At edge 14 the low bits of each matched pair increment. A pair whose low bits
+wrap sets its pending-carry bit. A carry engine takes one pending pair at a
+time, reads its RAM word, writes it back plus one and then clears the pending
+bit. A pair carries at most once in 16 cell times and the engine retires at
+least one carry every 3 cycles, so a pending bit is always clear before the
+pair's next carry.
+
+A register read of a counter has priority on the RAM read port and is
+answered 3 cycles after it reaches the counter unit. It returns
+``(ram_word + pending) * 16 + low``, sampled at one edge, where a carry whose
+write has not yet landed still counts as pending. The register bank returns
+the low word, and holds the high word of the same value for the next high-word
+read.
+
+After every core reset a count walk writes zero to all 128 RAM words, one an
+edge. The low bits and pending bits are cleared by the reset.
+
+Register bank and crossing
+--------------------------
+
+The AHB-Lite slave runs on ``hclk`` and passes whole register transfers to the
+core clock with a four-phase request and acknowledge handshake. The slave
+raises the request with the address, write flag and write data held stable, the
+core side performs the access and raises the acknowledge with the read data and
+error flag held stable, the slave drops the request and the core side drops the
+acknowledge. The request and acknowledge cross through ``sch_sync``. The slave
+raises a new request only while the synchronized acknowledge is low.
+
+The core side is ready when the core reset has ended and every initialization
+walk (four tiles and the count RAM) has ended. The ready flag is synchronized
+into hclk. While it is low, the slave answers every transfer with an ERROR
+response and raises no request, and a transfer that is waiting for an
+acknowledge is answered with ERROR and its request dropped.
+
+Resets
+======
+
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Each is
+asynchronous at its top port and synchronized in its own domain by
+``sch_sync``; all registers reset synchronously. The core reset reaches each
+partition through one top register and is registered once more at the
+partition's boundary. It is also synchronized into hclk for the slave. In
+``test_mode`` the synchronizers are bypassed and the ports drive the resets
+directly.
+
+==============  ========================================  ===================================================
+Reset           Minimum length                            Effect
+==============  ========================================  ===================================================
+rst_n           32 cycles of clk and 8 cycles of hclk,    core registers cleared; walks run after release;
+                whichever is longer, with both clocks     ``enq_ready`` low and AHB-Lite ERROR until ready
+                running
+hresetn         8 cycles of hclk                          slave and its side of the crossing cleared; a
+                                                          transfer in flight on the core side completes and
+                                                          its acknowledge is discarded
+both            as rst_n                                  both
+==============  ========================================  ===================================================
+
+The rst_n length covers the synchronizer and the partition registers (4 clk
+cycles), the ready flag's synchronization into hclk (3 hclk cycles), the
+slave dropping a pending request (1 hclk cycle) and that request's
+synchronization back into clk (3 clk cycles), with margin. A reset of the core
+alone therefore never leaves a request that the core side would see after its
+reset. After rst_n rises, the walks take 128 cycles (the count walk is the
+longest), and the core is ready at about cycle 136.
+
+A core reset alone loses the cells queued in the scheduler: their descriptors
+are returned to no manager. Credits are disabled until software loads them
+again, once the egress has drained.
+
+Clocks and test
+===============
+
+=====  ======  ================  =============  ==========================================
+Clock  Port    Function period   Shift period   Domain
+=====  ======  ================  =============  ==========================================
+clk    clk     1.176 ns          10 ns          everything but the AHB-Lite slave
+hclk   hclk    4.0 ns            10 ns          AHB-Lite slave and its side of the crossing
+=====  ======  ================  =============  ==========================================
+
+Every flop is a scan flop. Chains are per partition and per clock domain: two
+in each tile, two in the arbiter, one in the top's clk logic and one in its
+hclk logic, twelve at the top. Clock gates are ASAP7 ICG cells behind
+``sch_clock_gate``, with the test enable on ``scan_en``. In ``test_mode`` the
+memories are held idle (chip enable low), so scan capture cannot change their
+words.

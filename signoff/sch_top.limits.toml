@@ -1,0 +1,69 @@
+kind = "block"
+kit = "asap7"
+cells = 20000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.120]
+
+[[timing.port]]
+name = "enq_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "egr_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "xbar_sel*"
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeregfile_128x64 = 2.5
+
+[[goal]]
+figure = "bench_match_interval_cycles"
+max = 16
