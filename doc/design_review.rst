@@ -1,0 +1,134 @@
+=============================
+Nuptse-SCH design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Rows R1 to R10 come from the review of the plan of
+record, rows S1 to S6 from a second review of the plan and the requirements.
+Test names are the testbench's runs (``+test=NAME``), the project's scripts and
+the flow's stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile 2 filled the south arm to the notch, so no top net could reach
+       tile 3 past it, and the unused feedthrough inputs of tiles 0 and 3 faced
+       the die edge with no top rows to tie them.
+     - high
+     - A 10 um inner strip of top rows along each notch edge carries the clock
+       trunk and control nets, and a 6 um end strip beyond tiles 0 and 3
+       holds the ties.
+     - top floorplan and global route of every partition pin;
+       ``scripts/check_floorplan.py`` strips and channels; flat timing
+   * - R2
+     - Permutation traffic used both ports of the count RAM in all 16 cycles,
+       so a register read never got a slot.
+     - medium
+     - Low 4 bits of each counter in registers, the RAM written only on a
+       carry, register reads first on the read port, answer in 3 cycles.
+     - ``+test=permutation``
+   * - R3
+     - A manager dropped ready after the match, and the crossbar named an input
+       with no cell behind it.
+     - medium
+     - ``deq_ready`` is a reservation for the cell time (see S1 for the
+       rule a manager can follow).
+     - ``+test=reserve`` with the reservation assertion
+   * - R4
+     - Four 42 um link RAMs need 168 um in a 144 um column of sch_tile_s, and
+       the feedthrough of sch_tile_s ran on vertical M5.
+     - medium
+     - Each variant has its own macro arrangement (a row in sch_tile_w, two
+       columns in sch_tile_s), with the feedthrough on M5 and M6 respectively.
+     - each variant's floorplan and placement;
+       ``scripts/check_floorplan.py`` macro orientation and halos
+   * - R5
+     - Final matching and the top's capture at edge 12, and the output mask at
+       edge 6, came before their inputs existed.
+     - low
+     - Match registers at edge 13, top capture at 14, iteration-1 outputs
+       masked in the first tree stage of iteration 2.
+     - ``scripts/compare_trace.py`` on the sustained workload
+   * - R6
+     - A core reset mid-traffic cleared the registers but left flow and link
+       words, and an enqueue after reset linked behind a stale tail.
+     - medium
+     - Initialization walk over the flow and list words after every core
+       reset, with ``enq_ready`` low until it ends.
+     - ``+test=reset_core``, ``+test=reset_both``; four-state reset
+       simulation with memories at X
+   * - R7
+     - A rank computed once lost to younger competitors for as long as they
+       kept coming.
+     - medium
+     - The nominee keeps its timestamp, and the rank is formed afresh at every
+       request load, with an aged bit once the age reaches M - 1.
+     - ``+test=wrap``; model tests of the rank across the wrap
+   * - R8
+     - A core reset alone left the slave waiting for an acknowledge for
+       thousands of hclk cycles, then landed the write in the reset bank.
+     - medium
+     - The core reset and the core-ready flag are synchronized into hclk;
+       while not ready the slave answers ERROR and raises no request.
+     - ``+test=reset_core``, ``+test=reset_cross``
+   * - R9
+     - At 74 x 74 um the arbiter's scan flops alone took half the cell area.
+     - medium
+     - The arbiter's outline follows its synthesized area at 48%.
+     - arbiter synthesis and floorplan utilization in runs/
+   * - R10
+     - Grant bits travel outward, against the rule of feedthrough inputs on the
+       far edge.
+     - low
+     - Feedthrough pin sides follow the signal direction.
+     - ``scripts/check_floorplan.py`` pin sides
+   * - S1
+     - No port shows the cell-time phase, so a manager could not tell when its
+       ready was sampled and might lower it before its word came.
+     - medium
+     - A manager that raises ``deq_ready`` keeps it high until a word
+       transfers; the scheduler samples it once per cell time.
+     - ``+test=reserve``
+   * - S2
+     - Changing the output of a backlogged flow left it on the old list with
+       no nominee for its new output.
+     - medium
+     - A FLOW write to an active flow is refused with ERROR and changes
+       nothing; the tile checks the active bit in the same slot sequence.
+     - ``+test=config``
+   * - S3
+     - Credit counters had no reset value that was right for a partly full
+       egress, and credits returned during a core reset were lost.
+     - medium
+     - Outputs are disabled after a core reset and ignore pulses until
+       software loads the counter.
+     - ``+test=credits``, ``+test=reset_core``
+   * - S4
+     - A configuration write accepted right after the core reset was erased
+       by the initialization walk.
+     - medium
+     - The slave answers ERROR until the synchronized core-ready flag, which
+       rises only when every walk has ended.
+     - ``+test=reset_core``
+   * - S5
+     - A 64-bit count read as two 32-bit words could mix halves of two values.
+     - low
+     - A CNTL read captures the high word of the same value for the next CNTH
+       read.
+     - unit test of the top (carry across bit 32 with a preloaded RAM word);
+       ``+test=permutation`` for values below 2^32
+   * - S6
+     - After a core reset a count read neither the old value nor zero.
+     - medium
+     - A count walk clears all 128 RAM words after every core reset, and the
+       core is not ready until it ends.
+     - ``+test=reset_core``
