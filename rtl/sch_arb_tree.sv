@@ -1,0 +1,116 @@
+module sch_arb_tree
+  import sch_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    stage1_clock_enable,
+  input  logic                    grant_clock_enable,
+
+  input  logic [PORTS-1:0]        req_valid,
+  input  logic [PORTS*KEY_W-1:0]  req_key,
+  input  logic                    output_masked,
+  input  logic                    eligible,
+
+  output logic [PORTS-1:0]        grant,
+  output logic [1:0]              grant_prio
+);
+
+  // first stage, four groups of four inputs
+  logic [3:0] group_found;
+  logic [1:0] group_index [4];
+  logic [KEY_W-1:0] group_key [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    sch_arb_select u_select (
+      .valid(req_valid[g*4 +: 4]),
+      .key  (req_key[g*4*KEY_W +: 4*KEY_W]),
+      .found(group_found[g]),
+      .index(group_index[g])
+    );
+
+    assign group_key[g] = req_key[(g*4 + int'(group_index[g]))*KEY_W +: KEY_W];
+  end
+
+  // first stage registers, edges 2 and 8
+  logic stage1_clk;
+
+  sch_clock_gate u_stage1_gate (
+    .clk    (clk),
+    .enable (stage1_clock_enable),
+    .scan_en(scan_en),
+    .gclk   (stage1_clk)
+  );
+
+  logic [3:0]       stage1_valid;
+  logic [1:0]       stage1_index [4];
+  logic [KEY_W-1:0] stage1_key [4];
+
+  always_ff @(posedge stage1_clk) begin
+    if (!rst_n) begin
+      stage1_valid <= '0;
+    end else begin
+      stage1_valid <= group_found & {4{~output_masked}};
+    end
+  end
+
+  always_ff @(posedge stage1_clk) begin
+    for (int g = 0; g < 4; g++) begin
+      stage1_index[g] <= group_index[g];
+      stage1_key[g] <= group_key[g];
+    end
+  end
+
+  // second stage
+  logic [4*KEY_W-1:0] stage2_key;
+  logic               stage2_found;
+  logic [1:0]         stage2_index;
+
+  for (genvar g = 0; g < 4; g++) begin : g_stage2_key
+    assign stage2_key[g*KEY_W +: KEY_W] = stage1_key[g];
+  end
+
+  sch_arb_select u_select (
+    .valid(stage1_valid),
+    .key  (stage2_key),
+    .found(stage2_found),
+    .index(stage2_index)
+  );
+
+  // eligibility at the root
+  logic granted;
+
+  assign granted = stage2_found & eligible;
+
+  // one-hot grant
+  logic [PORTS-1:0] grant_next;
+
+  for (genvar g = 0; g < 4; g++) begin : g_decode_group
+    for (genvar j = 0; j < 4; j++) begin : g_decode_input
+      assign grant_next[g*4 + j] = granted && stage2_index == g && stage1_index[g] == j;
+    end
+  end
+
+  // grant registers, edges 3 and 9
+  logic grant_clk;
+
+  sch_clock_gate u_grant_gate (
+    .clk    (clk),
+    .enable (grant_clock_enable),
+    .scan_en(scan_en),
+    .gclk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+    end else begin
+      grant <= grant_next;
+    end
+  end
+
+  always_ff @(posedge grant_clk) begin
+    grant_prio <= stage1_key[stage2_index][KEY_W-1 -: 2];
+  end
+
+endmodule
