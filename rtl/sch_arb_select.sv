@@ -4,7 +4,7 @@ module sch_arb_select
   input  logic [3:0]          valid,
   input  logic [4*KEY_W-1:0]  key,
   output logic                found,
-  output logic [1:0]          index
+  output logic [3:0]          pick
 );
 
   // An invalid candidate carries a set top bit, so it loses to every valid
@@ -15,23 +15,27 @@ module sch_arb_select
     assign candidate[k] = {~valid[k], key[k*KEY_W +: KEY_W]};
   end
 
-  // pairs, ties to the lower input
-  logic           take_one;
-  logic           take_three;
-  logic [KEY_W:0] lower_pair;
-  logic [KEY_W:0] upper_pair;
+  // All six pairs are compared at once, to keep one compare on the path
+  // instead of two compares with a key mux between them.
+  logic first_01;
+  logic first_02;
+  logic first_03;
+  logic first_12;
+  logic first_13;
+  logic first_23;
 
-  assign take_one = candidate[1] < candidate[0];
-  assign take_three = candidate[3] < candidate[2];
-  assign lower_pair = take_one ? candidate[1] : candidate[0];
-  assign upper_pair = take_three ? candidate[3] : candidate[2];
+  assign first_01 = candidate[0] <= candidate[1];
+  assign first_02 = candidate[0] <= candidate[2];
+  assign first_03 = candidate[0] <= candidate[3];
+  assign first_12 = candidate[1] <= candidate[2];
+  assign first_13 = candidate[1] <= candidate[3];
+  assign first_23 = candidate[2] <= candidate[3];
 
-  // final compare
-  logic take_upper;
-
-  assign take_upper = upper_pair < lower_pair;
-  assign index[1] = take_upper;
-  assign index[0] = take_upper ? take_three : take_one;
+  // one-hot winner, ties to the lower input
+  assign pick[0] = first_01 & first_02 & first_03;
+  assign pick[1] = ~first_01 & first_12 & first_13;
+  assign pick[2] = ~first_02 & ~first_12 & first_23;
+  assign pick[3] = ~first_03 & ~first_13 & ~first_23;
   assign found = |valid;
 
 endmodule

@@ -17,8 +17,9 @@ module sch_arb_tree
 );
 
   // first stage, four groups of four inputs
-  logic [3:0] group_found;
-  logic [1:0] group_index [4];
+  logic [3:0]       group_found;
+  logic [3:0]       group_pick [4];
+  logic [1:0]       group_index [4];
   logic [KEY_W-1:0] group_key [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_group
@@ -26,10 +27,18 @@ module sch_arb_tree
       .valid(req_valid[g*4 +: 4]),
       .key  (req_key[g*4*KEY_W +: 4*KEY_W]),
       .found(group_found[g]),
-      .index(group_index[g])
+      .pick (group_pick[g])
     );
 
-    assign group_key[g] = req_key[(g*4 + int'(group_index[g]))*KEY_W +: KEY_W];
+    assign group_index[g][1] = group_pick[g][2] | group_pick[g][3];
+    assign group_index[g][0] = group_pick[g][1] | group_pick[g][3];
+
+    always_comb begin
+      group_key[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        group_key[g] = group_key[g] | ({KEY_W{group_pick[g][k]}} & req_key[(g*4 + k)*KEY_W +: KEY_W]);
+      end
+    end
   end
 
   // first stage registers, edges 2 and 8
@@ -64,7 +73,7 @@ module sch_arb_tree
   // second stage
   logic [4*KEY_W-1:0] stage2_key;
   logic               stage2_found;
-  logic [1:0]         stage2_index;
+  logic [3:0]         stage2_pick;
 
   for (genvar g = 0; g < 4; g++) begin : g_stage2_key
     assign stage2_key[g*KEY_W +: KEY_W] = stage1_key[g];
@@ -74,7 +83,7 @@ module sch_arb_tree
     .valid(stage1_valid),
     .key  (stage2_key),
     .found(stage2_found),
-    .index(stage2_index)
+    .pick (stage2_pick)
   );
 
   // eligibility at the root
@@ -82,12 +91,20 @@ module sch_arb_tree
 
   assign granted = stage2_found & eligible;
 
-  // one-hot grant
+  // one-hot grant and its priority
   logic [PORTS-1:0] grant_next;
+  logic [1:0]       grant_prio_next;
 
   for (genvar g = 0; g < 4; g++) begin : g_decode_group
     for (genvar j = 0; j < 4; j++) begin : g_decode_input
-      assign grant_next[g*4 + j] = granted && stage2_index == g && stage1_index[g] == j;
+      assign grant_next[g*4 + j] = granted && stage2_pick[g] && stage1_index[g] == j;
+    end
+  end
+
+  always_comb begin
+    grant_prio_next = '0;
+    for (int g = 0; g < 4; g++) begin
+      grant_prio_next = grant_prio_next | ({2{stage2_pick[g]}} & stage1_key[g][KEY_W-1 -: 2]);
     end
   end
 
@@ -110,7 +127,7 @@ module sch_arb_tree
   end
 
   always_ff @(posedge grant_clk) begin
-    grant_prio <= stage1_key[stage2_index][KEY_W-1 -: 2];
+    grant_prio <= grant_prio_next;
   end
 
 endmodule
