@@ -21,6 +21,7 @@ module sch_ahb_slave (
   output logic        xfer_write,
   output logic [15:0] xfer_wdata,
   input  logic        xfer_ack,
+  input  logic        xfer_busy,
   input  logic [31:0] xfer_rdata,
   input  logic        xfer_error,
   input  logic        core_ready
@@ -38,6 +39,7 @@ module sch_ahb_slave (
   state_t state;
 
   logic ack_sync;
+  logic busy_sync;
   logic ready_sync;
   logic available;
   logic start;
@@ -57,6 +59,12 @@ module sch_ahb_slave (
     .clk(hclk),
     .d  (xfer_ack),
     .q  (ack_sync)
+  );
+
+  sch_sync u_sync_busy (
+    .clk(hclk),
+    .d  (xfer_busy),
+    .q  (busy_sync)
   );
 
   sch_sync u_sync_ready (
@@ -94,10 +102,18 @@ module sch_ahb_slave (
     end
   end
 
+  // a transfer that starts while the reset is still held by the
+  // synchronizer, after hresetn has risen, is refused rather than dropped
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      state <= IDLE;
       xfer_req <= 1'b0;
+      if (state == ERROR1) begin
+        state <= ERROR2;
+      end else if (start) begin
+        state <= ERROR1;
+      end else begin
+        state <= IDLE;
+      end
     end else begin
       case (state)
         IDLE: begin
@@ -116,7 +132,7 @@ module sch_ahb_slave (
           if (!available) begin
             state <= ERROR1;
             xfer_req <= 1'b0;
-          end else if (!xfer_req && !ack_sync) begin
+          end else if (!xfer_req && !ack_sync && !busy_sync) begin
             xfer_req <= 1'b1;
           end else if (xfer_req && ack_sync) begin
             state <= ANSWER;

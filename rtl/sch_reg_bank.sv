@@ -10,6 +10,7 @@ module sch_reg_bank
   input  logic                             xfer_write,
   input  logic [15:0]                      xfer_wdata,
   output logic                             xfer_ack,
+  output logic                             xfer_busy,
   output logic [31:0]                      xfer_rdata,
   output logic                             xfer_error,
   output logic                             core_ready,
@@ -98,7 +99,7 @@ module sch_reg_bank
   // command registers take them once the synchronized request is seen
   always_ff @(posedge clk) begin
     if (state == IDLE && req_sync) begin
-      cmd_block <= xfer_addr[13:12];
+      cmd_block <= xfer_addr[11:10];
       cmd_index <= xfer_addr[9:0];
       cmd_write <= xfer_write;
       cmd_wdata <= xfer_wdata;
@@ -124,7 +125,9 @@ module sch_reg_bank
 
   assign sel_local = ~(sel_credit | sel_flow | sel_cntl);
 
-  // transfer sequence
+  // transfer sequence. Busy stays high from the capture until the core is
+  // idle again, so a slave that was reset during a transfer waits for the
+  // old transfer to finish before it raises a new request.
   assign answer = (sel_credit & credit_ready) | (sel_flow & flow_ready) | (sel_cntl & count_done);
   assign done = (state == ISSUE && sel_local) || (state == WAIT && answer);
 
@@ -132,11 +135,13 @@ module sch_reg_bank
     if (!rst_n) begin
       state <= IDLE;
       xfer_ack <= 1'b0;
+      xfer_busy <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (req_sync) begin
             state <= DECODE;
+            xfer_busy <= 1'b1;
           end
         end
         DECODE: begin
@@ -156,11 +161,13 @@ module sch_reg_bank
           if (!req_sync) begin
             state <= IDLE;
             xfer_ack <= 1'b0;
+            xfer_busy <= 1'b0;
           end
         end
         default: begin
           state <= IDLE;
           xfer_ack <= 1'b0;
+          xfer_busy <= 1'b0;
         end
       endcase
     end

@@ -83,6 +83,7 @@ module sch_top
   logic        xfer_write;
   logic [15:0] xfer_wdata;
   logic        xfer_ack;
+  logic        xfer_busy;
   logic [31:0] xfer_rdata;
   logic        xfer_error;
   logic        core_ready;
@@ -157,6 +158,7 @@ module sch_top
     .xfer_write   (xfer_write),
     .xfer_wdata   (xfer_wdata),
     .xfer_ack     (xfer_ack),
+    .xfer_busy    (xfer_busy),
     .xfer_rdata   (xfer_rdata),
     .xfer_error   (xfer_error),
     .core_ready   (core_ready)
@@ -170,6 +172,7 @@ module sch_top
     .xfer_write     (xfer_write),
     .xfer_wdata     (xfer_wdata),
     .xfer_ack       (xfer_ack),
+    .xfer_busy      (xfer_busy),
     .xfer_rdata     (xfer_rdata),
     .xfer_error     (xfer_error),
     .core_ready     (core_ready),
