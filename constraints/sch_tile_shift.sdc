@@ -1,0 +1,71 @@
+# times in ps, capacitance in fF
+
+# clock
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set setup_uncertainty 35
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# shift mode: every flop loads its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# shift mode: the memories are held idle, so shifting cannot change their words
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the memories have a typical view only, so their cell delays carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_32x46 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_32x46 */fakeram7_64x28}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set pin_share 150
+set registered [expr {$period - $setup_uncertainty - $pin_share}]
+set ingress [expr {470 + 30}]
+set feedthrough_in 200
+set feedthrough_out [expr {$period - $setup_uncertainty - 400}]
+set grant_feedthrough_in 500
+set grant_feedthrough_out [expr {$period - $setup_uncertainty - 700}]
+
+# request and accept bus to the arbiter, grants back
+set_output_delay {*}$outside -max $registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_output_delay {*}$outside -min 0 [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_input_delay {*}$outside -max $registered [get_ports {gnt_valid*}]
+set_input_delay {*}$outside -min 0 [get_ports {gnt_valid*}]
+
+# feedthrough of the next tile outward
+set_input_delay {*}$outside -max $feedthrough_in [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
+set_output_delay {*}$outside -max $feedthrough_out [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
+set_input_delay {*}$outside -max $grant_feedthrough_in [get_ports {ft_gnt_valid_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {ft_gnt_valid_in*}]
+set_output_delay {*}$outside -max $grant_feedthrough_out [get_ports {ft_gnt_valid_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {ft_gnt_valid_out*}]
+
+# ingress managers
+set_input_delay {*}$outside -max $ingress [get_ports {enq_valid* enq_data* deq_ready*}]
+set_input_delay {*}$outside -min 0 [get_ports {enq_valid* enq_data* deq_ready*}]
+set_output_delay {*}$outside -max $ingress [get_ports {enq_ready* deq_valid* deq_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {enq_ready* deq_valid* deq_data*}]
+
+# reset, cell start and configuration from the top's registers
+set_input_delay {*}$outside -max $registered [get_ports {rst_n cell_start cfg_valid cfg_write cfg_input* cfg_flow* cfg_wdata* cfg_input_enable*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n cell_start cfg_valid cfg_write cfg_input* cfg_flow* cfg_wdata* cfg_input_enable*}]
+set_output_delay {*}$outside -max $registered [get_ports {cfg_ready cfg_error cfg_rdata* cfg_init_done}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_ready cfg_error cfg_rdata* cfg_init_done}]
+
+# scan chain ends
+set_input_delay {*}$outside -max $registered [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max $registered [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
