@@ -1,0 +1,126 @@
+# Nuptse-SCH partitions: synthesis, floorplan and placement per level
+
+LEVELS := sch_tile_w sch_tile_s sch_arb
+THREADS ?= 4
+BUILD := build
+
+# platform views: slow corner, LVT then SLVT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := L SL
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_FILES := $(foreach vt,LVT SLVT,$(wildcard \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+TILE_MACROS := fakeram7_256x34 fakeram_32x46 fakeram7_64x28
+
+# cells kept out of synthesis and repair: the platform's weak sizes, scan
+# flops and clock gates (placed by swap and by the RTL), and the flop without a scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE_CELLS)
+
+# level views and sources
+define level_views
+RTL_$(1) := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+MACROS_$(1) := $(2)
+MACRO_LIBS_$(1) := $$(foreach m,$(2),$(LIB_DIR)/$$(m).lib)
+MACRO_LEFS_$(1) := $$(foreach m,$(2),$(PLATFORM_DIR)/lef/$$(m).lef)
+SDC_FUNC_$(1) := constraints/$(3)_func.sdc
+SDC_SHIFT_$(1) := constraints/$(3)_shift.sdc
+LEVEL_SETTINGS_$(1) := $$(shell grep "=" flow/$(1)/settings.env | grep -v "^#")
+endef
+$(eval $(call level_views,sch_tile_w,$(TILE_MACROS),sch_tile))
+$(eval $(call level_views,sch_tile_s,$(TILE_MACROS),sch_tile))
+$(eval $(call level_views,sch_arb,,sch_arb))
+
+include tools/tools.mk
+
+layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+  TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" LIB_FILES="$(LIB_FILES)" \
+  ADDITIONAL_LEFS="$(MACRO_LEFS_$(1))" ADDITIONAL_LIBS="$(MACRO_LIBS_$(1))" \
+  SDC_FILE=$(SDC_FUNC_$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v \
+  RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6
+
+# a stage is redone when the content of its inputs changes: each stage's
+# stamp holds their hashes and is rewritten only when these differ
+define stamp
+	@mkdir -p $(dir $@) $(dir $@)logs $(dir $@)reports
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+FLOW_COMMON := flow/setup.tcl
+
+.PHONY: all synth floorplan place ci-flow clean FORCE
+.SECONDARY:
+
+all: place
+
+synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
+floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_floorplan.odb)
+place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/7_place.odb)
+
+$(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
+$(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_floorplan.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/7_place.odb $(BUILD)/$(l)/7_place.png))
+
+# synthesis
+$(BUILD)/%/1_synth.inputs: FORCE
+	$(call stamp,$(RTL_$*) $(SDC_FUNC_$*) tools/synth.tcl,$(SYNTH_DONT_USE) $(LIB_FILES) $(MACRO_LIBS_$*) $(TOOL_VERSIONS))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
+	rm -rf $(BUILD)/$*/synth && mkdir -p $(BUILD)/$*/synth
+	$(call synthesize,$*,$(BUILD)/$*/synth)
+	cp $(BUILD)/$*/synth/netlist.v $@
+
+# layout stages, each from the database of the one before
+$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl flow/pins.tcl flow/$*/floorplan.tcl $(SDC_FUNC_$*),$(LEVEL_SETTINGS_$*) $(TOOL_VERSIONS))
+
+$(BUILD)/%/3_pdn.inputs: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl,$(LEVEL_SETTINGS_$*))
+
+$(BUILD)/%/4_scan.inputs: $(BUILD)/%/3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/scan_swap.tcl,$(LEVEL_SETTINGS_$*))
+
+$(BUILD)/%/5_global_place.inputs: $(BUILD)/%/4_scan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/global_place.tcl $(wildcard flow/$*/spares.tcl),$(LEVEL_SETTINGS_$*))
+
+$(BUILD)/%/6_stitch.inputs: $(BUILD)/%/5_global_place.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/scan_stitch.tcl,$(LEVEL_SETTINGS_$*))
+
+$(BUILD)/%/7_place.inputs: $(BUILD)/%/6_stitch.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/detail_place.tcl,$(LEVEL_SETTINGS_$*))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
+	$(call layout_stage,$*,floorplan)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.inputs
+	$(call layout_stage,$*,pdn)
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.inputs
+	$(call layout_stage,$*,scan_swap)
+
+$(BUILD)/%/5_global_place.odb: $(BUILD)/%/5_global_place.inputs
+	$(call layout_stage,$*,global_place)
+
+$(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.inputs
+	$(call layout_stage,$*,scan_stitch)
+
+$(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
+	$(call layout_stage,$*,detail_place)
+
+# layout picture of a placed level
+$(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

@@ -1,0 +1,75 @@
+{
+  "top": "sch_arb",
+  "files": [
+    "rtl/sch_pkg.sv",
+    "rtl/sch_clock_gate.sv",
+    "rtl/sch_arb_select.sv",
+    "rtl/sch_arb_tree.sv",
+    "rtl/sch_arb_credit.sv",
+    "rtl/sch_arb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sch_tb",
+    "files": [
+      "rtl/sch_accept.sv",
+      "rtl/sch_ahb_slave.sv",
+      "rtl/sch_count.sv",
+      "rtl/sch_desc_map.sv",
+      "rtl/sch_nominee.sv",
+      "rtl/sch_ram_count.sv",
+      "rtl/sch_ram_flow.sv",
+      "rtl/sch_ram_link.sv",
+      "rtl/sch_ram_list.sv",
+      "rtl/sch_reg_bank.sv",
+      "rtl/sch_sync.sv",
+      "rtl/sch_tile.sv",
+      "rtl/sch_tile_input.sv",
+      "rtl/sch_tile_s.sv",
+      "rtl/sch_tile_w.sv",
+      "rtl/sch_top.sv",
+      "rtl/sch_top_reset.sv",
+      "rtl/sch_top_seq.sv",
+      "rtl/sch_xbar_sel.sv",
+      "build/bench/stub/sch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "instance": "dut.u_arb",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sch_arb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

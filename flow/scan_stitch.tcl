@@ -1,0 +1,58 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 5_global_place
+
+# chains by location: the scan flops are ordered in a serpentine over bands
+# of rows from the south edge, and the serpentine is cut into equal chains
+set block [ord::get_db_block]
+set band [micron $::env(SCAN_BAND)]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $row $key $inst]
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+
+set chains $::env(SCAN_CHAINS)
+set count [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+set report [open $::env(REPORTS_DIR)/6_scan_chains.rpt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$scan_in getNet]
+  foreach member $members {
+    set inst [lindex $member 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # the RTL ties the scan output low until the chain takes it over
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {[llength [$tied getBTerms]] == 0} {
+    set loads [lmap iterm [$tied getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts $report "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+}
+close $report
+
+report_stage 6_stitch
+save_stage 6_stitch
+write_verilog $::env(RESULTS_DIR)/6_stitch.v
