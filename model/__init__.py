@@ -1,3 +1,3 @@
 from .params import ParameterError, read_ts_width
 from .scheduler import CellResult, Dequeue, Match, ModelError, Scheduler
-from .trace import Log, TraceError, model_lines, parse_log, replay, served_counts
+from .trace import Log, ReplayError, TraceError, model_lines, parse_log, replay, served_counts

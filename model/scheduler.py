@@ -1,4 +1,4 @@
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field
 
 from .params import CREDIT_MAX, DESCRIPTORS, FLOWS, PORTS, PRIORITIES, read_ts_width
@@ -110,6 +110,8 @@ class Scheduler:
 
         self.served = {(o, p): 0 for o in range(PORTS) for p in range(PRIORITIES)}
         self.cell = 0
+        self.events = Counter()
+        self.enqueued_now = {}
 
     # configuration
 
@@ -148,8 +150,9 @@ class Scheduler:
             for o, nominee in enumerate(state.nominees):
                 if not nominee.valid:
                     continue
-                if self.age(nominee, ct) == self.range - 1:
+                if self.age(nominee, ct) == self.range - 1 and not nominee.aged:
                     nominee.aged = True
+                    self.events["nominee aged"] += 1
                 keys[(i, o)] = self.key(nominee, ct)
                 if enabled and reserved[i] and i not in matched_inputs:
                     valid[(i, o)] = True
@@ -168,12 +171,16 @@ class Scheduler:
                     best = i
             if best is not None:
                 grants[o] = best
+                if sum(1 for i in range(PORTS) if (i, o) in valid and keys[(i, o)] == keys[(best, o)]) > 1:
+                    self.events["grant tie"] += 1
 
         accepts = {}
         for o in sorted(grants):
             i = grants[o]
             if i not in accepts or keys[(i, o)] < keys[(i, accepts[i])]:
                 accepts[i] = o
+            elif keys[(i, o)] == keys[(i, accepts[i])]:
+                self.events["accept tie"] += 1
         return accepts
 
     # enqueue, edges 1 to 5
@@ -183,6 +190,7 @@ class Scheduler:
         target = state.flows[flow]
         if target.active:
             target.fifo.append(descriptor)
+            self.events["enqueue to active flow"] += 1
             return None
 
         target.active = True
@@ -192,11 +200,14 @@ class Scheduler:
         was_empty = not members
         members.append(flow)
         if not was_empty:
+            self.events["activation behind a list head"] += 1
             return None
 
         nominee = state.nominees[target.output]
         if nominee.valid and target.priority >= nominee.priority:
+            self.events["activation below the nominee"] += 1
             return None
+        self.events["activation nominated" if not nominee.valid else "activation above the nominee"] += 1
         return target.output, Nominee(True, flow, target.priority, ct, False)
 
     # dequeue and refresh, edges 12 to 16
@@ -211,6 +222,7 @@ class Scheduler:
 
         slot, payload = target.fifo.popleft()
         backlogged = bool(target.fifo)
+        alone = len(members) == 1
         members.popleft()
         if backlogged:
             members.append(flow)
@@ -219,8 +231,14 @@ class Scheduler:
             target.active = False
         state.in_use[slot] = False
 
+        self.events["refresh case " + ("ab"[alone] if backlogged else "cd"[alone])] += 1
+        if flow in self.enqueued_now.get(i, ()):
+            self.events["enqueue to the served flow"] += 1
+
         higher = any(state.lists[(output, p)] for p in range(priority))
-        if not higher:
+        if higher:
+            self.events["activation kept at refresh"] += 1
+        else:
             best = state.best_list(output)
             nominee = state.nominees[output]
             if best is None:
@@ -244,6 +262,7 @@ class Scheduler:
         if total > CREDIT_MAX:
             total = CREDIT_MAX
             self.overflow = True
+            self.events["credit saturated"] += 1
         if total < 0:
             raise ModelError(f"credit counter of output {o} below zero")
         self.credit[o] = total
@@ -281,6 +300,14 @@ class Scheduler:
                   for i, state in enumerate(self.inputs)
                   for o, n in enumerate(state.nominees) if n.valid}
 
+        for o in range(PORTS):
+            if not eligible[o] and any((i, o) in valid for i in range(PORTS)):
+                self.events["request to an ineligible output"] += 1
+        for i, state in enumerate(self.inputs):
+            if not reserved[i] and any(n.valid for n in state.nominees):
+                self.events["nominee without reservation"] += 1
+
+        self.enqueued_now = {i: {flow} for i, (flow, _) in taken.items()}
         staged = {}
         for i, (flow, descriptor) in taken.items():
             write = self.enqueue(i, flow, descriptor, ct)
@@ -316,6 +343,11 @@ class Scheduler:
 
         for match in matches:
             self.served[(match.output, match.priority)] += 1
+            self.events[f"match in iteration {match.iteration}"] += 1
+            if match.key & (self.range - 1) == 0:
+                self.events["match at rank 0"] += 1
+        if ct == 0 and self.cell > 0:
+            self.events["cell-time count wrap"] += 1
         self.matched_previous = [o in outputs for o in range(PORTS)]
 
         result = CellResult(self.cell, matches, dequeues)

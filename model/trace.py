@@ -8,6 +8,16 @@ class TraceError(Exception):
     pass
 
 
+class ReplayError(ModelError):
+    """The model stopped at a cell time; results holds the cell times before it."""
+
+    def __init__(self, cell, message, scheduler, results):
+        super().__init__(message)
+        self.cell = cell
+        self.scheduler = scheduler
+        self.results = results
+
+
 CONFIGURATION = ("INEN", "CREDIT", "FLOW")
 TRAFFIC = ("ENQ", "EGR")
 
@@ -156,7 +166,10 @@ def replay(stimulus, end, ts_width=None, revision="A"):
             ready = ready_changes[change][1]
             change += 1
         reserved = [bool((ready >> i) & 1) for i in range(PORTS)]
-        results.append(scheduler.run_cell(words.get(n), reserved, credit_adds.get(n)))
+        try:
+            results.append(scheduler.run_cell(words.get(n), reserved, credit_adds.get(n)))
+        except ModelError as error:
+            raise ReplayError(n, str(error), scheduler, results) from error
     return scheduler, results
 
 

@@ -5,7 +5,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import ModelError, ParameterError, TraceError, model_lines, parse_log, replay, served_counts  # noqa: E402
+from model import ModelError, ParameterError, ReplayError, TraceError, model_lines, parse_log, replay, served_counts  # noqa: E402
 
 
 def first_difference(expected, actual):
@@ -44,12 +44,16 @@ def main():
     args = parser.parse_args()
 
     path = Path(args.log)
+    stopped = None
     try:
         log = parse_log(path.read_text().splitlines())
         scheduler, results = replay(log.stimulus, log.end, revision=args.revision)
     except OSError as error:
         print(f"FAIL: cannot read {path}: {error}")
         return 1
+    except ReplayError as error:
+        stopped = error
+        scheduler, results = error.scheduler, error.results
     except (TraceError, ModelError, ParameterError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -57,11 +61,17 @@ def main():
     matches, dequeues = model_lines(results)
     rtl_matches = [text for _, text in log.matches]
     rtl_dequeues = [text for _, text in log.dequeues]
+    if stopped is not None:
+        # compare what the model reached, then fail
+        rtl_matches = [text for text in rtl_matches if int(text.split()[1]) < stopped.cell]
+        rtl_dequeues = [text for text in rtl_dequeues if int(text.split()[1]) < stopped.cell]
 
     if args.write_model:
         Path(args.write_model).write_text("\n".join(matches + dequeues) + "\n")
 
     print(f"{len(results)} cell times, TS_W = {scheduler.ts_width}, revision {args.revision}")
+    for name, count in sorted(scheduler.events.items()):
+        print(f"  model: {name:<34} {count}")
     if not rtl_matches:
         print("FAIL: the RTL trace holds no MATCH line")
         return 1
@@ -69,6 +79,10 @@ def main():
     passed = report("MATCH", matches, rtl_matches, args.context)
     if rtl_dequeues:
         passed = report("DEQ", dequeues, rtl_dequeues, args.context) and passed
+
+    if stopped is not None:
+        print(f"FAIL: the model stopped at {stopped}")
+        return 1
 
     if log.counts:
         expected = served_counts(scheduler)

@@ -91,3 +91,11 @@ def test_irregular_cell_start_fails(tmp_path):
     path = tmp_path / "phase.log"
     path.write_text(small_log().replace("STIM 148 CELL 3\n", "STIM 149 CELL 3\n"))
     assert compare(path).returncode == 1
+
+
+def test_second_enqueue_in_one_cell_fails(tmp_path):
+    path = tmp_path / "double.log"
+    path.write_text(small_log().replace("STIM 110 ENQ 1 1 000033\n", "STIM 110 ENQ 1 1 000033\nSTIM 112 ENQ 1 0 000044\n"))
+    result = compare(path)
+    assert result.returncode == 1
+    assert "second enqueue" in result.stdout

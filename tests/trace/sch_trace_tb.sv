@@ -124,7 +124,7 @@ module sch_trace_tb;
   task automatic configure();
     logic [31:0] rdata;
     logic error;
-    int credit_choices [8] = '{1, 2, 3, 4, 6, 8, 16, 32};
+    int credit_choices [8] = '{1, 2, 4, 8, 12, 16, 32, 64};
 
     forever begin
       ahb_access(1'b0, 16'h0004, '0, rdata, error);
@@ -134,7 +134,7 @@ module sch_trace_tb;
     for (int i = 0; i < PORTS; i++) begin
       for (int k = 0; k < flows_per_input; k++) begin
         flow_number[i][k] = (k * 37 + i) % FLOWS;
-        flow_output[i][k] = pick(2) == 0 ? int'(pick(4)) : int'(pick(PORTS));
+        flow_output[i][k] = pick(3) == 0 ? int'(pick(4)) : int'(pick(PORTS));
         flow_priority[i][k] = pick(PRIOS);
         register_write(16'h1000 + 16'(i * 256 + flow_number[i][k] * 4),
                        32'(flow_priority[i][k] * 16 + flow_output[i][k]));
@@ -167,6 +167,7 @@ module sch_trace_tb;
 
   logic [PORTS-1:0] word_pending = '0;
   int word_count [PORTS];
+  int word_gap [PORTS];
   logic [PORTS-1:0] transferred = '0;
   int ready_hold [PORTS];
   logic [PORTS-1:0] ready_previous = '0;
@@ -177,6 +178,7 @@ module sch_trace_tb;
   initial begin
     for (int i = 0; i < PORTS; i++) begin
       word_count[i] = 0;
+      word_gap[i] = 0;
       ready_hold[i] = 0;
     end
   end
@@ -196,11 +198,13 @@ module sch_trace_tb;
     end
   endtask
 
+  // a word now and then comes late, so transfers fall in every phase
   task automatic drive_enqueue();
     logic [5:0] flow;
     logic [DESC_W-1:0] descriptor;
     for (int i = 0; i < PORTS; i++) begin
-      if (traffic && !word_pending[i]) begin
+      if (word_gap[i] > 0) word_gap[i]--;
+      if (traffic && !word_pending[i] && word_gap[i] == 0) begin
         flow = 6'(flow_number[i][pick(flows_per_input)]);
         descriptor = {i[3:0], 17'(word_count[i])};
         word_count[i]++;
@@ -212,6 +216,7 @@ module sch_trace_tb;
         $display("STIM %0d ENQ %0d %0d %h", cycle, i, enq_data[i*ENQ_W+DESC_W +: 6],
                  enq_data[i*ENQ_W +: DESC_W]);
         word_pending[i] = 1'b0;
+        if (pick(4) == 0) word_gap[i] = 1 + pick(24);
       end
     end
   endtask
@@ -224,9 +229,9 @@ module sch_trace_tb;
       end else if (!deq_ready[i]) begin
         if (ready_hold[i] > 0) ready_hold[i]--;
         if (ready_hold[i] == 0) deq_ready[i] = 1'b1;
-      end else if (transferred[i] && pick(4) == 0) begin
+      end else if (transferred[i] && pick(8) == 0) begin
         deq_ready[i] = 1'b0;
-        ready_hold[i] = 1 + pick(40);
+        ready_hold[i] = 1 + pick(32);
       end
       transferred[i] = deq_valid[i] && deq_ready[i];
       if (deq_valid[i] && !deq_ready[i]) $display("ERROR cycle %0d: dequeue offered to input %0d without reservation", cycle, i);
