@@ -13,8 +13,8 @@ for file in rtl/*.sv; do
 done
 sources+=(tb/models/*.v tests/trace/sch_trace_tb.sv)
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --build-jobs 4 --top-module sch_trace_tb --Mdir "$build/obj" -o sch_trace_tb \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
+  -j 4 --top-module sch_trace_tb --Mdir "$build/obj" -o sch_trace_tb \
   "${sources[@]}" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 "$build/obj/sch_trace_tb" +verilator+quiet "$@" > "$build/trace.log"

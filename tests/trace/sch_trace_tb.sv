@@ -256,13 +256,13 @@ module sch_trace_tb;
     if (traffic && !draining && phase == 8) begin
       for (int o = 0; o < PORTS; o++) begin
         if (xbar_sel[o*5 + 4]) begin
-          due = cycle + 20 + pick(130);
+          due = cycle + 20 + 64'(pick(130));
           if (credit_due[o].size() > 0 && credit_due[o][$] >= due) due = credit_due[o][$] + 1;
           credit_due[o].push_back(due);
         end
       end
       if (cell_time % 40 == 0) begin
-        due = cycle + 1 + pick(10);
+        due = cycle + 1 + 64'(pick(10));
         if (credit_due[SATURATED_OUTPUT].size() > 0 && credit_due[SATURATED_OUTPUT][$] >= due)
           due = credit_due[SATURATED_OUTPUT][$] + 1;
         credit_due[SATURATED_OUTPUT].push_back(due);
