@@ -5,7 +5,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import ModelError, ParameterError, ReplayError, TraceError, model_lines, parse_log, replay, served_counts  # noqa: E402
+from model import (ModelError, ParameterError, ReplayError, TraceError, model_lines, parse_log,  # noqa: E402
+                   read_ts_width, replay, served_counts)
+from model.params import PACKAGE  # noqa: E402
 
 
 def first_difference(expected, actual):
@@ -39,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the RTL match trace with the reference model.")
     parser.add_argument("log", help="trace harness log")
     parser.add_argument("--revision", choices=("A", "B"), default="A")
+    parser.add_argument("--package", default=str(PACKAGE), help="RTL package that sets TS_W")
     parser.add_argument("--context", type=int, default=4, help="lines shown around the first difference")
     parser.add_argument("--write-model", metavar="FILE", help="also write the model's lines to FILE")
     args = parser.parse_args()
@@ -46,8 +49,9 @@ def main():
     path = Path(args.log)
     stopped = None
     try:
+        ts_width = read_ts_width(args.package)
         log = parse_log(path.read_text().splitlines())
-        scheduler, results = replay(log.stimulus, log.end, revision=args.revision)
+        scheduler, results = replay(log.stimulus, log.end, ts_width=ts_width, revision=args.revision)
     except OSError as error:
         print(f"FAIL: cannot read {path}: {error}")
         return 1

@@ -99,3 +99,11 @@ def test_second_enqueue_in_one_cell_fails(tmp_path):
     result = compare(path)
     assert result.returncode == 1
     assert "second enqueue" in result.stdout
+
+
+def test_unreadable_package_fails(tmp_path):
+    package = tmp_path / "sch_pkg.sv"
+    package.write_text("package sch_pkg;\nendpackage\n")
+    result = compare(CASES / "trace_small.log", "--package", str(package))
+    assert result.returncode == 1
+    assert "TS_W" in result.stdout
