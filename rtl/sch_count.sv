@@ -16,6 +16,7 @@ module sch_count
 
   localparam int PAIRS = PORTS * PRIOS;
   localparam int HIGH_W = 60;
+  localparam int HALF_W = HIGH_W / 2;
 
   logic [PAIRS-1:0][3:0] low;
   logic [PAIRS-1:0]      bump;
@@ -40,6 +41,7 @@ module sch_count
   logic [63:0]       ram_wdata;
   logic              word_load;
   logic [HIGH_W-1:0] word;
+  logic              word_low_full;
   logic [HIGH_W-1:0] word_next;
 
   logic       read_fetch;
@@ -144,13 +146,16 @@ module sch_count
     word_load <= ram_re;
   end
 
+  // the carry out of the low half is found at capture, which splits the
+  // increment into two short halves
   always_ff @(posedge clk) begin
     if (word_load) begin
       word <= ram_rdata[HIGH_W-1:0];
+      word_low_full <= &ram_rdata[HALF_W-1:0];
     end
   end
 
-  assign word_next = word + HIGH_W'(1);
+  assign word_next = {word[HIGH_W-1:HALF_W] + HALF_W'(word_low_full), word[HALF_W-1:0] + HALF_W'(1)};
 
   // register read: low and pending sampled at the edge of the RAM read
   always_ff @(posedge clk) begin
