@@ -34,9 +34,9 @@ module sch_accept
     return a * (5 - a) / 2 + b - 1;
   endfunction
 
-  // The requests stay still from their load at edge 0 to the accept at
-  // edge 11, so the key order inside each group of four is found a cycle
-  // after the load and only the grants are left for the accept cycle.
+  // keys hold from their load at edge 0 to the accept at edge 11, so the
+  // order inside each group of four is found a cycle after the load and
+  // only the grants are left for the accept cycle
   sch_clock_gate u_order_gate (
     .clk    (clk),
     .enable (order_load),

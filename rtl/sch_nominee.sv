@@ -168,16 +168,16 @@ module sch_nominee
     end
   end
 
-  // The key does not change between the loads at edges 0 and 6: nominees
-  // are written only at edges 7 and 14, and ct steps at edge 15.
+  // keys load at edge 0 only: nominees are written at edges 7 and 14 and
+  // ct steps at edge 15, so the key of edge 6 would be the same
   for (genvar o = 0; o < PORTS; o++) begin : g_key
     always_ff @(posedge key_clk) begin
       req_key[o*KEY_W +: KEY_W] <= {nominee_prio[o], rank[o]};
     end
   end
 
-  // A nominee replaced by an activation at edge 7 may already have been
-  // requested at edge 6 and be accepted at edge 11, so its flow is kept.
+  // a nominee replaced by an activation at edge 7 may have been requested
+  // at edge 6 and be accepted at edge 11, so its flow is kept until edge 12
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       shadow_valid <= 1'b0;

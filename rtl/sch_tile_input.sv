@@ -123,7 +123,8 @@ module sch_tile_input
   logic [5:0]               tail_flow;
   logic [5:0]               tail_new_next;
   logic                     tail_word_clk;
-  logic [FLOW_USED_W-1:0]   tail_word;
+  logic [NEXT-1:0]          tail_links;
+  logic [FLOW_USED_W-1:PORT] tail_fields;
   logic [FLOW_WORD_W-1:0]   tail_update;
   logic                     tail_write;
 
@@ -154,16 +155,16 @@ module sch_tile_input
   logic [PRIOS-1:0]         other_lists;
   logic [1:0]               other_prio;
   logic                     refresh_clk;
-  logic                     r_backlog;
-  logic                     r_alone;
-  logic                     r_higher;
-  logic                     r_found;
-  logic [1:0]               r_prio;
-  logic [1:0]               r_other_prio;
-  logic [7:0]               r_head;
-  logic [7:0]               r_tail;
-  logic [5:0]               r_next;
-  logic                     r_case_d;
+  logic                     f_backlog_q;
+  logic                     f_alone_q;
+  logic                     higher_q;
+  logic                     other_found_q;
+  logic [1:0]               f_prio_q;
+  logic [1:0]               other_prio_q;
+  logic [7:0]               f_head_q;
+  logic [7:0]               f_tail_q;
+  logic [5:0]               f_next_q;
+  logic                     case_d;
   logic [7:0]               f_new_head;
   logic [FLOW_WORD_W-1:0]   refresh_word;
   logic [LIST_WORD_W-1:0]   refresh_list;
@@ -284,7 +285,7 @@ module sch_tile_input
     .scan_en      (scan_en),
     .alloc        (take),
     .release_valid(phase[13] & serve_valid),
-    .release_index(r_head),
+    .release_index(f_head_q),
     .alloc_index  (alloc_index),
     .full_next    (map_full_next)
   );
@@ -389,7 +390,7 @@ module sch_tile_input
 
   // list tail: read at edge 3 or 14, written back with its new next at edge 5 or 0
   assign tail_read_enqueue = phase[2] & activation & list_nonempty[{e_port, e_prio}];
-  assign tail_read_refresh = phase[13] & serve_valid & r_backlog & !r_alone;
+  assign tail_read_refresh = phase[13] & serve_valid & f_backlog_q & !f_alone_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -414,29 +415,32 @@ module sch_tile_input
   );
 
   always_ff @(posedge tail_word_clk) begin
-    tail_word <= flow_rdata[FLOW_USED_W-1:0];
+    tail_links <= flow_rdata[NEXT-1:0];
+    tail_fields <= flow_rdata[FLOW_USED_W-1:PORT];
   end
 
   assign tail_write = (phase[4] | phase[15]) & tail_pending;
 
   always_comb begin
     tail_update = '0;
-    tail_update[FLOW_USED_W-1:0] = tail_word;
+    tail_update[FLOW_USED_W-1:PORT] = tail_fields;
     tail_update[NEXT +: 6] = tail_new_next;
+    tail_update[NEXT-1:0] = tail_links;
   end
 
   // configuration: read at edge 7, write of an idle flow at edge 8
   assign cfg_write_now = phase[7] & cfg_write & !read_active;
 
   always_comb begin
-    cfg_word = flow_rdata;
+    cfg_word = '0;
+    cfg_word[FLOW_USED_W-1:0] = flow_rdata[FLOW_USED_W-1:0];
     cfg_word[PORT +: 4] = cfg_wdata[3:0];
     cfg_word[PRIO +: 2] = cfg_wdata[5:4];
   end
 
   // non-empty map
   assign list_set = phase[4] & activation & !e_listed;
-  assign list_clear = phase[13] & serve_valid & r_case_d;
+  assign list_clear = phase[13] & serve_valid & case_d;
 
   sch_clock_gate u_list_map_gate (
     .clk    (clk),
@@ -451,7 +455,7 @@ module sch_tile_input
     end else if (list_set) begin
       list_nonempty[{e_port, e_prio}] <= 1'b1;
     end else begin
-      list_nonempty[{serve_port, r_prio}] <= 1'b0;
+      list_nonempty[{serve_port, f_prio_q}] <= 1'b0;
     end
   end
 
@@ -553,36 +557,36 @@ module sch_tile_input
   );
 
   always_ff @(posedge refresh_clk) begin
-    r_backlog <= f_backlog;
-    r_alone <= f_alone;
-    r_higher <= |higher_lists;
-    r_found <= |other_lists;
-    r_prio <= read_prio;
-    r_other_prio <= other_prio;
-    r_head <= read_head;
-    r_tail <= read_tail;
-    r_next <= read_next;
+    f_backlog_q <= f_backlog;
+    f_alone_q <= f_alone;
+    higher_q <= |higher_lists;
+    other_found_q <= |other_lists;
+    f_prio_q <= read_prio;
+    other_prio_q <= other_prio;
+    f_head_q <= read_head;
+    f_tail_q <= read_tail;
+    f_next_q <= read_next;
   end
 
-  assign r_case_d = !r_backlog & r_alone;
+  assign case_d = !f_backlog_q & f_alone_q;
 
   // edge 14: dequeue word, list word, nominee, released descriptor
   always_comb begin
     refresh_list = '0;
-    refresh_list[LIST_HEAD +: 6] = r_alone ? serve_flow : r_next;
-    refresh_list[LIST_TAIL +: 6] = r_backlog ? serve_flow : list_tail;
-    refresh_list[LIST_STAMP +: TS_W] = r_alone ? ct : read_stamp;
+    refresh_list[LIST_HEAD +: 6] = f_alone_q ? serve_flow : f_next_q;
+    refresh_list[LIST_TAIL +: 6] = f_backlog_q ? serve_flow : list_tail;
+    refresh_list[LIST_STAMP +: TS_W] = f_alone_q ? ct : read_stamp;
   end
 
-  assign nominee_write = phase[13] & serve_valid & !r_higher;
-  assign nominee_valid = !r_case_d | r_found;
-  assign nominee_prio = r_case_d ? r_other_prio : r_prio;
+  assign nominee_write = phase[13] & serve_valid & !higher_q;
+  assign nominee_valid = !case_d | other_found_q;
+  assign nominee_prio = case_d ? other_prio_q : f_prio_q;
 
   always_comb begin
-    if (!r_alone) begin
-      nominee_flow = r_next;
+    if (!f_alone_q) begin
+      nominee_flow = f_next_q;
       nominee_stamp = read_stamp;
-    end else if (r_backlog) begin
+    end else if (f_backlog_q) begin
       nominee_flow = serve_flow;
       nominee_stamp = ct;
     end else begin
@@ -603,7 +607,7 @@ module sch_tile_input
       deq_data <= '0;
       f_new_head <= '0;
     end else begin
-      deq_data <= {serve_port, link_rdata[DESC_W-1:0], !r_backlog};
+      deq_data <= {serve_port, link_rdata[DESC_W-1:0], !f_backlog_q};
       f_new_head <= link_rdata[LINK_NEXT +: 8];
     end
   end
@@ -620,11 +624,11 @@ module sch_tile_input
   always_comb begin
     refresh_word = '0;
     refresh_word[HEAD +: 8] = f_new_head;
-    refresh_word[TAIL +: 8] = r_tail;
+    refresh_word[TAIL +: 8] = f_tail_q;
     refresh_word[NEXT +: 6] = serve_flow;
     refresh_word[PORT +: 4] = serve_port;
-    refresh_word[PRIO +: 2] = r_prio;
-    refresh_word[ACTIVE] = r_backlog;
+    refresh_word[PRIO +: 2] = f_prio_q;
+    refresh_word[ACTIVE] = f_backlog_q;
     refresh_word[STAMP +: TS_W] = ct;
   end
 
@@ -678,7 +682,7 @@ module sch_tile_input
   assign list_enqueue_read = phase[1] & enqueue_valid & !read_active;
   assign list_enqueue_write = phase[4] & activation;
   assign list_refresh_read = phase[12] & serve_valid & (f_alone ? !f_backlog & (|other_lists) : 1'b1);
-  assign list_refresh_write = phase[13] & serve_valid & !r_case_d;
+  assign list_refresh_write = phase[13] & serve_valid & !case_d;
 
   assign list_ce = list_walk | list_enqueue_read | list_enqueue_write | list_refresh_read | list_refresh_write;
   assign list_we = list_walk | list_enqueue_write | list_refresh_write;
@@ -687,7 +691,7 @@ module sch_tile_input
                    | ({6{list_enqueue_read}} & {read_port, read_prio})
                    | ({6{list_enqueue_write}} & {e_port, e_prio})
                    | ({6{list_refresh_read}} & {serve_port, f_alone ? other_prio : read_prio})
-                   | ({6{list_refresh_write}} & {serve_port, r_prio});
+                   | ({6{list_refresh_write}} & {serve_port, f_prio_q});
 
   assign list_wdata = ({LIST_WORD_W{list_enqueue_write}} & activation_list)
                     | ({LIST_WORD_W{list_refresh_write}} & refresh_list);
