@@ -31,7 +31,7 @@ MACRO_LIBS_$(1) := $$(foreach m,$(2),$(LIB_DIR)/$$(m).lib)
 MACRO_LEFS_$(1) := $$(foreach m,$(2),$(PLATFORM_DIR)/lef/$$(m).lef)
 SDC_FUNC_$(1) := constraints/$(3)_func.sdc
 SDC_SHIFT_$(1) := constraints/$(3)_shift.sdc
-LEVEL_SETTINGS_$(1) := $$(shell grep "=" flow/$(1)/settings.env | grep -v "^#")
+LEVEL_SETTINGS_$(1) := $$(shell grep "=" flow/$(1)/settings.env | grep -v "^#" | grep -v "^PINS_")
 endef
 $(eval $(call level_views,sch_tile_w,$(TILE_MACROS),sch_tile))
 $(eval $(call level_views,sch_tile_s,$(TILE_MACROS),sch_tile))
@@ -117,7 +117,8 @@ $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
 
 # layout picture of a placed level
 $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
+	@echo "picture $*"
+	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
 clean:

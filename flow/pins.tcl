@@ -24,6 +24,21 @@ proc edge_pin {port edge layer offset} {
   place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 }
 
+# signal pins on the strap layers keep clear of the supply straps, which run
+# in VDD and VSS pairs from the core's edge
+proc strap_clear {layer offset} {
+  if {![info exists ::env(${layer}_STRAP_OFFSET)]} {
+    return 1
+  }
+  lassign [core_box] x0 y0
+  set origin [expr {$layer eq "M5" ? $x0 : $y0}]
+  set width $::env(${layer}_STRAP_WIDTH)
+  set low [expr {$::env(${layer}_STRAP_OFFSET) - $width / 2 - $::env(STRAP_PIN_CLEARANCE)}]
+  set high [expr {$low + 2 * $width + $::env(${layer}_STRAP_SPACING) + 2 * $::env(STRAP_PIN_CLEARANCE)}]
+  set position [expr {fmod($offset - $origin - $low + 10 * $::env(STRAP_PITCH), $::env(STRAP_PITCH))}]
+  return [expr {$position > $high - $low}]
+}
+
 # ports whose names fit a pattern, in bit order
 proc ports_matching {pattern} {
   set found {}
@@ -73,4 +88,72 @@ proc place_memory {inst x y orientation} {
   set y [expr {floor($y / $::row_height + 1e-6) * $::row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+}
+
+# the bus of a tile, one slot per bit: the tile's own pin on the bus edge, its
+# feedthrough partner half a slot along the same edge, and the far partner
+# straight across on the far edge, where it meets the next tile's own pin
+proc bus_slots {inputs} {
+  set slots {}
+  foreach input $inputs {
+    for {set output 0} {$output < 16} {incr output} {
+      set request [expr {16 * $input + $output}]
+      lappend slots [list req_valid ft_req_valid_out ft_req_valid_in $request]
+      for {set bit 0} {$bit < 12} {incr bit} {
+        lappend slots [list req_key ft_req_key_out ft_req_key_in [expr {12 * $request + $bit}]]
+      }
+      lappend slots [list gnt_valid ft_gnt_valid_in ft_gnt_valid_out $request]
+    }
+    lappend slots [list acc_valid ft_acc_valid_out ft_acc_valid_in $input]
+    for {set bit 0} {$bit < 4} {incr bit} {
+      lappend slots [list acc_output ft_acc_output_out ft_acc_output_in [expr {4 * $input + $bit}]]
+    }
+  }
+  return $slots
+}
+
+# slot offsets from start, stepping past the straps of the partner layer
+proc slot_offsets {count layer start pitch} {
+  set offsets {}
+  set offset $start
+  while {[llength $offsets] < $count} {
+    if {[strap_clear $layer $offset] && [strap_clear $layer [expr {$offset + $pitch / 2}]]} {
+      lappend offsets $offset
+      set offset [expr {$offset + $pitch}]
+    } else {
+      set offset [expr {$offset + $pitch / 4}]
+    }
+  }
+  return $offsets
+}
+
+# slots centred on the given middle of the bus edge
+proc place_bus {slots bus_edge far_edge own_layer partner_layer middle pitch} {
+  set trial [slot_offsets [llength $slots] $partner_layer 0.0 $pitch]
+  set span [expr {[lindex $trial end] + $pitch}]
+  set offsets [slot_offsets [llength $slots] $partner_layer [expr {$middle - $span / 2}] $pitch]
+  foreach slot $slots offset $offsets {
+    lassign $slot own partner far bit
+    edge_pin "$own\[$bit\]" $bus_edge $own_layer $offset
+    edge_pin "$partner\[$bit\]" $bus_edge $partner_layer [expr {$offset + $pitch / 2}]
+    edge_pin "$far\[$bit\]" $far_edge $partner_layer $offset
+  }
+  return [list [lindex $offsets 0] [expr {[lindex $offsets end] + $pitch}]]
+}
+
+# a row of pins alternating between two layers, the second of which may carry
+# straps; returns the offset after the last pin
+proc alternating_pins {ports edge layers start pitch} {
+  set offset $start
+  set turn 0
+  foreach port $ports {
+    set layer [lindex $layers $turn]
+    while {![strap_clear $layer $offset]} {
+      set offset [expr {$offset + $pitch / 2}]
+    }
+    edge_pin $port $edge $layer $offset
+    set offset [expr {$offset + $pitch}]
+    set turn [expr {1 - $turn}]
+  }
+  return $offset
 }

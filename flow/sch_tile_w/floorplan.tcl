@@ -25,32 +25,8 @@ for {set input 0} {$input < 4} {incr input} {
   set x [expr {$x + $group_width + $back_gap}]
 }
 
-# bus edge (south) and far edge (north): one slot per bus bit, own pin on M3,
-# feedthrough partner on M5 half a slot east, far partner on M5 straight north
-set slots {}
-for {set input 0} {$input < 4} {incr input} {
-  for {set output 0} {$output < 16} {incr output} {
-    set request [expr {16 * $input + $output}]
-    lappend slots [list req_valid ft_req_valid_out ft_req_valid_in $request]
-    for {set bit 0} {$bit < 12} {incr bit} {
-      lappend slots [list req_key ft_req_key_out ft_req_key_in [expr {12 * $request + $bit}]]
-    }
-    lappend slots [list gnt_valid ft_gnt_valid_in ft_gnt_valid_out $request]
-  }
-  lappend slots [list acc_valid ft_acc_valid_out ft_acc_valid_in $input]
-  for {set bit 0} {$bit < 4} {incr bit} {
-    lappend slots [list acc_output ft_acc_output_out ft_acc_output_in [expr {4 * $input + $bit}]]
-  }
-}
-set slot_pitch $::env(BUS_SLOT_PITCH)
-set offset [expr {($core_x0 + $core_x1 - [llength $slots] * $slot_pitch) / 2}]
-foreach slot $slots {
-  lassign $slot own partner far bit
-  edge_pin "$own\[$bit\]" south M3 $offset
-  edge_pin "$partner\[$bit\]" south M5 [expr {$offset + $slot_pitch / 2}]
-  edge_pin "$far\[$bit\]" north M5 $offset
-  set offset [expr {$offset + $slot_pitch}]
-}
+# bus edge (south) and far edge (north), input 0 to the west
+set bus [place_bus [bus_slots {0 1 2 3}] south north M3 M5 [expr {($core_x0 + $core_x1) / 2}] $::env(BUS_SLOT_PITCH)]
 
 # ingress managers (west), input 0 to the north
 set ingress {}
