@@ -457,7 +457,7 @@ module tile_tb;
     if (reset_seen && cfg_ready !== 1'b0 && !(phase == 9 && cfg_served)) begin
       fail("cfg_ready outside its slot");
     end
-    if (!init_done_prev && init_done_now) begin
+    if (reset_seen && !init_done_prev && init_done_now) begin
       count_walk++;
     end
 
