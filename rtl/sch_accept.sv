@@ -48,7 +48,7 @@ module sch_accept
     for (genvar a = 0; a < 4; a++) begin : g_first
       for (genvar b = a + 1; b < 4; b++) begin : g_second
         always_ff @(posedge order_clk) begin
-          order[g][pair(a, b)] <= key[(4*g + a)*KEY_W +: KEY_W] <= key[(4*g + b)*KEY_W +: KEY_W];
+          order[g][pair(a, b)] <= (key[(4*g + a)*KEY_W +: KEY_W] <= key[(4*g + b)*KEY_W +: KEY_W]);
         end
       end
     end
