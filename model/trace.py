@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-from .params import CELL_CYCLES, PORTS, PRIORITIES
+from .params import CELL_CYCLES, DESCRIPTORS, PORTS, PRIORITIES
 from .scheduler import ModelError, Scheduler
 
 
@@ -141,7 +141,7 @@ def replay(stimulus, end, ts_width=None, revision="A"):
             n = max(0, -(-(cycle + 2 - first) // CELL_CYCLES))
             if i in words.setdefault(n, {}):
                 raise ModelError(f"cycle {cycle}: second enqueue of input {i} for cell {n}")
-            words[n][i] = (flow, descriptor)
+            words[n][i] = (flow, descriptor, cycle)
         elif kind == "DEQRDY":
             ready_changes.append((cycle, args[0]))
         elif kind == "EGR":
@@ -166,8 +166,16 @@ def replay(stimulus, end, ts_width=None, revision="A"):
             ready = ready_changes[change][1]
             change += 1
         reserved = [bool((ready >> i) & 1) for i in range(PORTS)]
+        taken = {}
+        for i, (flow, descriptor, cycle) in words.get(n, {}).items():
+            if all(scheduler.inputs[i].in_use):
+                phase = (cycle - first) % CELL_CYCLES
+                message = (f"input {i} took the enqueue word of cycle {cycle} (cell {(cycle - first) // CELL_CYCLES}, "
+                           f"phase {phase}) at edge 0 of cell {n} with all {DESCRIPTORS} descriptors in use")
+                raise ReplayError(n, message, scheduler, results)
+            taken[i] = (flow, descriptor)
         try:
-            results.append(scheduler.run_cell(words.get(n), reserved, credit_adds.get(n)))
+            results.append(scheduler.run_cell(taken, reserved, credit_adds.get(n)))
         except ModelError as error:
             raise ReplayError(n, str(error), scheduler, results) from error
     return scheduler, results
