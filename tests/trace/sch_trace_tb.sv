@@ -53,12 +53,15 @@ module sch_trace_tb;
   int unsigned seed = 1;
   int traffic_cells = 3000;
   int flows_per_input = 16;
-  longint cycle_limit = 400000;
+  longint cycle_limit;
 
+  // configuration takes up to 3200 cell times and the drain up to 300
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cells=%d", traffic_cells));
     void'($value$plusargs("flows=%d", flows_per_input));
+    if (flows_per_input < 1 || flows_per_input > FLOWS) flows_per_input = 16;
+    cycle_limit = 64'(16 * (traffic_cells + 6000));
     void'($value$plusargs("cycles=%d", cycle_limit));
   end
 
@@ -173,7 +176,6 @@ module sch_trace_tb;
   logic [PORTS-1:0] ready_previous = '0;
 
   longint credit_due [PORTS][$];
-  logic [PORTS-1:0] egr_previous = '0;
 
   initial begin
     for (int i = 0; i < PORTS; i++) begin
