@@ -22,3 +22,33 @@ define layout_stage
 	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
+
+# equivalence of a layout netlist with the RTL, in functional mode: the scan
+# outputs are taken off both sides and scan_en is held low. The checker refuses
+# paths through links and inputs in its own folder, hence the real path and eq/.
+# $(1) level, $(2) netlist, $(3) work folder
+define equivalence
+	@echo "equivalence $(1)"
+	@rm -rf $(3) && mkdir -p $(3)/eq
+	@$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIB_FILES) $(MACRO_LIBS_$(1)),--lib $(lib)) \
+	  --remove-port scan_out --findings $(3)/eq/findings.txt -o $(3)/eq/ref.v $(RTL_$(1)) > $(3)/ref.log 2>&1
+	@python3 tools/drop_ports.py scan_out < $(2) > $(3)/eq/net.v
+	@cp -r $(BUILD)/$(1)/synth/stages $(3)/eq/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['eq/ref.v', 'eq/ref.v.boxes']"; \
+	   echo "  - ['eq/net.v', 'eq/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES) $(MACRO_LIBS_$(1)),'$(lib)'))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "hints: ['eq/stages']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_BUDGET)"; } > $(3)/job.yaml
+	@cd $(3) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 \
+	  || (grep -i "verdict\|found difference" eqcheck.log | cut -c1-300; exit 1)
+	@grep -i "verdict" $(3)/eqcheck.log | cut -c1-200
+endef
