@@ -55,8 +55,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 FLOW_COMMON := flow/setup.tcl
+comma := ,
+space := $(subst ,, )
+EQUIV_BUDGET ?= 1800
+CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place ci-flow clean FORCE
+.PHONY: all synth floorplan place ci-flow check-floorplan clean FORCE
 .SECONDARY:
 
 all: place
@@ -120,6 +124,19 @@ $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 	@echo "picture $*"
 	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+# the flow through global placement and scan stitching, held to its
+# constraints, macros and supplies, then proved equal to the RTL
+ci-flow: $(BUILD)/$(CI_LEVEL)/6_stitch.odb
+	@echo "checks $(CI_LEVEL)"
+	@env $(LEVEL_SETTINGS_$(CI_LEVEL)) $(call layout_env,$(CI_LEVEL)) CHECK_STAGE=6_stitch \
+	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/checks.tcl > $(BUILD)/$(CI_LEVEL)/logs/checks.log 2>&1 \
+	  || (grep FAIL $(BUILD)/$(CI_LEVEL)/reports/checks.rpt; tail -5 $(BUILD)/$(CI_LEVEL)/logs/checks.log; exit 1)
+	$(call equivalence,$(CI_LEVEL),$(BUILD)/$(CI_LEVEL)/6_stitch.v,$(realpath $(BUILD))/$(CI_LEVEL)/equivalence)
+
+# placed levels held to their floorplan and scan settings
+check-floorplan: place
+	@for level in $(LEVELS); do python3 scripts/check_floorplan.py $(BUILD)/$$level/7_place.def flow/$$level/settings.env || exit 1; done
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -24,6 +24,7 @@ proc load_stage {stage} {
 }
 
 proc save_stage {stage} {
+  global_connect
   write_db $::env(RESULTS_DIR)/$stage.odb
   write_def $::env(RESULTS_DIR)/$stage.def
 }
