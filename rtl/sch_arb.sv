@@ -168,6 +168,12 @@ module sch_arb
     end
   end
 
+  // an input accepts only an output that granted it
+  for (genvar i = 0; i < PORTS; i++) begin : g_accept_check
+    assert property (@(posedge clk) disable iff (!reset_n)
+      (load_first || load_match) && accept_valid[i] |-> gnt_valid[i*PORTS + int'(accept_output[i*4 +: 4])]);
+  end
+
   // grant trees, one per output
   logic [PORTS-1:0]       first_valid;
   logic [PORTS-1:0]       eligible;
@@ -357,7 +363,7 @@ module sch_arb
   logic [PORTS-1:0] credit_ready;
 
   for (genvar o = 0; o < PORTS; o++) begin : g_eligible
-    assign credit_ready[o] = credit_enable[o] && credit_count[o] >= 8'd1;
+    assign credit_ready[o] = credit_enable[o] && credit_count[o] >= CREDIT_W'(1);
   end
 
   always_ff @(posedge clk) begin
