@@ -45,6 +45,8 @@ module sch_ahb_slave (
   logic start;
   logic format_ok;
   logic answer_error;
+  logic [2:0] held_start;
+  logic held;
 
   logic low_block;
   logic credit_block;
@@ -95,6 +97,15 @@ module sch_ahb_slave (
   assign read_only = count_block | (low_block & (xfer_addr[2:0] == 3'd0 | xfer_addr[2:0] == 3'd1 | xfer_addr[2:0] == 3'd4));
   assign refused = ~format_ok | ~mapped | (xfer_write & read_only);
 
+  // The synchronizer holds the reset for up to three cycles after hresetn
+  // rises. A transfer that starts then is kept in its data phase and taken
+  // when the reset ends, so an access in the first cycle is not lost.
+  always_ff @(posedge hclk) begin
+    held_start <= {held_start[1:0], start} & {3{~rst_n}};
+  end
+
+  assign held = |held_start;
+
   // data phase
   always_ff @(posedge hclk) begin
     if (state == DATA && xfer_write) begin
@@ -102,22 +113,14 @@ module sch_ahb_slave (
     end
   end
 
-  // a transfer that starts while the reset is still held by the
-  // synchronizer, after hresetn has risen, is refused rather than dropped
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
+      state <= IDLE;
       xfer_req <= 1'b0;
-      if (state == ERROR1) begin
-        state <= ERROR2;
-      end else if (start) begin
-        state <= ERROR1;
-      end else begin
-        state <= IDLE;
-      end
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start || held) begin
             state <= DATA;
           end
         end
@@ -164,7 +167,7 @@ module sch_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = state == IDLE || state == ERROR2;
+  assign ahb_hreadyout = (state == IDLE || state == ERROR2) && !held;
   assign ahb_hresp = state == ERROR1 || state == ERROR2;
 
 endmodule

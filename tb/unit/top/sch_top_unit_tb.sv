@@ -244,6 +244,14 @@ module sch_top_unit_tb;
     last_ready = ahb_hreadyout;
   end
 
+  int held_cycles = 0;
+
+  always @(negedge hclk) begin
+    if (dut.u_slave.held) begin
+      held_cycles++;
+    end
+  end
+
   // four-phase handshake and held data, watched at both ends
   logic        last_req = 1'b0;
   logic [13:0] last_addr;
@@ -813,10 +821,24 @@ module sch_top_unit_tb;
     drive_idle();
     release dut.u_tile1.u_tile.valid_q;
 
-    // the synchronizer holds the slave in reset for two more cycles, and
-    // an access in the first cycle after hresetn rises is refused
-    ahb_single(1'b0, ADDR_INEN, '0, 3'd2, rdata, error);
-    check(error, "access while the slave is still in reset not refused");
+    // the synchronizer holds the slave in reset for two more cycles, and an
+    // access in the first cycle after hresetn rises waits for it
+    batch.delete();
+    begin
+      transfer_t item;
+      item.write = 1'b0;
+      item.addr = ADDR_INEN;
+      item.wdata = '0;
+      item.size = 3'd2;
+      item.rdata = '1;
+      item.error = 1'b1;
+      item.waits = 0;
+      batch.push_back(item);
+    end
+    held_cycles = 0;
+    run_batch();
+    check(held_cycles > 0, "the access after the slave reset did not start in the reset");
+    check(!batch[0].error && batch[0].rdata == 32'h0, "access in the first cycle after the slave reset");
     check(ahb_hreadyout && !ahb_hresp, "slave not idle after its reset");
     expect_read(ADDR_FLOW + 16'(5 * 256 + 20 * 4), 32'h19);
     expect_read(ADDR_INEN, 32'h0);
