@@ -1,0 +1,58 @@
+include = "signoff/sch_arb.limits.toml"
+design = "designs/sch_arb.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_arb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_arb_shift.sdc"]
+
+# port budgets of the partition, from the bus transfer and the top's port budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.991]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = "acc_*"
+modes = ["func"]
+input_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = "gnt_valid*"
+modes = ["func"]
+output_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = "egr_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = "match_*"
+modes = ["func"]
+output_ns = [0.0, 0.991]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the arbiter holds no memory, so test mode has nothing to hold idle in it"
+
+[files]
+synth = "build/sch_arb/1_synth.v"
+def = "build/sch_arb/7_place.def"

@@ -1,0 +1,115 @@
+include = "signoff/sch_tile_s.limits.toml"
+design = "designs/sch_tile_s.json"
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_tile_shift.sdc"]
+
+# port budgets of the partition, from the bus transfer and the top's port budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.441]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+output_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = "acc_*"
+modes = ["func"]
+output_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = "gnt_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = "ft_req_*_in*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "ft_acc_*_in*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "ft_req_*_out*"
+modes = ["func"]
+output_ns = [0.0, 0.741]
+
+[[timing.port]]
+name = "ft_acc_*_out*"
+modes = ["func"]
+output_ns = [0.0, 0.741]
+
+[[timing.port]]
+name = "ft_gnt_valid_in*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ft_gnt_valid_out*"
+modes = ["func"]
+output_ns = [0.0, 0.441]
+
+[[timing.port]]
+name = "enq_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "enq_data*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "deq_ready*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "enq_ready*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "deq_valid*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "deq_data*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
+
+[files]
+synth = "build/sch_tile_s/1_synth.v"
+def = "build/sch_tile_s/7_place.def"
