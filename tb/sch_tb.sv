@@ -194,6 +194,7 @@ module sch_tb;
     .hsel     (ahb_hsel),
     .htrans   (ahb_htrans),
     .hwrite   (ahb_hwrite),
+    .haddr    (ahb_haddr),
     .hreadyout(ahb_hreadyout),
     .hresp    (ahb_hresp),
     .hrdata   (ahb_hrdata),
@@ -325,9 +326,13 @@ module sch_tb;
     int f;
     int k;
     int cell_number;
+    int in_use;
     f = word[26:21];
     k = flow_index(i, f);
-    if (outstanding[i] >= 256) begin
+    // a descriptor freed by a dequeue seen at this same edge may already be taken again
+    in_use = outstanding[i];
+    if (deq_valid[i] === 1'b1 && deq_ready[i] === 1'b1) in_use = in_use - 1;
+    if (in_use >= 256) begin
       fail($sformatf("input %0d: enqueue taken with all 256 descriptors in use", i));
     end
     if (xb_locked) begin
@@ -629,6 +634,8 @@ module sch_tb;
   int   meas_cells = 0;
   logic full_check = 1'b0;
   int   full_cells = 0;
+  int   unknown_words = 0;
+  int   unknown_cycles = 0;
 
   always @(posedge clk) begin
     logic [PORTS-1:0] taken;
@@ -645,7 +652,10 @@ module sch_tb;
 
     // eligibility at edge 0 of the cell time, 15 cycles before the word is seen
     for (int i = 0; i < PORTS; i++) begin
-      if (taken[i] && judge) begin
+      if (taken[i] && judge && $isunknown(deq_data[DEQ_W*i +: DEQ_W])) begin
+        unknown_words = unknown_words + 1;
+        if (unknown_words == 1) fail($sformatf("input %0d: dequeue word %b has unknown bits", i, deq_data[DEQ_W*i +: DEQ_W]));
+      end else if (taken[i] && judge) begin
         word = deq_data[DEQ_W*i +: DEQ_W];
         o = word[25:22];
         if (cr_hist_en[o][(cycle - 15) % 32] == 0) begin
@@ -729,8 +739,11 @@ module sch_tb;
       since_release = since_release + 1;
     end
     if (judge) begin
-      if ($isunknown(enq_ready)) begin
-        fail("unknown enq_ready");
+      if ($isunknown({enq_ready, deq_valid, xbar_sel})) begin
+        unknown_cycles = unknown_cycles + 1;
+        if (unknown_cycles == 1) begin
+          fail($sformatf("first unknown output: enq_ready %b deq_valid %b xbar_sel %h", enq_ready, deq_valid, xbar_sel));
+        end
       end
       if ((rst_n === 1'b0 && rst_low_cycles >= 8) || (rst_n === 1'b1 && since_release <= 64)) begin
         if (enq_ready !== '0 || deq_valid !== '0 || xbar_sel !== '0) begin
@@ -765,6 +778,7 @@ module sch_tb;
 
   typedef struct packed {
     logic        sel;
+    logic [2:0]  burst;
     logic [1:0]  trans;
     logic        write;
     logic [2:0]  size;
@@ -1124,7 +1138,7 @@ module sch_tb;
         ahb_hwrite <= addr_req.write;
         ahb_hsize <= addr_req.size;
         ahb_haddr <= addr_req.addr;
-        ahb_hburst <= 3'd0;
+        ahb_hburst <= addr_req.burst;
       end else begin
         idle_count = idle_count + 1;
         ahb_hsel <= 1'b0;
@@ -1142,6 +1156,7 @@ module sch_tb;
                                         input logic [2:0] size);
     ahb_req_t r;
     r.sel = 1'b1;
+    r.burst = 3'd0;
     r.trans = 2'b10;
     r.write = write;
     r.size = size;
@@ -1608,6 +1623,7 @@ module sch_tb;
 
   task automatic reset_in_traffic(input logic core, input logic fabric);
     int   offset_ps;
+    int   first_id;
     int   taken;
     int   first_ready;
     int   count_before;
@@ -1630,6 +1646,11 @@ module sch_tb;
       pulse_core_reset();
     join_none
     #1;
+    if (fabric) begin
+      first_id = ahb_post(make_req(1'b0, REG_STATUS, 32'h0, 3'd2), EXP_ERROR);
+      ahb_wait(first_id);
+      if (ahb_status[first_id % SLOTS] != 1) fail("the access in the first cycle after the fabric reset got no response");
+    end
     wait (rst_n === 1'b1);
     wait_all();
 
@@ -1973,6 +1994,19 @@ module sch_tb;
       if (ahb_waits[n % SLOTS] != 0) fail("wait states on an idle or deselected transfer");
     end
     reg_expect(REG_INEN, 32'h0000_1234, "INEN after idle transfers");
+
+    // an incrementing burst is taken beat by beat
+    for (int n = 0; n < 4; n++) begin
+      r = make_req(1'b0, 16'(4 * n), 32'h0, 3'd2);
+      r.burst = 3'b011;
+      r.trans = (n == 0) ? 2'b10 : 2'b11;
+      id = ahb_post(r, EXP_OKAY);
+    end
+    ahb_wait(id);
+    if (ahb_rdata[(id - 3) % SLOTS] != ID_BASE + ts_w || ahb_rdata[(id - 2) % SLOTS] != 32'h1 ||
+        ahb_rdata[(id - 1) % SLOTS] != 32'h0 || ahb_rdata[id % SLOTS] != 32'h0000_1234) begin
+      fail("INCR4 burst of reads over ID, STATUS, CONTROL and INEN returned other data");
+    end
     reg_write(REG_CONTROL, 32'h0000_0002);
 
     // FLOW writes are refused while the flow is active
@@ -2144,6 +2178,9 @@ module sch_tb;
   task automatic finish_run();
     int total;
     total = errors + xbar_errors + ahb_errors;
+    if (unknown_cycles > 0 || unknown_words > 0) begin
+      $display("%0d cycles with unknown control outputs, %0d dequeue words with unknown bits", unknown_cycles, unknown_words);
+    end
     $display("%0d cycles, %0d dequeue words, %0d register accesses, %0d errors", cycle, deq_total, ahb_next_id, total);
     if (total == 0) begin
       $display("BENCH PASS");

@@ -5,6 +5,7 @@ module sch_tb_ahb_check (
   input  logic        hsel,
   input  logic [1:0]  htrans,
   input  logic        hwrite,
+  input  logic [15:0] haddr,
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata,
@@ -13,6 +14,7 @@ module sch_tb_ahb_check (
 
   logic data_phase;
   logic data_write;
+  logic [15:0] data_addr;
   logic error_first;
   int   hcycle;
 
@@ -20,6 +22,7 @@ module sch_tb_ahb_check (
     errors = 0;
     data_phase = 1'b0;
     data_write = 1'b0;
+    data_addr = '0;
     error_first = 1'b0;
     hcycle = 0;
   end
@@ -52,7 +55,7 @@ module sch_tb_ahb_check (
             fail("ERROR response without its first cycle");
           end
           if (data_phase && hreadyout && !hresp && !data_write && $isunknown(hrdata)) begin
-            fail("unknown hrdata on an OKAY read");
+            fail($sformatf("unknown hrdata on an OKAY read of %h", data_addr));
           end
         end
       end
@@ -60,6 +63,7 @@ module sch_tb_ahb_check (
       if (hreadyout === 1'b1) begin
         data_phase = hsel === 1'b1 && htrans[1] === 1'b1;
         data_write = hwrite;
+        data_addr = haddr;
       end
     end
   end
