@@ -175,11 +175,10 @@ module sch_arb
   end
 
   // grant trees, one per output
-  logic [PORTS-1:0]       first_valid;
-  logic [PORTS-1:0]       eligible;
-  logic [PORTS-1:0]       tree_grant [PORTS];
-  logic [1:0]             grant_prio [PORTS];
-  logic [3:0]             grant_input [PORTS];
+  logic [PORTS-1:0] first_valid;
+  logic [PORTS-1:0] eligible;
+  logic [PORTS-1:0] grant_next [PORTS];
+  logic [1:0]       grant_prio_next [PORTS];
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output
     logic [PORTS-1:0]       tree_valid;
@@ -188,7 +187,6 @@ module sch_arb
     for (genvar i = 0; i < PORTS; i++) begin : g_input
       assign tree_valid[i] = request_valid[i*PORTS + o];
       assign tree_key[i*KEY_W +: KEY_W] = request_key[(i*PORTS + o)*KEY_W +: KEY_W];
-      assign gnt_valid[i*PORTS + o] = tree_grant[o][i];
     end
 
     sch_arb_tree u_tree (
@@ -196,19 +194,64 @@ module sch_arb
       .rst_n              (reset_n),
       .scan_en            (scan_en),
       .stage1_clock_enable(stage1_clock_enable),
-      .grant_clock_enable (grant_clock_enable),
       .req_valid          (tree_valid),
       .req_key            (tree_key),
       .output_masked      (first_valid[o]),
       .eligible           (eligible[o]),
-      .grant              (tree_grant[o]),
-      .grant_prio         (grant_prio[o])
+      .grant_next         (grant_next[o]),
+      .grant_prio_next    (grant_prio_next[o])
+    );
+  end
+
+  // Grant registers, edges 3 and 9. They are banked by input rather than by
+  // tree, so that each bank and its clock gate sit beside that input's pins.
+  for (genvar i = 0; i < PORTS; i++) begin : g_grant
+    logic             grant_clk;
+    logic [PORTS-1:0] grant_q;
+
+    sch_clock_gate u_gate (
+      .clk    (clk),
+      .enable (grant_clock_enable),
+      .scan_en(scan_en),
+      .gclk   (grant_clk)
     );
 
-    always_comb begin
+    always_ff @(posedge grant_clk) begin
+      if (!reset_n) begin
+        grant_q <= '0;
+      end else begin
+        for (int o = 0; o < PORTS; o++) begin
+          grant_q[o] <= grant_next[o][i];
+        end
+      end
+    end
+
+    assign gnt_valid[i*PORTS +: PORTS] = grant_q;
+  end
+
+  // priority of each grant, kept for the match registers
+  logic       prio_clk;
+  logic [1:0] grant_prio [PORTS];
+
+  sch_clock_gate u_prio_gate (
+    .clk    (clk),
+    .enable (grant_clock_enable),
+    .scan_en(scan_en),
+    .gclk   (prio_clk)
+  );
+
+  always_ff @(posedge prio_clk) begin
+    grant_prio <= grant_prio_next;
+  end
+
+  // granted input of each output
+  logic [3:0] grant_input [PORTS];
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
       grant_input[o] = '0;
       for (int i = 0; i < PORTS; i++) begin
-        if (tree_grant[o][i]) begin
+        if (gnt_valid[i*PORTS + o]) begin
           grant_input[o] = grant_input[o] | 4'(i);
         end
       end

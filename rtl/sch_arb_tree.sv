@@ -5,15 +5,14 @@ module sch_arb_tree
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    stage1_clock_enable,
-  input  logic                    grant_clock_enable,
 
   input  logic [PORTS-1:0]        req_valid,
   input  logic [PORTS*KEY_W-1:0]  req_key,
   input  logic                    output_masked,
   input  logic                    eligible,
 
-  output logic [PORTS-1:0]        grant,
-  output logic [1:0]              grant_prio
+  output logic [PORTS-1:0]        grant_next,
+  output logic [1:0]              grant_prio_next
 );
 
   // first stage, four groups of four inputs
@@ -92,9 +91,6 @@ module sch_arb_tree
   assign granted = stage2_found & eligible;
 
   // one-hot grant and its priority
-  logic [PORTS-1:0] grant_next;
-  logic [1:0]       grant_prio_next;
-
   for (genvar g = 0; g < 4; g++) begin : g_decode_group
     for (genvar j = 0; j < 4; j++) begin : g_decode_input
       assign grant_next[g*4 + j] = granted && stage2_pick[g] && stage1_index[g] == j;
@@ -106,28 +102,6 @@ module sch_arb_tree
     for (int g = 0; g < 4; g++) begin
       grant_prio_next = grant_prio_next | ({2{stage2_pick[g]}} & stage1_key[g][KEY_W-1 -: 2]);
     end
-  end
-
-  // grant registers, edges 3 and 9
-  logic grant_clk;
-
-  sch_clock_gate u_grant_gate (
-    .clk    (clk),
-    .enable (grant_clock_enable),
-    .scan_en(scan_en),
-    .gclk   (grant_clk)
-  );
-
-  always_ff @(posedge grant_clk) begin
-    if (!rst_n) begin
-      grant <= '0;
-    end else begin
-      grant <= grant_next;
-    end
-  end
-
-  always_ff @(posedge grant_clk) begin
-    grant_prio <= grant_prio_next;
   end
 
 endmodule
