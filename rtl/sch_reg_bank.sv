@@ -108,7 +108,7 @@ module sch_reg_bank
 
   assign cmd_tile = cmd_index[9:8];
 
-  // register select; the slave passes only mapped, legal transfers
+  // register select, partial since the slave passes only legal transfers
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       sel_id <= cmd_block == 2'd0 && !cmd_index[4] && cmd_index[2:0] == 3'd0;

@@ -51,6 +51,10 @@ module sch_top_unit_tb;
   int errors = 0;
   int checks = 0;
 
+  // registers may start anywhere, so the monitors judge only once the
+  // first reset has acted
+  logic judge = 1'b0;
+
   always #(CLK_HALF_PS) clk = ~clk;
   always #(HCLK_HALF_PS) hclk = ~hclk;
 
@@ -231,7 +235,7 @@ module sch_top_unit_tb;
   int   error_responses = 0;
 
   always @(negedge hclk) begin
-    if (hresetn) begin
+    if (judge && hresetn) begin
       if (ahb_hresp && ahb_hreadyout) begin
         check(last_resp && !last_ready, "second ERROR cycle without the first");
         error_responses++;
@@ -260,7 +264,7 @@ module sch_top_unit_tb;
   int          requests = 0;
 
   always @(negedge hclk) begin
-    if (hresetn && dut.u_reset.slave_rst_n) begin
+    if (judge && hresetn && dut.u_reset.slave_rst_n) begin
       if (dut.xfer_req && !last_req) begin
         check(!dut.u_slave.ack_sync, "request raised while the acknowledge is high");
         requests++;
@@ -288,7 +292,7 @@ module sch_top_unit_tb;
   logic request_seen = 1'b0;
 
   always @(negedge clk) begin
-    if (dut.u_reset.core_rst_n) begin
+    if (judge && dut.u_reset.core_rst_n) begin
       if (dut.xfer_ack && !last_ack) begin
         check(request_seen, "acknowledge raised without a request");
       end
@@ -330,7 +334,7 @@ module sch_top_unit_tb;
                                    dut.u_arb.match_input[o*4 +: 4] & {4{dut.u_arb.match_valid[o]}}};
       end
     end
-    if (dut.u_arb.rst_q && dut.u_arb.phase == 4'd13) begin
+    if (judge && dut.u_arb.rst_q && dut.u_arb.phase == 4'd13) begin
       for (int o = 0; o < PORTS; o++) begin
         if (dut.u_arb.match_valid[o]) begin
           served_model[o*4 + int'(dut.u_arb.match_prio[o*2 +: 2])]++;
@@ -572,6 +576,7 @@ module sch_top_unit_tb;
     #(DRIVE_PS);
     rst_n = 1'b1;
     hresetn = 1'b1;
+    judge = 1'b1;
 
     // an access in the first cycle after the reset, refused until ready
     start_errors = error_responses;
