@@ -132,18 +132,17 @@ def check(design, settings, sizes, classes):
     die_x0, die_y0, die_x1, die_y1 = design["die"]
 
     # core from the rows
+    row_height = int(round(float(settings.get("ROW_HEIGHT", "0.27")) * units))
     row_boxes = []
     for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
-        width, height = sizes.get(site, (None, None)) if site in sizes else (None, None)
-        x, y, count_x, step_x = int(x), int(y), int(count_x), int(step_x)
-        row_boxes.append((x, y, x + count_x * step_x))
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in (x, y, count_x, count_y, step_x, step_y))
+        row_boxes.append((x, y, x + count_x * step_x, y + (count_y - 1) * step_y + row_height))
     if not row_boxes:
         return ["no placement rows"]
     core_x0 = min(b[0] for b in row_boxes)
     core_x1 = max(b[2] for b in row_boxes)
     core_y0 = min(b[1] for b in row_boxes)
-    row_height = int(round(float(settings.get("ROW_HEIGHT", "0.27")) * units))
-    core_y1 = max(b[1] for b in row_boxes) + row_height
+    core_y1 = max(b[3] for b in row_boxes)
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / units ** 2
 
     # utilization
