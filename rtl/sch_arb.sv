@@ -178,6 +178,7 @@ module sch_arb
   logic [PORTS-1:0] first_valid;
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] grant_next [PORTS];
+  logic [3:0]       grant_input_next [PORTS];
   logic [1:0]       grant_prio_next [PORTS];
 
   for (genvar o = 0; o < PORTS; o++) begin : g_output
@@ -199,6 +200,7 @@ module sch_arb
       .output_masked      (first_valid[o]),
       .eligible           (eligible[o]),
       .grant_next         (grant_next[o]),
+      .grant_input_next   (grant_input_next[o]),
       .grant_prio_next    (grant_prio_next[o])
     );
   end
@@ -229,33 +231,23 @@ module sch_arb
     assign gnt_valid[i*PORTS +: PORTS] = grant_q;
   end
 
-  // priority of each grant, kept for the match registers
-  logic       prio_clk;
+  // Granted input and priority of each output, registered with the grants
+  // at the tree roots. The match logic reads these rather than the grant
+  // banks, which sit at the far edges.
+  logic       record_clk;
+  logic [3:0] grant_input [PORTS];
   logic [1:0] grant_prio [PORTS];
 
-  sch_clock_gate u_prio_gate (
+  sch_clock_gate u_record_gate (
     .clk    (clk),
     .enable (grant_clock_enable),
     .scan_en(scan_en),
-    .gclk   (prio_clk)
+    .gclk   (record_clk)
   );
 
-  always_ff @(posedge prio_clk) begin
+  always_ff @(posedge record_clk) begin
+    grant_input <= grant_input_next;
     grant_prio <= grant_prio_next;
-  end
-
-  // granted input of each output
-  logic [3:0] grant_input [PORTS];
-
-  always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      grant_input[o] = '0;
-      for (int i = 0; i < PORTS; i++) begin
-        if (gnt_valid[i*PORTS + o]) begin
-          grant_input[o] = grant_input[o] | 4'(i);
-        end
-      end
-    end
   end
 
   // Iteration-1 matches, held from edge 7 to edge 13. The valid bits also

@@ -12,6 +12,7 @@ module sch_arb_tree
   input  logic                    eligible,
 
   output logic [PORTS-1:0]        grant_next,
+  output logic [3:0]              grant_input_next,
   output logic [1:0]              grant_prio_next
 );
 
@@ -90,16 +91,19 @@ module sch_arb_tree
 
   assign granted = stage2_found & eligible;
 
-  // one-hot grant and its priority
+  // one-hot grant
   for (genvar g = 0; g < 4; g++) begin : g_decode_group
     for (genvar j = 0; j < 4; j++) begin : g_decode_input
       assign grant_next[g*4 + j] = granted && stage2_pick[g] && stage1_index[g] == j;
     end
   end
 
+  // granted input and its priority, for the match registers
   always_comb begin
+    grant_input_next = '0;
     grant_prio_next = '0;
     for (int g = 0; g < 4; g++) begin
+      grant_input_next = grant_input_next | ({4{stage2_pick[g]}} & {2'(g), stage1_index[g]});
       grant_prio_next = grant_prio_next | ({2{stage2_pick[g]}} & stage1_key[g][KEY_W-1 -: 2]);
     end
   end
