@@ -1597,19 +1597,24 @@ module sch_tb;
     cells(4);
   endtask
 
-  // a FLOW write repeated from inside the reset until the core takes it
+  // a FLOW write repeated back to back from inside the reset until the core takes it; one more always waits in
+  // the queue, so the first access after READY follows the last ERROR without a gap
   task automatic poll_flow_write(input int i, input int f, input int value, output int taken_cycle);
-    logic [31:0] rdata;
-    logic        err;
-    int          tries;
+    int id;
+    int next_id;
+    int tries;
+    id = ahb_post(make_req(1'b1, flow_addr(i, f), 32'(value), 3'd2), EXP_AUTO);
     tries = 0;
-    err = 1'b1;
-    while (err && tries < 400) begin
-      reg_access(1'b1, flow_addr(i, f), 32'(value), 3'd2, EXP_AUTO, rdata, err);
+    taken_cycle = -1;
+    while (taken_cycle < 0 && tries < 400) begin
+      next_id = ahb_post(make_req(1'b1, flow_addr(i, f), 32'(value), 3'd2), EXP_AUTO);
+      ahb_wait(id);
+      if (ahb_status[id % SLOTS] == 1 && !ahb_err[id % SLOTS]) taken_cycle = ahb_accept_cycle[id % SLOTS];
+      id = next_id;
       tries = tries + 1;
     end
-    taken_cycle = cycle;
-    if (err) fail("no FLOW write was taken after the core reset");
+    ahb_wait(id);
+    if (taken_cycle < 0) fail("no FLOW write was taken after the core reset");
   endtask
 
   task automatic check_after_core_reset(input int i, input int f, input int value);
@@ -1657,6 +1662,7 @@ module sch_tb;
     // the first accesses come during the walk and get ERROR until READY
     poll_flow_write(3, 9, 32'h27, taken);
     if (taken - core_release_cycle < 128) fail("FLOW write taken before the walks could end");
+    $display("core reset at %.3f ns: first access taken %0d cycles after rst_n rose", core_fall_time, taken - core_release_cycle);
     check_after_core_reset(3, 9, 32'h27);
     expect_no_dequeue(0, 6, "credits disabled after the core reset");
     if (deq_total != count_before) fail("dequeue words after the core reset with credits disabled");
