@@ -60,7 +60,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -123,7 +123,7 @@ $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
 $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 	@echo "picture $*"
 	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
 # the flow through global placement and scan stitching, held to its
 # constraints, macros and supplies, then proved equal to the RTL
@@ -134,6 +134,11 @@ ci-flow: $(BUILD)/$(CI_LEVEL)/6_stitch.odb
 	  || (grep FAIL $(BUILD)/$(CI_LEVEL)/reports/checks.rpt; tail -5 $(BUILD)/$(CI_LEVEL)/logs/checks.log; exit 1)
 	$(call equivalence,$(CI_LEVEL),$(BUILD)/$(CI_LEVEL)/6_stitch.v,$(realpath $(BUILD))/$(CI_LEVEL)/equivalence)
 
+# constraints and taps of each placed level, judged by the sign-off command
+early: place
+	@for level in $(LEVELS); do signoff run -j $(THREADS) signoff/$$level.toml --early $(BUILD)/$$level/7_place.def > $(BUILD)/$$level/logs/early.log 2>&1; \
+	  tail -1 $(BUILD)/$$level/logs/early.log; grep -q "SIGNOFF PARTIAL" $(BUILD)/$$level/logs/early.log || exit 1; done
+
 # placed levels held to their floorplan and scan settings
 check-floorplan: place
 	@for level in $(LEVELS); do python3 scripts/check_floorplan.py $(BUILD)/$$level/7_place.def flow/$$level/settings.env || exit 1; done
@@ -142,3 +147,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+-include flow/sch_top/top.mk

@@ -35,7 +35,25 @@ proc report_stage {stage} {
   report_tns -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
   report_design_area >> $report
+
+  # cells without taps, and the share of SLVT among them
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *WELLTAP* [$master getType]] || [string match *ENDCAP* [$master getType]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set mix [open $report a]
+  puts $mix [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+  close $mix
   report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay max -from [all_registers] -to [all_registers] -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/${stage}_internal.rpt
 }
 
 set block_name $::env(DESIGN_NAME)

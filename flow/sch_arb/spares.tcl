@@ -1,5 +1,6 @@
-# spare cells for revision B at the root of each output's grant tree, where
-# the eligibility term changes; inputs tied low, gates kept by dont_touch.
+# spare cells for revision B beside each output's eligibility register, which
+# feeds the root of its grant tree and holds the term that revision B changes;
+# inputs tied low, gates kept by dont_touch.
 # The spare flops stay free, since the tree builder stops at a dont_touch flop.
 set block [ord::get_db_block]
 set spare_gates {NAND2x1 NOR2x1 AOI21x1 OAI21x1 AND2x2 OR2x2 INVx1 INVx1}
@@ -10,7 +11,7 @@ for {set output 0} {$output < 16} {incr output} {
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
-    if {[regexp "^g_output\\\\?\\\[$output\\\\?\\\]\\.u_tree\\.grant" [$inst getName]]} {
+    if {[regexp "^eligible\\\\?\\\[$output\\\\?\\\]" [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend xs $x
       lappend ys $y
