@@ -805,7 +805,9 @@ module sch_top_unit_tb;
     end
 
     // slave reset alone after the request went out: the write still lands
-    // and its late acknowledge is dropped
+    // and its late acknowledge is dropped. INEN differs from the late
+    // answer, so a read that took that answer would show it.
+    write_ok(ADDR_INEN, 32'h0000_00C3);
     force dut.u_tile1.u_tile.valid_q = 1'b0;
     fork
       begin
@@ -843,10 +845,10 @@ module sch_top_unit_tb;
     held_cycles = 0;
     run_batch();
     check(held_cycles > 0, "the access after the slave reset did not start in the reset");
-    check(!batch[0].error && batch[0].rdata == 32'h0, "access in the first cycle after the slave reset");
+    check(!batch[0].error && batch[0].rdata == 32'h0000_00C3, "access in the first cycle after the slave reset");
     check(ahb_hreadyout && !ahb_hresp, "slave not idle after its reset");
     expect_read(ADDR_FLOW + 16'(5 * 256 + 20 * 4), 32'h19);
-    expect_read(ADDR_INEN, 32'h0);
+    expect_read(ADDR_INEN, 32'h0000_00C3);
 
     // served-count unit on its own
     test_count_unit();
