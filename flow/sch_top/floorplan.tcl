@@ -1,0 +1,332 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+read_technology
+read_verilog $::env(NETLIST)
+link_design $block_name
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc tie_driven {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the outer tile of an arm is the one whose feedthrough inputs are tied off
+proc arm_tiles {master} {
+  lassign [instances_of $master] first second
+  if {[tie_driven [$second findITerm {ft_req_valid_in[0]}]]} {
+    return [list $second $first]
+  }
+  return [list $first $second]
+}
+
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# placement grid of a block in dbu: its origin keeps the rows and the tracks
+# of the layers that its signal pins use, so its pins meet the top's tracks
+proc block_grid {master {skip {}}} {
+  set grid_x [$::site getWidth]
+  set grid_y [$::site getHeight]
+  set layers {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $layers] {
+    if {$name in $skip} {
+      continue
+    }
+    set layer [$::tech findLayer $name]
+    set pitch [$layer getPitch]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set grid_x [expr {$grid_x / [gcd $grid_x $pitch] * $pitch}]
+    } else {
+      set grid_y [expr {$grid_y / [gcd $grid_y $pitch] * $pitch}]
+    }
+  }
+  return [list $grid_x $grid_y]
+}
+
+proc snap_down {value grid} {
+  return [expr {int(floor(double($value) / $grid)) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {int(ceil(double($value) / $grid)) * $grid}]
+}
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc place_block {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL" && $site ne ""} {
+    break
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# partitions: two tiles in each arm, outer first, and the arbiter
+lassign [arm_tiles sch_tile_w] tile_0 tile_1
+lassign [arm_tiles sch_tile_s] tile_3 tile_2
+set arbiter [lindex [instances_of sch_arb] 0]
+set count_ram [lindex [instances_of fakeregfile_128x64] 0]
+
+set west_master [$tile_0 getMaster]
+set south_master [$tile_3 getMaster]
+set arbiter_master [$arbiter getMaster]
+lassign [list [$west_master getWidth] [$west_master getHeight]] west_width west_height
+lassign [list [$south_master getWidth] [$south_master getHeight]] south_width south_height
+lassign [list [$arbiter_master getWidth] [$arbiter_master getHeight]] arbiter_width arbiter_height
+# M6 tracks come round with the rows only every 8.64 um: the south tiles and
+# the arbiter, which have M6 pins, share one phase of M6, and the top's M6
+# tracks are laid at that phase
+set m6_pitch [[$tech findLayer M6] getPitch]
+lassign [block_grid $west_master] west_grid_x west_grid_y
+lassign [block_grid $south_master M6] south_grid_x south_grid_y
+lassign [block_grid $arbiter_master M6] arbiter_grid_x arbiter_grid_y
+set m6_period [expr {$south_grid_y / [gcd $south_grid_y $m6_pitch] * $m6_pitch}]
+
+set port_strip [um $::env(PORT_STRIP)]
+set inner_strip [um $::env(INNER_STRIP)]
+set end_strip [um $::env(END_STRIP)]
+set channel [um $::env(CHANNEL)]
+
+# arms: port strip, tile, inner strip across each arm; the notch's inner
+# corner lies where the two inner strips end
+set west_x [snap_up $port_strip $west_grid_x]
+set notch_x [snap_up [expr {$west_x + $west_width + $inner_strip}] $site_width]
+set south_y [snap_up $port_strip $south_grid_y]
+set notch_y [snap_up [expr {$south_y + $south_height + $inner_strip}] $row_height]
+
+# arbiter at the inner corner, tiles outward from it at most a channel apart
+set arbiter_x [snap_down [expr {$notch_x - $arbiter_width}] $arbiter_grid_x]
+set arbiter_y [expr {$south_y + [snap_down [expr {$notch_y - $arbiter_height - $south_y}] $m6_period]}]
+set tile_1_y [snap_down [expr {$arbiter_y + $arbiter_height + $channel}] $west_grid_y]
+set tile_0_y [snap_down [expr {$tile_1_y + $west_height + $channel}] $west_grid_y]
+set tile_2_x [snap_down [expr {$arbiter_x + $arbiter_width + $channel}] $south_grid_x]
+set tile_3_x [snap_down [expr {$tile_2_x + $south_width + $channel}] $south_grid_x]
+
+# square bounding box, end strips beyond the outer tiles
+set corner_grid [expr {$site_width / [gcd $site_width $row_height] * $row_height}]
+set side [snap_up [expr {max($tile_0_y + $west_height, $tile_3_x + $south_width) + $end_strip}] $corner_grid]
+
+# the core leaves one row free along the die's horizontal edges, whose rails
+# would otherwise lie on the edge and be cut off at the notch
+set outline [list 0 0 $side 0 $side $notch_y $notch_x $notch_y $notch_x $side 0 $side]
+set core [list 0 $row_height $side $row_height $side [expr {$notch_y - $row_height}] \
+  $notch_x [expr {$notch_y - $row_height}] $notch_x [expr {$side - $row_height}] 0 [expr {$side - $row_height}]]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [lmap value $outline { expr {double($value) / $dbu} }] \
+  -core_area [lmap value $core { expr {double($value) / $dbu} }]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin
+odb::dbTrackGrid_destroy $m6_grid
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr {double($m6_origin + $south_y % $m6_pitch) / $dbu}] \
+  -y_pitch [expr {double($m6_pitch) / $dbu}]
+
+place_block $tile_0 $west_x $tile_0_y R0
+place_block $tile_1 $west_x $tile_1_y R0
+place_block $tile_2 $tile_2_x $south_y R0
+place_block $tile_3 $tile_3_x $south_y R0
+place_block $arbiter $arbiter_x $arbiter_y R0
+
+# count RAM in the middle of the band south-west of the arbiter, mirrored so
+# that its pins face the logic toward the corner
+set ram_master [$count_ram getMaster]
+lassign [block_grid $ram_master] ram_grid_x ram_grid_y
+set ram_x [snap_down [expr {($arbiter_x - [$ram_master getWidth]) / 2}] $ram_grid_x]
+set ram_y [snap_down [expr {($arbiter_y - [$ram_master getHeight]) / 2}] $ram_grid_y]
+place_block $count_ram $ram_x $ram_y MY
+
+# ingress pins straight across the port strip from the tile pins they feed,
+# on the same layer and track
+proc partition_pin {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+foreach port [concat [ports_matching enq_*] [ports_matching deq_*]] {
+  set iterm [partition_pin $port]
+  set box [$iterm getBBox]
+  set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+  if {[[[$iterm getInst] getMaster] getName] eq "sch_tile_w"} {
+    set location [list 0 [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  } else {
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu} ] 0]
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+# notch pins stand back from the edge, since the router takes the notch for
+# an obstruction and a pin that touches it breaks the metal spacing
+proc notch_pin {port layer x y} {
+  set layer [$::tech findLayer $layer]
+  set track [[ord::get_db_block] findTrackGrid $layer]
+  set length [um $::env(NOTCH_PIN_LENGTH)]
+  set back [expr {[um $::env(NOTCH_PIN_SETBACK)] + $length / 2}]
+  set width [$layer getWidth]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set y [lindex [$track getGridY] [lsearch -bisect -integer [$track getGridY] $y]]
+    set x [expr {$x - $back}]
+    set size [list $length $width]
+  } else {
+    set x [lindex [$track getGridX] [lsearch -bisect -integer [$track getGridX] $x]]
+    set y [expr {$y - $back}]
+    set size [list $width $length]
+  }
+  place_pin -pin_name $port -layer [$layer getName] -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -pin_size [lmap value $size { expr {double($value) / $::dbu} }]
+}
+
+# clock and reset at the inner corner, then the credits and crossbar selects
+# of outputs 0 to 7 up the notch's west edge and of outputs 8 to 15 along its
+# south edge
+set pitch [um $::env(NOTCH_PIN_PITCH)]
+notch_pin clk M4 $notch_x [expr {$notch_y + [um 1.0]}]
+notch_pin rst_n M5 [expr {$notch_x + [um 1.0]}] $notch_y
+set offset [um 2.0]
+for {set output 0} {$output < 16} {incr output} {
+  set ports [list "egr_credit\[$output\]"]
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend ports "xbar_sel\[[expr {5 * $output + $bit}]\]"
+  }
+  if {$output == 8} {
+    set offset [um 2.0]
+  }
+  foreach port $ports {
+    if {$output < 8} {
+      notch_pin $port M4 $notch_x [expr {$notch_y + $offset}]
+    } else {
+      notch_pin $port M5 [expr {$notch_x + $offset}] $notch_y
+    }
+    incr offset $pitch
+  }
+}
+
+# AHB-Lite on the north edge of the west arm, at the end strip's east end
+# beside the inner strip, where the slave's crossing leaves for the corner
+set bus_ports {}
+foreach name {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hready ahb_haddr ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp} {
+  set bits [ports_matching "$name\\\[*"]
+  if {[llength $bits] == 0} {
+    set bits [list $name]
+  }
+  set bus_ports [concat $bus_ports $bits]
+}
+set half [expr {[llength $bus_ports] / 2}]
+set bus_ports [concat [lrange $bus_ports 0 [expr {$half - 1}]] hclk hresetn [lrange $bus_ports $half end]]
+set bus_pitch $::env(BUS_PIN_PITCH)
+set bus_start [expr {double($notch_x) / $dbu - 2.0 - [llength $bus_ports] * $bus_pitch}]
+edge_pins $bus_ports north M5 $bus_start $bus_pitch
+
+# test pins on the outer west edge at the channel between tiles 0 and 1
+set scan_ports [list scan_en test_mode]
+for {set chain 0} {$chain < [llength [ports_matching scan_in*]]} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set scan_pitch $::env(SCAN_PIN_PITCH)
+set channel_middle [expr {double($tile_1_y + $west_height + $tile_0_y) / 2 / $dbu}]
+edge_pins $scan_ports west M4 [expr {$channel_middle - [llength $scan_ports] * $scan_pitch / 2}] $scan_pitch
+
+# taps, with the rows cut round the blocks
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y) \
+  -row_min_width $::env(ROW_MIN_WIDTH)
+
+# one tie cell for each tied input, next to it: tile 0's and tile 3's
+# feedthrough inputs get theirs in the end strips
+set tie_masters {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    dict set tie_masters [[$inst getMaster] getName] 1
+  }
+}
+foreach master [dict keys $tie_masters] {
+  foreach mterm [[$db findMaster $master] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      repair_tie_fanout -separation $::env(TIE_SEPARATION) $master/[$mterm getName]
+    }
+  }
+}
+
+# a buffer on every switching port, between its pin and the block or logic
+# behind it
+buffer_ports
+
+# derived sizes
+set report [open $::env(REPORTS_DIR)/2_floorplan_area.rpt w]
+proc report_size {report label value} {
+  puts $report [format "%-34s %9.3f" $label [expr {double($value) / $::dbu}]]
+}
+report_size $report "bounding box side" $side
+report_size $report "notch inner corner x" $notch_x
+report_size $report "notch inner corner y" $notch_y
+report_size $report "west arm width" $notch_x
+report_size $report "south arm height" $notch_y
+report_size $report "west port strip" $west_x
+report_size $report "west inner strip" [expr {$notch_x - $west_x - $west_width}]
+report_size $report "north end strip" [expr {$side - $tile_0_y - $west_height}]
+report_size $report "west channel (tile 0 to tile 1)" [expr {$tile_0_y - $tile_1_y - $west_height}]
+report_size $report "arbiter to tile 1" [expr {$tile_1_y - $arbiter_y - $arbiter_height}]
+report_size $report "south port strip" $south_y
+report_size $report "south inner strip" [expr {$notch_y - $south_y - $south_height}]
+report_size $report "east end strip" [expr {$side - $tile_3_x - $south_width}]
+report_size $report "south channel (tile 2 to tile 3)" [expr {$tile_3_x - $tile_2_x - $south_width}]
+report_size $report "arbiter to tile 2" [expr {$tile_2_x - $arbiter_x - $arbiter_width}]
+report_size $report "band west of the arbiter" $arbiter_x
+report_size $report "band south of the arbiter" $arbiter_y
+set die_area [expr {double($side) * $side - double($side - $notch_x) * ($side - $notch_y)}]
+puts $report [format "%-34s %9.1f" "die area (um2)" [expr {$die_area / $dbu / $dbu}]]
+foreach inst [list $tile_0 $tile_1 $tile_2 $tile_3 $arbiter $count_ram] {
+  lassign [$inst getLocation] x y
+  puts $report [format "%-10s %-20s at %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $report
+
+save_stage 2_floorplan

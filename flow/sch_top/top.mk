@@ -1,0 +1,112 @@
+# sch_top: synthesis with the partitions as black boxes, their views, and the
+# layout of the L through placement
+
+TOP_BUILD := $(BUILD)/sch_top
+TOP_PARTITIONS := sch_tile_w sch_tile_s sch_arb
+TOP_MACROS := fakeregfile_128x64
+FF_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+
+# the top's own units: every RTL file that no partition reads, after the
+# package, and the clock gate wrapper, which the partitions share
+RTL_sch_top := rtl/sch_pkg.sv rtl/sch_clock_gate.sv \
+  $(filter-out $(foreach l,$(TOP_PARTITIONS),$(RTL_$(l))),$(sort $(wildcard rtl/*.sv)))
+
+# partitions: the latest database of each, its floorplan until it is placed
+$(foreach l,$(TOP_PARTITIONS),$(eval PARTITION_DB_$(l) := $(or \
+  $(lastword $(wildcard $(BUILD)/$(l)/2_floorplan.odb $(BUILD)/$(l)/3_pdn.odb $(BUILD)/$(l)/7_place.odb)),$(BUILD)/$(l)/2_floorplan.odb)))
+PARTITION_SDC_sch_tile_w := constraints/sch_tile_func.sdc
+PARTITION_SDC_sch_tile_s := constraints/sch_tile_func.sdc
+PARTITION_SDC_sch_arb := constraints/sch_arb_func.sdc
+
+TOP_VIEW_LEFS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l).lef)
+TOP_VIEW_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_ss.lib)
+TOP_VIEW_FAST_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_ff.lib)
+MACRO_LIBS_sch_top := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(TOP_VIEW_LIBS)
+MACRO_LEFS_sch_top := $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_VIEW_LEFS)
+SDC_FUNC_sch_top := constraints/sch_top_func.sdc
+SDC_SHIFT_sch_top := constraints/sch_top_shift.sdc
+TOP_SETTINGS := $(shell grep "=" flow/sch_top/settings.env | grep -v "^\#")
+
+include tools/top.mk
+
+top_env = DESIGN_NAME=sch_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+  TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" LIB_FILES="$(LIB_FILES)" \
+  ADDITIONAL_LEFS="$(MACRO_LEFS_sch_top)" ADDITIONAL_LIBS="$(MACRO_LIBS_sch_top)" \
+  SDC_FILE=$(SDC_FUNC_sch_top) NETLIST=$(TOP_BUILD)/1_synth.v \
+  RESULTS_DIR=$(TOP_BUILD) REPORTS_DIR=$(TOP_BUILD)/reports \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+
+.PHONY: sch_top-views sch_top-synth sch_top-floorplan sch_top-global-place sch_top-place sch_top-flat-timing
+
+sch_top-views: $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS)
+sch_top-synth: $(TOP_BUILD)/1_synth.v
+sch_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+sch_top-global-place: $(TOP_BUILD)/5_global_place.odb
+sch_top-place: $(TOP_BUILD)/7_place.odb runs/sch_top_place.png
+
+# partition views, from each partition's constraints without the driving
+# cells, which a view would otherwise count into every arc; a view is made
+# again when the hash of the partition's database changes, and the
+# partition's own stages are never run from here
+define top_partition_views
+$(TOP_BUILD)/views/$(1).sdc: $(PARTITION_SDC_$(1))
+	@mkdir -p $$(dir $$@)
+	grep -v "set_driving_cell" $$< > $$@
+
+$(TOP_BUILD)/views/$(1).inputs: FORCE
+	$$(call stamp,$(PARTITION_DB_$(1)) flow/sch_top/partition_view.tcl,$(LIB_FILES) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/views/$(1).lef $(TOP_BUILD)/views/$(1)_ss.lib &: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
+	$$(call partition_view,$(1),ss,$(LIB_FILES),$(TOP_BUILD)/views/$(1).lef)
+
+$(TOP_BUILD)/views/$(1)_ff.lib: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
+	$$(call partition_view,$(1),ff,$(FF_LIB_FILES),)
+endef
+$(foreach l,$(TOP_PARTITIONS),$(eval $(call top_partition_views,$(l))))
+
+# synthesis
+$(TOP_BUILD)/1_synth.inputs: FORCE
+	$(call stamp,$(RTL_sch_top) $(SDC_FUNC_sch_top) tools/synth.tcl $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS),$(SYNTH_DONT_USE) $(LIB_FILES) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
+	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
+	$(call synthesize,sch_top,$(TOP_BUILD)/synth)
+	cp $(TOP_BUILD)/synth/netlist.v $@
+
+# layout stages
+TOP_COMMON := flow/setup.tcl flow/pins.tcl flow/sch_top/settings.env
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_COMMON) flow/sch_top/floorplan.tcl $(SDC_FUNC_sch_top)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(call top_stage,floorplan,flow/sch_top/floorplan.tcl)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/sch_top/pdn.tcl
+	$(call top_stage,pdn,flow/sch_top/pdn.tcl)
+
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/scan_swap.tcl
+	$(call top_stage,scan_swap,flow/scan_swap.tcl)
+
+$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/global_place.tcl
+	$(call top_stage,global_place,flow/global_place.tcl)
+
+$(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global_place.odb flow/sch_top/scan_stitch.tcl
+	$(call top_stage,scan_stitch,flow/sch_top/scan_stitch.tcl)
+
+$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/detail_place.tcl
+	$(call top_stage,detail_place,flow/detail_place.tcl)
+
+runs/sch_top_place.png: $(TOP_BUILD)/7_place.odb flow/sch_top/picture.tcl
+	@echo "picture sch_top"
+	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/sch_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# flat timing across the levels at both corners and in both modes
+flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
+  FAST_LIB_FILES="$(FF_LIB_FILES)" \
+  LEVEL_MACRO_LIBS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LIBS_$(l))) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib))" \
+  LEVEL_MACRO_LEFS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LEFS_$(l))) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef))" \
+  SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(TOP_BUILD)/reports/flat_timing.rpt
+
+sch_top-flat-timing: $(TOP_BUILD)/7_place.odb
+	$(call flat_timing,$(TOP_BUILD)/logs/flat_timing.log)
