@@ -25,14 +25,15 @@ Parameters
 ========  =====  ==============================================================
 Name      Value  Meaning
 ========  =====  ==============================================================
-TS_W      10     width of the last-service timestamp and of the age rank
-KEY_W     12     width of a request key, 2 + TS_W
-M         1024   timestamp range, 2 to the power TS_W
+TS_W      8      width of the last-service timestamp and of the age rank
+KEY_W     10     width of a request key, 2 + TS_W
+M         256    timestamp range, 2 to the power TS_W
 ========  =====  ==============================================================
 
 TS_W may lie between 8 and 12. It changes the request bus, the trees and the
 flow word, and never the cycle schedule or the throughput. Its value is set
-from the cell counts of the first synthesis (see Sizing).
+from the cell counts of the first synthesis (see Sizing). At TS_W = 8 a
+nominee reaches the least rank of its priority after 255 cell times (4.8 us).
 
 Queueing model
 ==============
@@ -484,3 +485,33 @@ hclk logic, twelve at the top. Clock gates are ASAP7 ICG cells behind
 ``sch_clock_gate``, with the test enable on ``scan_en``. In ``test_mode`` the
 memories are held idle (chip enable low), so scan capture cannot change their
 words.
+
+Sizing
+======
+
+The timestamp width was chosen from measured cell counts. At TS_W = 10 the
+placed levels held 23,130 cells in sch_tile_w, 23,183 in sch_tile_s, 21,497 in
+sch_arb and 13,646 in sch_top, 127,769 in all (taps and fill not counted),
+against the plan's 114,000. Synthesis at each width gave:
+
+=====  ===============  ==============
+TS_W   sch_tile cells   sch_arb cells
+=====  ===============  ==============
+8      20,933           18,640
+9      21,746           19,786
+10     22,405           20,993
+11     23,078           22,216
+12     23,761           23,639
+=====  ===============  ==============
+
+TS_W = 8 brings the placed total nearest 114,000, at about 118,000. The total
+stays about 4% above the plan at the narrowest width, so the planned sizes are
+corrected to the measured ones: about 21,700 cells per tile, because the
+descriptor map and the refresh pipeline of each input take more than the
+plan's estimate, about 19,200 in the arbiter, since its 4:1 selects compare
+all six pairs at once to fit the cycle, and about 12,000 at the top, where the
+repeaters of the bus (about 7,000 buffers over the arms) and the 1,832 tie
+cells of the unused feedthrough inputs come on top of 4,200 cells of logic.
+The request bus at TS_W = 8 is 2,816 bits (valid and 10-bit key for each input
+and output), and the whole bus 3,152 bits, 788 per tile.
+

@@ -1,7 +1,7 @@
 package sch_pkg;
 
   // sizing
-  localparam int TS_W = 10;
+  localparam int TS_W = 8;
   localparam int KEY_W = 2 + TS_W;
   localparam int PORTS = 16;
   localparam int TILES = 4;
