@@ -56,7 +56,9 @@ Keys and ranks
 --------------
 
 The cell-time count n counts cell times from the first cell start after the
-core reset, starting at 0. Each partition keeps it modulo M as ``ct``.
+core reset, starting at 0. Each partition keeps it modulo M as ``ct``. The
+tile steps its counter at edge 15, so the timestamps written in phases 0 to 14
+of cell time n hold n, and the request load at the next edge 0 sees n + 1.
 
 The key of a request is ``{priority, rank}``, and the least key wins. With
 ``age = (ct - ts) mod M``:
@@ -240,7 +242,10 @@ At edges 0 and 6 the request registers of input i load, for each output o:
 * ``req_key = {priority, rank}`` from the nominee and the current ct.
 
 An input is reserved for the cell time when ``deq_ready`` was high in phase 15
-of the previous cell time (the value sampled at edge 0). An input is matched in
+of the previous cell time (the value sampled at edge 0). The input enable is
+sampled at the same edge and serves both iterations. ``deq_ready`` reaches the
+request-valid registers of its input through one gate, since it is sampled at
+the edge at which the requests load. An input is matched in
 iteration 2 when it accepted in iteration 1 (accept register at edge 5). The
 input enables come from the register bank.
 
@@ -297,8 +302,10 @@ Configuration port
 ------------------
 
 The top sends one flow access at a time on ``cfg_valid`` with ``cfg_write``,
-``cfg_input``, ``cfg_flow`` and ``cfg_wdata`` held until ``cfg_ready``. The tile
-reads the flow word at the next edge 7 and, for a write to an idle flow, writes
+``cfg_input``, ``cfg_flow`` and ``cfg_wdata`` held until ``cfg_ready``, and
+drops ``cfg_valid`` before the next edge 7. The tile registers the port, so an
+access is taken at edge 7 when ``cfg_valid`` was high in phase 5. The tile
+reads the flow word at that edge 7 and, for a write to an idle flow, writes
 output (``cfg_wdata[3:0]``) and priority (``cfg_wdata[5:4]``) at edge 8. A write
 to an active flow leaves the word unchanged and sets ``cfg_error``. ``cfg_ready``
 is a one-cycle pulse at edge 9 with ``cfg_rdata`` = {active, priority, output}
@@ -314,7 +321,9 @@ The memories keep their words through a reset and a scan shift, and come up
 undefined. After every core reset each input writes zero to its 64 flow words
 and 64 list words, one flow and one list word an edge, in 64 cycles. The
 registers (nominees, maps, pipelines) are cleared by the reset itself. The
-tile raises ``cfg_init_done`` when all four inputs have ended the walk.
+tile raises ``cfg_init_done`` when all four inputs have ended the walk, 65
+cycles after ``rst_n`` rises at the tile's pin. Nothing else runs before the
+first cell start after the reset.
 ``enq_ready`` stays low and configuration accesses wait until then.
 
 Feedthrough
@@ -362,8 +371,17 @@ serves both iterations of the cell time. A pulse on ``egr_credit`` in phase k
 of one cell time is in the counter from phase k + 2, so pulses up to phase 14
 count for the next cell time's eligibility.
 
+A load by register write wins over a pulse and a debit at the same edge, and
+the pulse is lost without setting the overflow bit. A pulse and a debit at 255
+leave 255 and set nothing. The configuration port answers in two cycles: if
+``cfg_valid`` rises in cycle c, ``cfg_ready`` and ``cfg_rdata`` appear in cycle
+c + 2, and a load lands at the same edge. An access is taken on each rising
+edge of the registered ``cfg_valid``. An overflow clear and a new overflow at
+the same edge leave the bit set.
+
 Revision B changes the eligibility term only: an output that was matched in
-the previous cell time needs ``count >= 2``.
+the previous cell time needs ``count >= 2``. The match registers still hold the
+previous cell time's matching at edge 1, so the change needs no new register.
 
 Matching
 --------
@@ -372,6 +390,9 @@ The accept capture registers load at edges 6 and 12. At edge 13 the match
 registers load, for each output, the input that accepted it in either
 iteration and the priority of that request's key, and the credits of the
 matched outputs are debited. The match registers hold until the next edge 13.
+An unmatched output reads input 0 and priority 0 with its valid bit low. The
+arbiter's phase counter waits at 15 until the first cell start, so no bank
+loads before the first cell time.
 
 Top
 ===
@@ -400,10 +421,10 @@ in all. Bits 3:0 of each counter are kept in registers, and bits 63:4 in word
 used: the macro is the smallest two-port register file of the platform that
 holds 64 words of 64 bits.
 
-At edge 14 the low bits of each matched pair increment. A pair whose low bits
-wrap sets its pending-carry bit. A carry engine takes one pending pair at a
-time, reads its RAM word, writes it back plus one and then clears the pending
-bit. A pair carries at most once in 16 cell times and the engine retires at
+The top captures the matching at edge 14, and the low bits of each matched
+pair increment at edge 15, one register after the capture. A pair whose low bits
+wrap sets its pending-carry bit. A carry engine takes the lowest pending pair, reads its RAM word, writes it
+back plus one and then clears the pending bit, in 3 cycles a carry. A pair carries at most once in 16 cell times and the engine retires at
 least one carry every 3 cycles, so a pending bit is always clear before the
 pair's next carry.
 
@@ -428,6 +449,12 @@ error flag held stable, the slave drops the request and the core side drops the
 acknowledge. The request and acknowledge cross through ``sch_sync``. The slave
 raises a new request only while the synchronized acknowledge is low.
 
+A transfer that starts in the cycles in which the slave's own reset is still
+being released (up to 3 hclk cycles after ``hresetn`` rises) is held in its
+data phase and taken when the slave leaves reset. A busy flag of the core side,
+synchronized into hclk, keeps the slave from raising a new request while a
+transfer taken before a slave reset is still being performed.
+
 The core side is ready when the core reset has ended and every initialization
 walk (four tiles and the count RAM) has ended. The ready flag is synchronized
 into hclk. While it is low, the slave answers every transfer with an ERROR
@@ -443,7 +470,8 @@ asynchronous at its top port and synchronized in its own domain by
 partition through one top register and is registered once more at the
 partition's boundary. It is also synchronized into hclk for the slave. In
 ``test_mode`` the synchronizers are bypassed and the ports drive the resets
-directly.
+directly. The top's own core logic sees the core reset through two registers,
+the same depth as the partitions.
 
 ==============  ========================================  ===================================================
 Reset           Minimum length                            Effect
@@ -483,8 +511,8 @@ Every flop is a scan flop. Chains are per partition and per clock domain: two
 in each tile, two in the arbiter, one in the top's clk logic and one in its
 hclk logic, twelve at the top. Clock gates are ASAP7 ICG cells behind
 ``sch_clock_gate``, with the test enable on ``scan_en``. In ``test_mode`` the
-memories are held idle (chip enable low), so scan capture cannot change their
-words.
+memories are held idle (chip enable low, and both enables of the count RAM
+low), so scan capture cannot change their words.
 
 Sizing
 ======
