@@ -5,6 +5,7 @@ TOP_BUILD := $(BUILD)/sch_top
 TOP_PARTITIONS := sch_tile_w sch_tile_s sch_arb
 TOP_MACROS := fakeregfile_128x64
 FF_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+TT_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
 
 # the top's own units: every RTL file that no partition reads, after the
 # package, and the clock gate wrapper, which the partitions share
@@ -21,6 +22,7 @@ PARTITION_SDC_sch_arb := constraints/sch_arb_func.sdc
 TOP_VIEW_LEFS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l).lef)
 TOP_VIEW_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_ss.lib)
 TOP_VIEW_FAST_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_ff.lib)
+TOP_VIEW_TYPICAL_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_tt.lib)
 MACRO_LIBS_sch_top := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(TOP_VIEW_LIBS)
 MACRO_LEFS_sch_top := $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_VIEW_LEFS)
 SDC_FUNC_sch_top := constraints/sch_top_func.sdc
@@ -39,11 +41,11 @@ top_env = DESIGN_NAME=sch_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
 
 .PHONY: sch_top-views sch_top-synth sch_top-floorplan sch_top-global-place sch_top-place sch_top-flat-timing
 
-sch_top-views: $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS)
+sch_top-views: $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS)
 sch_top-synth: $(TOP_BUILD)/1_synth.v
 sch_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 sch_top-global-place: $(TOP_BUILD)/5_global_place.odb
-sch_top-place: $(TOP_BUILD)/7_place.odb runs/sch_top_place.png
+sch_top-place: $(TOP_BUILD)/7_place.odb runs/sch_top_place.png sch_top-views
 
 # partition views, from each partition's constraints without the driving
 # cells, which a view would otherwise count into every arc; a view is made
@@ -62,6 +64,9 @@ $(TOP_BUILD)/views/$(1).lef $(TOP_BUILD)/views/$(1)_ss.lib &: $(TOP_BUILD)/views
 
 $(TOP_BUILD)/views/$(1)_ff.lib: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
 	$$(call partition_view,$(1),ff,$(FF_LIB_FILES),)
+
+$(TOP_BUILD)/views/$(1)_tt.lib: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
+	$$(call partition_view,$(1),tt,$(TT_LIB_FILES),)
 endef
 $(foreach l,$(TOP_PARTITIONS),$(eval $(call top_partition_views,$(l))))
 
@@ -106,7 +111,8 @@ flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
   FAST_LIB_FILES="$(FF_LIB_FILES)" \
   LEVEL_MACRO_LIBS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LIBS_$(l))) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib))" \
   LEVEL_MACRO_LEFS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LEFS_$(l))) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef))" \
-  SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(TOP_BUILD)/reports/flat_timing.rpt
+  SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(FLAT_REPORT)
+FLAT_REPORT := $(TOP_BUILD)/reports/flat_timing.rpt
 
 sch_top-flat-timing: $(TOP_BUILD)/7_place.odb
 	$(call flat_timing,$(TOP_BUILD)/logs/flat_timing.log)
