@@ -21,9 +21,17 @@ define partition_view
 	  > $(TOP_BUILD)/views/$(1)_$(2).log 2>&1 || (tail -20 $(TOP_BUILD)/views/$(1)_$(2).log; exit 1)
 endef
 
-# flat timing over the placed levels: $(1) log
+# flat timing over the placed levels: each level's parasitics, then every
+# corner and mode in a session of its own; $(1) log
 define flat_timing
 	@echo "flat timing"
-	@env $(flat_env) $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl > $(1) 2>&1 \
-	  || (tail -20 $(1); exit 1)
+	@rm -f $(1) $(FLAT_REPORT)
+	@for level in $(TOP_PARTITIONS) sch_top; do \
+	  env $(flat_env) FLAT_STEP=parasitics FLAT_LEVEL=$$level \
+	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }; \
+	done
+	@for corner in ss ff; do for mode in func shift; do \
+	  env $(flat_env) FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }; \
+	done; done
 endef
