@@ -60,7 +60,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place congestion ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -72,6 +72,7 @@ place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/7_place.odb)
 $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
 $(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/7_place.odb $(BUILD)/$(l)/7_place.png))
+congestion: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_congestion.rpt)
 
 # synthesis
 $(BUILD)/%/1_synth.inputs: FORCE
@@ -118,6 +119,10 @@ $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.inputs
 
 $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
 	$(call layout_stage,$*,detail_place)
+
+$(BUILD)/%/reports/7_place_congestion.rpt: $(BUILD)/%/7_place.odb flow/congestion.tcl
+	$(call layout_stage,$*,congestion)
+	@cp $(BUILD)/$*/logs/congestion.log $@
 
 # layout picture of a placed level
 $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl

@@ -5,6 +5,6 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # cells and pins only: the supply grid would hide them
-save_image -width 1000 \
+save_image -width 600 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

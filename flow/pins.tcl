@@ -94,13 +94,14 @@ proc place_memory {inst x y orientation} {
 # feedthrough partner half a slot along the same edge, and the far partner
 # straight across on the far edge, where it meets the next tile's own pin
 proc bus_slots {inputs} {
+  set key_width [expr {[llength [ports_matching req_key*]] / [llength [ports_matching req_valid*]]}]
   set slots {}
   foreach input $inputs {
     for {set output 0} {$output < 16} {incr output} {
       set request [expr {16 * $input + $output}]
       lappend slots [list req_valid ft_req_valid_out ft_req_valid_in $request]
-      for {set bit 0} {$bit < 12} {incr bit} {
-        lappend slots [list req_key ft_req_key_out ft_req_key_in [expr {12 * $request + $bit}]]
+      for {set bit 0} {$bit < $key_width} {incr bit} {
+        lappend slots [list req_key ft_req_key_out ft_req_key_in [expr {$key_width * $request + $bit}]]
       }
       lappend slots [list gnt_valid ft_gnt_valid_in ft_gnt_valid_out $request]
     }

@@ -25,6 +25,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+  # the chain is turned to end at the flop nearest its scan output, which in
+  # functional mode is a port path with the bus budget; the one long hop that
+  # this leaves in the middle of the chain is timed at the shift period only
+  set pin_box [$scan_out getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  set nearest 0
+  set best -1
+  set index 0
+  foreach member $members {
+    lassign [[lindex $member 2] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  set members [concat [lrange $members [expr {$nearest + 1}] end] [lrange $members 0 $nearest]]
   set previous [$scan_in getNet]
   foreach member $members {
     set inst [lindex $member 2]

@@ -105,14 +105,17 @@ def read_def(path):
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
-def port_patterns(value):
-    """Comma-separated port patterns, each a glob or name[low:high]."""
+def port_patterns(value, widths):
+    """Comma-separated port patterns: a glob, or name[k/n] for the k-th of n
+    equal parts of a bus, so that a pattern outlives a change of bus width."""
     patterns = []
     for item in value.split(","):
         item = item.strip()
-        match = re.match(r"^(.*)\[(\d+):(\d+)\]$", item)
+        match = re.match(r"^(.*)\[(\d+)/(\d+)\]$", item)
         if match:
-            patterns.append((match.group(1), int(match.group(2)), int(match.group(3))))
+            name, part, parts = match.group(1), int(match.group(2)), int(match.group(3))
+            share = widths.get(name, 0) // parts
+            patterns.append((name, part * share, (part + 1) * share - 1))
         elif item:
             patterns.append((item, None, None))
     return patterns
@@ -201,7 +204,12 @@ def check(design, settings, sizes, classes):
     # pins: sides and layers
     top_layer = settings.get("MAX_ROUTING_LAYER", "M6")
     supply_layer = settings.get("SUPPLY_PIN_LAYER", top_layer)
-    sides = {side: port_patterns(settings.get("PINS_" + side.upper(), "")) for side in ("north", "south", "east", "west")}
+    widths = defaultdict(int)
+    for pin in design["pins"]:
+        match = re.match(r"^(.*)\[\d+\]$", pin["name"])
+        if match:
+            widths[match.group(1)] += 1
+    sides = {side: port_patterns(settings.get("PINS_" + side.upper(), ""), widths) for side in ("north", "south", "east", "west")}
     supply_seen = set()
     for pin in design["pins"]:
         if pin["use"] in ("POWER", "GROUND"):

@@ -7,13 +7,14 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 # from the east face their arms; tile 0 and tile 3, which pass through them,
 # come round the corner band to the west and south edges
 proc tile_bus {tile} {
+  set key_width [expr {[llength [ports_matching req_key*]] / [llength [ports_matching req_valid*]]}]
   set ports {}
   for {set input [expr {4 * $tile}]} {$input < 4 * $tile + 4} {incr input} {
     for {set output 0} {$output < 16} {incr output} {
       set request [expr {16 * $input + $output}]
       lappend ports "req_valid\[$request\]"
-      for {set bit 0} {$bit < 12} {incr bit} {
-        lappend ports "req_key\[[expr {12 * $request + $bit}]\]"
+      for {set bit 0} {$bit < $key_width} {incr bit} {
+        lappend ports "req_key\[[expr {$key_width * $request + $bit}]\]"
       }
       lappend ports "gnt_valid\[$request\]"
     }
