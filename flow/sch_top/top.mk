@@ -71,7 +71,7 @@ endef
 $(foreach l,$(TOP_PARTITIONS),$(eval $(call top_partition_views,$(l))))
 
 # synthesis
-$(TOP_BUILD)/1_synth.inputs: FORCE
+$(TOP_BUILD)/1_synth.inputs: $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) FORCE
 	$(call stamp,$(RTL_sch_top) $(SDC_FUNC_sch_top) tools/synth.tcl $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS),$(SYNTH_DONT_USE) $(LIB_FILES) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
