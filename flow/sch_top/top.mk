@@ -92,8 +92,8 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/sch_top/pdn.tcl
 $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/scan_swap.tcl
 	$(call top_stage,scan_swap,flow/scan_swap.tcl)
 
-$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/global_place.tcl
-	$(call top_stage,global_place,flow/global_place.tcl)
+$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/sch_top/global_place.tcl
+	$(call top_stage,global_place,flow/sch_top/global_place.tcl)
 
 $(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global_place.odb flow/sch_top/scan_stitch.tcl
 	$(call top_stage,scan_stitch,flow/sch_top/scan_stitch.tcl)
@@ -103,8 +103,9 @@ $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/detail_place.tcl
 
 runs/sch_top_place.png: $(TOP_BUILD)/7_place.odb flow/sch_top/picture.tcl
 	@echo "picture sch_top"
-	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$@ \
+	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$(TOP_BUILD)/7_place.png \
 	  openroad -no_init -no_splash -exit flow/sch_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	@convert $(TOP_BUILD)/7_place.png -filter Box -resize 640x640 -colors 32 $@
 
 # flat timing across the levels at both corners and in both modes
 flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
