@@ -129,6 +129,7 @@ $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 	@echo "picture $*"
 	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@convert $@ -colors 24 PNG8:$@
 
 # the flow through global placement and scan stitching, held to its
 # constraints, macros and supplies, then proved equal to the RTL

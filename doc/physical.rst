@@ -1,0 +1,361 @@
+==================================
+Nuptse-SCH partitions: floorplans
+==================================
+
+The scheduler is hardened as three partitions below the top: ``sch_tile_w``
+(tiles 0 and 1, west arm), ``sch_tile_s`` (tiles 2 and 3, south arm) and
+``sch_arb`` (the arbiter at the inner corner). Each is synthesized, floorplanned
+and placed on its own, in ASAP7 at the slow corner, from the same constraints
+that sign-off reads. Figures come from the runs named beside them, which the
+table of runs in ``runs/`` lists. The synthesis, layout and equivalence tools
+in use are listed in ``tools/``.
+
+Flow
+====
+
+``make LEVEL-place`` runs the stages below for one level, each from the
+database of the one before, with a database and a DEF saved after each under
+``build/LEVEL/``. A stage is redone when the content of its inputs changes
+(scripts, settings, constraints, RTL or the database it starts from).
+
+===============  ======================  ========================================================
+Stage            Script                  Work
+===============  ======================  ========================================================
+1_synth          (synthesis)             netlist at the slow corner, LVT and SLVT
+2_floorplan      ``floorplan.tcl``       outline from the scan netlist's area, memories and pins
+                                         by the level's ``flow/LEVEL/floorplan.tcl``, halos and
+                                         taps
+3_pdn            ``pdn.tcl``             power grid up to M6, supply pins on M6
+4_scan           ``scan_swap.tcl``       every flop to its scan twin, shift enable on
+                                         ``scan_en``
+5_global_place   ``global_place.tcl``    timing-driven global placement; spare cells (arbiter)
+6_stitch         ``scan_stitch.tcl``     two chains per partition, stitched by location
+7_place          ``detail_place.tcl``    design repair (``scan_en`` tree), detailed placement,
+                                         setup repair, detailed placement
+===============  ======================  ========================================================
+
+Every level routes signals on M2 to M6. The settings of each level, grouped by
+stage, are in ``flow/LEVEL/settings.env``. ``make ci-flow`` runs ``sch_tile_w``
+through stage 6, fails on an unconstrained endpoint, a constraint that names
+nothing, an illegal macro or an open supply (``flow/checks.tcl``), and then
+proves the stitched netlist equal to the RTL in functional mode.
+``make check-floorplan`` holds each placed DEF to its settings
+(``scripts/check_floorplan.py``), and ``make early`` runs the sign-off
+command's early checks on each.
+
+Outlines
+========
+
+Each outline follows from the synthesized netlist with every flop counted as
+its scan flop (SDFH for DFFHQN, same drive and Vt). Utilization is cell area
+plus macro area over core area. The core is a whole number of sites (0.054 um)
+and of an even number of rows (0.27 um), and the die adds 1.08 um all round,
+which is 20 sites, 4 rows and 30 M1 tracks, so the rows and tracks of the core
+stay in step with the die's origin.
+
+The tiles keep the long side that the arm gives them: the west arm is 154 um
+wide, of which the inner strip takes 10 um, so ``sch_tile_w`` is 144 um wide
+and ``sch_tile_s`` 144 um tall, and the other side follows from the area. The
+arbiter is square.
+
+Run ``place-tsw8-2`` (TS_W = 8):
+
+===========  ==========  ===========  ===========  ==========  =====================  ==========
+Level        Scan cells  Macros       Target       Core area   Core (um)              Utilization
+             (um2)       (um2)        utilization  (um2)                              at floorplan
+===========  ==========  ===========  ===========  ==========  =====================  ==========
+sch_tile_w   3,278.3     2,396.1      52%          10,965.5    144.018 x 76.140       51.7%
+sch_tile_s   3,278.3     2,396.1      52%          10,931.2    75.816 x 144.180       51.9%
+sch_arb      3,023.4     0            48%          6,301.2     79.380 x 79.380        48.0%
+===========  ==========  ===========  ===========  ==========  =====================  ==========
+
+For ``sch_tile_w`` the core needs (3,278.3 + 2,396.1) / 0.52 = 10,912 um2; at
+144.018 um wide that is 75.77 um, rounded up to 282 rows (76.14 um). The
+macro area is 4 x 375.1 (link RAMs) + 8 x 68.1 (flow RAMs) + 4 x 87.8 (list
+RAMs) = 2,396.1 um2. The plan's 144 x 62 um assumed about 2,250 um2 of cells,
+against 3,278 um2 measured with scan, so the tile is 14 um deeper and the arm
+14 um longer per tile than planned.
+
+At TS_W = 10 (run ``place-tsw10``) the same rules gave 144.018 x 78.840 um for
+``sch_tile_w``, 78.786 x 144.180 um for ``sch_tile_s`` and 84.672 x 84.780 um
+for ``sch_arb``.
+
+sch_tile_w
+==========
+
+Data flows from the ingress managers at the west edge to the bus edge at the
+south, where tile 1 faces the arbiter. The memories sit along the far (north)
+edge, away from the bus.
+
+Memories
+--------
+
+Each input has a group of four memories. Its link RAM (8.93 x 42.0 um) is
+mirrored (MY) so that its pins, on the macro's left edge in R0, face east.
+Across a 3.0 um pin channel stands a stack: the list RAM (14.63 x 6.0 um, R0,
+pins west) on top, and below it, 1.08 um lower, the two flow RAMs
+(6.08 x 11.2 um each), the western one mirrored and the eastern one in R0, so
+that they face each other across a 2.47 um channel that opens south into the
+logic. A group is 8.93 + 3.0 + 14.63 = 26.56 um wide, the groups stand back to
+back 1.08 um apart, and the row of four (109.5 um) is centred, leaving about
+17 um of logic at each end. The stack reaches 18.28 um below the north edge,
+the link RAMs 42.0 um, so 34 um of rows run under the links.
+
+Rows are cut 1.0 um around every macro (the halo), and row pieces narrower
+than 3.0 um are dropped, so the pin channels and the gaps between backs hold
+no cells. No macro is turned by 90 degrees, which ASAP7 does not allow.
+
+Pins
+----
+
+================  =======  ======  =====================================================
+Edge              Layers   Pins    Ports
+================  =======  ======  =====================================================
+south (bus)       M3, M5   1,576   own request, accept outputs and grant inputs (M3),
+                                   ft_*_out and ft_gnt_valid_in (M5)
+north (far)       M5       788     ft_req_*_in, ft_acc_*_in, ft_gnt_valid_out
+west (ingress)    M4       228     enq_*, deq_*, input 0 to the north, 0.144 um apart
+east (inner)      M4       41      clk (in the middle), rst_n, cell_start, cfg_*,
+                                   scan_*, test_mode, 0.192 um apart
+supply            M6       2       VDD and VSS straps
+================  =======  ======  =====================================================
+
+The bus is laid in slots, one per bus bit (788 at TS_W = 8), 0.12 um apart,
+input 0 to the west. In a slot the tile's own pin is on M3, its feedthrough
+partner on M5 half a slot east, and the far partner on M5 straight north at the
+own pin's offset. Tile 0's own pins therefore meet tile 1's far pins straight
+across the channel between them, and the feedthrough crosses the tile on M5
+over the memories. Slots step past the M5 supply straps (0.05 um clear of each
+pair), so 788 slots span 103.6 um of the 144 um edge (15.2 pins per um on the
+bus edge, both layers together).
+
+sch_tile_s
+==========
+
+The same data flow turned by 90 degrees: ingress at the south edge, the bus at
+the west edge where tile 2 faces the arbiter, the memories at the far (east)
+edge, control at the north edge toward the inner strip. ASAP7 macros cannot be
+rotated, so the arrangement is this variant's own: four 42 um link RAMs do not
+fit one 144 um column, so the memories stand in two columns along the east
+edge.
+
+Memories
+--------
+
+The outer column is flush with the core's east edge and the inner column
+stands 4.0 um (the column pin channel) to its west; each column is 14.63 um
+wide, the width of a list RAM. Each column holds one input's group at its
+north end and one at its south end (inputs 0 and 1 in the inner column, 2 and
+3 in the outer). From the end inwards a group is its link RAM, then its list
+RAM, then its two flow RAMs facing each other across the 2.47 um channel as in
+``sch_tile_w``; that channel opens into the 21 um gap between the two groups
+of a column. All pins face west: the inner column's into the logic, the outer
+column's into the column channel, along which they reach the middle gap. Each
+group is 42.0 + 1.08 + 6.0 + 1.08 + 11.2 = 61.36 um tall.
+
+Pins
+----
+
+================  =======  ======  =====================================================
+Edge              Layers   Pins    Ports
+================  =======  ======  =====================================================
+west (bus)        M4, M6   1,576   own pins on M4, feedthrough partners on M6
+east (far)        M6       788     far partners, straight east of the own pins
+south (ingress)   M3       228     enq_*, deq_*, 0.144 um apart
+north (inner)     M3       41      clk and control, 0.192 um apart
+supply            M6       2       VDD and VSS straps
+================  =======  ======  =====================================================
+
+Slots are 0.128 um apart (two M6 tracks) and step past the M6 supply straps,
+so 788 slots span 118.2 um. The groups' order along the edge follows their
+memories: inputs 1 and 3 in the south half, 2 and 0 in the north half. The
+feedthrough crosses the tile on M6, which runs east to west over the memories.
+
+sch_arb
+=======
+
+The arbiter is at the corner of the L, with tile 1 to its north and tile 2 to
+its east. Each tile's bus (requests and accepts in, grants out) enters at one
+edge, which sets where its capture registers, the first tree stage of its four
+inputs and its grant registers are placed:
+
+========  ====================  =====================================  ======
+Edge      Bus                   Path at the top                        Pins
+========  ====================  =====================================  ======
+north     tile 1, inputs 4-7    straight from tile 1's bus edge        823
+east      tile 2, inputs 8-11   straight from tile 2's bus edge        916
+west      tile 0, inputs 0-3    through tile 1, round the corner band  788
+south     tile 3, inputs 12-15  through tile 2, round the corner band  788
+========  ====================  =====================================  ======
+
+The north edge also holds clk, rst_n, cell_start, the credit registers' configuration
+port and the scan ports at its east end, and the east edge the egress credits
+and the match outputs at its north end, so that all of them sit at the
+north-east corner, toward the notch where the credit ports and the crossbar
+logic are. Pins alternate between M3 and M5 on the north and south edges and
+between M4 and M6 on the east and west edges, one every 0.064 um, stepping past
+the straps on M5 and M6: a bus of 788 pins takes 54 to 58 um of the 79.4 um
+edge, about 14 pins per um over its span and 10 to 11.5 per um over the whole
+edge, within the plan's 12 per um.
+
+The grant trees are placed by the timing-driven placer between the edges;
+their first stage follows the edge of its group of four inputs, and the
+second stage, the eligibility registers and the match registers gather toward
+the north-east corner (picture of run ``place-tsw8-2``).
+
+Spare cells
+-----------
+
+Revision B changes the eligibility term at the root of each grant tree. After
+global placement, one set of spare cells is placed beside each output's
+eligibility register: NAND2, NOR2, AOI21, OAI21, AND2, OR2 and two inverters,
+their inputs tied low by a TIELO of their own, all dont_touch, and one SDFH
+flop with its data tied low, on the clock and in the scan chain. The flops are
+left free of dont_touch, since the clock tree builder stops at a dont_touch
+flop. That is 16 x 10 = 160 cells, 0.8% of the placed arbiter, which leaves
+the 2% of revision B for the change itself.
+
+Power grid
+==========
+
+Every partition has the same grid up to M6:
+
+=====  ===========  ===========  ========  =========================================
+Layer  Width (um)   Gap (um)     Pitch     Use
+=====  ===========  ===========  ========  =========================================
+M1     0.018                     each row  rails under the cells
+M2     0.018                     each row  rails under the cells
+M5     0.120        0.072        5.4 um    VDD and VSS straps, vertical
+M6     0.288        0.096        5.4 um    VDD and VSS straps, horizontal; supply
+                                           pins for the top, which reaches them
+                                           from M7
+=====  ===========  ===========  ========  =========================================
+
+M1 and M2 join by vias, M2 to M5 and M5 to M6 where they cross. Each memory's
+M4 supply bars join the M5 straps above it. Taps (TAPCELL) stand 25 um apart in
+every row and at each row end, within the 30 um rule of ASAP7; the sign-off
+early run judged every cell of each level against that rule. The drop within
+a partition is limited to 1% of the supply, and was not yet analysed.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the partition's registers
+(``at_mean_arrival``), at SS with 5% OCV derates on cell and net delays (10% on
+the memories, whose view is typical only) and 35 ps of setup uncertainty. A
+bus transfer between partitions takes one cycle of 1,176 ps: 150 ps from the
+launch register to the pin, 600 ps of top wire and feedthrough, 150 ps from the
+pin to the capture register, and 35 ps of uncertainty, 935 ps in all. The
+600 ps are shared as 50 ps across the channel between two tiles, 200 ps
+through the feedthrough of the inner tile and 350 ps through the corner band
+to the arbiter. The ingress and credit ports take the top's budgets plus 30 ps
+for the top's port buffer (about 18 ps for a BUFx4 driving 10 fF at SS), up
+to 10 um of wire and the clock arrival between the top's registers and the
+partition's.
+
+Functional mode (period 1,176 ps):
+
+===========================================  =======  ==========  ===============================
+Ports                                        Dir.     Delay (ps)  Derivation
+===========================================  =======  ==========  ===============================
+``req_*``, ``acc_*`` (tile)                  out      991         1,176 - 35 - 150
+``gnt_valid`` (tile)                         in       991         1,176 - 35 - 150
+``req_*``, ``acc_*`` (arbiter)               in       991         1,176 - 35 - 150
+``gnt_valid`` (arbiter)                      out      991         1,176 - 35 - 150
+``ft_req_*_in``, ``ft_acc_*_in``             in       200         150 launch + 50 channel
+``ft_req_*_out``, ``ft_acc_*_out``           out      741         1,176 - 35 - 400, so 200 inside
+``ft_gnt_valid_in``                          in       500         150 launch + 350 corner band
+``ft_gnt_valid_out``                         out      441         1,176 - 35 - 700, so 200 inside
+``enq_valid``, ``enq_data``, ``deq_ready``   in       500         470 + 30
+``enq_ready``, ``deq_valid``, ``deq_data``   out      500         470 + 30
+``egr_credit`` (arbiter)                     in       620         590 + 30
+``match_*`` (arbiter)                        out      991         1,176 - 35 - 150
+``rst_n``, ``cell_start``, ``cfg_*`` inputs  in       991         from the top's registers
+``cfg_*`` outputs                            out      991         to the top's registers
+``scan_in``, ``scan_out``                    in, out  991         as the control ports
+===========================================  =======  ==========  ===============================
+
+Every minimum delay is 0. In shift mode (10,000 ps) the same shares apply
+inside the partition, so the outside delays grow with the period, except the
+ingress, credit and feedthrough input delays, which stay as above. Every input
+is driven by a BUFx4_ASAP7_75t_L (the top's repeaters and port buffers) and
+every output sees 10 fF (about 50 um of top wire at 0.17 fF/um and a repeater's
+input). The sign-off configurations state the same budgets, drivers and loads
+as ``[[timing.port]]`` entries.
+
+Modes are held by case analysis: ``scan_en`` and ``test_mode`` at 0 in
+functional mode and at 1 in shift mode. The arbiter holds no memory and does
+not read ``test_mode``, so only ``scan_en`` is held there.
+
+Threshold voltages
+==================
+
+Synthesis reads the LVT libraries first and the SLVT libraries after them, and
+repair may use either. The share of SLVT cells (taps left out) after
+placement, against the limit of 32%:
+
+==========  ===========  =============  ==============
+Level       Cells        SLVT           Run
+==========  ===========  =============  ==============
+sch_tile_w  21,605       1,481 (6.9%)   place-tsw8-2
+sch_tile_s  21,716       2,002 (9.2%)   place-tsw8-2
+sch_arb     19,040       421 (2.2%)     place-tsw8-2
+==========  ===========  =============  ==============
+
+Scan
+====
+
+Every flop is a scan flop. After the floorplan each DFFHQN is made anew as the
+SDFH of the same drive and Vt under its own name, with SE on ``scan_en``; the
+RTL's clock gates already take ``scan_en`` on their test enable. After global
+placement the scan flops are ordered in a serpentine over 5.4 um bands of rows
+from the south edge and the serpentine is cut into two equal chains, from
+``scan_in[c]`` to ``scan_out[c]``. Each chain is turned so that it ends at its
+flop nearest ``scan_out[c]``, because in functional mode that output is timed
+with the 150 ps budget of a control port; the one long hop that this leaves in
+the chain is timed at the shift period only. The SDFH has only an inverted
+output, so every chain inverts at each flop. Design repair buffers ``scan_en``
+into a tree, together with every other net over the libraries' load limits.
+
+============  ==========  ==================  ==============
+Level         Scan flops  Chains              Run
+============  ==========  ==================  ==============
+sch_tile_w    4,494       2 x 2,247           place-tsw8-2
+sch_tile_s    4,494       2 x 2,247           place-tsw8-2
+sch_arb       4,529       2,265 and 2,264     place-tsw8-2
+============  ==========  ==================  ==============
+
+The arbiter's count includes its 16 spare flops.
+
+Results at placement
+====================
+
+Timing at placement is at SS with the functional constraints, scan flops,
+clock gates, derates and uncertainty in, on estimated wires and an ideal clock;
+hold is repaired after the clock tree and is shown only for reference. Run
+``place-tsw8-2``:
+
+==========  =======  ========  =======  ========  ===========  ============  ==========
+Level       WNS      TNS       Hold     Register  Utilization  Global route  Cells
+            (ps)     (ps)      (ps)     to reg.                overflow
+                                        (ps)
+==========  =======  ========  =======  ========  ===========  ============  ==========
+sch_tile_w  +43.8    0         -10.7    +200.5    52.9%        0             21,605
+sch_tile_s  +23.0    0         -8.6     +112.7    53.4%        0             21,716
+sch_arb     +40.6    0         -9.5     +374.8    49.5%        0             19,040
+==========  =======  ========  =======  ========  ===========  ============  ==========
+
+The worst paths of every level are port paths with the 150 ps budget: in
+``sch_tile_w`` a nominee's request register to its ``req_key`` pin, in
+``sch_tile_s`` the last flop of a scan chain to ``scan_out[0]``, in
+``sch_arb`` a grant register to its ``gnt_valid`` pin. The worst
+register-to-register path has more than 100 ps to spare in every level.
+
+Open items
+==========
+
+- The clock tree, hold repair, routing and the views for the top are not yet
+  built, so no slack here is a sign-off figure.
+- Static IR drop within the partitions has not been analysed.
+- The sign-off configurations point at the top's testbench, which is still a
+  stub, so the function checks have not run at these levels.

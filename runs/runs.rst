@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+Runs of the partitions through placement. Timing is at SS with the functional
+constraints, 5% derates and the uncertainty, on estimated wires and an ideal
+clock, so hold is before any repair. Overflow is that of a global route of the
+placed level (``make congestion``). No level is routed yet, so no DRC count
+exists. Area is the placed cells and memories, cells exclude taps.
+
+==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
+Run             Level       Stage      WNS     TNS     Hold     Overflow  DRC    Area    Cells
+                                       (ps)    (ps)    (ps)                      (um2)
+==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
+place-tsw10     sch_tile_w  7_place    +0.7    0       -7.9     0         n/r    6,031   23,130
+place-tsw10     sch_tile_s  7_place    +2.7    0       -8.0     0         n/r    6,058   23,183
+place-tsw10     sch_arb     7_place    +28.5   0       -8.1     0         n/r    3,547   21,497
+spares-1        sch_arb     5 (fail)                                                      
+place-tsw8-1    sch_tile_w  7_place    -16.9   -16.9   -10.7    0         n/r    5,802   21,617
+place-tsw8-1    sch_tile_s  7_place    +20.4   0       -8.0     0         n/r    5,833   21,705
+place-tsw8-1    sch_arb     7_place    +16.8   0       -7.9     0         n/r    3,117   19,058
+place-tsw8-2    sch_tile_w  7_place    +43.8   0       -10.7    0         n/r    5,811   21,605
+place-tsw8-2    sch_tile_s  7_place    +23.0   0       -8.6     0         n/r    5,833   21,716
+place-tsw8-2    sch_arb     7_place    +40.6   0       -9.5     0         n/r    3,117   19,040
+==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
+
+``place-tsw10`` is the first placement of every level at TS_W = 10, from which
+the timestamp width was set (Timestamp width from measured counts, in this
+folder). ``spares-1`` stopped in global placement (Arbiter spares after the
+grant banks).
+``place-tsw8-1`` and ``place-tsw8-2`` are the levels at TS_W = 8, before and
+after the scan chains were turned to end beside their outputs (Scan output of
+sch_tile_w at TS_W = 8); ``place-tsw8-2`` is the layout that Nuptse-SCH
+partitions: floorplans describes, shown below.
+
+The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
+command's early run on each level of ``place-tsw8-2`` passed: no unconstrained
+endpoint, no constraint that names nothing, legal macros, whole supplies, the
+stitched netlist equivalent to the RTL with ``scan_en`` low, and SIGNOFF
+PARTIAL (lock, placement taps, exceptions, constrained and sdc passed) at
+every level. The first equivalence run failed on a stale netlist (First
+equivalence check of sch_tile_w).
+
+.. figure:: place-tsw8-2_sch_tile_w.png
+
+   sch_tile_w, run place-tsw8-2: memories along the north edge, bus at the
+   south edge.
+
+.. figure:: place-tsw8-2_sch_tile_s.png
+
+   sch_tile_s, run place-tsw8-2: memories in two columns along the east edge,
+   bus at the west edge.
+
+.. figure:: place-tsw8-2_sch_arb.png
+
+   sch_arb, run place-tsw8-2: a bus at each edge, control at the north-east
+   corner.
