@@ -60,7 +60,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place congestion ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place congestion ci ci-tests ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -130,6 +130,13 @@ $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
 	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	@convert $@ -colors 24 PNG8:$@
+
+# continuous integration: the project's tests, the CI flow, and every placed
+# level held to its floorplan settings and to the sign-off command's early checks
+ci: ci-tests ci-flow check-floorplan early
+
+ci-tests:
+	python3 -m pytest -q tests
 
 # the flow through global placement and scan stitching, held to its
 # constraints, macros and supplies, then proved equal to the RTL

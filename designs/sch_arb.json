@@ -43,15 +43,27 @@
       "rtl/sch_top_reset.sv",
       "rtl/sch_top_seq.sv",
       "rtl/sch_xbar_sel.sv",
-      "build/bench/stub/sch_tb.sv"
+      "tb/sch_tb_xbar_check.sv",
+      "tb/sch_tb_ahb_check.sv",
+      "tb/sch_tb.sv"
     ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_arb",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=permutation",
+      "+test=reserve",
+      "+test=wrap",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_cross",
+      "+test=credits",
+      "+test=config",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
