@@ -38,7 +38,7 @@ if {$::env(FLAT_STEP) eq "parasitics"} {
 # one corner and one mode
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set libs [expr {$corner eq "ff" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}]
+set libs [dict get [dict create ss $::env(LIB_FILES) ff $::env(FAST_LIB_FILES) tt $::env(TYPICAL_LIB_FILES)] $corner]
 foreach lib [concat $libs $::env(LEVEL_MACRO_LIBS)] {
   read_liberty $lib
 }
@@ -69,6 +69,16 @@ foreach level $::env(LEVELS) {
 }
 read_spef $flat_dir/sch_top.spef
 lappend sources "top: estimated from placement"
+
+# at the typical corner only the power, by the default activity and the
+# memories' stated figures, for the grid's current
+if {$corner eq "tt"} {
+  set report [open $::env(REPORT) a]
+  puts $report "== corner tt, mode $mode, power by default activity"
+  close $report
+  report_power -digits 2 >> $::env(REPORT)
+  exit
+}
 
 set report [open $::env(REPORT) a]
 puts $report "== corner $corner, mode $mode, ideal clocks"

@@ -170,6 +170,33 @@ place_block $tile_2 $tile_2_x $south_y R0
 place_block $tile_3 $tile_3_x $south_y R0
 place_block $arbiter $arbiter_x $arbiter_y R0
 
+# the gaps between the arbiter and tiles 1 and 2 carry the request bus as it
+# turns toward the arbiter's edges, so they get no rows and no cells
+proc clear_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [list [$row getName] [$row getOrient] [$box xMin] [$box xMax] [$box yMin]] name orient left right y
+    odb::dbRow_destroy $row
+    if {$x0 - $left >= $step} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL [expr {($x0 - $left) / $step}] $step
+    }
+    set start [expr {int(ceil(double($x1) / $step)) * $step}]
+    if {$right - $start >= $step} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($right - $start) / $step}] $step
+    }
+  }
+}
+set arbiter_top [expr {$arbiter_y + $arbiter_height}]
+set arbiter_right [expr {$arbiter_x + $arbiter_width}]
+clear_rows $west_x $arbiter_top $notch_x $tile_1_y
+clear_rows $arbiter_right $south_y $tile_2_x $notch_y
+
 # count RAM in the middle of the band south-west of the arbiter, mirrored so
 # that its pins face the logic toward the corner
 set ram_master [$count_ram getMaster]

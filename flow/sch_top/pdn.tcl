@@ -56,4 +56,62 @@ add_pdn_connect -grid count_ram -layers {M5 M6}
 add_pdn_connect -grid count_ram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# bumps in a checkerboard of VDD and VSS at the bump pitch, each centred
+# between an M9 strap of either net, kept where the whole pad lies on the
+# die; each feeds the grid at three points along every M9 strap of its net
+# under the pad, written out as the sign-off's supply sources
+set pitch $::env(BUMP_PITCH)
+set pad $::env(BUMP_PAD)
+set upper_pitch $::env(UPPER_STRAP_PITCH)
+set first [expr {$::env(UPPER_STRAP_OFFSET) + $upper_pitch / 4}]
+set first [expr {$first + max(0, ceil(($pad / 2 - $first) / $upper_pitch)) * $upper_pitch}]
+set corners [[$block getDieAreaPolygon] getPoints]
+set notch_x [ord::dbu_to_microns [lindex [lsort -integer -unique [lmap point $corners { lindex $point 0 }]] 1]]
+set notch_y [ord::dbu_to_microns [lindex [lsort -integer -unique [lmap point $corners { lindex $point 1 }]] 1]]
+set straps [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "M9"} {
+        dict lappend straps $name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set die [$block getDieArea]
+set sources [dict create VDD {} VSS {}]
+set bumps [dict create VDD 0 VSS 0]
+for {set column 0} {$first + $column * $pitch + $pad / 2 <= [ord::dbu_to_microns [$die xMax]]} {incr column} {
+  for {set row 0} {$first + $row * $pitch + $pad / 2 <= [ord::dbu_to_microns [$die yMax]]} {incr row} {
+    set x [expr {$first + $column * $pitch}]
+    set y [expr {$first + $row * $pitch}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    if {$x + $pad / 2 > $notch_x && $y + $pad / 2 > $notch_y} {
+      continue
+    }
+    set points {}
+    foreach strap [dict get $straps $net] {
+      lassign [lmap value $strap { ord::dbu_to_microns $value }] x0 y0 x1 y1
+      set middle [expr {($x0 + $x1) / 2}]
+      if {abs($middle - $x) > $pad / 2 || $y0 > $y - $pad / 2 || $y1 < $y + $pad / 2} {
+        continue
+      }
+      foreach step {-1 0 1} {
+        lappend points [format {["M9", %.3f, %.3f]} $middle [expr {$y + $step * $pad * 3 / 8}]]
+      }
+    }
+    if {[llength $points]} {
+      dict set sources $net [concat [dict get $sources $net] $points]
+      dict incr bumps $net
+    }
+  }
+}
+set report [open $::env(REPORTS_DIR)/3_pdn_bumps.toml w]
+puts $report "# [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps at $pitch um, $pad um pads"
+foreach net {VDD VSS} {
+  puts $report "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $report
+
 save_stage 3_pdn

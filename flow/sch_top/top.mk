@@ -109,7 +109,7 @@ runs/sch_top_place.png: $(TOP_BUILD)/7_place.odb flow/sch_top/picture.tcl
 
 # flat timing across the levels at both corners and in both modes
 flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
-  FAST_LIB_FILES="$(FF_LIB_FILES)" \
+  FAST_LIB_FILES="$(FF_LIB_FILES)" TYPICAL_LIB_FILES="$(TT_LIB_FILES)" \
   LEVEL_MACRO_LIBS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LIBS_$(l))) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib))" \
   LEVEL_MACRO_LEFS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LEFS_$(l))) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef))" \
   SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(FLAT_REPORT)
