@@ -34,4 +34,6 @@ define flat_timing
 	  env $(flat_env) FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }; \
 	done; done
+	@env $(flat_env) FLAT_STEP=timing FLAT_CORNER=tt FLAT_MODE=func \
+	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
