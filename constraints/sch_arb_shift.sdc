@@ -25,6 +25,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set pin_share 150
 set registered [expr {$period - $setup_uncertainty - $pin_share}]
+# the credit ports take the top's 590 ps and 30 ps for its port buffer and wire
 set credit [expr {590 + 30}]
 
 # requests and accepts of the four tiles, grants back

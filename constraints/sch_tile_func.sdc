@@ -30,6 +30,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set pin_share 150
 set registered [expr {$period - $setup_uncertainty - $pin_share}]
+# ingress ports take the top's 470 ps and 30 ps for its port buffer and wire;
+# the bus's 600 ps of top wire are shared as 50 across the channel between
+# tiles, 200 through this tile's feedthrough and 350 through the corner band
 set ingress [expr {470 + 30}]
 set feedthrough_in 200
 set feedthrough_out [expr {$period - $setup_uncertainty - 400}]

@@ -43,6 +43,30 @@ proves the stitched netlist equal to the RTL in functional mode.
 (``scripts/check_floorplan.py``), and ``make early`` runs the sign-off
 command's early checks on each.
 
+Synthesis
+=========
+
+Each level is synthesized on its own from its RTL and its functional
+constraints, at the slow corner (SS, 0.63 V, 100 C), with registers kept by
+name and polarity so that the layout can be proved against the RTL register by
+register. The counts include the 16 memories of a tile; both tile variants
+give the same netlist.
+
+==========  =====  =======  =========  ==========  =======  ==============
+Level       TS_W   Cells    Registers  Area (um2)  Plan     Run
+==========  =====  =======  =========  ==========  =======  ==============
+sch_tile    10     22,405   4,776      5,408.7     20,000   place-tsw10
+sch_arb     10     20,993   5,153      3,065.1     24,000   place-tsw10
+sch_tile    8      20,933   4,494      5,208.1              place-tsw8-2
+sch_arb     8      18,640   4,513      2,694.4              place-tsw8-2
+==========  =====  =======  =========  ==========  =======  ==============
+
+At TS_W = 10 the tile came out 12% over its planned size and the arbiter 13%
+under it. With the top, the placed levels held 127,769 cells against the
+planned 114,000, and TS_W was set to 8 (Timestamp width from measured counts,
+in the runs folder). SLVT cells are 6.9% of the tile's netlist and 3.5% of
+the arbiter's at TS_W = 8.
+
 Outlines
 ========
 
