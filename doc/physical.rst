@@ -199,9 +199,13 @@ sch_arb
 =======
 
 The arbiter is at the corner of the L, with tile 1 to its north and tile 2 to
-its east. Each tile's bus (requests and accepts in, grants out) enters at one
-edge, which sets where its capture registers, the first tree stage of its four
-inputs and its grant registers are placed:
+its east. Each tile's bus is 788 pins at TS_W = 8 (64 request valids, 640 key
+bits, 64 grants, 4 accept valids and 16 accepted outputs), 916 at TS_W = 10.
+An arm's two buses on the edge that faces it would put 1,576 pins on 79.4 um,
+20 per um, so each arm's outer tile comes round the corner band to the
+opposite edge, as the plan allows. Each tile's bus (requests and accepts in,
+grants out) then enters at one edge, which sets where its capture registers,
+the first tree stage of its four inputs and its grant registers are placed:
 
 ========  ====================  =====================================  ======
 Edge      Bus                   Path at the top                        Pins
