@@ -12,12 +12,12 @@ the reference was written from the newer RTL. The stamps of the flow hash the
 RTL files, so ``make ci-flow`` synthesized again and rebuilt every stage, and
 the check of the new netlist passed in 9 s, with ``scan_en`` held low.
 
-==========================  ==================  ===============
-Netlist                     Result              Time
-==========================  ==================  ===============
-synthesized before the RTL  not equivalent      29 s
-rebuilt by ``make ci-flow`` equivalent          9 s
-==========================  ==================  ===============
+============================  ==============  ====
+Netlist                       Result          Time
+============================  ==============  ====
+synthesized before the RTL    not equivalent  29 s
+rebuilt by ``make ci-flow``   equivalent      9 s
+============================  ==============  ====
 
 The proof covers functional mode only. Shift mode is left to the scan flush
 simulation, which does not exist yet.
