@@ -11,7 +11,7 @@ strips, channels and band around them. Signals at the top use M1 to M7, and
 M7 is the only signal layer over a block. M8 and M9 carry the supply over the
 whole L.
 
-Figures below come from run ``top-place-3`` unless another run is named
+Figures below come from run ``top-place-4`` unless another run is named
 (Top placement, in the runs folder). It was made at TS_W = 8 from the
 partitions of run ``place-tsw8-2``. No level is routed, so every timing
 figure rests on placement estimates of the wires and ideal clocks, and every
@@ -119,11 +119,13 @@ Rows fill the L except under the blocks, which keep a halo of 0.216 um in x
 and 0.27 um in y, and except the two gaps between the arbiter and tiles 1 and
 2. These gaps carry the request, accept and grant buses where they turn toward
 the arbiter's edges, and a cell there costs tracks that the turn needs (Top
-placement, run ``top-place-3``).
+placement, runs ``top-place-2`` and ``top-place-3``).
 
 The port strips hold the buffers of the ingress ports, the north end strip
 holds the AHB-Lite slave and the ties of tile 0's feedthrough inputs, and the
-east end strip the ties of tile 3's. The inner strips and the band hold the
+east end strip the ties of tile 3's. The slave's flops and its two
+synchronizers are held in the north end strip by a fence that admits other
+cells too, since the ties share the strip. The inner strips and the band hold the
 rest of the top's logic and the bus repeaters.
 
 Pins
@@ -196,9 +198,9 @@ which half is given to the spreading in M8 and M9 and half to M7, the vias
 and the top's own rails.
 
 The pitch follows from that share. The flat run's power at the typical
-corner, by default activity and without a clock tree, is 282 mW, of which
+corner, by default activity and without a clock tree, is 285 mW, of which
 160 mW is the memories' Liberty; with the memories at their stated 114.5 mW
-it is 237 mW. A tile draws about 28 mW in memories and 25 mW in logic over
+it is 240 mW. A tile draws about 28 mW in memories and 25 mW in logic over
 11,445 um2, so the densest region is taken at 5 W/mm2, 7.1 uA/um2 at 0.7 V.
 Each of M8 and M9 carries one direction with a sheet resistance of
 0.4 ohm/sq x 10.8 / 1.6 = 2.7 ohm/sq. A bump of a checkerboard at pitch p
@@ -232,18 +234,24 @@ placement stage reports it.
 Item                                 Count
 ===================================  =======
 synthesized cells (with 963 flops)   4,143
-repeaters for slew and length        2,710
+repeaters for slew and length        2,699
 port buffers                         1,107
 tie cells                            1,640
-placed cells, taps aside             9,625
-worst setup slack                    127.1 ps
-worst hold slack                     13.2 ps
-global-route overflow                1,435 tracks on 1,376 gcell edges
+placed cells, taps aside             9,614
+worst setup slack                    187.5 ps
+worst hold slack                     12.9 ps
+global-route overflow                9,738 tracks on 9,574 gcell edges
 ===================================  =======
 
-The remaining overflow lies in the gap between the arbiter and tile 2, where
-tile 2's bus and tile 3's bus, whose pins alternate along tile 2's west edge,
-part toward the arbiter's east and south edges.
+The overflow lies where the buses part in the gaps round the arbiter. Tile
+1's own bus and tile 0's bus leave tile 1's south edge as alternate pins, and
+in the gap the own bits turn east to the arbiter's north edge while tile 0's
+turn west to the band and the arbiter's west edge; tile 2 and tile 3 do the
+same in the east gap. The gaps have about 700 horizontal tracks against a
+demand of the same order, so the router's result swings between runs of
+nearly the same placement (1,435 tracks in ``top-place-3``, 9,738 here) and
+spills over the blocks, where M2 to M6 are closed. The cure lies in the tiles'
+pin order (Top placement, What is left).
 
 Flat timing
 ===========
@@ -259,10 +267,10 @@ without the join between them.
 =======  ======  ===========  ==========
 Corner   Mode    Setup (ps)   Hold (ps)
 =======  ======  ===========  ==========
-SS       func    +112.7       +13.2
-SS       shift   +5,473.6     +13.2
-FF       func    +370.5       -10.3
-FF       shift   +5,664.9     -10.3
+SS       func    +112.7       +12.9
+SS       shift   +5,512.1     +12.9
+FF       func    +392.4       -10.3
+FF       shift   +5,670.4     -10.3
 =======  ======  ===========  ==========
 
 The worst setup path lies inside tile 2. Every hold miss at FF is at a
@@ -273,16 +281,16 @@ after their clock trees. Across the boundaries:
 Paths                            Setup at SS  Hold at FF
                                  (ps)         (ps)
 ===============================  ===========  ==========
-tile 0 to arbiter (through 1)    +803.6       +87.8
-tile 1 to arbiter                +803.6       +49.4
-tile 2 to arbiter                +721.5       +44.3
-tile 3 to arbiter (through 2)    +721.5       +85.0
-arbiter to tile 0 (through 1)    +794.4       +98.5
-arbiter to tile 1                +794.4       +38.3
-arbiter to tile 2                +759.8       +34.9
-arbiter to tile 3 (through 2)    +759.8       +88.1
-into any tile, worst             +257.5       +1.0
-out of any tile, worst           +179.2       +33.5
+tile 0 to arbiter (through 1)    +802.8       +87.8
+tile 1 to arbiter                +802.8       +49.4
+tile 2 to arbiter                +719.3       +44.3
+tile 3 to arbiter (through 2)    +719.3       +85.0
+arbiter to tile 0 (through 1)    +794.2       +98.7
+arbiter to tile 1                +794.2       +38.3
+arbiter to tile 2                +766.1       +34.9
+arbiter to tile 3 (through 2)    +766.1       +88.1
+into any tile, worst             +266.0       +0.9
+out of any tile, worst           +232.6       +33.6
 ===============================  ===========  ==========
 
 A bus transfer between partitions arrives 310 to 390 ps after the clock, of
@@ -292,7 +300,7 @@ wire and feedthrough holds with room for the clock tree and routing.
 Sign-off
 ========
 
-The early run of the sign-off command on the placed DEF of ``top-place-3``
-gave SIGNOFF PARTIAL: lock, placement (taps of 9,625 cells), exceptions,
+The early run of the sign-off command on the placed DEF of ``top-place-4``
+gave SIGNOFF PARTIAL: lock, placement (taps of 9,614 cells), exceptions,
 constrained and sdc passed, in both modes at every corner. The other checks
 need a routed layout and were not run.

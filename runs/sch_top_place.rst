@@ -2,7 +2,7 @@
 Top placement
 =============
 
-Three placements of ``sch_top`` at TS_W = 8, on the partitions of run
+Four placements of ``sch_top`` at TS_W = 8, on the partitions of run
 ``place-tsw8-2``, decided how the top's cells are placed and where they may
 not go. Timing is at SS in functional mode, on estimated wires and ideal
 clocks, as the placement stage reports it. Overflow is that of a trial global
@@ -16,6 +16,7 @@ Run             Stage        WNS     TNS   Hold    Overflow (tracks)  DRC       
 top-place-1     7_place      +94.7   0     +13.2   not run            not run   54,343  12,263
 top-place-2     7_place      +216.4  0     +13.3   19,618             not run   54,037  9,390
 top-place-3     7_place      +127.1  0     +13.2   1,435              not run   54,016  9,625
+top-place-4     7_place      +187.5  0     +12.9   9,738              not run   54,008  9,614
 ==============  ===========  ======  ====  ======  =================  ========  ======  ======
 
 Area is the placed cells with the blocks and the count RAM; cells leave out
@@ -64,6 +65,19 @@ and 2 (``clear_rows`` in ``flow/sch_top/floorplan.tcl``). Overflow fell to
 same parting happens for the south arm. The top's logic moved out of the
 corner into the inner strips and the band, and the slack fell from +216.4 to
 +127.1 ps, still with room.
+
+The slave's fence
+=================
+
+``top-place-4`` holds the AHB-Lite slave's flops and its two synchronizers in
+the north end strip, by a fence that admits other cells, as the plan places
+them; in ``top-place-3`` the placer had put them in the west inner strip
+beside tile 0, 20 to 60 um south of their pins. The slack rose to +187.5 ps,
+and the trial global route overflowed by 9,738 tracks, again over the
+arbiter and tile 1, on tile 0's bits turning west out of the north gap. The
+placement of the gap was not changed, so the swing from 1,435 tracks shows
+that the gap runs at its capacity and the router's result there is not
+stable.
 
 What is left
 ============
