@@ -116,6 +116,7 @@ set arbiter_master [$arbiter getMaster]
 lassign [list [$west_master getWidth] [$west_master getHeight]] west_width west_height
 lassign [list [$south_master getWidth] [$south_master getHeight]] south_width south_height
 lassign [list [$arbiter_master getWidth] [$arbiter_master getHeight]] arbiter_width arbiter_height
+
 # M6 tracks come round with the rows only every 8.64 um: the south tiles and
 # the arbiter, which have M6 pins, share one phase of M6, and the top's M6
 # tracks are laid at that phase
