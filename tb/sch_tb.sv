@@ -201,7 +201,6 @@ module sch_tb;
     .errors   (ahb_errors)
   );
 
-  // ---------------------------------------------------------------------------------------------------------
   // queue model
 
   int unsigned q_seq [PORTS*FLOWS][$];
@@ -210,6 +209,8 @@ module sch_tb;
   logic        f_active [PORTS*FLOWS];
   int          f_act_cycle [PORTS*FLOWS];
   logic        f_fresh [PORTS*FLOWS];
+  int          f_ts [PORTS*FLOWS];
+  int          nominee_written [PORTS*PORTS];
   logic [3:0]  f_out [PORTS*FLOWS];
   logic [1:0]  f_prio [PORTS*FLOWS];
   int          f_idle_cycle [PORTS*FLOWS];
@@ -227,6 +228,8 @@ module sch_tb;
   logic [15:0] inen = '0;
   logic        inen_known = 1'b1;
   int          inen_off_since [PORTS];
+  int          inen_busy_from = -1;
+  int          inen_busy_until = -1;
 
   // served counts
   longint unsigned count_model [64];
@@ -236,6 +239,7 @@ module sch_tb;
   int   cr_lo [PORTS];
   int   cr_hi [PORTS];
   int   cr_en [PORTS];
+  int   cr_hist_lo [PORTS][32];
   int   cr_hist_hi [PORTS][32];
   int   cr_hist_en [PORTS][32];
   int   cr_load_pending [PORTS];
@@ -293,6 +297,7 @@ module sch_tb;
       f_active[k] = 1'b0;
       f_act_cycle[k] = 0;
       f_fresh[k] = 1'b0;
+      f_ts[k] = 0;
       f_idle_cycle[k] = cycle;
       cfg_out[k] = '0;
       cfg_prio[k] = '0;
@@ -311,6 +316,11 @@ module sch_tb;
     for (int c = 0; c < 64; c++) begin
       count_model[c] = 0;
     end
+    for (int n = 0; n < PORTS * PORTS; n++) begin
+      nominee_written[n] = 0;
+    end
+    inen_busy_from = -1;
+    inen_busy_until = -1;
     inen = '0;
     inen_known = 1'b1;
     cnth_known = 1'b0;
@@ -320,6 +330,30 @@ module sch_tb;
     int first_edge;
     first_edge = (xb_phase + 15) % 16;
     return (at + 16 - first_edge) / 16;
+  endfunction
+
+  // cell times counted by the bench from the edge 0 that follows each dequeue cycle; only differences matter
+  logic        my_locked = 1'b0;
+  int          my_phase = 0;
+  logic [PORTS-1:0] ready_seen [32];
+
+  function automatic int edge0_cell(input int edge0);
+    return (edge0 - (my_phase + 15) % 16) / 16;
+  endfunction
+
+  function automatic int taken_cell(input int at);
+    return (at + 16 - (my_phase + 15) % 16) / 16;
+  endfunction
+
+  function automatic int wrap_range(input int value);
+    return ((value % ts_range) + ts_range) % ts_range;
+  endfunction
+
+  function automatic int best_priority(input int i, input int o);
+    for (int p = 0; p < 4; p++) begin
+      if (service_list[i * 64 + o * 4 + p].size() > 0) return p;
+    end
+    return -1;
   endfunction
 
   function automatic void model_enqueue(input int i, input logic [26:0] word);
@@ -354,16 +388,22 @@ module sch_tb;
     int f;
     int k;
     int at;
+    int best;
     while (pend_flow[i].size() > 0 && pend_cycle[i][0] <= upto) begin
       f = pend_flow[i].pop_front();
       at = pend_cycle[i].pop_front();
       k = flow_index(i, f);
       if (!f_active[k]) begin
+        best = best_priority(i, cfg_out[k]);
         f_active[k] = 1'b1;
         f_fresh[k] = 1'b1;
         f_act_cycle[k] = at;
         f_out[k] = cfg_out[k];
         f_prio[k] = cfg_prio[k];
+        f_ts[k] = taken_cell(at);
+        if (service_list[i * 64 + cfg_out[k] * 4 + cfg_prio[k]].size() == 0 && (best < 0 || cfg_prio[k] < best)) begin
+          nominee_written[i * PORTS + cfg_out[k]] = f_ts[k];
+        end
         service_list[i * 64 + cfg_out[k] * 4 + cfg_prio[k]].push_back(f);
       end
       q_taken[k] = q_taken[k] + 1;
@@ -456,17 +496,18 @@ module sch_tb;
     if (word[0] !== last_expected) begin
       fail($sformatf("input %0d flow %0d: last bit %b, expected %b", i, f, word[0], last_expected));
     end
+    nominee_written[i * PORTS + f_out[k]] = edge0_cell(cycle - 15);
     if (last_expected) begin
       f_active[k] = 1'b0;
       f_idle_cycle[k] = cycle;
     end else begin
+      f_ts[k] = edge0_cell(cycle - 15);
       service_list[list].push_back(f);
     end
 
     count_model[f_out[k] * 4 + p] = count_model[f_out[k] * 4 + p] + 1;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------------------
   // ingress managers
 
   logic [26:0] enq_queue [PORTS][$];
@@ -535,7 +576,6 @@ module sch_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------
   // dequeues, credits, egress and served counts
 
   function automatic void credit_reset();
@@ -584,6 +624,7 @@ module sch_tb;
           cr_hi[o] = (cr_hi[o] >= 255) ? 255 : cr_hi[o] + 1;
         end
       end
+      cr_hist_lo[o][t % 32] = cr_lo[o];
       cr_hist_hi[o][t % 32] = cr_hi[o];
       cr_hist_en[o][t % 32] = cr_en[o];
       if (cr_watch[o] > 0) begin
@@ -627,6 +668,121 @@ module sch_tb;
     end
   endfunction
 
+  // the matching that the rank and tree rules give, from the bench's own nominees, credits and reservations
+  int predicted_cells = 0;
+  int skipped_cells = 0;
+  int mismatched_cells = 0;
+
+  function automatic int nominee_key(input int i, input int o, input int n, output int flow);
+    int g;
+    int ts;
+    int written;
+    int aged_at;
+    int rank;
+    for (int p = 0; p < 4; p++) begin
+      if (service_list[i * 64 + o * 4 + p].size() > 0) begin
+        g = service_list[i * 64 + o * 4 + p][0];
+        ts = f_ts[flow_index(i, g)];
+        written = nominee_written[i * PORTS + o];
+        aged_at = written + 1 + wrap_range(ts - 1 - (written + 1));
+        rank = (aged_at <= n) ? 0 : ts_range - 1 - wrap_range(n - ts);
+        flow = g;
+        return p * ts_range + rank;
+      end
+    end
+    flow = -1;
+    return -1;
+  endfunction
+
+  function automatic void predict_cell(input int at, input logic [PORTS-1:0] taken);
+    int   n;
+    int   edge0;
+    int   key [PORTS][PORTS];
+    int   flow [PORTS][PORTS];
+    logic eligible [PORTS];
+    int   grant [PORTS];
+    int   match_out [PORTS];
+    logic out_taken [PORTS];
+    int   best;
+    int   actual;
+    int   actual_flow;
+    logic [25:0] word;
+    string text;
+
+    edge0 = at - 15;
+    n = edge0_cell(edge0);
+    for (int i = 0; i < PORTS; i++) apply_enqueues(i, at - 32);
+
+    if (!inen_known || (inen_busy_from >= 0 && edge0 + 16 >= inen_busy_from && edge0 <= inen_busy_until) || $isunknown(deq_valid)) begin
+      skipped_cells = skipped_cells + 1;
+      return;
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      if (cr_hist_en[o][edge0 % 32] == 1 && cr_hist_lo[o][edge0 % 32] >= 1) begin
+        eligible[o] = 1'b1;
+      end else if (cr_hist_en[o][edge0 % 32] == 0 || cr_hist_hi[o][edge0 % 32] == 0) begin
+        eligible[o] = 1'b0;
+      end else begin
+        skipped_cells = skipped_cells + 1;
+        return;
+      end
+    end
+
+    for (int i = 0; i < PORTS; i++) begin
+      match_out[i] = -1;
+      for (int o = 0; o < PORTS; o++) begin
+        key[i][o] = -1;
+        flow[i][o] = -1;
+        if (inen[i] && ready_seen[edge0 % 32][i]) key[i][o] = nominee_key(i, o, n, flow[i][o]);
+      end
+    end
+    for (int o = 0; o < PORTS; o++) out_taken[o] = 1'b0;
+
+    // two request-grant-accept iterations
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        grant[o] = -1;
+        if (eligible[o] && !out_taken[o]) begin
+          for (int i = 0; i < PORTS; i++) begin
+            if (match_out[i] < 0 && key[i][o] >= 0 && (grant[o] < 0 || key[i][o] < key[grant[o]][o])) grant[o] = i;
+          end
+        end
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        if (match_out[i] < 0) begin
+          best = -1;
+          for (int o = 0; o < PORTS; o++) begin
+            if (grant[o] == i && (best < 0 || key[i][o] < key[i][best])) best = o;
+          end
+          if (best >= 0) begin
+            match_out[i] = best;
+            out_taken[best] = 1'b1;
+          end
+        end
+      end
+    end
+
+    predicted_cells = predicted_cells + 1;
+    text = "";
+    for (int i = 0; i < PORTS; i++) begin
+      actual = -1;
+      actual_flow = -1;
+      if (taken[i]) begin
+        word = deq_data[DEQ_W*i +: DEQ_W];
+        actual = word[25:22];
+        actual_flow = word[21:16];
+      end
+      if (actual != match_out[i] || (actual >= 0 && actual_flow != flow[i][actual])) begin
+        text = {text, $sformatf(" input %0d: output %0d flow %0d expected, output %0d flow %0d dequeued;", i, match_out[i],
+                                (match_out[i] >= 0) ? flow[i][match_out[i]] : -1, actual, actual_flow)};
+      end
+    end
+    if (text != "") begin
+      mismatched_cells = mismatched_cells + 1;
+      if (mismatched_cells <= 8) fail($sformatf("matching of cell time %0d differs from the rules:%s", n, text));
+    end
+  endfunction
+
   logic meas_on = 1'b0;
   int   meas_first = 0;
   int   meas_last = 0;
@@ -649,6 +805,15 @@ module sch_tb;
       taken[i] = deq_valid[i] === 1'b1 && deq_ready[i] === 1'b1;
     end
     debit = '0;
+
+    ready_seen[cycle % 32] = deq_ready;
+    if (rst_n !== 1'b1) begin
+      my_locked = 1'b0;
+    end else if (judge && !my_locked && taken != '0) begin
+      my_locked = 1'b1;
+      my_phase = (cycle + 2) % 16;
+    end
+    if (judge && my_locked && (cycle + 2) % 16 == my_phase) predict_cell(cycle, taken);
 
     // eligibility at edge 0 of the cell time, 15 cycles before the word is seen
     for (int i = 0; i < PORTS; i++) begin
@@ -773,7 +938,6 @@ module sch_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------------
   // AHB-Lite master
 
   typedef struct packed {
@@ -906,6 +1070,8 @@ module sch_tb;
       for (int i = 0; i < PORTS; i++) begin
         if (r.wdata[i]) inen_off_since[i] = NEVER;
       end
+      inen_busy_from = cycle;
+      inen_busy_until = NEVER;
     end
   endfunction
 
@@ -1072,6 +1238,7 @@ module sch_tb;
       for (int i = 0; i < PORTS; i++) begin
         if (!inen[i] && inen_off_since[i] == NEVER) inen_off_since[i] = cycle;
       end
+      inen_busy_until = cycle + 16;
     end
     if (real_transfer && aligned && r.write && kind == KIND_FLOW) begin
       k = flow_index(r.addr[11:8], r.addr[7:2]);
@@ -1231,7 +1398,6 @@ module sch_tb;
     if (ahb_next_id > 0) ahb_wait(ahb_next_id - 1);
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------
   // helpers
 
   task automatic clocks(input int n);
@@ -1291,20 +1457,47 @@ module sch_tb;
   endtask
 
   // a few flows on each input, spread over outputs and priorities
-  task automatic random_flows(input int per_input, input int first_flow);
-    int o;
-    int p;
+  task automatic random_flows(input int per_input);
+    int   o;
+    int   p;
+    int   f;
+    logic used [FLOWS];
     for (int i = 0; i < PORTS; i++) begin
       gen_flows[i].delete();
+      for (int g = 0; g < FLOWS; g++) used[g] = 1'b0;
       for (int n = 0; n < per_input; n++) begin
         o = (i + 5 * n + pick(rng_test, 3)) % PORTS;
         p = pick(rng_test, 4);
-        set_flow(i, first_flow + n, o, p);
-        gen_flows[i].push_back(first_flow + n);
+        f = pick(rng_test, FLOWS);
+        while (used[f]) f = (f + 1) % FLOWS;
+        used[f] = 1'b1;
+        set_flow(i, f, o, p);
+        gen_flows[i].push_back(f);
       end
     end
     wait_all();
   endtask
+
+  // every flow of every input, one for each output and priority
+  task automatic all_flows();
+    logic [31:0] rdata;
+    for (int i = 0; i < PORTS; i++) begin
+      gen_flows[i].delete();
+      for (int f = 0; f < FLOWS; f++) begin
+        set_flow(i, f, (f + 5 * i) % PORTS, (f / 16 + i) % 4);
+        gen_flows[i].push_back(f);
+      end
+    end
+    wait_all();
+    for (int n = 0; n < 64; n++) reg_read(flow_addr(n % PORTS, pick(rng_test, FLOWS)), rdata);
+  endtask
+
+  // keeps a flow out of the random traffic, for a run that writes it directly
+  function automatic void keep_flow(input int i, input int f);
+    for (int n = gen_flows[i].size() - 1; n >= 0; n--) begin
+      if (gen_flows[i][n] == f) gen_flows[i].delete(n);
+    end
+  endfunction
 
   task automatic start_traffic(input int credits);
     for (int o = 0; o < PORTS; o++) load_credit(o, credits);
@@ -1386,7 +1579,6 @@ module sch_tb;
     egr_due[o][at % 256] = egr_due[o][at % 256] + 1;
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------
   // runs
 
   task automatic test_workload();
@@ -1396,7 +1588,7 @@ module sch_tb;
     logic [31:0] rdata;
 
     traffic_defaults();
-    random_flows(8, 0);
+    all_flows();
     for (int i = 0; i < PORTS; i++) gen_cap[i] = 48;
     start_traffic(8);
     cells(24);
@@ -1473,44 +1665,47 @@ module sch_tb;
   endtask
 
   task automatic test_reserve();
-    int full_seen;
     int low_count;
+    int full;
+
+    // every input fills its 256 descriptors while no manager reserves
     traffic_defaults();
-    random_flows(4, 0);
+    random_flows(6);
     for (int i = 0; i < PORTS; i++) begin
+      deq_mode[i] = DEQ_LOW;
+      gen_cap[i] = 300;
       egr_min[i] = 20;
       egr_max[i] = 100;
-      if (i < 4) begin
-        deq_mode[i] = DEQ_RANDOM;
-        deq_low_percent[i] = 50;
-        deq_low_max[i] = 60;
-      end else if (i < 8) begin
-        deq_mode[i] = DEQ_RANDOM;
-        deq_low_percent[i] = 15;
-        deq_low_max[i] = 20;
-      end
     end
-    deq_mode[15] = DEQ_LOW;
-    gen_cap[15] = 300;
     start_traffic(32);
-    while (deq_ready[15]) @(posedge clk);
+    cells(272);
+    full = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (outstanding[i] == 256) full = full + 1;
+      else fail($sformatf("input %0d holds %0d descriptors, 256 expected", i, outstanding[i]));
+    end
     low_count = in_deq_count[15];
 
-    // inputs 8 to 11 keep their reservation through stretches with nothing queued
-    full_seen = 0;
-    for (int n = 0; n < 9; n++) begin
-      for (int i = 8; i < 12; i++) gen_on[i] = n % 2 == 0;
-      cells(32);
-      if (outstanding[15] == 256) begin
-        full_seen = full_seen + 1;
-      end
+    // reservations of every kind while the descriptor maps stay nearly full
+    for (int i = 0; i < 15; i++) begin
+      deq_mode[i] = (i < 12) ? DEQ_RANDOM : DEQ_HIGH;
+      deq_low_percent[i] = (i < 4) ? 50 : 15;
+      deq_low_max[i] = (i < 4) ? 60 : 20;
     end
-    if (outstanding[15] != 256) fail($sformatf("input 15 holds %0d descriptors, its 256 expected", outstanding[15]));
-    if (in_deq_count[15] != low_count) fail("input 15 was matched after its manager lowered deq_ready");
-    $display("reserve: %0d dequeue words, input 15 full for %0d of 9 checks", deq_total, full_seen);
+    for (int i = 8; i < 12; i++) deq_mode[i] = DEQ_HIGH;
 
-    deq_mode[15] = DEQ_HIGH;
-    drain(600);
+    // inputs 8 to 11 keep their reservation through stretches with nothing queued
+    for (int n = 0; n < 6; n++) begin
+      for (int i = 8; i < 12; i++) begin
+        gen_on[i] = n % 2 == 1;
+        gen_cap[i] = (n % 2 == 1) ? 300 : 0;
+      end
+      cells(40);
+    end
+    if (in_deq_count[15] != low_count) fail("input 15 was matched after its manager lowered deq_ready");
+    $display("reserve: %0d inputs filled to 256 descriptors, %0d dequeue words under random reservations", full, deq_total);
+
+    drain(700);
   endtask
 
   task automatic test_wrap();
@@ -1670,14 +1865,15 @@ module sch_tb;
 
   task automatic test_reset_core();
     traffic_defaults();
-    random_flows(4, 0);
+    random_flows(4);
     for (int i = 0; i < PORTS; i++) begin
       deq_mode[i] = DEQ_RANDOM;
       deq_low_percent[i] = 10;
       deq_low_max[i] = 12;
     end
     for (int r = 0; r < 2; r++) begin
-      if (r > 0) random_flows(4, 0);
+      if (r > 0) random_flows(4);
+      keep_flow(3, 9);
       start_traffic(8);
       cells(40 + pick(rng_test, 16));
       reset_in_traffic(1'b1, 1'b0);
@@ -1688,7 +1884,8 @@ module sch_tb;
 
   task automatic test_reset_both();
     traffic_defaults();
-    random_flows(4, 0);
+    random_flows(4);
+    keep_flow(3, 9);
     start_traffic(8);
     cells(48);
     reset_in_traffic(1'b1, 1'b1);
@@ -1708,8 +1905,11 @@ module sch_tb;
     int          new_value;
 
     traffic_defaults();
-    random_flows(4, 0);
-    for (int f = 40; f < 52; f++) set_flow(5, f, f - 40, 1);
+    random_flows(4);
+    for (int f = 40; f < 52; f++) begin
+      keep_flow(5, f);
+      set_flow(5, f, f - 40, 1);
+    end
     start_traffic(8);
     cells(20);
     count_before = deq_total;
@@ -1948,6 +2148,17 @@ module sch_tb;
     reg_expect(flow_addr(4, 17), 32'h0, "FLOW at reset");
     reg_write(flow_addr(4, 17), 32'h0000_003b);
     reg_expect(flow_addr(4, 17), 32'h0000_003b, "FLOW");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        reg_write(credit_addr(o), 32'((pass == 0) ? (8'h5a ^ (o * 17)) : ~(8'h5a ^ (o * 17))) & 32'hff);
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        reg_expect(credit_addr(o), 32'h100 | (32'((pass == 0) ? (8'h5a ^ (o * 17)) : ~(8'h5a ^ (o * 17))) & 32'hff),
+                   "CREDIT pattern");
+      end
+    end
+    for (int i = 0; i < PORTS; i++) reg_write(flow_addr(i, 20 + 2 * i), 32'((i % 4) * 16 + 15 - i));
+    for (int i = 0; i < PORTS; i++) reg_expect(flow_addr(i, 20 + 2 * i), 32'((i % 4) * 16 + 15 - i), "FLOW pattern");
     reg_expect(count_addr(9, 2), 32'h0, "CNTL at reset");
     reg_expect(count_addr(9, 2) + 16'h4, 32'h0, "CNTH at reset");
 
@@ -2050,7 +2261,7 @@ module sch_tb;
     logic [15:0] enables;
 
     traffic_defaults();
-    random_flows(3 + pick(rng_test, 4), 0);
+    random_flows(3 + pick(rng_test, 4));
     for (int k = 0; k < PORTS; k++) begin
       egr_min[k] = 8 + pick(rng_test, 40);
       egr_max[k] = egr_min[k] + pick(rng_test, 80);
@@ -2077,7 +2288,7 @@ module sch_tb;
         5: load_credit(pick(rng_test, 16), pick(rng_test, 20));
         6: begin
           i = pick(rng_test, 16);
-          f = 10 + pick(rng_test, 50);
+          f = pick(rng_test, FLOWS);
           if (flow_state(i, f) == 0) begin
             set_flow(i, f, pick(rng_test, 16), pick(rng_test, 4));
             wait_all();
@@ -2102,7 +2313,6 @@ module sch_tb;
     read_all_counts();
   endtask
 
-  // ---------------------------------------------------------------------------------------------------------
   // main
 
   real watchdog_ns = 200000.0;
@@ -2134,11 +2344,13 @@ module sch_tb;
       deq_low_left[o] = 0;
       for (int n = 0; n < 256; n++) egr_due[o][n] = 0;
       for (int n = 0; n < 32; n++) begin
+        cr_hist_lo[o][n] = 0;
         cr_hist_hi[o][n] = 0;
         cr_hist_en[o][n] = 0;
       end
     end
     for (int n = 0; n < 4; n++) pulse_seen[n] = '0;
+    for (int n = 0; n < 32; n++) ready_seen[n] = '0;
     traffic_defaults();
     credit_reset();
     model_reset();
@@ -2184,6 +2396,8 @@ module sch_tb;
   task automatic finish_run();
     int total;
     total = errors + xbar_errors + ahb_errors;
+    $display("%0d cell times checked against the matching rules, %0d left out while INEN or a credit count was uncertain",
+             predicted_cells, skipped_cells);
     if (unknown_cycles > 0 || unknown_words > 0) begin
       $display("%0d cycles with unknown control outputs, %0d dequeue words with unknown bits", unknown_cycles, unknown_words);
     end
