@@ -57,8 +57,8 @@ Level       TS_W   Cells    Registers  Area (um2)  Plan     Run
 ==========  =====  =======  =========  ==========  =======  ==============
 sch_tile    10     22,405   4,776      5,408.7     20,000   place-tsw10
 sch_arb     10     20,993   5,153      3,065.1     24,000   place-tsw10
-sch_tile    8      20,933   4,494      5,208.1              place-tsw8-2
-sch_arb     8      18,640   4,513      2,694.4              place-tsw8-2
+sch_tile    8      20,933   4,494      5,208.1              place-tsw8-3
+sch_arb     8      18,640   4,513      2,694.4              place-tsw8-3
 ==========  =====  =======  =========  ==========  =======  ==============
 
 At TS_W = 10 the tile came out 12% over its planned size and the arbiter 13%
@@ -82,7 +82,7 @@ wide, of which the inner strip takes 10 um, so ``sch_tile_w`` is 144 um wide
 and ``sch_tile_s`` 144 um tall, and the other side follows from the area. The
 arbiter is square.
 
-Run ``place-tsw8-2`` (TS_W = 8):
+Run ``place-tsw8-3`` (TS_W = 8):
 
 ===========  ==========  ===========  ===========  ==========  =====================  ==========
 Level        Scan cells  Macros       Target       Core area   Core (um)              Utilization
@@ -150,7 +150,7 @@ partner on M5 half a slot east, and the far partner on M5 straight north at the
 own pin's offset. Tile 0's own pins therefore meet tile 1's far pins straight
 across the channel between them, and the feedthrough crosses the tile on M5
 over the memories. Slots step past the M5 supply straps (0.05 um clear of each
-pair), so 788 slots span 103.6 um of the 144 um edge (15.2 pins per um on the
+pair), so 788 slots span 112.2 um of the 144 um edge (14.0 pins per um on the
 bus edge, both layers together).
 
 sch_tile_s
@@ -222,14 +222,15 @@ and the match outputs at its north end, so that all of them sit at the
 north-east corner, toward the notch where the credit ports and the crossbar
 logic are. Pins alternate between M3 and M5 on the north and south edges and
 between M4 and M6 on the east and west edges, one every 0.064 um, stepping past
-the straps on M5 and M6: a bus of 788 pins takes 54 to 58 um of the 79.4 um
-edge, about 14 pins per um over its span and 10 to 11.5 per um over the whole
-edge, within the plan's 12 per um.
+the straps on M5 and M6: a bus of 788 pins takes 58 to 62 um of the 79.4 um
+edge, about 13 pins per um over its span and 10 to 11.5 per um over the whole
+edge, within the plan's 12 per um. The east edge, with the credits and
+matches, holds 916 pins over 68.8 um.
 
 The grant trees are placed by the timing-driven placer between the edges;
 their first stage follows the edge of its group of four inputs, and the
 second stage, the eligibility registers and the match registers gather toward
-the north-east corner (picture of run ``place-tsw8-2``).
+the north-east corner (picture of run ``place-tsw8-3``).
 
 Spare cells
 -----------
@@ -246,24 +247,40 @@ the 2% of revision B for the change itself.
 Power grid
 ==========
 
-Every partition has the same grid up to M6:
+Every partition has its grid up to M6:
 
-=====  ===========  ===========  ========  =========================================
-Layer  Width (um)   Gap (um)     Pitch     Use
-=====  ===========  ===========  ========  =========================================
-M1     0.018                     each row  rails under the cells
-M2     0.018                     each row  rails under the cells
-M5     0.120        0.072        5.4 um    VDD and VSS straps, vertical
-M6     0.288        0.096        5.4 um    VDD and VSS straps, horizontal; supply
-                                           pins for the top, which reaches them
-                                           from M7
-=====  ===========  ===========  ========  =========================================
+=====  ===========  ===========  ===========================  ========================================
+Layer  Width (um)   Gap (um)     Pitch                        Use
+=====  ===========  ===========  ===========================  ========================================
+M1     0.018                     each row                     rails under the cells
+M2     0.018                     each row                     rails under the cells
+M5     0.120        0.072        2.7 um                       VDD and VSS straps, vertical
+M6     0.288        0.096        2.7 um (tile_w), 5.4 um      VDD and VSS straps, horizontal; supply
+                                 (tile_s, arbiter)            pins for the top, which reaches them
+                                                              from M7
+=====  ===========  ===========  ===========================  ========================================
 
 M1 and M2 join by vias, M2 to M5 and M5 to M6 where they cross. Each memory's
-M4 supply bars join the M5 straps above it. Taps (TAPCELL) stand 25 um apart in
-every row and at each row end, within the 30 um rule of ASAP7; the sign-off
-early run judged every cell of each level against that rule. The drop within
-a partition is limited to 1% of the supply, and was not yet analysed.
+M4 supply bars join the M5 straps that cross it, which is what sets the M5
+pitch: at 5.4 um a flow RAM met one or two straps of each net and the tiles'
+drop reached 2.3% (Supply straps and static drop, in the runs folder). M6 is
+as dense in ``sch_tile_w``, whose feedthrough is on M5; in ``sch_tile_s`` the
+feedthrough runs on M6 and in the arbiter the east edge's pins fill M4 and M6,
+so M6 keeps 5.4 um there. Taps (TAPCELL) stand 25 um apart in every row and
+at each row end, within the 30 um rule of ASAP7; the sign-off early run
+judged every cell of each level against that rule.
+
+Static drop at placement (``make ir``: every net at a tenth of the clock, the
+memories at their views' power, fed over the M6 pins), run ``place-tsw8-3``,
+against the partitions' share of 1%:
+
+==========  ==========  ========  ========
+Level       Power (mW)  VDD drop  VSS drop
+==========  ==========  ========  ========
+sch_tile_w  46.2        0.47%     0.41%
+sch_tile_s  46.2        0.80%     0.75%
+sch_arb     6.7         0.51%     0.38%
+==========  ==========  ========  ========
 
 Port budgets
 ============
@@ -325,9 +342,9 @@ placement, against the limit of 32%:
 ==========  ===========  =============  ==============
 Level       Cells        SLVT           Run
 ==========  ===========  =============  ==============
-sch_tile_w  21,605       1,481 (6.9%)   place-tsw8-2
-sch_tile_s  21,716       2,002 (9.2%)   place-tsw8-2
-sch_arb     19,040       421 (2.2%)     place-tsw8-2
+sch_tile_w  21,644       1,472 (6.8%)   place-tsw8-3
+sch_tile_s  21,716       2,002 (9.2%)   place-tsw8-3
+sch_arb     19,018       420 (2.2%)     place-tsw8-3
 ==========  ===========  =============  ==============
 
 Scan
@@ -348,9 +365,9 @@ into a tree, together with every other net over the libraries' load limits.
 ============  ==========  ==================  ==============
 Level         Scan flops  Chains              Run
 ============  ==========  ==================  ==============
-sch_tile_w    4,494       2 x 2,247           place-tsw8-2
-sch_tile_s    4,494       2 x 2,247           place-tsw8-2
-sch_arb       4,529       2,265 and 2,264     place-tsw8-2
+sch_tile_w    4,494       2 x 2,247           place-tsw8-3
+sch_tile_s    4,494       2 x 2,247           place-tsw8-3
+sch_arb       4,529       2,265 and 2,264     place-tsw8-3
 ============  ==========  ==================  ==============
 
 The arbiter's count includes its 16 spare flops.
@@ -361,29 +378,30 @@ Results at placement
 Timing at placement is at SS with the functional constraints, scan flops,
 clock gates, derates and uncertainty in, on estimated wires and an ideal clock;
 hold is repaired after the clock tree and is shown only for reference. Run
-``place-tsw8-2``:
+``place-tsw8-3``:
 
 ==========  =======  ========  =======  ========  ===========  ============  ==========
 Level       WNS      TNS       Hold     Register  Utilization  Global route  Cells
             (ps)     (ps)      (ps)     to reg.                overflow
                                         (ps)
 ==========  =======  ========  =======  ========  ===========  ============  ==========
-sch_tile_w  +43.8    0         -10.7    +200.5    52.9%        0             21,605
-sch_tile_s  +23.0    0         -8.6     +112.7    53.4%        0             21,716
-sch_arb     +40.6    0         -9.5     +374.8    49.5%        0             19,040
+sch_tile_w  +44.7    0         -10.8    +209.6    53.0%        0             21,644
+sch_tile_s  +22.8    0         -8.6     +96.5     53.4%        0             21,716
+sch_arb     +40.4    0         -10.7    +367.5    49.4%        0             19,018
 ==========  =======  ========  =======  ========  ===========  ============  ==========
 
 The worst paths of every level are port paths with the 150 ps budget: in
-``sch_tile_w`` a nominee's request register to its ``req_key`` pin, in
+``sch_tile_w`` a nominee's request register to its ``req_valid`` pin, in
 ``sch_tile_s`` the last flop of a scan chain to ``scan_out[0]``, in
 ``sch_arb`` a grant register to its ``gnt_valid`` pin. The worst
-register-to-register path has more than 100 ps to spare in every level.
+register-to-register path has more than 90 ps to spare in every level.
 
 Open items
 ==========
 
 - The clock tree, hold repair, routing and the views for the top are not yet
   built, so no slack here is a sign-off figure.
-- Static IR drop within the partitions has not been analysed.
+- The static drop was estimated at placement with a uniform activity, not
+  with the workload's power on the routed layout.
 - The sign-off configurations point at the top's testbench, which is still a
   stub, so the function checks have not run at these levels.

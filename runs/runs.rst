@@ -22,6 +22,9 @@ place-tsw8-1    sch_arb     7_place    +16.8   0       -7.9     0         n/r   
 place-tsw8-2    sch_tile_w  7_place    +43.8   0       -10.7    0         n/r    5,811   21,605
 place-tsw8-2    sch_tile_s  7_place    +23.0   0       -8.6     0         n/r    5,833   21,716
 place-tsw8-2    sch_arb     7_place    +40.6   0       -9.5     0         n/r    3,117   19,040
+place-tsw8-3    sch_tile_w  7_place    +44.7   0       -10.8    0         n/r    5,814   21,644
+place-tsw8-3    sch_tile_s  7_place    +22.8   0       -8.6     0         n/r    5,833   21,716
+place-tsw8-3    sch_arb     7_place    +40.4   0       -10.7    0         n/r    3,116   19,018
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -30,28 +33,29 @@ folder). ``spares-1`` stopped in global placement (Arbiter spares after the
 grant banks).
 ``place-tsw8-1`` and ``place-tsw8-2`` are the levels at TS_W = 8, before and
 after the scan chains were turned to end beside their outputs (Scan output of
-sch_tile_w at TS_W = 8); ``place-tsw8-2`` is the layout that Nuptse-SCH
-partitions: floorplans describes, shown below.
+sch_tile_w at TS_W = 8). ``place-tsw8-3`` has the denser supply straps that
+the static drop asked for (Supply straps and static drop); it is the layout
+that Nuptse-SCH partitions: floorplans describes, shown below.
 
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
-command's early run on each level of ``place-tsw8-2`` passed: no unconstrained
+command's early run on each level of ``place-tsw8-3`` passed: no unconstrained
 endpoint, no constraint that names nothing, legal macros, whole supplies, the
 stitched netlist equivalent to the RTL with ``scan_en`` low, and SIGNOFF
 PARTIAL (lock, placement taps, exceptions, constrained and sdc passed) at
 every level. The first equivalence run failed on a stale netlist (First
 equivalence check of sch_tile_w).
 
-.. figure:: place-tsw8-2_sch_tile_w.png
+.. figure:: place-tsw8-3_sch_tile_w.png
 
-   sch_tile_w, run place-tsw8-2: memories along the north edge, bus at the
+   sch_tile_w, run place-tsw8-3: memories along the north edge, bus at the
    south edge.
 
-.. figure:: place-tsw8-2_sch_tile_s.png
+.. figure:: place-tsw8-3_sch_tile_s.png
 
-   sch_tile_s, run place-tsw8-2: memories in two columns along the east edge,
+   sch_tile_s, run place-tsw8-3: memories in two columns along the east edge,
    bus at the west edge.
 
-.. figure:: place-tsw8-2_sch_arb.png
+.. figure:: place-tsw8-3_sch_arb.png
 
-   sch_arb, run place-tsw8-2: a bus at each edge, control at the north-east
+   sch_arb, run place-tsw8-3: a bus at each edge, control at the north-east
    corner.
