@@ -60,7 +60,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place congestion ci ci-tests ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place congestion ir ci ci-tests ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -73,6 +73,7 @@ $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
 $(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/7_place.odb $(BUILD)/$(l)/7_place.png))
 congestion: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_congestion.rpt)
+ir: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_ir.rpt)
 
 # synthesis
 $(BUILD)/%/1_synth.inputs: FORCE
@@ -123,6 +124,10 @@ $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
 $(BUILD)/%/reports/7_place_congestion.rpt: $(BUILD)/%/7_place.odb flow/congestion.tcl
 	$(call layout_stage,$*,congestion)
 	@cp $(BUILD)/$*/logs/congestion.log $@
+
+$(BUILD)/%/reports/7_place_ir.rpt: $(BUILD)/%/7_place.odb flow/ir.tcl
+	$(call layout_stage,$*,ir)
+	@cp $(BUILD)/$*/logs/ir.log $@
 
 # layout picture of a placed level
 $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl

@@ -12,7 +12,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach layer {M5 M6} {
-  add_pdn_stripe -grid core -layer $layer -pitch $::env(STRAP_PITCH) -offset $::env(${layer}_STRAP_OFFSET) \
+  add_pdn_stripe -grid core -layer $layer -pitch $::env(${layer}_STRAP_PITCH) -offset $::env(${layer}_STRAP_OFFSET) \
     -width $::env(${layer}_STRAP_WIDTH) -spacing $::env(${layer}_STRAP_SPACING)
 }
 add_pdn_connect -grid core -layers {M1 M2}

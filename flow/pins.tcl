@@ -35,7 +35,12 @@ proc strap_clear {layer offset} {
   set width $::env(${layer}_STRAP_WIDTH)
   set low [expr {$::env(${layer}_STRAP_OFFSET) - $width / 2 - $::env(STRAP_PIN_CLEARANCE)}]
   set high [expr {$low + 2 * $width + $::env(${layer}_STRAP_SPACING) + 2 * $::env(STRAP_PIN_CLEARANCE)}]
-  set position [expr {fmod($offset - $origin - $low + 10 * $::env(STRAP_PITCH), $::env(STRAP_PITCH))}]
+  if {[info exists ::env(${layer}_STRAP_PITCH)]} {
+    set pitch $::env(${layer}_STRAP_PITCH)
+  } else {
+    set pitch $::env(STRAP_PITCH)
+  }
+  set position [expr {fmod($offset - $origin - $low + 10 * $pitch, $pitch)}]
   return [expr {$position > $high - $low}]
 }
 
@@ -143,8 +148,9 @@ proc place_bus {slots bus_edge far_edge own_layer partner_layer middle pitch} {
 }
 
 # a row of pins alternating between two layers, the second of which may carry
-# straps; returns the offset after the last pin
-proc alternating_pins {ports edge layers start pitch} {
+# straps; returns the offset after the last pin, and places nothing when
+# place is 0, which gives the span that the row will take
+proc alternating_pins {ports edge layers start pitch {place 1}} {
   set offset $start
   set turn 0
   foreach port $ports {
@@ -152,7 +158,9 @@ proc alternating_pins {ports edge layers start pitch} {
     while {![strap_clear $layer $offset]} {
       set offset [expr {$offset + $pitch / 2}]
     }
-    edge_pin $port $edge $layer $offset
+    if {$place} {
+      edge_pin $port $edge $layer $offset
+    }
     set offset [expr {$offset + $pitch}]
     set turn [expr {1 - $turn}]
   }

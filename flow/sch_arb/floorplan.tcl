@@ -27,24 +27,30 @@ proc tile_bus {tile} {
 }
 
 # the credit, match, clock and control pins sit at the north-east corner,
-# toward the notch where the credit ports and the crossbar logic are
+# toward the notch where the credit ports and the crossbar logic are; every
+# row's span is measured first, since the straps it steps past depend on
+# where it starts
 set pitch $::env(BUS_SLOT_PITCH)
 set corner_gap $::env(CORNER_GAP)
 set control [concat clk rst_n cell_start [ports_matching cfg_*] [ports_matching scan_*] test_mode]
 set east_corner [concat [ports_matching egr_credit*] [ports_matching match_valid*] \
   [ports_matching match_input*] [ports_matching match_prio*]]
 
-set north_end [alternating_pins [lreverse $control] north {M3 M5} \
-  [expr {$core_x1 - $corner_gap - [llength $control] * $pitch}] $pitch]
-set east_end [alternating_pins $east_corner east {M4 M6} \
-  [expr {$core_y1 - $corner_gap - [llength $east_corner] * $pitch * 1.1}] $pitch]
+proc row_span {ports layers pitch} {
+  set spare 1.0
+  return [expr {[alternating_pins $ports north $layers 0.0 $pitch 0] + $spare}]
+}
+
+set north_corner_start [expr {$core_x1 - $corner_gap - [row_span $control {M3 M5} $pitch]}]
+alternating_pins $control north {M3 M5} $north_corner_start $pitch
+set east_corner_start [expr {$core_y1 - $corner_gap - [row_span $east_corner {M4 M6} $pitch]}]
+alternating_pins $east_corner east {M4 M6} $east_corner_start $pitch
 
 set north_bus [tile_bus 1]
 set east_bus [tile_bus 2]
-set span [expr {[llength $north_bus] * $pitch * 1.1}]
-alternating_pins $north_bus north {M3 M5} \
-  [expr {$core_x1 - $corner_gap - [llength $control] * $pitch - $pitch - $span}] $pitch
-alternating_pins $east_bus east {M4 M6} \
-  [expr {$core_y1 - $corner_gap - [llength $east_corner] * $pitch * 1.1 - $pitch - $span}] $pitch
-alternating_pins [tile_bus 0] west {M4 M6} [expr {($core_y0 + $core_y1 - $span) / 2}] $pitch
-alternating_pins [tile_bus 3] south {M3 M5} [expr {($core_x0 + $core_x1 - $span) / 2}] $pitch
+set west_bus [tile_bus 0]
+set south_bus [tile_bus 3]
+alternating_pins $north_bus north {M3 M5} [expr {$north_corner_start - [row_span $north_bus {M3 M5} $pitch]}] $pitch
+alternating_pins $east_bus east {M4 M6} [expr {$east_corner_start - [row_span $east_bus {M4 M6} $pitch]}] $pitch
+alternating_pins $west_bus west {M4 M6} [expr {($core_y0 + $core_y1 - [row_span $west_bus {M4 M6} $pitch]) / 2}] $pitch
+alternating_pins $south_bus south {M3 M5} [expr {($core_x0 + $core_x1 - [row_span $south_bus {M3 M5} $pitch]) / 2}] $pitch
