@@ -41,7 +41,10 @@ nothing, an illegal macro or an open supply (``flow/checks.tcl``), and then
 proves the stitched netlist equal to the RTL in functional mode.
 ``make check-floorplan`` holds each placed DEF to its settings
 (``scripts/check_floorplan.py``), and ``make early`` runs the sign-off
-command's early checks on each.
+command's early checks on each. ``make ci`` runs the project's tests and all
+three, about 9 minutes on 3 threads from a clean checkout. ``make congestion``
+and ``make ir`` report a global route and the static drop of each placed
+level. The thread count of every run is ``THREADS`` (4 unless given).
 
 Synthesis
 =========
