@@ -10,6 +10,7 @@ CASES = ROOT / "tests" / "cases"
 
 
 def compare(path, *options):
+    options = options or ("--package", str(CASES / "trace_small_pkg.sv"))
     return subprocess.run([sys.executable, str(SCRIPT), str(path), *options],
                           capture_output=True, text=True, timeout=60)
 
