@@ -16,3 +16,51 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+[files]
+synth = "build/sch_top/1_synth.v"
+def = "build/sch_top/7_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_top_shift.sdc"]
+
+[[macro]]
+name = "sch_tile_w"
+lef = "build/sch_top/views/sch_tile_w.lef"
+lib = { slow = "build/sch_top/views/sch_tile_w_ss.lib", typical = "build/sch_top/views/sch_tile_w_tt.lib", fast = "build/sch_top/views/sch_tile_w_ff.lib" }
+
+[[macro]]
+name = "sch_tile_s"
+lef = "build/sch_top/views/sch_tile_s.lef"
+lib = { slow = "build/sch_top/views/sch_tile_s_ss.lib", typical = "build/sch_top/views/sch_tile_s_tt.lib", fast = "build/sch_top/views/sch_tile_s_ff.lib" }
+
+[[macro]]
+name = "sch_arb"
+lef = "build/sch_top/views/sch_arb.lef"
+lib = { slow = "build/sch_top/views/sch_arb_ss.lib", typical = "build/sch_top/views/sch_arb_tt.lib", fast = "build/sch_top/views/sch_arb_ff.lib" }
+
+# the ports and modes that the specification's budgets leave open take the
+# tightest of them, with the drivers and loads of the constraints
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
+
+# bump feed points of the grid as the power grid stage lists them, three along
+# each M9 strap of the bump's net under its pad; they follow the outline
+[power]
+sources.VDD = [["M9", 18.900, 10.200], ["M9", 18.900, 16.200], ["M9", 18.900, 22.200], ["M9", 18.900, 75.000], ["M9", 18.900, 81.000], ["M9", 18.900, 87.000], ["M9", 18.900, 139.800], ["M9", 18.900, 145.800], ["M9", 18.900, 151.800], ["M9", 18.900, 204.600], ["M9", 18.900, 210.600], ["M9", 18.900, 216.600], ["M9", 18.900, 269.400], ["M9", 18.900, 275.400], ["M9", 18.900, 281.400], ["M9", 51.300, 42.600], ["M9", 51.300, 48.600], ["M9", 51.300, 54.600], ["M9", 51.300, 107.400], ["M9", 51.300, 113.400], ["M9", 51.300, 119.400], ["M9", 51.300, 172.200], ["M9", 51.300, 178.200], ["M9", 51.300, 184.200], ["M9", 51.300, 237.000], ["M9", 51.300, 243.000], ["M9", 51.300, 249.000], ["M9", 51.300, 301.800], ["M9", 51.300, 307.800], ["M9", 51.300, 313.800], ["M9", 83.700, 10.200], ["M9", 83.700, 16.200], ["M9", 83.700, 22.200], ["M9", 83.700, 75.000], ["M9", 83.700, 81.000], ["M9", 83.700, 87.000], ["M9", 83.700, 139.800], ["M9", 83.700, 145.800], ["M9", 83.700, 151.800], ["M9", 83.700, 204.600], ["M9", 83.700, 210.600], ["M9", 83.700, 216.600], ["M9", 83.700, 269.400], ["M9", 83.700, 275.400], ["M9", 83.700, 281.400], ["M9", 116.100, 42.600], ["M9", 116.100, 48.600], ["M9", 116.100, 54.600], ["M9", 116.100, 107.400], ["M9", 116.100, 113.400], ["M9", 116.100, 119.400], ["M9", 116.100, 172.200], ["M9", 116.100, 178.200], ["M9", 116.100, 184.200], ["M9", 116.100, 237.000], ["M9", 116.100, 243.000], ["M9", 116.100, 249.000], ["M9", 116.100, 301.800], ["M9", 116.100, 307.800], ["M9", 116.100, 313.800], ["M9", 148.500, 10.200], ["M9", 148.500, 16.200], ["M9", 148.500, 22.200], ["M9", 148.500, 75.000], ["M9", 148.500, 81.000], ["M9", 148.500, 87.000], ["M9", 148.500, 139.800], ["M9", 148.500, 145.800], ["M9", 148.500, 151.800], ["M9", 148.500, 204.600], ["M9", 148.500, 210.600], ["M9", 148.500, 216.600], ["M9", 148.500, 269.400], ["M9", 148.500, 275.400], ["M9", 148.500, 281.400], ["M9", 180.900, 42.600], ["M9", 180.900, 48.600], ["M9", 180.900, 54.600], ["M9", 180.900, 107.400], ["M9", 180.900, 113.400], ["M9", 180.900, 119.400], ["M9", 213.300, 10.200], ["M9", 213.300, 16.200], ["M9", 213.300, 22.200], ["M9", 213.300, 75.000], ["M9", 213.300, 81.000], ["M9", 213.300, 87.000], ["M9", 245.700, 42.600], ["M9", 245.700, 48.600], ["M9", 245.700, 54.600], ["M9", 245.700, 107.400], ["M9", 245.700, 113.400], ["M9", 245.700, 119.400], ["M9", 278.100, 10.200], ["M9", 278.100, 16.200], ["M9", 278.100, 22.200], ["M9", 278.100, 75.000], ["M9", 278.100, 81.000], ["M9", 278.100, 87.000], ["M9", 310.500, 42.600], ["M9", 310.500, 48.600], ["M9", 310.500, 54.600], ["M9", 310.500, 107.400], ["M9", 310.500, 113.400], ["M9", 310.500, 119.400]]
+sources.VSS = [["M9", 13.500, 42.600], ["M9", 13.500, 48.600], ["M9", 13.500, 54.600], ["M9", 13.500, 107.400], ["M9", 13.500, 113.400], ["M9", 13.500, 119.400], ["M9", 13.500, 172.200], ["M9", 13.500, 178.200], ["M9", 13.500, 184.200], ["M9", 13.500, 237.000], ["M9", 13.500, 243.000], ["M9", 13.500, 249.000], ["M9", 13.500, 301.800], ["M9", 13.500, 307.800], ["M9", 13.500, 313.800], ["M9", 45.900, 10.200], ["M9", 45.900, 16.200], ["M9", 45.900, 22.200], ["M9", 45.900, 75.000], ["M9", 45.900, 81.000], ["M9", 45.900, 87.000], ["M9", 45.900, 139.800], ["M9", 45.900, 145.800], ["M9", 45.900, 151.800], ["M9", 45.900, 204.600], ["M9", 45.900, 210.600], ["M9", 45.900, 216.600], ["M9", 45.900, 269.400], ["M9", 45.900, 275.400], ["M9", 45.900, 281.400], ["M9", 78.300, 42.600], ["M9", 78.300, 48.600], ["M9", 78.300, 54.600], ["M9", 78.300, 107.400], ["M9", 78.300, 113.400], ["M9", 78.300, 119.400], ["M9", 78.300, 172.200], ["M9", 78.300, 178.200], ["M9", 78.300, 184.200], ["M9", 78.300, 237.000], ["M9", 78.300, 243.000], ["M9", 78.300, 249.000], ["M9", 78.300, 301.800], ["M9", 78.300, 307.800], ["M9", 78.300, 313.800], ["M9", 110.700, 10.200], ["M9", 110.700, 16.200], ["M9", 110.700, 22.200], ["M9", 110.700, 75.000], ["M9", 110.700, 81.000], ["M9", 110.700, 87.000], ["M9", 110.700, 139.800], ["M9", 110.700, 145.800], ["M9", 110.700, 151.800], ["M9", 110.700, 204.600], ["M9", 110.700, 210.600], ["M9", 110.700, 216.600], ["M9", 110.700, 269.400], ["M9", 110.700, 275.400], ["M9", 110.700, 281.400], ["M9", 143.100, 42.600], ["M9", 143.100, 48.600], ["M9", 143.100, 54.600], ["M9", 143.100, 107.400], ["M9", 143.100, 113.400], ["M9", 143.100, 119.400], ["M9", 143.100, 172.200], ["M9", 143.100, 178.200], ["M9", 143.100, 184.200], ["M9", 143.100, 237.000], ["M9", 143.100, 243.000], ["M9", 143.100, 249.000], ["M9", 143.100, 301.800], ["M9", 143.100, 307.800], ["M9", 143.100, 313.800], ["M9", 175.500, 10.200], ["M9", 175.500, 16.200], ["M9", 175.500, 22.200], ["M9", 175.500, 75.000], ["M9", 175.500, 81.000], ["M9", 175.500, 87.000], ["M9", 175.500, 139.800], ["M9", 175.500, 145.800], ["M9", 175.500, 151.800], ["M9", 207.900, 42.600], ["M9", 207.900, 48.600], ["M9", 207.900, 54.600], ["M9", 207.900, 107.400], ["M9", 207.900, 113.400], ["M9", 207.900, 119.400], ["M9", 240.300, 10.200], ["M9", 240.300, 16.200], ["M9", 240.300, 22.200], ["M9", 240.300, 75.000], ["M9", 240.300, 81.000], ["M9", 240.300, 87.000], ["M9", 240.300, 139.800], ["M9", 240.300, 145.800], ["M9", 240.300, 151.800], ["M9", 272.700, 42.600], ["M9", 272.700, 48.600], ["M9", 272.700, 54.600], ["M9", 272.700, 107.400], ["M9", 272.700, 113.400], ["M9", 272.700, 119.400], ["M9", 305.100, 10.200], ["M9", 305.100, 16.200], ["M9", 305.100, 22.200], ["M9", 305.100, 75.000], ["M9", 305.100, 81.000], ["M9", 305.100, 87.000], ["M9", 305.100, 139.800], ["M9", 305.100, 145.800], ["M9", 305.100, 151.800]]
