@@ -138,7 +138,22 @@ $(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 
 # continuous integration: the project's tests, the CI flow, and every placed
 # level held to its floorplan settings and to the sign-off command's early checks
-ci: ci-tests ci-flow check-floorplan early
+ci: ci-tests ci-trace ci-signoff ci-flow check-floorplan early
+
+# function checks of the sign-off command at every level: the testbench on
+# the RTL, and at the top its coverage and mutants as well
+SIGNOFF_THREADS ?= 12
+ci-signoff:
+	@for level in $(LEVELS); do \
+	  signoff run -j $(SIGNOFF_THREADS) signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/ci-$$level > $(BUILD)/ci-signoff-$$level.log 2>&1 \
+	    || { tail -20 $(BUILD)/ci-signoff-$$level.log; exit 1; }; tail -1 $(BUILD)/ci-signoff-$$level.log; done
+	@signoff run -j $(SIGNOFF_THREADS) signoff/sch_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-sch_top > $(BUILD)/ci-signoff-sch_top.log 2>&1 \
+	  || { tail -40 $(BUILD)/ci-signoff-sch_top.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN)|SIGNOFF" $(BUILD)/ci-signoff-sch_top.log
+
+# match trace of the RTL against the reference model over the sustained workload
+ci-trace:
+	scripts/run_trace.sh
 
 ci-tests:
 	python3 -m pytest -q tests
