@@ -51,7 +51,8 @@
       "+test=reset_cross",
       "+test=credits",
       "+test=config",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

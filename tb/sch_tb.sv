@@ -609,7 +609,7 @@ module sch_tb;
         cr_en[o] = 2;
       end else if (cr_en[o] != 0) begin
         if (pulse[o] && !debit[o] && cr_lo[o] == 255) ovf_must = 1'b1;
-        if (pulse[o] && cr_hi[o] == 255) begin
+        if (pulse[o] && !debit[o] && cr_hi[o] == 255) begin
           ovf_may = 1'b1;
           if (ovf_clear_pending > 0) ovf_may_in_clear = 1'b1;
         end
@@ -1457,21 +1457,29 @@ module sch_tb;
   endtask
 
   // a few flows on each input, spread over outputs and priorities
+  // a few flows on each input, two or more in most service lists
   task automatic random_flows(input int per_input);
-    int   o;
-    int   p;
     int   f;
+    int   n;
+    int   lists;
+    int   list_out [8];
+    int   list_prio [8];
     logic used [FLOWS];
+    lists = (per_input + 1) / 2;
+    if (lists > 8) lists = 8;
     for (int i = 0; i < PORTS; i++) begin
       gen_flows[i].delete();
       for (int g = 0; g < FLOWS; g++) used[g] = 1'b0;
-      for (int n = 0; n < per_input; n++) begin
-        o = (i + 5 * n + pick(rng_test, 3)) % PORTS;
-        p = pick(rng_test, 4);
+      for (int l = 0; l < lists; l++) begin
+        list_out[l] = (i + 5 * l + pick(rng_test, 3)) % PORTS;
+        list_prio[l] = pick(rng_test, 4);
+      end
+      for (int k = 0; k < per_input; k++) begin
         f = pick(rng_test, FLOWS);
         while (used[f]) f = (f + 1) % FLOWS;
         used[f] = 1'b1;
-        set_flow(i, f, o, p);
+        n = (k < lists) ? k : pick(rng_test, lists);
+        set_flow(i, f, list_out[n], list_prio[n]);
         gen_flows[i].push_back(f);
       end
     end
@@ -2099,6 +2107,28 @@ module sch_tb;
       reg_expect(credit_addr(3), 32'h100, "CREDIT after a pulse beside the debit");
     end
 
+    // pulses at the debits of a full counter
+    for (int n = 0; n < 8; n++) push_enqueue(3, 0);
+    reg_write(REG_INEN, 32'h0000_fff7);
+    cells(10);
+    load_credit(3, 255);
+    wait_all();
+    count_before = out_deq_count[3];
+    reg_write(REG_INEN, 32'h0000_ffff);
+    while (out_deq_count[3] == count_before) @(posedge clk);
+    od = out_deq_cycle[3];
+    schedule_pulse(3, od + 4);
+    for (int k = 1; k <= 3; k++) schedule_pulse(3, od + 16 * k - 4);
+    while (cycle <= od + 48) @(posedge clk);
+    if (out_deq_count[3] != count_before + 4) fail($sformatf("output 3 at 255 credits matched %0d times in 4 cell times", out_deq_count[3] - count_before));
+    reg_write(REG_INEN, 32'h0000_fff7);
+    cells(3);
+    reg_expect(credit_addr(3), 32'h100 | 32'(255 - (out_deq_count[3] - count_before - 4)), "CREDIT after pulses at the debits at 255");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after pulses at the debits at 255");
+    reg_write(REG_INEN, 32'h0000_ffff);
+    load_credit(3, 0);
+    wait_all();
+
     // saturation and overflow
     load_credit(4, 250);
     wait_all();
@@ -2261,7 +2291,7 @@ module sch_tb;
     logic [15:0] enables;
 
     traffic_defaults();
-    random_flows(3 + pick(rng_test, 4));
+    random_flows(4 + pick(rng_test, 9));
     for (int k = 0; k < PORTS; k++) begin
       egr_min[k] = 8 + pick(rng_test, 40);
       egr_max[k] = egr_min[k] + pick(rng_test, 80);
