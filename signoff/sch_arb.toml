@@ -1,6 +1,23 @@
 include = "signoff/sch_arb.limits.toml"
 design = "designs/sch_arb.json"
 
+# the top's testbench runs this level in place, beside the tiles' memories and the top's count RAM
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sch_arb_func.sdc"]

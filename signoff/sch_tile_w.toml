@@ -13,6 +13,11 @@ model = ["tb/models/fakeram_32x46.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# the top's testbench runs this level in place, beside the top's count RAM
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sch_tile_func.sdc"]
