@@ -95,9 +95,8 @@ proc place_memory {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# the bus of a tile, one slot per bit: the tile's own pin on the bus edge, its
-# feedthrough partner half a slot along the same edge, and the far partner
-# straight across on the far edge, where it meets the next tile's own pin
+# the bus of a tile, one slot per bit: the tile's own pin, its feedthrough
+# partner on the same edge and the far partner on the far edge
 proc bus_slots {inputs} {
   set key_width [expr {[llength [ports_matching req_key*]] / [llength [ports_matching req_valid*]]}]
   set slots {}
@@ -118,33 +117,67 @@ proc bus_slots {inputs} {
   return $slots
 }
 
-# slot offsets from start, stepping past the straps of the partner layer
-proc slot_offsets {count layer start pitch} {
-  set offsets {}
-  set offset $start
-  while {[llength $offsets] < $count} {
-    if {[strap_clear $layer $offset] && [strap_clear $layer [expr {$offset + $pitch / 2}]]} {
-      lappend offsets $offset
-      set offset [expr {$offset + $pitch}]
-    } else {
-      set offset [expr {$offset + $pitch / 4}]
+# tracks of a layer that cross an edge between two offsets, clear of the straps
+proc edge_tracks {layer edge low high} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set positions [expr {$edge in {south north} ? [$grid getGridX] : [$grid getGridY]}]
+  set tracks {}
+  foreach position $positions {
+    set offset [ord::dbu_to_microns $position]
+    if {$offset >= $low && $offset <= $high && [strap_clear $layer $offset]} {
+      lappend tracks $offset
     }
   }
-  return $offsets
+  return $tracks
 }
 
-# slots centred on the given middle of the bus edge
-proc place_bus {slots bus_edge far_edge own_layer partner_layer middle pitch} {
-  set trial [slot_offsets [llength $slots] $partner_layer 0.0 $pitch]
-  set span [expr {[lindex $trial end] + $pitch}]
-  set offsets [slot_offsets [llength $slots] $partner_layer [expr {$middle - $span / 2}] $pitch]
-  foreach slot $slots offset $offsets {
-    lassign $slot own partner far bit
-    edge_pin "$own\[$bit\]" $bus_edge $own_layer $offset
-    edge_pin "$partner\[$bit\]" $bus_edge $partner_layer [expr {$offset + $pitch / 2}]
-    edge_pin "$far\[$bit\]" $far_edge $partner_layer $offset
+# count tracks spread evenly over a span
+proc spread_tracks {layer edge low high count} {
+  set tracks [edge_tracks $layer $edge $low $high]
+  if {[llength $tracks] < $count} {
+    error "$count pins need more than the [llength $tracks] $layer tracks from $low to $high um"
   }
-  return [list [lindex $offsets 0] [expr {[lindex $offsets end] + $pitch}]]
+  set picked {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend picked [lindex $tracks [expr {int(round(double($index) * ([llength $tracks] - 1) / ($count - 1)))}]]
+  }
+  return $picked
+}
+
+proc nearest_track {tracks offset} {
+  set index [lsearch -sorted -real -bisect $tracks $offset]
+  set best [lindex $tracks [expr {max($index, 0)}]]
+  set next [lindex $tracks [expr {$index + 1}]]
+  if {$next ne "" && abs($next - $offset) < abs($best - $offset)} {
+    set best $next
+  }
+  return $best
+}
+
+# The own pins take the span of the bus edge that lies over the arbiter, and
+# the feedthrough partners the other span, each in bit order, so that the two
+# buses part without crossing in the gap in front of the arbiter. Pins
+# alternate between the far layer and the other layer; every far partner is on
+# the far layer at its own pin's offset, where the next tile's own pin meets it.
+proc place_bus {slots bus_edge far_edge far_layer other_layer own_span partner_span} {
+  set count [llength $slots]
+  set own_tracks [spread_tracks $far_layer $bus_edge {*}$own_span $count]
+  set partner_tracks [spread_tracks $far_layer $bus_edge {*}$partner_span $count]
+  set other_tracks [edge_tracks $other_layer $bus_edge 0.0 1e6]
+  set index 0
+  foreach slot $slots own_offset $own_tracks partner_offset $partner_tracks {
+    lassign $slot own partner far bit
+    if {$index % 2} {
+      edge_pin "$own\[$bit\]" $bus_edge $other_layer [nearest_track $other_tracks $own_offset]
+      edge_pin "$partner\[$bit\]" $bus_edge $other_layer [nearest_track $other_tracks $partner_offset]
+    } else {
+      edge_pin "$own\[$bit\]" $bus_edge $far_layer $own_offset
+      edge_pin "$partner\[$bit\]" $bus_edge $far_layer $partner_offset
+    }
+    edge_pin "$far\[$bit\]" $far_edge $far_layer $own_offset
+    incr index
+  }
 }
 
 # a row of pins alternating between two layers, the second of which may carry

@@ -33,9 +33,15 @@ foreach {input column end} [list 0 $inner_x north 1 $inner_x south 2 $outer_x no
   place_memory $flow_east [expr {$column + $list_width - $flow_width}] $flow_y R0
 }
 
-# bus edge (west) and far edge (east); inputs in the order of their groups,
-# from the south
-set bus [place_bus [bus_slots {1 3 2 0}] west east M4 M6 [expr {($core_y0 + $core_y1) / 2}] $::env(BUS_SLOT_PITCH)]
+# bus edge (west) and far edge (east), input 0 to the south in both spans, as
+# on the arbiter's edges: the tile's own pins in the north span, over the
+# arbiter, its feedthrough partners in the south span
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+set middle [expr {($die_y0 + $die_y1) / 2}]
+set gap $::env(BUS_SPLIT_GAP)
+set margin $::env(BUS_END_MARGIN)
+place_bus [bus_slots {0 1 2 3}] west east M6 M4 \
+  [list [expr {$middle + $gap}] [expr {$die_y1 - $margin}]] [list [expr {$die_y0 + $margin}] [expr {$middle - $gap}]]
 
 # ingress managers (south), input 0 to the west
 set ingress {}

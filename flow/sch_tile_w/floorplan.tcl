@@ -25,8 +25,15 @@ for {set input 0} {$input < 4} {incr input} {
   set x [expr {$x + $group_width + $back_gap}]
 }
 
-# bus edge (south) and far edge (north), input 0 to the west
-set bus [place_bus [bus_slots {0 1 2 3}] south north M3 M5 [expr {($core_x0 + $core_x1) / 2}] $::env(BUS_SLOT_PITCH)]
+# bus edge (south) and far edge (north), input 0 to the west in both spans:
+# the tile's own pins in the east span, over the arbiter, its feedthrough
+# partners in the west span
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+set middle [expr {($die_x0 + $die_x1) / 2}]
+set gap $::env(BUS_SPLIT_GAP)
+set margin $::env(BUS_END_MARGIN)
+place_bus [bus_slots {0 1 2 3}] south north M5 M3 \
+  [list [expr {$middle + $gap}] [expr {$die_x1 - $margin}]] [list [expr {$die_x0 + $margin}] [expr {$middle - $gap}]]
 
 # ingress managers (west), input 0 to the north
 set ingress {}
