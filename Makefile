@@ -181,3 +181,4 @@ clean:
 
 FORCE:
 -include flow/sch_top/top.mk
+-include scripts/checks.mk

@@ -1,0 +1,38 @@
+# the project's own checks beside the sign-off command
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_LEVELS := sch_tile_w sch_tile_s sch_arb sch_top
+TOP_BLOCKS := sch_tile_w sch_tile_s sch_arb
+
+# each level's netlist of SCAN_STAGE, or the one given, for example
+# make scan-flush SCAN_NETLIST_sch_arb=build/sch_arb/9_route.v
+SCAN_STAGE ?= 7_place
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).v)
+scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
+
+.PHONY: checks scan-flush scan-flush-flat
+
+checks: scan-flush
+
+# scan flush
+scan-flush: $(foreach level,$(CHECK_LEVELS),scan-flush-$(level)) scan-flush-flat
+
+scan-flush-%: FORCE
+	@echo "scan flush $*"
+	@mkdir -p $(CHECKS)/scan_flush
+	@python3 scripts/scan_flush.py $(call scan_netlist,$*) --report $(call scan_report,$*) \
+	  --work $(CHECKS)/scan_flush/$* --simulator '$(FOUR_STATE_SIM)' > $(CHECKS)/scan_flush/$*.log 2>&1 \
+	  || { cat $(CHECKS)/scan_flush/$*.log; exit 1; }
+	@tail -1 $(CHECKS)/scan_flush/$*.log
+
+# all twelve chains through the top and the partitions' netlists together
+scan-flush-flat:
+	@echo "scan flush sch_top with the partitions"
+	@mkdir -p $(CHECKS)/scan_flush
+	@python3 scripts/scan_flush.py $(call scan_netlist,sch_top) --report $(call scan_report,sch_top) \
+	  $(foreach level,$(TOP_BLOCKS),--block $(call scan_netlist,$(level)) --block-report $(level)=$(call scan_report,$(level))) \
+	  --work $(CHECKS)/scan_flush/flat --simulator '$(FOUR_STATE_SIM)' > $(CHECKS)/scan_flush/flat.log 2>&1 \
+	  || { cat $(CHECKS)/scan_flush/flat.log; exit 1; }
+	@tail -1 $(CHECKS)/scan_flush/flat.log
