@@ -12,9 +12,9 @@ SCAN_STAGE ?= 7_place
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).v)
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
-.PHONY: checks scan-flush scan-flush-flat
+.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist
 
-checks: scan-flush
+checks: scan-flush reset-x
 
 # scan flush
 scan-flush: $(foreach level,$(CHECK_LEVELS),scan-flush-$(level)) scan-flush-flat
@@ -36,3 +36,24 @@ scan-flush-flat:
 	  --work $(CHECKS)/scan_flush/flat --simulator '$(FOUR_STATE_SIM)' > $(CHECKS)/scan_flush/flat.log 2>&1 \
 	  || { cat $(CHECKS)/scan_flush/flat.log; exit 1; }
 	@tail -1 $(CHECKS)/scan_flush/flat.log
+
+# reset from unknown, on the RTL (or a copy of its folder) and on the
+# netlists of the top and the partitions together
+RESET_X_RTL ?= rtl
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	@echo "reset from unknown, RTL in $(RESET_X_RTL)"
+	@mkdir -p $(CHECKS)/reset_x
+	@python3 scripts/reset_x.py --rtl $(RESET_X_RTL) --work $(CHECKS)/reset_x/rtl --simulator '$(FOUR_STATE_SIM)' \
+	  > $(CHECKS)/reset_x/rtl.log 2>&1 || { cat $(CHECKS)/reset_x/rtl.log; exit 1; }
+	@grep -E "^(STATUS.READY|RESET X)" $(CHECKS)/reset_x/rtl.log
+
+reset-x-netlist:
+	@echo "reset from unknown, netlists of $(SCAN_STAGE)"
+	@mkdir -p $(CHECKS)/reset_x
+	@python3 scripts/reset_x.py --netlist $(call scan_netlist,sch_top) $(foreach level,$(TOP_BLOCKS),--block $(call scan_netlist,$(level))) \
+	  --work $(CHECKS)/reset_x/netlist --simulator '$(FOUR_STATE_SIM)' \
+	  > $(CHECKS)/reset_x/netlist.log 2>&1 || { cat $(CHECKS)/reset_x/netlist.log; exit 1; }
+	@grep -E "^(STATUS.READY|RESET X)" $(CHECKS)/reset_x/netlist.log
