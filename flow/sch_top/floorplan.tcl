@@ -322,6 +322,121 @@ foreach master [dict keys $tie_masters] {
   }
 }
 
+# the ties of the outer tiles are packed into the end strips' rows beside
+# their pins, in pin order, and fixed there under dont_touch: the placer
+# keeps every cell outside the slave's group out of the north strip, and
+# its legalizer, and later the repair's copies of the ties, had moved them
+# into the inner strip, whose wires then crossed the tile's corner where
+# only M7 is free
+proc occupied_spans {row} {
+  set box [$row getBBox]
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+      lappend spans [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  return $spans
+}
+
+proc free_site {spans row want width} {
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + max(0, ($want - [$box xMin]) / $step) * $step}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $spans {
+      lassign $span left right
+      if {$x < $right && $x + $width > $left} {
+        set x [expr {[$box xMin] + (($right - [$box xMin] + $step - 1) / $step) * $step}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$box xMax]} {
+    return ""
+  }
+  return $x
+}
+
+proc pack_ties {tile side} {
+  set block [ord::get_db_block]
+  set edge [$tile getBBox]
+  set ties {}
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set pin [$iterm getBBox]
+        lappend ties [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [$other getInst]]
+      }
+    }
+  }
+
+  # rows of the end strip, nearest the tile's edge first
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$side eq "north" && [$box yMin] >= [$edge yMax] && [$box xMin] < [$edge xMax] && [$box xMax] > [$edge xMin]} {
+      lappend rows [list [expr {[$box yMin] - [$edge yMax]}] $row]
+    } elseif {$side eq "east" && [$box xMin] >= [$edge xMax] && [$box yMin] < [$edge yMax] && [$box yMax] > [$edge yMin]} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
+  set spans [dict create]
+  foreach row $rows {
+    dict set spans $row [occupied_spans $row]
+  }
+
+  set order [expr {$side eq "north" ? 0 : 1}]
+  foreach tie [lsort -integer -index $order $ties] {
+    lassign $tie pin_x pin_y inst
+    set width [[$inst getMaster] getWidth]
+    if {$side eq "north"} {
+      set candidates $rows
+      set want [expr {$pin_x - $width / 2}]
+    } else {
+      set candidates [lsort -command [list apply {{y a b} {
+        set da [expr {abs(([[$a getBBox] yMin] + [[$a getBBox] yMax]) / 2 - $y)}]
+        set db [expr {abs(([[$b getBBox] yMin] + [[$b getBBox] yMax]) / 2 - $y)}]
+        expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+      }} $pin_y] $rows]
+      set want [$edge xMax]
+    }
+    set placed 0
+    foreach row $candidates {
+      set x [free_site [dict get $spans $row] $row $want $width]
+      if {$side eq "north" && $x ne "" && $x > $want + 4 * $width && $row ne [lindex $candidates end]} {
+        continue
+      }
+      if {$x ne ""} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        [[$inst findITerm [expr {[$inst findITerm L] ne "NULL" ? "L" : "H"}]] getNet] setDoNotTouch 1
+        dict lappend spans $row [list $x [expr {$x + $width}]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no room for [$inst getName] in the end strip beside [$tile getName]"
+    }
+  }
+}
+pack_ties $tile_0 north
+pack_ties $tile_3 east
+
 # a buffer on every switching port, between its pin and the block or logic
 # behind it
 buffer_ports

@@ -2,8 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 4_scan
 
 # the AHB-Lite slave and its synchronizers stay in the north end strip, by
-# their pins; the fence admits other cells too, since tile 0's ties share the
-# strip
+# their pins; tile 0's ties share the strip, fixed since the floorplan
 set block [ord::get_db_block]
 set tile_top 0
 foreach inst [$block getInsts] {
