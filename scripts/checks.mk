@@ -12,9 +12,9 @@ SCAN_STAGE ?= 7_place
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).v)
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
-.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist
+.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew
 
-checks: scan-flush reset-x
+checks: scan-flush reset-x measure
 
 # scan flush
 scan-flush: $(foreach level,$(CHECK_LEVELS),scan-flush-$(level)) scan-flush-flat
@@ -57,3 +57,21 @@ reset-x-netlist:
 	  --work $(CHECKS)/reset_x/netlist --simulator '$(FOUR_STATE_SIM)' \
 	  > $(CHECKS)/reset_x/netlist.log 2>&1 || { cat $(CHECKS)/reset_x/netlist.log; exit 1; }
 	@grep -E "^(STATUS.READY|RESET X)" $(CHECKS)/reset_x/netlist.log
+
+# Vt mix, the top's floorplan and the skew across the partitions, from each
+# level's DEF of SCAN_STAGE (or MEASURE_DEF_level) and the flat timing report
+measure_def = $(or $(MEASURE_DEF_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).def)
+TOP_PIN_PLAN ?= scripts/sch_top.pin_plan
+TOP_BLOCK_LEFS ?= $(foreach level,$(TOP_BLOCKS),$(BUILD)/sch_top/views/$(level).lef)
+FLAT_TIMING_REPORT ?= $(BUILD)/sch_top/reports/flat_timing.rpt
+
+measure: measure-vt measure-top measure-skew
+
+measure-vt:
+	@python3 scripts/measure.py vt $(foreach level,$(CHECK_LEVELS),$(call measure_def,$(level)))
+
+measure-top:
+	@python3 scripts/measure.py top $(call measure_def,sch_top) $(TOP_PIN_PLAN) $(foreach lef,$(TOP_BLOCK_LEFS),--lef $(lef))
+
+measure-skew:
+	@python3 scripts/measure.py skew $(FLAT_TIMING_REPORT)

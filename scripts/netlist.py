@@ -1,7 +1,7 @@
-"""Reader of flat gate-level Verilog as the layout tools write it.
+"""Reader of gate-level Verilog, bit by bit.
 
-Every net is taken bit by bit: a connection is a list of bit names such as
-``scan_in[1]``, ``_0123_`` or ``1'b0``, most significant bit first.
+A connection is a list of bit names such as ``scan_in[1]``, ``_0123_`` or
+``1'b0``, most significant bit first.
 """
 
 import re

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state simulation of sch_top from unknown through both resets at
-their minimum length, on the RTL or on the netlists."""
+"""Four-state simulation of sch_top from unknown through its resets."""
 
 import argparse
 import glob

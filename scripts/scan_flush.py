@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a netlist.
-
-Each chain is traced in the netlist, then a random pattern is shifted
-through it in shift mode in a four-state simulation, one clock at a time.
-A chain fails when it breaks, branches, ends on the wrong port, differs in
-length from the chain report or its own trace, inverts other than its trace
-says, or shifts out an unknown or a wrong bit.
-"""
+"""Scan shift simulation through every chain of a netlist."""
 
 import argparse
 import fnmatch
