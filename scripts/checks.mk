@@ -6,10 +6,11 @@ CHECKS := $(BUILD)/checks
 CHECK_LEVELS := sch_tile_w sch_tile_s sch_arb sch_top
 TOP_BLOCKS := sch_tile_w sch_tile_s sch_arb
 
-# each level's netlist of SCAN_STAGE, or the one given, for example
-# make scan-flush SCAN_NETLIST_sch_arb=build/sch_arb/9_route.v
+# each level's netlist of SCAN_STAGE, its DEF where the stage writes no
+# netlist, or the one given, for example
+# make scan-flush SCAN_STAGE=8_cts SCAN_NETLIST_sch_top=build/sch_top/9_route.def
 SCAN_STAGE ?= 7_place
-scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).v)
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/$(SCAN_STAGE).v) $(BUILD)/$(1)/$(SCAN_STAGE).def))
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
 .PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew

@@ -36,8 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", help="folder of the RTL")
-    source.add_argument("--netlist", help="netlist of sch_top")
-    parser.add_argument("--block", action="append", default=[], help="netlist of a partition, with --netlist")
+    source.add_argument("--netlist", help="netlist or DEF of sch_top")
+    parser.add_argument("--block", action="append", default=[], help="netlist or DEF of a partition, with --netlist")
     parser.add_argument("--design", default=str(ROOT / "designs" / "sch_top.json"))
     parser.add_argument("--simulator", default=os.environ.get("FOUR_STATE_SIM"),
                         help="simulator command, with {files} and {top} where the file list and top go")
@@ -55,16 +55,14 @@ def main():
     if args.rtl:
         files = models + rtl_files(args.design, args.rtl)
     else:
-        modules = {}
-        for path in [args.netlist] + args.block:
-            modules.update(netlist.read(path))
+        modules, sources, top = netlist.load([args.netlist] + args.block, work)
         masters = {master for module in modules.values() for _, master, _ in module.instances}
         files, defined = simulation.gate_models(work, masters)
         missing = sorted(masters - defined - set(modules))
         if missing:
             print("FAIL no model or netlist for %s" % ", ".join(missing[:5]))
             return 1
-        files += [args.netlist] + args.block
+        files += sources
     status, log = simulation.run(args.simulator, files + [BENCH], "sch_reset_x_tb", work, args.timeout)
 
     lines = [line.strip() for line in log.splitlines()]

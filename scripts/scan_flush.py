@@ -44,6 +44,8 @@ class Design:
         self.top = modules[top]
         self.cells = cells
         self.loads = {}
+        self.scan_masters = {master for module in modules.values() for _, master, pins in module.instances
+                             if master in cells and ("SI" in pins or fnmatch.fnmatchcase(master, "SDF*"))}
         for name, module in modules.items():
             loads = {}
             for position, (instance, master, pins) in enumerate(module.instances):
@@ -55,7 +57,7 @@ class Design:
             self.loads[name] = loads
 
     def is_flop(self, master, pins):
-        return master in self.cells and "SI" in pins
+        return master in self.scan_masters
 
     def reach(self, frames, bit):
         """Chain elements that a net bit reaches through repeaters and
@@ -145,6 +147,8 @@ class Design:
 
 def name_of(frames, name):
     path = [frame[1] for frame in frames[1:]]
+    if name.startswith("n:"):
+        name = name[2:]
     return "/".join(path + [name])
 
 
@@ -211,9 +215,9 @@ def stubs(design, missing, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", help="netlist or DEF")
     parser.add_argument("--report", required=True, help="chain report of the level")
-    parser.add_argument("--block", action="append", default=[], help="netlist of a block that the top instantiates")
+    parser.add_argument("--block", action="append", default=[], help="netlist or DEF of a block that the top instantiates")
     parser.add_argument("--block-report", action="append", default=[], metavar="MODULE=REPORT",
                         help="chain report of a block given by --block")
     parser.add_argument("--simulator", default=os.environ.get("FOUR_STATE_SIM"),
@@ -237,10 +241,7 @@ def main():
     faults = []
 
     # netlists and models
-    modules = {}
-    for path in [args.netlist] + args.block:
-        modules.update(netlist.read(path))
-    top = netlist.last_module(args.netlist)
+    modules, sources, top = netlist.load([args.netlist] + args.block, work)
     masters = {master for module in modules.values() for _, master, _ in module.instances}
     models, defined = simulation.gate_models(work, masters, args.platform, args.models)
     cells = {master for master in masters if master in defined}
@@ -342,7 +343,7 @@ def main():
     results = {}
     if passes:
         testbench(module, clocks, hold, length, passes, work / "scan_flush_tb.v")
-        files = models + [args.netlist] + args.block + [stub_file, work / "scan_flush_tb.v"]
+        files = models + sources + [stub_file, work / "scan_flush_tb.v"]
         status, log = simulation.run(args.simulator, files, "scan_flush_tb", work, args.timeout)
         if status != 0:
             print("FAIL the simulation ended with %s; the last lines of %s:" % (status, work / "simulation.log"))

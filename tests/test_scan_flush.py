@@ -6,7 +6,7 @@ CASES = "tests/cases"
 
 
 def flush(netlist, report):
-    name = "small_" + Path(netlist).stem + "_" + Path(report).stem
+    name = "small_" + netlist.replace(".", "_") + "_" + Path(report).stem
     return subprocess.run(
         ["make", "-s", "--no-print-directory", "scan-flush-" + name,
          "SCAN_NETLIST_%s=%s/%s" % (name, CASES, netlist),
@@ -38,3 +38,15 @@ def test_wrong_length_fails():
     result = flush("scan_small.v", "scan_long.rpt")
     assert result.returncode != 0
     assert "FAIL chain 0: 3 flops in the netlist, 4 in the report" in result.stdout
+
+
+def test_small_def_flushes():
+    result = flush("scan_small.def", "scan_small.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 faults" in result.stdout
+
+
+def test_cut_chain_in_a_def_fails():
+    result = flush("scan_cut.def", "scan_small.rpt")
+    assert result.returncode != 0
+    assert "FAIL chain 1: net n4 reaches no scan input after 1 flops" in result.stdout
