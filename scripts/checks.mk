@@ -59,12 +59,14 @@ reset-x-netlist:
 	  > $(CHECKS)/reset_x/netlist.log 2>&1 || { cat $(CHECKS)/reset_x/netlist.log; exit 1; }
 	@grep -E "^(STATUS.READY|RESET X)" $(CHECKS)/reset_x/netlist.log
 
-# Vt mix, the top's floorplan and the skew across the partitions, from each
-# level's DEF of SCAN_STAGE (or MEASURE_DEF_level) and the flat timing report
+# Vt mix and the top's floorplan, from each level's DEF of SCAN_STAGE (or
+# MEASURE_DEF_level)
 measure_def = $(or $(MEASURE_DEF_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).def)
 TOP_PIN_PLAN ?= scripts/sch_top.pin_plan
 TOP_BLOCK_LEFS ?= $(foreach level,$(TOP_BLOCKS),$(BUILD)/sch_top/views/$(level).lef)
-FLAT_TIMING_REPORT ?= $(BUILD)/sch_top/reports/flat_timing.rpt
+# the skew across partitions, from the balance report of the top's clock
+# tree and from flat timing, whose clocks must be propagated
+SKEW_REPORTS ?= $(BUILD)/sch_top/reports/8_cts_balance.rpt $(BUILD)/sch_top/reports/flat_timing.rpt
 
 measure: measure-vt measure-top measure-skew
 
@@ -75,4 +77,5 @@ measure-top:
 	@python3 scripts/measure.py top $(call measure_def,sch_top) $(TOP_PIN_PLAN) $(foreach lef,$(TOP_BLOCK_LEFS),--lef $(lef))
 
 measure-skew:
-	@python3 scripts/measure.py skew $(FLAT_TIMING_REPORT)
+	@status=0; for report in $(SKEW_REPORTS); do echo "skew from $$report"; \
+	  python3 scripts/measure.py skew $$report || status=1; done; exit $$status

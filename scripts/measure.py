@@ -308,13 +308,54 @@ def matches(port, pattern, widths):
     return part * share <= int(bit.group(2)) < (part + 1) * share
 
 
+def branch_skew(args, lines):
+    """Clock arrival at each branch of the top's tree (a partition, the top's
+    own registers or a clock gate), at each corner, from the tree's balance
+    report; the skew of every pair of branches that exchange data."""
+    faults = []
+    latency = defaultdict(dict)
+    for line in lines[1:]:
+        words = line.split()
+        if not words:
+            continue
+        if len(words) % 2 != 1:
+            faults.append("cannot read '%s'" % line.strip())
+            continue
+        for corner, value in zip(words[1::2], words[2::2]):
+            try:
+                latency[corner][words[0]] = float(value)
+            except ValueError:
+                faults.append("cannot read '%s'" % line.strip())
+    if not latency:
+        faults.append("no branch in %s" % args.report)
+    limit = args.period * args.share / 100.0
+    for corner, branches in sorted(latency.items()):
+        for name, value in sorted(branches.items()):
+            print("%s, insertion delay at %s: %.1f ps" % (corner, name, value))
+        for pair in args.pairs.split(","):
+            first, second = pair.split(":")
+            found = [(a, b) for a in sorted(branches) for b in sorted(branches)
+                     if fnmatch.fnmatchcase(a, first) and fnmatch.fnmatchcase(b, second) and a != b]
+            if not found:
+                faults.append("%s: no branches %s and %s" % (corner, first, second))
+            for a, b in found:
+                skew = branches[b] - branches[a]
+                print("%s, %s to %s: skew %+.1f ps" % (corner, a, b, skew))
+                if abs(skew) > limit:
+                    faults.append("%s, %s to %s: skew %+.1f ps, beyond %.1f ps" % (corner, a, b, skew, limit))
+    return faults
+
+
 def boundary_skew(args):
     """Clock arrivals at both ends of the worst path across each pair of
-    partitions, from the flat timing report."""
+    partitions, from the flat timing report, or each branch's arrival from
+    the balance report of the top's clock tree."""
     if not os.path.exists(args.report):
-        return ["no flat timing report %s" % args.report]
+        return ["no timing report %s" % args.report]
     with open(args.report) as handle:
         lines = handle.read().splitlines()
+    if lines and lines[0].startswith("branch latency"):
+        return branch_skew(args, lines)
     faults = []
     session = None
     heading = None
@@ -362,7 +403,7 @@ def boundary_skew(args):
         faults.append("the flat timing report times ideal clocks (%s): no clock tree yet" % "; ".join(sorted(ideal)))
         return faults
     if not results:
-        faults.append("no path between two partitions with propagated clocks in %s" % args.report)
+        faults.append("no path between two partitions in %s" % args.report)
     limit = args.period * args.share / 100.0
     insertion = defaultdict(list)
     for session, heading, source, target, launch, capture in results:
@@ -396,7 +437,9 @@ def main():
     top.add_argument("--channel", type=float, default=12.0, help="widest channel between partitions, um")
 
     skew = commands.add_parser("skew", help="clock skew across the partitions' boundaries")
-    skew.add_argument("report", help="flat timing report")
+    skew.add_argument("report", help="flat timing report, or the balance report of the top's clock tree")
+    skew.add_argument("--pairs", default="u_arb:u_tile*,top:u_tile*,top:u_arb,u_arb:*gate_capture*",
+                      help="branches of the balance report that exchange data, as FIRST:SECOND globs")
     skew.add_argument("--period", type=float, default=1176.0, help="core clock period, ps")
     skew.add_argument("--share", type=float, default=5.0, help="largest skew, percent of the period")
 

@@ -72,4 +72,16 @@ def test_ideal_clocks_fail():
 def test_missing_report_fails():
     result = measure("skew", CASES / "no_such_report.rpt")
     assert result.returncode == 1, result.stdout
-    assert "FAIL no flat timing report" in result.stdout
+    assert "FAIL no timing report" in result.stdout
+
+
+def test_tree_balance_within_limit_passes():
+    result = measure("skew", CASES / "balance_good.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "SS, u_arb to u_gate_capture: skew +25.5 ps" in result.stdout
+
+
+def test_tree_balance_over_limit_fails():
+    result = measure("skew", CASES / "balance_over.rpt")
+    assert result.returncode == 1, result.stdout
+    assert "FAIL SS, u_arb to u_gate_capture: skew +75.7 ps, beyond 58.8 ps" in result.stdout
