@@ -52,7 +52,7 @@ reset-x-rtl:
 	@grep -E "^(STATUS.READY|RESET X)" $(CHECKS)/reset_x/rtl.log
 
 reset-x-netlist:
-	@echo "reset from unknown, netlists of $(SCAN_STAGE)"
+	@echo "reset from unknown, $(call scan_netlist,sch_top) with the partitions"
 	@mkdir -p $(CHECKS)/reset_x
 	@python3 scripts/reset_x.py --netlist $(call scan_netlist,sch_top) $(foreach level,$(TOP_BLOCKS),--block $(call scan_netlist,$(level))) \
 	  --work $(CHECKS)/reset_x/netlist --simulator '$(FOUR_STATE_SIM)' \
@@ -64,6 +64,7 @@ reset-x-netlist:
 measure_def = $(or $(MEASURE_DEF_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).def)
 TOP_PIN_PLAN ?= scripts/sch_top.pin_plan
 TOP_BLOCK_LEFS ?= $(foreach level,$(TOP_BLOCKS),$(BUILD)/sch_top/views/$(level).lef)
+
 # the skew across partitions, from the balance report of the top's clock
 # tree and from flat timing, whose clocks must be propagated
 SKEW_REPORTS ?= $(BUILD)/sch_top/reports/8_cts_balance.rpt $(BUILD)/sch_top/reports/flat_timing.rpt
