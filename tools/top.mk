@@ -37,3 +37,12 @@ define flat_timing
 	@env $(flat_env) FLAT_STEP=timing FLAT_CORNER=tt FLAT_MODE=func \
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
+
+# one stage of the top from the clock tree on, with both corners: $(1) stage
+# name, $(2) script
+define top_corner_stage
+	@echo "$(1) sch_top"
+	@env $(TOP_SETTINGS) $(top_corner_env) \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -exit $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+endef
