@@ -27,5 +27,10 @@ foreach inst [$block getInsts] {
 # channels have no room for; repair after placement buffers only what misses
 global_placement -density $::env(PLACE_DENSITY)
 
+# the fence goes once its cells are placed: it would keep the repair's
+# buffers and the hclk tree, which join no group, out of the strip
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
 report_stage 5_global_place
 save_stage 5_global_place

@@ -13,8 +13,9 @@ RTL_sch_top := rtl/sch_pkg.sv rtl/sch_clock_gate.sv \
   $(filter-out $(foreach l,$(TOP_PARTITIONS),$(RTL_$(l))),$(sort $(wildcard rtl/*.sv)))
 
 # partitions: the latest database of each, its floorplan until it is placed
+PARTITION_STAGES := 2_floorplan 3_pdn 7_place 8_cts 9_global_route 10_route 11_fill
 $(foreach l,$(TOP_PARTITIONS),$(eval PARTITION_DB_$(l) := $(or \
-  $(lastword $(wildcard $(BUILD)/$(l)/2_floorplan.odb $(BUILD)/$(l)/3_pdn.odb $(BUILD)/$(l)/7_place.odb)),$(BUILD)/$(l)/2_floorplan.odb)))
+  $(lastword $(wildcard $(foreach s,$(PARTITION_STAGES),$(BUILD)/$(l)/$(s).odb))),$(BUILD)/$(l)/2_floorplan.odb)))
 PARTITION_SDC_sch_tile_w := constraints/sch_tile_func.sdc
 PARTITION_SDC_sch_tile_s := constraints/sch_tile_func.sdc
 PARTITION_SDC_sch_arb := constraints/sch_arb_func.sdc
@@ -39,7 +40,8 @@ top_env = DESIGN_NAME=sch_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
 
-.PHONY: sch_top-views sch_top-synth sch_top-floorplan sch_top-global-place sch_top-place sch_top-flat-timing
+.PHONY: sch_top-views sch_top-synth sch_top-floorplan sch_top-global-place sch_top-place sch_top-congestion \
+  sch_top-cts sch_top-global-route sch_top-route sch_top-gds sch_top-signoff sch_top-flat-timing
 
 sch_top-views: $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS)
 sch_top-synth: $(TOP_BUILD)/1_synth.v
@@ -100,6 +102,75 @@ $(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global_place.odb flow/sch_top/scan_sti
 
 $(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/detail_place.tcl
 	$(call top_stage,detail_place,flow/detail_place.tcl)
+
+# clock tree and routing, each redone when the content of its inputs changes
+TOP_CORNER_COMMON := flow/sch_top/corners.tcl flow/sch_top/settings.env $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) \
+  $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS)
+
+sch_top-cts: $(TOP_BUILD)/8_cts.odb
+sch_top-global-route: $(TOP_BUILD)/9_global_route.odb
+sch_top-route: $(TOP_BUILD)/10_route.odb
+
+$(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/9_global_route.inputs: $(TOP_BUILD)/8_cts.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/global_route.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/10_route.inputs: $(TOP_BUILD)/9_global_route.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/route.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.inputs
+	$(call top_corner_stage,cts,flow/sch_top/cts.tcl)
+
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/9_global_route.inputs
+	$(call top_corner_stage,global_route,flow/sch_top/global_route.tcl)
+
+$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/10_route.inputs
+	$(call top_corner_stage,route,flow/sch_top/route.tcl)
+
+# the top's stream with each partition's stream under its instances, by the
+# platform's layer map; the count RAM has no layout
+TOP_GDS := $(TOP_BUILD)/sch_top.gds
+PARTITION_GDS := $(foreach l,$(TOP_PARTITIONS),$(BUILD)/$(l)/$(l).gds)
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+sch_top-gds: $(TOP_GDS)
+
+$(TOP_BUILD)/sch_top_gds.inputs: $(TOP_BUILD)/10_route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/10_route.def flow/sch_top/gds.py $(PARTITION_GDS) $(TOP_VIEW_LEFS),$(CELL_GDS))
+
+$(TOP_GDS): $(TOP_BUILD)/sch_top_gds.inputs
+	@echo "gds sch_top"
+	@env GDS_DEF=$(TOP_BUILD)/10_route.def GDS_TOP=sch_top GDS_OUT=$@ \
+	  GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_sch_top)" \
+	  GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(PARTITION_GDS)" GDS_ALLOW_EMPTY='fake.*' \
+	  klayout -zz -r flow/sch_top/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/logs/gds.log; exit 1)
+
+# the sign-off command on the routed top; its own folder is emptied by
+# every run
+TOP_SIGNOFF := $(BUILD)/signoff/sch_top
+sch_top-signoff: $(TOP_SIGNOFF)/report.json
+
+$(TOP_BUILD)/signoff.inputs: $(TOP_GDS) FORCE
+	$(call stamp,$(TOP_GDS) $(TOP_BUILD)/10_route.def $(TOP_BUILD)/1_synth.v signoff/sch_top.toml signoff/sch_top.limits.toml \
+	  $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS) \
+	  $(RTL_sch_top),$(shell signoff --version 2>&1 | head -1))
+
+$(TOP_SIGNOFF)/report.json: $(TOP_BUILD)/signoff.inputs
+	@echo "signoff sch_top"
+	@signoff run signoff/sch_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/logs/signoff.log 2>&1; \
+	  tail -1 $(TOP_BUILD)/logs/signoff.log
+
+# a trial global route of the placed top, for its congestion only
+sch_top-congestion: $(TOP_BUILD)/reports/7_place_congestion.rpt
+
+$(TOP_BUILD)/reports/7_place_congestion.rpt: $(TOP_BUILD)/7_place.odb flow/congestion.tcl
+	$(call top_stage,congestion,flow/congestion.tcl)
+	@cp $(TOP_BUILD)/logs/congestion.log $@
+
+# the stages from the clock tree on see both corners, each with its views
+top_corner_env = $(top_env) FAST_LIB_FILES="$(FF_LIB_FILES)" SHIFT_SDC_FILE=$(SDC_SHIFT_sch_top) \
+  FAST_ADDITIONAL_LIBS="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(TOP_VIEW_FAST_LIBS)"
 
 runs/sch_top_place.png: $(TOP_BUILD)/7_place.odb flow/sch_top/picture.tcl
 	@echo "picture sch_top"

@@ -1,0 +1,97 @@
+# the top's stages from the clock tree on: both modes at the slow and the
+# fast corner, one scene each, with the partitions' views of each corner
+
+set slow_libs [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set fast_libs [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)]
+foreach lib [concat $slow_libs $fast_libs] {
+  read_liberty $lib
+}
+
+set block_name $::env(DESIGN_NAME)
+set scenes {func_ss func_ff shift_ss shift_ff}
+
+# behind the clock tree the constraints are read with the tree built, so
+# that the port budgets count from the registers' mean clock arrival
+proc read_constraints {{tree_built 0}} {
+  set ::clock_tree_built $tree_built
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  if {![info exists ::scenes_defined]} {
+    foreach mode {func shift} {
+      define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
+      define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+    }
+    set ::scenes_defined 1
+  }
+  if {$tree_built} {
+    foreach mode {shift func} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc load_stage {stage {tree_built 0}} {
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_constraints $tree_built
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc save_stage {stage} {
+  global_connect
+  write_db $::env(RESULTS_DIR)/$stage.odb
+  write_def $::env(RESULTS_DIR)/$stage.def
+  write_verilog $::env(RESULTS_DIR)/$stage.v
+}
+
+# worst slack of one scene
+proc scene_slack {scene side} {
+  with_output_to_variable text { report_checks -scenes $scene -path_delay $side -format slack_only }
+  set slack none
+  foreach line [split $text \n] {
+    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> value] && ($slack eq "none" || $value < $slack)} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+# setup and hold of every scene, the clock trees, the worst paths and the
+# cell count with the SLVT share
+proc report_stage {stage} {
+  set report $::env(REPORTS_DIR)/$stage.rpt
+  set out [open $report w]
+  foreach scene $::scenes {
+    puts $out [format "scene %-9s setup %8s  hold %8s" $scene [scene_slack $scene max] [scene_slack $scene min]]
+  }
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts $out [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+  close $out
+  report_tns -max -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  report_design_area >> $report
+  foreach scene {func_ss func_ff} {
+    report_clock_latency -scenes $scene -digits 1 >> $report
+    report_clock_skew -scenes $scene -digits 1 >> $report
+  }
+  report_checks -path_delay max -scenes func_ss -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay min -scenes {func_ff shift_ff} -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+}
+
+proc micron {value} {
+  return [ord::microns_to_dbu $value]
+}
