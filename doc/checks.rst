@@ -1,0 +1,306 @@
+=================================
+Nuptse-SCH: the project's checks
+=================================
+
+The sign-off command judges timing, equivalence, the layout and the
+testbench at every level. Four things that it does not measure are checked by
+the project's own scripts: the scan chains are flushed in simulation, the top
+is reset from an unknown state, the floorplan and Vt targets are measured on
+the DEFs, and the clock skew across the partitions is read from the layout
+flow's reports. ``make checks`` runs all of them, and each also has a
+target of its own.
+
+=================  ==========================  =================================================
+Target             Script                      Inputs
+=================  ==========================  =================================================
+``scan-flush``     ``scripts/scan_flush.py``   each level's netlist or DEF and chain report
+``reset-x``        ``scripts/reset_x.py``      the RTL, and the top's and partitions' netlists
+``measure``        ``scripts/measure.py``      each level's DEF, the partitions' abstracts, the
+                                               top's pin plan, the clock reports of the top
+=================  ==========================  =================================================
+
+The netlists are those of stage ``SCAN_STAGE`` (``7_place`` unless given),
+and a stage that writes no netlist is read from its DEF. One level can be
+given another file, for example ``make scan-flush SCAN_STAGE=8_cts
+SCAN_NETLIST_sch_top=build/sch_top/9_route.def``. Results go to
+``build/checks``. Every script exits 1 and prints a ``FAIL`` line for each
+fault, and a check that cannot run (a missing file, an unread line, a
+simulation that ends early or does not reach its closing line) fails in the
+same way. The simulator in use is named in ``tools/``.
+
+Scan flush
+==========
+
+Each chain is first traced in the netlist from ``scan_in[c]``: through
+buffers and inverters to one scan input, from that flop's output to the next,
+and so on until ``scan_out[c]``. The trace gives the chain's length and its
+inversions (the SDFH has only an inverted output, so every flop inverts, and
+so does every inverter on the path). The same netlist is then simulated in
+four states in shift mode (``scan_en`` and ``test_mode`` high, 10 ns period)
+from all flops unknown. A random pattern, 256 bits longer than the longest
+chain, is shifted in at ``scan_in`` and compared at ``scan_out``. The first
+cycle at which ``scan_out`` is known gives the length, and its first bit the
+polarity.
+
+The clocks are shifted one at a time, each chain with its own (``clk``
+unless the chain report names another), so a chain that picks up a flop of
+the other domain stops shifting there.
+
+A chain fails when:
+
+- The trace breaks, branches into two scan inputs, loops or ends on another
+  ``scan_out``.
+- Its length differs between the trace, the simulation and the chain report
+  of the level (``reports/6_scan_chains.rpt``).
+- Its polarity at ``scan_out`` differs from the parity of the traced
+  inversions.
+- ``scan_out`` is unknown, or shifts out a wrong bit, after the first known
+  bit.
+- Some scan flop of the netlist is in no chain.
+
+The cells are the platform's gate models, renamed at run time for each Vt.
+The scan flops are modelled by the script, with 10 ps from clock to output.
+Without that delay a flop whose clock passes more buffers of a clock tree
+than its neighbour's would take its neighbour's new value, since the models
+have no delays of their own. The memories and the clock gate use the
+testbench's models. A partition that is not given to the
+top's run stands as a black box, and its chains are then flushed only up to
+the partition's ``scan_in``. ``scan-flush-flat`` links the top with the three
+partitions and flushes all twelve chains through the top's wiring, where each
+partition's part of a chain is also held to that partition's report.
+
+Runs on the placed netlists (``7_place``) of the layouts with the tiles' bus
+pins in two spans, and on the clock tree stage (``8_cts``, from the
+partitions' DEFs), all passed:
+
+==========  =====  ==========================  ======  =========  ======  ======
+Level       Chain  Top chain                   Flops   Inverters  Output  Result
+                                                       7_place /
+                                                       8_cts
+==========  =====  ==========================  ======  =========  ======  ======
+sch_tile_w  0      0 (u_tile0), 2 (u_tile1)    2,247   6 / 8      QN      pass
+sch_tile_w  1      1 (u_tile0), 3 (u_tile1)    2,247   4 / 8      QN      pass
+sch_tile_s  0      4 (u_tile2), 6 (u_tile3)    2,247   4 / 4      QN      pass
+sch_tile_s  1      5 (u_tile2), 7 (u_tile3)    2,247   10 / 10    QN      pass
+sch_arb     0      8                           2,265   0 / 0      QN      pass
+sch_arb     1      9                           2,264   6 / 28     Q       pass
+sch_top     10     10 (clk)                    881     0 / 0      QN      pass
+sch_top     11     11 (hclk)                   82      0 / 0      Q       pass
+==========  =====  ==========================  ======  =========  ======  ======
+
+QN means that the chain inverts from ``scan_in`` to ``scan_out`` and Q that
+it does not. The flat run held 23,468 scan flops. Each run of a partition
+took about 3 s and the flat run about 10 s.
+
+Reset from unknown
+==================
+
+The testbench ``tb/sch_reset_x_tb.sv`` starts ``sch_top`` with every
+register and memory word unknown, as a four-state simulation leaves them, and
+with ``rst_n`` and ``hresetn`` low. Both clocks run at their functional
+periods, ``hclk`` at an offset from ``clk``. Both resets rise together after
+37.632 ns, 32 periods of ``clk``, the longer of the two minimum lengths
+(Nuptse-SCH specification, Resets): 32 rising edges of ``clk`` and 9 of
+``hclk`` fall inside it. All other inputs are held low, and ``ahb_hready``
+follows ``ahb_hreadyout``.
+
+From the release on, at every falling edge of its clock:
+
+======================================  ===============================
+Output                                  Required
+======================================  ===============================
+``enq_ready``, ``deq_valid``            known
+``xbar_sel`` valid bits (bit 5o+4)      known
+``ahb_hreadyout``, ``ahb_hresp``        known
+======================================  ===============================
+
+The bench then reads STATUS over AHB-Lite until READY reads 1, which must
+happen within 2,000 ``clk`` cycles, and reads the registers and memory words
+that the reset and the initialization walks clear. Each read must answer OKAY
+with no unknown bit:
+
+===================================  ================  ============
+Register                             Address           Value
+===================================  ================  ============
+STATUS                               0x0004            0x0000_0001
+ID                                   0x0000            0x5343_48xx
+INEN                                 0x000C            0
+CTIME                                0x0010            known
+CREDIT of outputs 0 and 15           0x0040, 0x007C    0
+FLOW 0 of input 0, 63 of input 15    0x1000, 0x1FFC    0
+CNTL and CNTH of (0, 0), (15, 3)     0x2000 to 0x21FC  0
+===================================  ================  ============
+
+At the end an idle, ready scheduler must show ``enq_ready`` all ones,
+``deq_valid`` zero and ``xbar_sel`` zero. The run passes on the closing line
+``RESET X PASS``. ``reset-x`` runs the bench on the RTL and on the top's
+netlist linked with the partitions' netlists.
+
+An RTL simulation takes an unknown ``if`` condition as false, so an
+unknown reset in the first cycles loads the ``else`` branch and can hide a
+register that the reset does not reach. The netlist run has no such
+optimism in its gates, which is why both are run.
+
+=================================  ========  ===========  ======
+Design                             Ready at  Control      Result
+                                   (clk      outputs
+                                   cycles)   known from
+=================================  ========  ===========  ======
+RTL                                169       edge 5       pass
+top and partitions at ``7_place``  169       edge 5       pass
+top and partitions at ``8_cts``    169       edge 5       pass
+=================================  ========  ===========  ======
+
+READY is read 169 cycles after the release. The walks end at about cycle
+136, and the rest is taken by the poll's AHB-Lite transfers and the crossing.
+The control outputs are known from the fifth ``clk`` edge of the reset and
+the third ``hclk`` edge. Each run takes under 5 s.
+
+Measures
+========
+
+Vt mix
+------
+
+``measure-vt`` counts the standard cells of each level's DEF (taps, fill and
+decap left out, tie cells counted) and those of SLVT. The whole design counts
+the top's own cells and each partition once for every copy. The
+specification's limit of 32% SLVT (Nuptse-SCH partitions: floorplans,
+Threshold voltages) applies to the whole design, and to a level only when it
+is measured alone.
+
+==========  ==================  ================  =================
+Level       Cells               SLVT (7_place)    SLVT (8_cts)
+            (7_place, 8_cts)
+==========  ==================  ================  =================
+sch_tile_w  22,380, 23,972      2,933 (13.1%)     3,395 (14.2%)
+sch_tile_s  22,169, 24,116      2,679 (12.1%)     3,266 (13.5%)
+sch_arb     19,018, 25,323      420 (2.2%)        783 (3.1%)
+sch_top     10,824, 12,230      96 (0.9%)         25 (0.2%)
+design      118,940, 133,729    11,740 (9.9%)     14,130 (10.6%)
+==========  ==================  ================  =================
+
+Top floorplan
+-------------
+
+``measure-top`` reads the top's DEF with the partitions' abstracts:
+
+- Utilization is the area of the cells, taps, the count RAM and the
+  partitions over the core. The core is the L less the free row along each
+  horizontal edge of the die, 84,830.2 um2. The flow's own area report
+  divides by the bounding box and reads lower.
+- A channel is the gap between two partitions that face each other with no
+  partition between them. Each must be at most 12 um.
+- Every pin must lie on the edge that ``scripts/sch_top.pin_plan`` gives
+  its port: ``west``, ``south`` and ``north`` are the outer edges,
+  ``notch_west`` and ``notch_south`` the notch's edges (Nuptse-SCH top:
+  physical design, Pins).
+- No macro or partition may be turned by 90 degrees. Mirroring is allowed.
+
+The partitions' own utilization, pins, halos and macro orientation are held
+to their settings by ``make check-floorplan``.
+
+Run on the top's ``7_place`` DEF:
+
+==================================  ==========  ======
+Item                                Measured    Limit
+==================================  ==========  ======
+utilization                         63.9%
+channel u_tile0 to u_tile1          10.260 um   12 um
+channel u_arb to u_tile1            11.340 um   12 um
+channel u_arb to u_tile2            11.988 um   12 um
+channel u_tile2 to u_tile3          11.988 um   12 um
+pins off their planned edge         0 of 1,135
+turned macros or partitions         0 of 6
+==================================  ==========  ======
+
+The ``8_cts`` DEF gave the same. The partitions' ``7_place`` DEFs, by
+``make check-floorplan``: ``sch_tile_w`` 53.7%, ``sch_tile_s`` 53.9% and
+``sch_arb`` 49.4%, with no fault.
+
+Skew across the partitions
+--------------------------
+
+Each partition's port budgets count from its own mean clock arrival
+(Nuptse-SCH partitions: floorplans, Port budgets). The skew between two
+partitions that exchange data therefore falls outside every budget. It is
+held to 5% of the core clock's period, 58.8 ps, the tolerance that the
+sign-off command gives a port register against its level's mean arrival on
+ASAP7.
+
+``measure-skew`` reads two reports:
+
+- the balance report of the top's clock tree
+  (``reports/8_cts_balance.rpt``), which gives the insertion delay of each
+  branch (each partition, the top's own registers, each clock gate of the
+  top) at each corner. The pairs that exchange data are the arbiter and each
+  tile (the bus), the top and each partition (configuration, cell start,
+  reset) and the arbiter and the top's match capture gate.
+- the flat timing report (``reports/flat_timing.rpt``), from which the clock
+  arrivals at both ends of the worst path between each pair of partitions
+  are taken. A report of ideal clocks fails, since it holds no tree.
+
+Balance report of the top's ``8_cts`` run, in ps:
+
+=====================  ======  ======  ==============================  ======  ======
+Branch                 SS      FF      Pair                            SS      FF
+=====================  ======  ======  ==============================  ======  ======
+top                    288.7   178.7   u_arb to u_tile0 to 3, worst    -11.3   +10.7
+u_tile0                281.7   182.3   top to u_tile0 to 3, worst      -10.4   +5.2
+u_tile1                293.7   183.9   top to u_arb                    +0.9    -5.5
+u_tile2                286.3   176.5   u_arb to match capture gate     -9.3    -9.8
+u_tile3                278.3   178.3
+u_arb                  289.6   173.2
+match capture gate     280.3   163.4
+crossbar select gate   289.0   170.3
+=====================  ======  ======  ==============================  ======  ======
+
+All pairs lie within 58.8 ps. An earlier tree of the same stage, before the
+top's branches were balanced, read 1,044 to 1,053 ps at the top's clock
+gates against 969 ps at the arbiter, a skew of +75.1 ps from the arbiter to
+the match capture gate, and failed. The flat timing report still times ideal
+clocks, so that half of ``measure-skew`` fails and ``make checks`` with it.
+
+Failing cases
+=============
+
+Each check is run by ``make ci-tests`` on small inputs in ``tests/cases``
+that must fail:
+
+==================================  ===========  =================================================
+Case                                Check        Failure
+==================================  ===========  =================================================
+``scan_cut.v``, ``scan_cut.def``    scan flush   chain 1 cut after its first flop: the trace
+                                                 reaches no scan input and ``scan_out[1]`` stays
+                                                 unknown
+``scan_stopped.v``                  scan flush   the last flop of chain 0 clocked by a tie:
+                                                 ``scan_out[0]`` stays unknown, which only the
+                                                 simulation shows
+``scan_long.rpt``                   scan flush   chain report one flop longer than the netlist
+copy of ``rtl/`` with no reset of   reset        ``enq_ready`` and ``ahb_hreadyout`` unknown after
+the tile's walk counter                          the release, READY never read
+``top_bad.def``                     top          a 15 um channel, a mirrored RAM turned by 90
+                                                 degrees, ``clk`` on the south edge, a cell with
+                                                 no LEF
+``vt_block_fast.def``               Vt           the whole design at 40% SLVT
+``vt_top.def`` alone                Vt           a partition without its DEF
+``skew_over.rpt``,                  skew         a boundary path and a tree branch skewed beyond
+``balance_over.rpt``                             58.8 ps
+``skew_ideal.rpt``                  skew         flat timing with ideal clocks
+==================================  ===========  =================================================
+
+The reset case patches a copy of the RTL under ``build/checks/tests`` and
+fails if the patch no longer applies.
+
+Not covered
+===========
+
+- No level is routed yet, so no check has run on a routed netlist. The
+  scripts take the later stages' netlists or DEFs as they come.
+- The flat timing with propagated clocks has not been written yet, so the
+  skew of individual boundary paths is unmeasured.
+- The flush is a zero-delay simulation: it shows that every chain shifts,
+  not that it meets hold in shift mode, which sign-off times. Capture mode is
+  not simulated.
+- The reset check runs one start state (all unknown) and idle inputs. Resets
+  in traffic and from random states are the testbench's runs.
