@@ -160,7 +160,7 @@ def describe(element):
     return "black box " + element[2]
 
 
-def testbench(module, clocks, hold, length, passes, path):
+def testbench(module, hold, length, passes, path):
     lines = ["`timescale 1ns/1ps", "module scan_flush_tb;"]
     connections = []
     for name in module.port_order:
@@ -179,7 +179,7 @@ def testbench(module, clocks, hold, length, passes, path):
     lines.append("  initial begin")
     for name, value in hold.items():
         lines.append("    %s = %d;" % (name, value))
-    for index, clock in enumerate(passes):
+    for clock in passes:
         lines.append('    $readmemb("pattern_%s.mem", pattern);' % clock)
         lines.append("    for (cycle = 0; cycle < %d; cycle = cycle + 1) begin" % length)
         lines.append("      scan_in = pattern[cycle];")
@@ -246,6 +246,10 @@ def main():
     models, defined = simulation.gate_models(work, masters, args.platform, args.models)
     cells = {master for master in masters if master in defined}
     missing = masters - cells - set(modules)
+    cells_missing = sorted(master for master in missing if fnmatch.fnmatchcase(master, "*_ASAP7_*"))
+    if cells_missing:
+        print("FAIL no model for %s" % ", ".join(cells_missing[:5]))
+        return 1
     design = Design(modules, top, cells)
     module = design.top
     stub_file = work / "black_boxes.v"
@@ -342,7 +346,7 @@ def main():
 
     results = {}
     if passes:
-        testbench(module, clocks, hold, length, passes, work / "scan_flush_tb.v")
+        testbench(module, hold, length, passes, work / "scan_flush_tb.v")
         files = models + sources + [stub_file, work / "scan_flush_tb.v"]
         status, log = simulation.run(args.simulator, files, "scan_flush_tb", work, args.timeout)
         if status != 0:
