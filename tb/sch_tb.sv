@@ -1486,13 +1486,15 @@ module sch_tb;
     wait_all();
   endtask
 
-  // every flow of every input, one for each output and priority
+  // every flow of every input: on even inputs one for each output and priority, on odd inputs four in each
+  // output's list
   task automatic all_flows();
     logic [31:0] rdata;
     for (int i = 0; i < PORTS; i++) begin
       gen_flows[i].delete();
       for (int f = 0; f < FLOWS; f++) begin
-        set_flow(i, f, (f + 5 * i) % PORTS, (f / 16 + i) % 4);
+        if (i % 2 == 0) set_flow(i, f, (f + 5 * i) % PORTS, (f / 16 + i) % 4);
+        else set_flow(i, f, (f + 5 * i) % PORTS, (f % 16 + i / 2) % 4);
         gen_flows[i].push_back(f);
       end
     end
