@@ -23,6 +23,14 @@ define layout_stage
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
+# a stage from the clock tree on, timed in both modes at both corners
+define corner_stage
+	@echo "$(2) $(1)"
+	@env $(LEVEL_SETTINGS_$(1)) $(call corner_env,$(1)) \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+endef
+
 # equivalence of a layout netlist with the RTL, in functional mode: the scan
 # outputs are taken off both sides and scan_en is held low. The checker refuses
 # paths through links and inputs in its own folder, hence the real path and eq/.
