@@ -16,6 +16,7 @@ LIB_FILES := $(foreach vt,LVT SLVT,$(wildcard \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 TILE_MACROS := fakeram7_256x34 fakeram_32x46 fakeram7_64x28
 
 # cells kept out of synthesis and repair: the platform's weak sizes, scan
@@ -47,6 +48,11 @@ layout_env = DESIGN_NAME=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6
 
+# from the clock tree on, the fast corner and the shift mode too; the
+# memories have one view, which serves both corners
+corner_env = $(layout_env) FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_ADDITIONAL_LIBS="$(MACRO_LIBS_$(1))" \
+  SHIFT_SDC_FILE=$(SDC_SHIFT_$(1))
+
 # a stage is redone when the content of its inputs changes: each stage's
 # stamp holds their hashes and is rewritten only when these differ
 define stamp
@@ -60,7 +66,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place congestion ir ci ci-tests ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route congestion ir ci ci-tests ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -68,10 +74,14 @@ all: place
 synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
 floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_floorplan.odb)
 place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/7_place.odb)
+cts: $(foreach l,$(LEVELS),$(BUILD)/$(l)/8_cts.odb)
+route: $(foreach l,$(LEVELS),$(BUILD)/$(l)/11_fill.odb)
 
 $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
 $(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/7_place.odb $(BUILD)/$(l)/7_place.png))
+$(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/8_cts.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/11_fill.odb))
 congestion: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_congestion.rpt)
 ir: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_ir.rpt)
 
@@ -103,6 +113,18 @@ $(BUILD)/%/6_stitch.inputs: $(BUILD)/%/5_global_place.odb FORCE
 $(BUILD)/%/7_place.inputs: $(BUILD)/%/6_stitch.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/detail_place.tcl,$(LEVEL_SETTINGS_$*))
 
+$(BUILD)/%/8_cts.inputs: $(BUILD)/%/7_place.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+
+$(BUILD)/%/9_global_route.inputs: $(BUILD)/%/8_cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/global_route.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+
+$(BUILD)/%/10_route.inputs: $(BUILD)/%/9_global_route.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/detail_route.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+
+$(BUILD)/%/11_fill.inputs: $(BUILD)/%/10_route.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/fill.tcl,$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(call layout_stage,$*,floorplan)
 
@@ -120,6 +142,18 @@ $(BUILD)/%/6_stitch.odb: $(BUILD)/%/6_stitch.inputs
 
 $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
 	$(call layout_stage,$*,detail_place)
+
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.inputs
+	$(call corner_stage,$*,cts)
+
+$(BUILD)/%/9_global_route.odb: $(BUILD)/%/9_global_route.inputs
+	$(call corner_stage,$*,global_route)
+
+$(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.inputs
+	$(call corner_stage,$*,detail_route)
+
+$(BUILD)/%/11_fill.odb: $(BUILD)/%/11_fill.inputs
+	$(call corner_stage,$*,fill)
 
 $(BUILD)/%/reports/7_place_congestion.rpt: $(BUILD)/%/7_place.odb flow/congestion.tcl
 	$(call layout_stage,$*,congestion)

@@ -1,7 +1,15 @@
-# views of the platform and the level, read by every stage
+# views of the platform and the level, read by every stage; from the clock
+# tree on, the fast corner's libraries are read too
 
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+set slow_libs [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
+foreach lib $slow_libs {
   read_liberty $lib
+}
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  set fast_libs [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)]
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 proc read_technology {} {
@@ -11,15 +19,42 @@ proc read_technology {} {
   }
 }
 
-proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+# With the fast libraries read, both modes are timed at both corners, one
+# scene each. Behind a built tree the port budgets follow the tree's mean
+# arrival, so the constraints are read with clock_tree_built set.
+proc read_constraints {{tree 0}} {
+  set ::clock_tree_built $tree
+  if {[info exists ::fast_libs]} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    if {![info exists ::scenes]} {
+      foreach mode {func shift} {
+        define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
+        define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+      }
+      set ::scenes {func_ss func_ff shift_ss shift_ff}
+    }
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
+  if {$tree} {
+    foreach mode [expr {[info exists ::fast_libs] ? {shift func} : {default}}] {
+      if {$mode ne "default"} {
+        set_mode $mode
+      }
+      set_propagated_clock [all_clocks]
+    }
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$tree} {
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {tree 0}} {
   read_db $::env(RESULTS_DIR)/$stage.odb
-  read_constraints
+  read_constraints $tree
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
@@ -35,6 +70,20 @@ proc report_stage {stage} {
   report_tns -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
   report_design_area >> $report
+
+  # setup and hold of every scene
+  if {[info exists ::fast_libs]} {
+    set scenes [open $report a]
+    foreach scene $::scenes {
+      foreach {side path} {setup max hold min} {
+        set slack none
+        with_output_to_variable text {report_checks -scenes $scene -path_delay $path -format slack_only}
+        regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+        puts $scenes [format "scene %s %s %s" $scene $side $slack]
+      }
+    }
+    close $scenes
+  }
 
   # cells without taps, and the share of SLVT among them
   set cells 0
