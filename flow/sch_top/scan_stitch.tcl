@@ -53,9 +53,10 @@ dict for {port chain} $chain_of {
   set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $port]]]
 
   # a chain must not end on a synchronizer's first stage, whose output
-  # then leaves the domain through the scan port
-  set last [lindex $members end 2]
-  if {[string match {*u_sync_*stage?0?*} [$last getName]]} {
+  # then leaves the domain through the scan port; the database escapes the
+  # brackets of a flattened register's name
+  set last [string map {\\ {}} [[lindex $members end 2] getName]]
+  if {[string match {*u_sync_*.stage\[0\]*} $last]} {
     set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
   }
 
