@@ -64,3 +64,54 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 [power]
 sources.VDD = [["M9", 18.900, 10.200], ["M9", 18.900, 16.200], ["M9", 18.900, 22.200], ["M9", 18.900, 75.000], ["M9", 18.900, 81.000], ["M9", 18.900, 87.000], ["M9", 18.900, 139.800], ["M9", 18.900, 145.800], ["M9", 18.900, 151.800], ["M9", 18.900, 204.600], ["M9", 18.900, 210.600], ["M9", 18.900, 216.600], ["M9", 18.900, 269.400], ["M9", 18.900, 275.400], ["M9", 18.900, 281.400], ["M9", 51.300, 42.600], ["M9", 51.300, 48.600], ["M9", 51.300, 54.600], ["M9", 51.300, 107.400], ["M9", 51.300, 113.400], ["M9", 51.300, 119.400], ["M9", 51.300, 172.200], ["M9", 51.300, 178.200], ["M9", 51.300, 184.200], ["M9", 51.300, 237.000], ["M9", 51.300, 243.000], ["M9", 51.300, 249.000], ["M9", 51.300, 301.800], ["M9", 51.300, 307.800], ["M9", 51.300, 313.800], ["M9", 83.700, 10.200], ["M9", 83.700, 16.200], ["M9", 83.700, 22.200], ["M9", 83.700, 75.000], ["M9", 83.700, 81.000], ["M9", 83.700, 87.000], ["M9", 83.700, 139.800], ["M9", 83.700, 145.800], ["M9", 83.700, 151.800], ["M9", 83.700, 204.600], ["M9", 83.700, 210.600], ["M9", 83.700, 216.600], ["M9", 83.700, 269.400], ["M9", 83.700, 275.400], ["M9", 83.700, 281.400], ["M9", 116.100, 42.600], ["M9", 116.100, 48.600], ["M9", 116.100, 54.600], ["M9", 116.100, 107.400], ["M9", 116.100, 113.400], ["M9", 116.100, 119.400], ["M9", 116.100, 172.200], ["M9", 116.100, 178.200], ["M9", 116.100, 184.200], ["M9", 116.100, 237.000], ["M9", 116.100, 243.000], ["M9", 116.100, 249.000], ["M9", 116.100, 301.800], ["M9", 116.100, 307.800], ["M9", 116.100, 313.800], ["M9", 148.500, 10.200], ["M9", 148.500, 16.200], ["M9", 148.500, 22.200], ["M9", 148.500, 75.000], ["M9", 148.500, 81.000], ["M9", 148.500, 87.000], ["M9", 148.500, 139.800], ["M9", 148.500, 145.800], ["M9", 148.500, 151.800], ["M9", 148.500, 204.600], ["M9", 148.500, 210.600], ["M9", 148.500, 216.600], ["M9", 148.500, 269.400], ["M9", 148.500, 275.400], ["M9", 148.500, 281.400], ["M9", 180.900, 42.600], ["M9", 180.900, 48.600], ["M9", 180.900, 54.600], ["M9", 180.900, 107.400], ["M9", 180.900, 113.400], ["M9", 180.900, 119.400], ["M9", 213.300, 10.200], ["M9", 213.300, 16.200], ["M9", 213.300, 22.200], ["M9", 213.300, 75.000], ["M9", 213.300, 81.000], ["M9", 213.300, 87.000], ["M9", 245.700, 42.600], ["M9", 245.700, 48.600], ["M9", 245.700, 54.600], ["M9", 245.700, 107.400], ["M9", 245.700, 113.400], ["M9", 245.700, 119.400], ["M9", 278.100, 10.200], ["M9", 278.100, 16.200], ["M9", 278.100, 22.200], ["M9", 278.100, 75.000], ["M9", 278.100, 81.000], ["M9", 278.100, 87.000], ["M9", 310.500, 42.600], ["M9", 310.500, 48.600], ["M9", 310.500, 54.600], ["M9", 310.500, 107.400], ["M9", 310.500, 113.400], ["M9", 310.500, 119.400]]
 sources.VSS = [["M9", 13.500, 42.600], ["M9", 13.500, 48.600], ["M9", 13.500, 54.600], ["M9", 13.500, 107.400], ["M9", 13.500, 113.400], ["M9", 13.500, 119.400], ["M9", 13.500, 172.200], ["M9", 13.500, 178.200], ["M9", 13.500, 184.200], ["M9", 13.500, 237.000], ["M9", 13.500, 243.000], ["M9", 13.500, 249.000], ["M9", 13.500, 301.800], ["M9", 13.500, 307.800], ["M9", 13.500, 313.800], ["M9", 45.900, 10.200], ["M9", 45.900, 16.200], ["M9", 45.900, 22.200], ["M9", 45.900, 75.000], ["M9", 45.900, 81.000], ["M9", 45.900, 87.000], ["M9", 45.900, 139.800], ["M9", 45.900, 145.800], ["M9", 45.900, 151.800], ["M9", 45.900, 204.600], ["M9", 45.900, 210.600], ["M9", 45.900, 216.600], ["M9", 45.900, 269.400], ["M9", 45.900, 275.400], ["M9", 45.900, 281.400], ["M9", 78.300, 42.600], ["M9", 78.300, 48.600], ["M9", 78.300, 54.600], ["M9", 78.300, 107.400], ["M9", 78.300, 113.400], ["M9", 78.300, 119.400], ["M9", 78.300, 172.200], ["M9", 78.300, 178.200], ["M9", 78.300, 184.200], ["M9", 78.300, 237.000], ["M9", 78.300, 243.000], ["M9", 78.300, 249.000], ["M9", 78.300, 301.800], ["M9", 78.300, 307.800], ["M9", 78.300, 313.800], ["M9", 110.700, 10.200], ["M9", 110.700, 16.200], ["M9", 110.700, 22.200], ["M9", 110.700, 75.000], ["M9", 110.700, 81.000], ["M9", 110.700, 87.000], ["M9", 110.700, 139.800], ["M9", 110.700, 145.800], ["M9", 110.700, 151.800], ["M9", 110.700, 204.600], ["M9", 110.700, 210.600], ["M9", 110.700, 216.600], ["M9", 110.700, 269.400], ["M9", 110.700, 275.400], ["M9", 110.700, 281.400], ["M9", 143.100, 42.600], ["M9", 143.100, 48.600], ["M9", 143.100, 54.600], ["M9", 143.100, 107.400], ["M9", 143.100, 113.400], ["M9", 143.100, 119.400], ["M9", 143.100, 172.200], ["M9", 143.100, 178.200], ["M9", 143.100, 184.200], ["M9", 143.100, 237.000], ["M9", 143.100, 243.000], ["M9", 143.100, 249.000], ["M9", 143.100, 301.800], ["M9", 143.100, 307.800], ["M9", 143.100, 313.800], ["M9", 175.500, 10.200], ["M9", 175.500, 16.200], ["M9", 175.500, 22.200], ["M9", 175.500, 75.000], ["M9", 175.500, 81.000], ["M9", 175.500, 87.000], ["M9", 175.500, 139.800], ["M9", 175.500, 145.800], ["M9", 175.500, 151.800], ["M9", 207.900, 42.600], ["M9", 207.900, 48.600], ["M9", 207.900, 54.600], ["M9", 207.900, 107.400], ["M9", 207.900, 113.400], ["M9", 207.900, 119.400], ["M9", 240.300, 10.200], ["M9", 240.300, 16.200], ["M9", 240.300, 22.200], ["M9", 240.300, 75.000], ["M9", 240.300, 81.000], ["M9", 240.300, 87.000], ["M9", 240.300, 139.800], ["M9", 240.300, 145.800], ["M9", 240.300, 151.800], ["M9", 272.700, 42.600], ["M9", 272.700, 48.600], ["M9", 272.700, 54.600], ["M9", 272.700, 107.400], ["M9", 272.700, 113.400], ["M9", 272.700, 119.400], ["M9", 305.100, 10.200], ["M9", 305.100, 16.200], ["M9", 305.100, 22.200], ["M9", 305.100, 75.000], ["M9", 305.100, 81.000], ["M9", 305.100, 87.000], ["M9", 305.100, 139.800], ["M9", 305.100, 145.800], ["M9", 305.100, 151.800]]
+
+# clock-domain crossings of the top; scan shift holds every chain apart
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync_core.stage", "u_reset.u_sync_core_hclk.stage"]
+modes = ["func"]
+reason = "core reset port, asynchronous, synchronized in clk and in hclk by sch_sync"
+
+# In functional mode test_mode is held low and the registers below take the
+# synchronized reset. Synthesis built the test bypass of the reset as one
+# OA222 with a redundant consensus term, through which rst_n keeps a path to
+# them that case analysis cannot cut, although it never decides their value.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.arb_rst_n", "u_reset.core_stage", "u_reset.tile_rst_n"]
+modes = ["func"]
+reason = "test-mode bypass of the core reset: with test_mode low the select passes only the synchronized reset, and the raw reset reaches these registers only through a consensus term of the bypass gate that never sets their value"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset.u_sync_slave.stage"]
+modes = ["func"]
+reason = "fabric reset port, asynchronous, synchronized in hclk by sch_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_slave.xfer_req"]
+reason = "request of the four-phase register transfer, from hclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank.xfer_ack", "u_bank.xfer_busy", "u_bank.core_ready"]
+reason = "acknowledge, busy and ready flags of the core side, from clk into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slave.xfer_addr", "u_slave.xfer_wdata", "u_slave.xfer_write"]
+reason = "address, data and write flag are held from before the request rises until the acknowledge is seen; the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank.xfer_rdata", "u_bank.xfer_error"]
+reason = "read data and error flag are held from before the acknowledge rises until the request falls; the slave loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.cfg_rdata[6]", "u_tile*.cfg_rdata[7]"]
+reason = "bits 6 and 7 of a tile's configuration read data are constant zeros, driven by tie cells inside the tile, so its view gives them no timing arc"
