@@ -1,16 +1,16 @@
-# Flat timing of sch_top over the placed levels: each partition's netlist is
-# linked under the top, and each level's parasitics are read at its instance.
-# FLAT_STEP=parasitics writes a level's wire estimate from its placement (run
-# once a level); FLAT_STEP=timing times one corner and mode and appends to
-# REPORT. Routed parasitics are used where the level has them.
+# Flat timing of sch_top: each partition's netlist is linked under the top,
+# and each level's parasitics are read at its instance. FLAT_STEP=parasitics
+# writes a level's netlist and parasitics from its last database, extracted
+# where it is routed and estimated where it is only placed (run once a
+# level); FLAT_STEP=timing times one corner and mode and appends to REPORT.
 
 set build $::env(BUILD_DIR)
 set flat_dir $build/sch_top/flat
 file mkdir $flat_dir
 
-# placed database of a level: the top's own, or a partition's last stage
-proc placed_db {level} {
-  foreach stage {7_place 6_stitch 5_global_place} {
+# last database of a level
+proc level_db {level} {
+  foreach stage {11_fill 10_route 9_global_route 8_cts 7_place 6_stitch 5_global_place} {
     set path $::build/$level/$stage.odb
     if {[file exists $path]} {
       return $path
@@ -29,9 +29,26 @@ if {$::env(FLAT_STEP) eq "parasitics"} {
       read_liberty $lib
     }
   }
-  read_db [placed_db $level]
+  set db [level_db $level]
+  read_db $db
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement -spef_file $flat_dir/$level.spef
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $flat_dir/$level.spef
+  } else {
+    estimate_parasitics -placement -spef_file $flat_dir/$level.spef
+  }
+  write_verilog $flat_dir/$level.v
+  set source [open $flat_dir/$level.source w]
+  puts $source "[file tail $db] [expr {$routed ? "extracted" : "estimated from placement"}]"
+  close $source
   exit
 }
 
@@ -42,33 +59,32 @@ set libs [dict get [dict create ss $::env(LIB_FILES) ff $::env(FAST_LIB_FILES) t
 foreach lib [concat $libs $::env(LEVEL_MACRO_LIBS)] {
   read_liberty $lib
 }
-foreach level $::env(LEVELS) {
-  read_verilog $build/$level/[file rootname [file tail [placed_db $level]]].v
+foreach level [concat $::env(LEVELS) sch_top] {
+  read_verilog $flat_dir/$level.v
 }
-read_verilog $build/sch_top/7_place.v
 link_design -hier sch_top
-read_sdc [lindex $::env(SDC_FILES) [expr {$mode eq "shift"}]]
 
-# parasitics: routed and extracted where a level has them, else the
-# placement estimate of the level's own session
+# a top with a clock tree is timed with propagated clocks, and its port
+# budgets count from the mean arrival at every register of the flat design
+set source [read [open $flat_dir/sch_top.source]]
+set ::clock_tree_built [expr {[lindex [split $source _] 0] >= 8}]
+read_sdc [lindex $::env(SDC_FILES) [expr {$mode eq "shift"}]]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 set sources {}
 set partitions {}
 foreach level $::env(LEVELS) {
   foreach inst [get_cells -filter "ref_name == $level" *] {
     set name [get_full_name $inst]
     lappend partitions $name
-    set routed $build/signoff/$level/parasitics/[string toupper $corner].spef
-    if {[file exists $routed]} {
-      read_spef -path $name $routed
-      lappend sources "$name ($level): extracted, $routed"
-    } else {
-      read_spef -path $name $flat_dir/$level.spef
-      lappend sources "$name ($level): estimated from placement"
-    }
+    read_spef -path $name $flat_dir/$level.spef
+    lappend sources "$name ($level): [string trim [read [open $flat_dir/$level.source]]]"
   }
 }
 read_spef $flat_dir/sch_top.spef
-lappend sources "top: estimated from placement"
+lappend sources "top: [string trim $source]"
 
 # at the typical corner only the power, by the default activity and the
 # memories' stated figures, for the grid's current
@@ -81,7 +97,7 @@ if {$corner eq "tt"} {
 }
 
 set report [open $::env(REPORT) a]
-puts $report "== corner $corner, mode $mode, ideal clocks"
+puts $report "== corner $corner, mode $mode, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 foreach source $sources {
   puts $report "parasitics $source"
 }
@@ -97,11 +113,18 @@ proc heading {text} {
   close $report
 }
 
+# clock latency and skew over every register of the flat design
+heading "-- clock latency and skew"
+report_clock_latency -digits 1 >> $::env(REPORT)
+report_clock_skew -digits 1 >> $::env(REPORT)
+
 # worst path of the session, then the worst across each partition's
 # boundary, in and out, and along each bus between two partitions
+foreach side {max min} {
+  heading "-- worst $side path"
+  report_checks -path_delay $side -fields {fanout cap slew} -digits 1 >> $::env(REPORT)
+}
 set side [expr {$corner eq "ff" ? "min" : "max"}]
-heading "-- worst $side path"
-report_checks -path_delay $side -fields {fanout cap slew} -digits 1 >> $::env(REPORT)
 foreach inst [lsort $partitions] {
   foreach direction {input output} {
     heading "-- $side paths through the ${direction}s of $inst"

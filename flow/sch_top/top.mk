@@ -186,5 +186,14 @@ flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
   SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(FLAT_REPORT)
 FLAT_REPORT := $(TOP_BUILD)/reports/flat_timing.rpt
 
-sch_top-flat-timing: $(TOP_BUILD)/7_place.odb
+# the last database of every level, routed where it is
+TOP_STAGES := 7_place 8_cts 9_global_route 10_route
+FLAT_DBS := $(foreach l,$(TOP_PARTITIONS),$(PARTITION_DB_$(l))) \
+  $(lastword $(wildcard $(foreach s,$(TOP_STAGES),$(TOP_BUILD)/$(s).odb)))
+sch_top-flat-timing: $(FLAT_REPORT)
+
+$(TOP_BUILD)/flat_timing.inputs: FORCE
+	$(call stamp,$(FLAT_DBS) scripts/flat_timing.tcl $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top),$(TOOL_VERSIONS))
+
+$(FLAT_REPORT): $(TOP_BUILD)/flat_timing.inputs
 	$(call flat_timing,$(TOP_BUILD)/logs/flat_timing.log)
