@@ -2,9 +2,10 @@
 Top placement
 =============
 
-Four placements of ``sch_top`` at TS_W = 8, on the partitions of run
-``place-tsw8-2``, decided how the top's cells are placed and where they may
-not go. Timing is at SS in functional mode, on estimated wires and ideal
+Five placements of ``sch_top`` at TS_W = 8 decided how the top's cells are
+placed and where they may not go. The first four stand on the partitions of
+run ``place-tsw8-2``, the fifth on the partitions with their bus pins in two
+spans and their first clock trees. Timing is at SS in functional mode, on estimated wires and ideal
 clocks, as the placement stage reports it. Overflow is that of a trial global
 route of the placed top on M2 to M7, with the blocks' abstracts as
 obstructions.
@@ -17,6 +18,7 @@ top-place-1     7_place      +94.7   0     +13.2   not run            not run   
 top-place-2     7_place      +216.4  0     +13.3   19,618             not run   54,037  9,390
 top-place-3     7_place      +127.1  0     +13.2   1,435              not run   54,016  9,625
 top-place-4     7_place      +187.5  0     +12.9   9,738              not run   54,008  9,614
+top-place-5     7_place      +178.6  0     +35.0   0                  not run   53,996  9,201
 ==============  ===========  ======  ====  ======  =================  ========  ======  ======
 
 Area is the placed cells with the blocks and the count RAM; cells leave out
@@ -79,13 +81,52 @@ placement of the gap was not changed, so the swing from 1,435 tracks shows
 that the gap runs at its capacity and the router's result there is not
 stable.
 
-What is left
-============
+The pin order
+=============
 
-The remaining overflow comes from the pin order of the tiles' bus edges, which
-interleaves a tile's own bus with the one it carries. With each tile's own
-bits on the half of its bus edge over the arbiter and the carried bits on the
-other half, the parting would happen inside the tile, over its full depth,
-rather than in a 12 um gap. That is a change to the tiles' pin placement, for
-the partitions. The top was not routed, so no DRC count exists, and the
-static drop and the clock tree are not analysed yet.
+After ``top-place-4`` the remaining overflow came from the pin order of the
+tiles' bus edges, which interleaved a tile's own bus with the one it carries.
+With each tile's own bits on the half of its bus edge over the arbiter and
+the carried bits on the other half, the parting happens inside the tile, over
+its full depth, rather than in a 12 um gap. The partitions changed their pin
+placement so, which ``top-place-5`` follows.
+
+The tiles' pin spans
+====================
+
+``top-place-5`` stands on tiles whose own request, accept and grant pins lie
+on the half of the bus edge over the arbiter, with the bits they carry
+beside them and the far-edge pins at the outer tile's offsets. A global route
+of the top placed as ``top-place-4`` on the partitions of ``place-tsw8-3``
+overflowed by 9,346 tracks, 303% of capacity over tile 1 at (90.1, 215.5) um.
+With the new pin spans the buses no longer part in the gaps, and no gcell in
+either gap round the arbiter is short of tracks::
+
+  [INFO GRT-9038] Overflow: 2620 tracks on 2116 gcell edges, 2116 edges short of tracks.
+  [INFO GRT-9011] Tightest area (147.1, 330.6) (149.3, 332.9) um: 627% of what detailed routing can fill
+
+What was left lay over the north-east corner of tile 0. Of its 724 tie
+cells, which hold the feedthrough inputs on its north edge, 695 stood in the
+west inner strip: the placer keeps cells outside the AHB-Lite slave's group
+out of the fence over the north end strip, and the repair after placement
+copied the ties it found too far from their pins. Their wires then crossed the
+tile's corner, where only M7 is open. The floorplan now packs the ties of
+tile 0 and tile 3 into the end strips' rows beside their pins, in pin order,
+fixed and under dont_touch, and the fence is taken off after global
+placement, once its cells stand.
+
+==================================  ============  ============  =============
+Global route of the placed top      top-place-4   pin spans     top-place-5
+==================================  ============  ============  =============
+overflow (tracks)                   9,346         2,620         0
+gcell edges short of tracks         9,147         2,116         0
+tightest place (% of capacity)      303           627           99
+wire length (um)                    500,247       349,868       313,608
+==================================  ============  ============  =============
+
+The placed slack moved with the partitions' views, which now carry the
+clock insertion of their first trees, and with the scan chain of the top's
+clk domain, which had ended on the first stage of ``u_bank.u_sync_req``
+because the stitching script read the register's name with the database's
+escapes.
+
