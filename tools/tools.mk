@@ -31,6 +31,15 @@ define corner_stage
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
+# a timing view at one corner: $(1) level, $(2) corner, $(3) abstract or nothing
+define view_stage
+	@echo "view $(1) $(2)"
+	@env $(call layout_env,$(1)) LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_CORNER=$(2) \
+	  VIEW_SDC=$(BUILD)/$(1)/views/$(1).sdc VIEW_LIB=$(BUILD)/$(1)/views/$(1)_$(2).lib $(if $(3),VIEW_LEF=$(3)) \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/views.tcl > $(BUILD)/$(1)/views/$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/views/$(1)_$(2).log; exit 1)
+endef
+
 # equivalence of a layout netlist with the RTL, in functional mode: the scan
 # outputs are taken off both sides and scan_en is held low. The checker refuses
 # paths through links and inputs in its own folder, hence the real path and eq/.
