@@ -17,6 +17,7 @@ LIB_FILES := $(foreach vt,LVT SLVT,$(wildcard \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+VIEW_CORNERS := ss tt ff
 TILE_MACROS := fakeram7_256x34 fakeram_32x46 fakeram7_64x28
 
 # cells kept out of synthesis and repair: the platform's weak sizes, scan
@@ -66,7 +67,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place cts route congestion ir ci ci-tests ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -76,12 +77,18 @@ floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_floorplan.odb)
 place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/7_place.odb)
 cts: $(foreach l,$(LEVELS),$(BUILD)/$(l)/8_cts.odb)
 route: $(foreach l,$(LEVELS),$(BUILD)/$(l)/11_fill.odb)
+gds: $(foreach l,$(LEVELS),$(BUILD)/$(l)/12_final.gds)
+views: $(foreach l,$(LEVELS),$(foreach v,$(l).lef $(foreach c,$(VIEW_CORNERS),$(l)_$(c).lib),$(BUILD)/$(l)/views/$(v)))
+signoff: $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l)/report.json)
 
 $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
 $(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/7_place.odb $(BUILD)/$(l)/7_place.png))
 $(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/8_cts.odb))
-$(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/11_fill.odb))
+$(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/11_fill.odb $(BUILD)/$(l)/11_fill.png))
+$(foreach l,$(LEVELS),$(eval $(l)-gds: $(BUILD)/$(l)/12_final.gds))
+$(foreach l,$(LEVELS),$(eval $(l)-views: $(BUILD)/$(l)/views/$(l).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib)))
+$(foreach l,$(LEVELS),$(eval $(l)-signoff: $(BUILD)/signoff/$(l)/report.json))
 congestion: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_congestion.rpt)
 ir: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_ir.rpt)
 
@@ -163,12 +170,53 @@ $(BUILD)/%/reports/7_place_ir.rpt: $(BUILD)/%/7_place.odb flow/ir.tcl
 	$(call layout_stage,$*,ir)
 	@cp $(BUILD)/$*/logs/ir.log $@
 
-# layout picture of a placed level
-$(BUILD)/%/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
+# layout pictures of a placed and a routed level
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	@echo "picture $*"
-	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$*) PICTURE_DEF=$(BUILD)/$*/7_place.def PICTURE_PNG=$@ \
-	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@QT_QPA_PLATFORM=offscreen env $(call layout_env,$(firstword $(subst /, ,$*))) PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
+	  openroad -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*.picture.log 2>&1
 	@convert $@ -colors 24 PNG8:$@
+
+# the final GDS: the filled DEF streamed by the platform's layer map, each
+# cell as an instance of its drawn layout; the memories have no layout and
+# stay empty cells, which sign-off takes as black boxes
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+$(BUILD)/%/12_final.gds: $(BUILD)/%/11_fill.odb flow/gds.py
+	@echo "gds $*"
+	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/11_fill.def -rd gds_file=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || (tail -5 $(BUILD)/$*/logs/gds.log; exit 1)
+
+# views for the top: the abstract and a timing view at each corner, each
+# corner in a session of its own, from the constraints without driving cells
+VIEW_LIBS_ss := $(LIB_FILES)
+VIEW_LIBS_tt := $(subst _SS_,_TT_,$(LIB_FILES))
+VIEW_LIBS_ff := $(FAST_LIB_FILES)
+
+define level_view_rules
+$(BUILD)/$(1)/views/$(1).sdc: $(SDC_FUNC_$(1))
+	@mkdir -p $$(dir $$@)
+	grep -v "set_driving_cell" $$< > $$@
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib &: $(BUILD)/$(1)/11_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
+	$$(call view_stage,$(1),ss,$(BUILD)/$(1)/views/$(1).lef)
+
+$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/11_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
+	$$(call view_stage,$(1),tt,)
+
+$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/11_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
+	$$(call view_stage,$(1),ff,)
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_view_rules,$(l))))
+
+# the whole sign-off run of a level, on the filled layout and its GDS
+$(BUILD)/signoff/%/report.json: $(BUILD)/%/12_final.gds $(BUILD)/%/11_fill.odb signoff/%.toml
+	@echo "signoff $*"
+	@signoff run -j $(THREADS) signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/$*/logs/signoff.log 2>&1; \
+	  tail -1 $(BUILD)/$*/logs/signoff.log
 
 # continuous integration: the project's tests, the CI flow, and every placed
 # level held to its floorplan settings and to the sign-off command's early checks

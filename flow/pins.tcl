@@ -87,12 +87,50 @@ proc macro_size {master} {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# macros sit on the site and row grid, never above the given corner
-proc place_memory {inst x y orientation} {
+# A memory's pins must lie on the tracks of their layer, or the router finds
+# no way into them, so its place steps down (or up) by rows until the pins
+# meet the tracks; returns the height at which it stands.
+proc place_memory {inst x y orientation {direction down}} {
   set x [expr {floor($x / $::site_width + 1e-6) * $::site_width}]
-  set y [expr {floor($y / $::row_height + 1e-6) * $::row_height}]
+  if {$direction eq "down"} {
+    set y [expr {floor($y / $::row_height + 1e-6) * $::row_height}]
+  } else {
+    set y [expr {ceil($y / $::row_height - 1e-6) * $::row_height}]
+  }
+  lassign [pin_track_phase [$inst getMaster]] pitch phase
+  set step [expr {$direction eq "down" ? -$::row_height : $::row_height}]
+  while {1} {
+    set offset [expr {fmod([micron $y] - $phase, $pitch)}]
+    if {$offset < 0} {
+      set offset [expr {$offset + $pitch}]
+    }
+    if {$offset == 0} {
+      break
+    }
+    set y [expr {$y + $step}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  return $y
+}
+
+# pitch of the tracks that cross a master's signal pins, and the offset of
+# the master's origin at which its pins lie on them, in database units
+proc pin_track_phase {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+      set layer [$box getTechLayer]
+      set grid [[ord::get_db_block] findTrackGrid $layer]
+      set tracks [$grid getGridY]
+      set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      set phase [expr {([lindex $tracks 0] - $center) % $pitch}]
+      return [list $pitch $phase]
+    }
+  }
 }
 
 # the bus of a tile, one slot per bit: the tile's own pin, its feedthrough

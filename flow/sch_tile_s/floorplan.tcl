@@ -19,17 +19,14 @@ foreach {input column end} [list 0 $inner_x north 1 $inner_x south 2 $outer_x no
   set list [input_macros $input fakeram7_64x28]
   lassign [input_macros $input fakeram_32x46] flow_west flow_east
   if {$end eq "north"} {
-    set link_y [expr {$core_y1 - $link_height}]
-    set list_y [expr {$link_y - $back_gap - $list_height}]
-    set flow_y [expr {$list_y - $back_gap - $flow_height}]
+    set link_y [place_memory $link $column [expr {$core_y1 - $link_height}] R0 down]
+    set list_y [place_memory $list $column [expr {$link_y - $back_gap - $list_height}] R0 down]
+    set flow_y [place_memory $flow_west $column [expr {$list_y - $back_gap - $flow_height}] MY down]
   } else {
-    set link_y [expr {$core_y0 + $::row_height}]
-    set list_y [expr {$link_y + $link_height + $back_gap}]
-    set flow_y [expr {$list_y + $list_height + $back_gap}]
+    set link_y [place_memory $link $column [expr {$core_y0 + $::row_height}] R0 up]
+    set list_y [place_memory $list $column [expr {$link_y + $link_height + $back_gap}] R0 up]
+    set flow_y [place_memory $flow_west $column [expr {$list_y + $list_height + $back_gap}] MY up]
   }
-  place_memory $link $column $link_y R0
-  place_memory $list $column $list_y R0
-  place_memory $flow_west $column $flow_y MY
   place_memory $flow_east [expr {$column + $list_width - $flow_width}] $flow_y R0
 }
 

@@ -18,9 +18,9 @@ for {set input 0} {$input < 4} {incr input} {
   lassign [input_macros $input fakeram_32x46] flow_west flow_east
   place_memory $link $x [expr {$core_y1 - $link_height}] MY
   set stack_x [expr {$x + $link_width + $channel}]
-  place_memory $list $stack_x [expr {$core_y1 - $list_height}] R0
-  set flow_y [expr {$core_y1 - $list_height - $back_gap - $flow_height}]
-  place_memory $flow_west $stack_x $flow_y MY
+  set list_y [place_memory $list $stack_x [expr {$core_y1 - $list_height}] R0]
+  set flow_y [expr {$list_y - $back_gap - $flow_height}]
+  set flow_y [place_memory $flow_west $stack_x $flow_y MY]
   place_memory $flow_east [expr {$stack_x + $list_width - $flow_width}] $flow_y R0
   set x [expr {$x + $group_width + $back_gap}]
 }
