@@ -70,23 +70,24 @@ partitions and flushes all twelve chains through the top's wiring, where each
 partition's part of a chain is also held to that partition's report.
 
 Runs on the placed netlists (``7_place``) of the layouts with the tiles' bus
-pins in two spans, and on the clock tree stage (``8_cts``, from the
-partitions' DEFs), all passed:
+pins in two spans, on the clock tree stage (``8_cts``, from the partitions'
+DEFs) and on the partitions' routed and filled netlists (``11_fill``, with
+the top at ``8_cts``) all passed:
 
-==========  =====  ==========================  ======  =========  ======  ======
-Level       Chain  Top chain                   Flops   Inverters  Output  Result
-                                                       7_place /
-                                                       8_cts
-==========  =====  ==========================  ======  =========  ======  ======
-sch_tile_w  0      0 (u_tile0), 2 (u_tile1)    2,247   6 / 8      QN      pass
-sch_tile_w  1      1 (u_tile0), 3 (u_tile1)    2,247   4 / 8      QN      pass
-sch_tile_s  0      4 (u_tile2), 6 (u_tile3)    2,247   4 / 4      QN      pass
-sch_tile_s  1      5 (u_tile2), 7 (u_tile3)    2,247   10 / 10    QN      pass
-sch_arb     0      8                           2,265   0 / 0      QN      pass
-sch_arb     1      9                           2,264   6 / 28     Q       pass
-sch_top     10     10 (clk)                    881     0 / 0      QN      pass
-sch_top     11     11 (hclk)                   82      0 / 0      Q       pass
-==========  =====  ==========================  ======  =========  ======  ======
+==========  =====  ==========================  ======  ================  ======  ======
+Level       Chain  Top chain                   Flops   Inverters         Output  Result
+                                                       (7_place,
+                                                       8_cts, 11_fill)
+==========  =====  ==========================  ======  ================  ======  ======
+sch_tile_w  0      0 (u_tile0), 2 (u_tile1)    2,247   6, 8, 4           QN      pass
+sch_tile_w  1      1 (u_tile0), 3 (u_tile1)    2,247   4, 8, 2           QN      pass
+sch_tile_s  0      4 (u_tile2), 6 (u_tile3)    2,247   4, 4, 2           QN      pass
+sch_tile_s  1      5 (u_tile2), 7 (u_tile3)    2,247   10, 10, 2         QN      pass
+sch_arb     0      8                           2,265   0, 0, 0           QN      pass
+sch_arb     1      9                           2,264   6, 28, 28         Q       pass
+sch_top     10     10 (clk)                    881     0, 0              QN      pass
+sch_top     11     11 (hclk)                   82      0, 0              Q       pass
+==========  =====  ==========================  ======  ================  ======  ======
 
 QN means that the chain inverts from ``scan_in`` to ``scan_out`` and Q that
 it does not. The flat run held 23,468 scan flops. Each run of a partition
@@ -149,6 +150,8 @@ Design                             Ready at  Control      Result
 RTL                                169       edge 5       pass
 top and partitions at ``7_place``  169       edge 5       pass
 top and partitions at ``8_cts``    169       edge 5       pass
+top at ``8_cts``, partitions at    169       edge 5       pass
+``11_fill``
 =================================  ========  ===========  ======
 
 READY is read 169 cycles after the release. The walks end at about cycle
@@ -169,16 +172,18 @@ specification's limit of 32% SLVT (Nuptse-SCH partitions: floorplans,
 Threshold voltages) applies to the whole design, and to a level only when it
 is measured alone.
 
-==========  ==================  ================  =================
-Level       Cells               SLVT (7_place)    SLVT (8_cts)
-            (7_place, 8_cts)
-==========  ==================  ================  =================
-sch_tile_w  22,380, 23,972      2,933 (13.1%)     3,395 (14.2%)
-sch_tile_s  22,169, 24,116      2,679 (12.1%)     3,266 (13.5%)
-sch_arb     19,018, 25,323      420 (2.2%)        783 (3.1%)
-sch_top     10,824, 12,230      96 (0.9%)         25 (0.2%)
-design      118,940, 133,729    11,740 (9.9%)     14,130 (10.6%)
-==========  ==================  ================  =================
+==========  ==========================  ==============  ==============  ==============
+Level       Cells                       SLVT            SLVT            SLVT
+            (7_place, 8_cts, 11_fill)   (7_place)       (8_cts)         (11_fill)
+==========  ==========================  ==============  ==============  ==============
+sch_tile_w  22,380, 23,972, 24,513      2,933 (13.1%)   3,395 (14.2%)   3,241 (13.2%)
+sch_tile_s  22,169, 24,116, 25,104      2,679 (12.1%)   3,266 (13.5%)   3,586 (14.3%)
+sch_arb     19,018, 25,323, 25,742      420 (2.2%)      783 (3.1%)      794 (3.1%)
+sch_top     10,824, 12,230              96 (0.9%)       25 (0.2%)
+design      118,940, 133,729, 137,206   11,740 (9.9%)   14,130 (10.6%)  14,473 (10.5%)
+==========  ==========================  ==============  ==============  ==============
+
+The ``11_fill`` design figure counts the top at ``8_cts``.
 
 Top floorplan
 -------------
@@ -295,8 +300,9 @@ fails if the patch no longer applies.
 Not covered
 ===========
 
-- No level is routed yet, so no check has run on a routed netlist. The
-  scripts take the later stages' netlists or DEFs as they come.
+- The top is not routed yet (its global route stopped on congestion), so
+  the top's checks ran at ``8_cts`` at the latest. The scripts take the
+  later stages' netlists or DEFs as they come.
 - The flat timing with propagated clocks has not been written yet, so the
   skew of individual boundary paths is unmeasured.
 - The flush is a zero-delay simulation: it shows that every chain shifts,
