@@ -230,8 +230,8 @@ Each partition's port budgets count from its own mean clock arrival
 (Nuptse-SCH partitions: floorplans, Port budgets). The skew between two
 partitions that exchange data therefore falls outside every budget. It is
 held to 5% of the core clock's period, 58.8 ps, the tolerance that the
-sign-off command gives a port register against its level's mean arrival on
-ASAP7.
+sign-off command's clock check allows a port register against its level's
+mean arrival on ASAP7.
 
 ``measure-skew`` reads two reports:
 
@@ -284,9 +284,9 @@ Case                                Check        Failure
 ``scan_long.rpt``                   scan flush   chain report one flop longer than the netlist
 copy of ``rtl/`` with no reset of   reset        ``enq_ready`` and ``ahb_hreadyout`` unknown after
 the tile's walk counter                          the release, READY never read
-``top_bad.def``                     top          a 15 um channel, a mirrored RAM turned by 90
-                                                 degrees, ``clk`` on the south edge, a cell with
-                                                 no LEF
+``top_bad.def``                     top          a 15 um channel, a RAM turned by 90 degrees
+                                                 (E), ``clk`` on the south edge, a cell with no
+                                                 LEF
 ``vt_block_fast.def``               Vt           the whole design at 40% SLVT
 ``vt_top.def`` alone                Vt           a partition without its DEF
 ``skew_over.rpt``,                  skew         a boundary path and a tree branch skewed beyond
@@ -303,8 +303,8 @@ Not covered
 - The top is not routed yet (its global route stopped on congestion), so
   the top's checks ran at ``8_cts`` at the latest. The scripts take the
   later stages' netlists or DEFs as they come.
-- The flat timing with propagated clocks has not been written yet, so the
-  skew of individual boundary paths is unmeasured.
+- Flat timing has not been run on the clock tree stage yet, so the skew of
+  individual paths across the boundaries is unmeasured.
 - The flush is a zero-delay simulation: it shows that every chain shifts,
   not that it meets hold in shift mode, which sign-off times. Capture mode is
   not simulated.
