@@ -132,3 +132,15 @@ the flow's stages.
      - A count walk clears all 128 RAM words after every core reset, and the
        core is not ready until it ends.
      - ``+test=reset_core``
+   * - L1
+     - Each tile's bus edge interleaved its own bus bits with the bits it
+       carries for the outer tile, so the two buses parted only in the 12 um
+       gaps round the arbiter. The top's trial global route overflowed there
+       by 1,435 to 9,738 tracks (runs ``top-place-3``, ``top-place-4``).
+     - high
+     - The own pins take the span of the bus edge over the arbiter and the
+       carried pins the other span, each in bit order, with the far-edge
+       pins at the outer tile's own offsets. The feedthrough shifts sideways
+       inside the tile.
+     - each tile's global route without overflow (``place-pins-1``) and the
+       top's (``top-place-5``)
