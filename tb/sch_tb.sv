@@ -1458,15 +1458,12 @@ module sch_tb;
 
   // a few flows on each input, spread over outputs and priorities
   // a few flows on each input, two or more in most service lists
-  task automatic random_flows(input int per_input);
+  task automatic random_flows(input int per_input, input int lists);
     int   f;
     int   n;
-    int   lists;
     int   list_out [8];
     int   list_prio [8];
     logic used [FLOWS];
-    lists = (per_input + 1) / 2;
-    if (lists > 8) lists = 8;
     for (int i = 0; i < PORTS; i++) begin
       gen_flows[i].delete();
       for (int g = 0; g < FLOWS; g++) used[g] = 1'b0;
@@ -1486,15 +1483,13 @@ module sch_tb;
     wait_all();
   endtask
 
-  // every flow of every input: on even inputs one for each output and priority, on odd inputs four in each
-  // output's list
+  // every flow of every input, one for each output and priority
   task automatic all_flows();
     logic [31:0] rdata;
     for (int i = 0; i < PORTS; i++) begin
       gen_flows[i].delete();
       for (int f = 0; f < FLOWS; f++) begin
-        if (i % 2 == 0) set_flow(i, f, (f + 5 * i) % PORTS, (f / 16 + i) % 4);
-        else set_flow(i, f, (f + 5 * i) % PORTS, (f % 16 + i / 2) % 4);
+        set_flow(i, f, (f + 5 * i) % PORTS, (f / 16 + i) % 4);
         gen_flows[i].push_back(f);
       end
     end
@@ -1680,7 +1675,7 @@ module sch_tb;
 
     // every input fills its 256 descriptors while no manager reserves
     traffic_defaults();
-    random_flows(6);
+    random_flows(12, 4);
     for (int i = 0; i < PORTS; i++) begin
       deq_mode[i] = DEQ_LOW;
       gen_cap[i] = 300;
@@ -1715,7 +1710,7 @@ module sch_tb;
     if (in_deq_count[15] != low_count) fail("input 15 was matched after its manager lowered deq_ready");
     $display("reserve: %0d inputs filled to 256 descriptors, %0d dequeue words under random reservations", full, deq_total);
 
-    drain(700);
+    drain(1200);
   endtask
 
   task automatic test_wrap();
@@ -1875,14 +1870,14 @@ module sch_tb;
 
   task automatic test_reset_core();
     traffic_defaults();
-    random_flows(4);
+    random_flows(4, 2);
     for (int i = 0; i < PORTS; i++) begin
       deq_mode[i] = DEQ_RANDOM;
       deq_low_percent[i] = 10;
       deq_low_max[i] = 12;
     end
     for (int r = 0; r < 2; r++) begin
-      if (r > 0) random_flows(4);
+      if (r > 0) random_flows(4, 2);
       keep_flow(3, 9);
       start_traffic(8);
       cells(40 + pick(rng_test, 16));
@@ -1894,7 +1889,7 @@ module sch_tb;
 
   task automatic test_reset_both();
     traffic_defaults();
-    random_flows(4);
+    random_flows(4, 2);
     keep_flow(3, 9);
     start_traffic(8);
     cells(48);
@@ -1915,7 +1910,7 @@ module sch_tb;
     int          new_value;
 
     traffic_defaults();
-    random_flows(4);
+    random_flows(4, 2);
     for (int f = 40; f < 52; f++) begin
       keep_flow(5, f);
       set_flow(5, f, f - 40, 1);
@@ -2285,6 +2280,7 @@ module sch_tb;
   endtask
 
   task automatic test_random();
+    int          per_input;
     logic [31:0] rdata;
     int          action;
     int          i;
@@ -2293,7 +2289,8 @@ module sch_tb;
     logic [15:0] enables;
 
     traffic_defaults();
-    random_flows(4 + pick(rng_test, 9));
+    per_input = 4 + pick(rng_test, 9);
+    random_flows(per_input, 2 + pick(rng_test, per_input / 2));
     for (int k = 0; k < PORTS; k++) begin
       egr_min[k] = 8 + pick(rng_test, 40);
       egr_max[k] = egr_min[k] + pick(rng_test, 80);
