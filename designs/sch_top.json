@@ -39,7 +39,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=permutation",
@@ -61,7 +61,10 @@
     "fakeram7_256x34",
     "fakeram_32x46",
     "fakeram7_64x28",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sch_tile_w",
+    "sch_tile_s",
+    "sch_arb"
   ],
   "platform": "asap7",
   "flow": null,
