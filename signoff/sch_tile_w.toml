@@ -117,5 +117,5 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 
 [files]
 synth = "build/sch_tile_w/1_synth.v"
-def = "build/sch_tile_w/11_fill.def"
-gds = "build/sch_tile_w/12_final.gds"
+def = "build/sch_tile_w/12_fill.def"
+gds = "build/sch_tile_w/13_final.gds"
