@@ -100,12 +100,9 @@ beside them and the far-edge pins at the outer tile's offsets. A global route
 of the top placed as ``top-place-4`` on the partitions of ``place-tsw8-3``
 overflowed by 9,346 tracks, 303% of capacity over tile 1 at (90.1, 215.5) um.
 With the new pin spans the buses no longer part in the gaps, and no gcell in
-either gap round the arbiter is short of tracks::
-
-  [INFO GRT-9038] Overflow: 2620 tracks on 2116 gcell edges, 2116 edges short of tracks.
-  [INFO GRT-9011] Tightest area (147.1, 330.6) (149.3, 332.9) um: 627% of what detailed routing can fill
-
-What was left lay over the north-east corner of tile 0. Of its 724 tie
+either gap round the arbiter is short of tracks. 2,620 tracks of overflow
+were left, at worst 627% of capacity at (147.1, 330.6) um, over the north-east
+corner of tile 0 (log lines in the tools folder). Of its 724 tie
 cells, which hold the feedthrough inputs on its north edge, 695 stood in the
 west inner strip: the placer keeps cells outside the AHB-Lite slave's group
 out of the fence over the north end strip, and the repair after placement
