@@ -7,12 +7,13 @@ module sch_arb_select
   output logic [3:0]          pick
 );
 
-  // An invalid candidate carries a set top bit, so it loses to every valid
-  // one and the compares need no separate valid logic.
-  logic [KEY_W:0] candidate [4];
+  // A pair with an invalid candidate is decided by the valid bits alone,
+  // because the key of an invalid request is not defined and must never
+  // reach a pick.
+  logic [KEY_W-1:0] candidate [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_candidate
-    assign candidate[k] = {~valid[k], key[k*KEY_W +: KEY_W]};
+    assign candidate[k] = key[k*KEY_W +: KEY_W];
   end
 
   // All six pairs are compared at once, to keep one compare on the path
@@ -24,12 +25,12 @@ module sch_arb_select
   logic first_13;
   logic first_23;
 
-  assign first_01 = candidate[0] <= candidate[1];
-  assign first_02 = candidate[0] <= candidate[2];
-  assign first_03 = candidate[0] <= candidate[3];
-  assign first_12 = candidate[1] <= candidate[2];
-  assign first_13 = candidate[1] <= candidate[3];
-  assign first_23 = candidate[2] <= candidate[3];
+  assign first_01 = ~valid[1] | (valid[0] & (candidate[0] <= candidate[1]));
+  assign first_02 = ~valid[2] | (valid[0] & (candidate[0] <= candidate[2]));
+  assign first_03 = ~valid[3] | (valid[0] & (candidate[0] <= candidate[3]));
+  assign first_12 = ~valid[2] | (valid[1] & (candidate[1] <= candidate[2]));
+  assign first_13 = ~valid[3] | (valid[1] & (candidate[1] <= candidate[3]));
+  assign first_23 = ~valid[3] | (valid[2] & (candidate[2] <= candidate[3]));
 
   // one-hot winner, ties to the lower input
   assign pick[0] = first_01 & first_02 & first_03;
