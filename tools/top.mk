@@ -1,24 +1,15 @@
 # the top level: synthesis goes through synthesize in tools.mk; the layout
-# stages, the partitions' views and flat timing run in the router
+# stages and flat timing run in the router
+
+# laypnr's own steps, which the top's stages call at named points
+TOP_HOOKS := tools/top_hooks.tcl
 
 # one stage of the top's layout: $(1) stage name, $(2) script
 define top_stage
 	@echo "$(1) sch_top"
-	@env $(TOP_SETTINGS) $(top_env) \
+	@env $(TOP_SETTINGS) $(top_env) LAYOUT_HOOKS=$(TOP_HOOKS) \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -exit $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
-endef
-
-# a partition's timing view at one corner, and its abstract: $(1) level,
-# $(2) corner, $(3) libraries of the corner, $(4) abstract or nothing
-define partition_view
-	@echo "view $(1) $(2)"
-	@env DESIGN_NAME=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LIB_FILES="$(3)" ADDITIONAL_LIBS="$(MACRO_LIBS_$(1))" \
-	  PARTITION_DB=$(PARTITION_DB_$(1)) PARTITION_SDC=$(TOP_BUILD)/views/$(1).sdc \
-	  VIEW_CORNER=$(2) VIEW_LIB=$(TOP_BUILD)/views/$(1)_$(2).lib $(if $(4),VIEW_LEF=$(4)) \
-	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/sch_top/partition_view.tcl \
-	  > $(TOP_BUILD)/views/$(1)_$(2).log 2>&1 || (tail -20 $(TOP_BUILD)/views/$(1)_$(2).log; exit 1)
 endef
 
 # flat timing over the placed levels: each level's parasitics, then every
@@ -42,7 +33,7 @@ endef
 # name, $(2) script
 define top_corner_stage
 	@echo "$(1) sch_top"
-	@env $(TOP_SETTINGS) $(top_corner_env) \
+	@env $(TOP_SETTINGS) $(top_corner_env) LAYOUT_HOOKS=$(TOP_HOOKS) \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -exit $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
 endef
