@@ -8,15 +8,13 @@ set build $::env(BUILD_DIR)
 set flat_dir $build/sch_top/flat
 file mkdir $flat_dir
 
-# last database of a level
+# last database of a level, as the make include names it
 proc level_db {level} {
-  foreach stage {11_fill 10_route 9_global_route 8_cts 7_place 6_stitch 5_global_place} {
-    set path $::build/$level/$stage.odb
-    if {[file exists $path]} {
-      return $path
-    }
+  set path $::env(FLAT_DB_$level)
+  if {![file exists $path]} {
+    error "$level has no database $path"
   }
-  error "$level has no placed database"
+  return $path
 }
 
 if {$::env(FLAT_STEP) eq "parasitics"} {

@@ -7,6 +7,7 @@ foreach lib [concat $slow_libs $fast_libs] {
   read_liberty $lib
 }
 
+source $::env(FLOW_DIR)/sch_top/hooks.tcl
 set block_name $::env(DESIGN_NAME)
 set scenes {func_ss func_ff shift_ss shift_ff}
 
@@ -38,6 +39,14 @@ proc load_stage {stage {tree_built 0}} {
   read_db $::env(RESULTS_DIR)/$stage.odb
   read_constraints $tree_built
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  hook load
+}
+
+# parasitics of the routed wires, by the platform's extraction rules
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 proc save_stage {stage} {

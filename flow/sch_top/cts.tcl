@@ -142,8 +142,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list [split $::env(CTS_BUFFERS) ,] -max_skew $::env(CTS_MAX_SKEW) \
-  -no_tree_balance
+clock_tree_synthesis -clk_nets $tree_nets -buf_list [split $::env(CTS_BUFFERS) ,] {*}[hook clock_tree]
 
 # the tree behind each gate is built apart and is not balanced against the
 # tap's, so each gate leaves its leaf net for the root's net, ahead of the
@@ -231,8 +230,9 @@ set views [dict create]
 foreach inst $partitions {
   set level [[$inst getMaster] getName]
   foreach corner {ss ff} {
-    dict set views $corner [$inst getName] \
-      [view_insertion $::env(RESULTS_DIR)/views/${level}_${corner}.lib $::env(CTS_VIEW_INSERTION)_clock_tree_path]
+    set libs [expr {$corner eq "ss" ? $::env(ADDITIONAL_LIBS) : $::env(FAST_ADDITIONAL_LIBS)}]
+    set lib [lsearch -inline -glob $libs */${level}_${corner}.lib]
+    dict set views $corner [$inst getName] [view_insertion $lib $::env(CTS_VIEW_INSERTION)_clock_tree_path]
   }
 }
 

@@ -193,10 +193,13 @@ proc clear_rows {x0 y0 x1 y1} {
     }
   }
 }
+# The port strips beside the gaps stay empty too: the repair's buffers on
+# the carried buses crowded into their short rows beside the gap's mouth,
+# and 150 router violations stood there in a trial route.
 set arbiter_top [expr {$arbiter_y + $arbiter_height}]
 set arbiter_right [expr {$arbiter_x + $arbiter_width}]
-clear_rows $west_x $arbiter_top $notch_x $tile_1_y
-clear_rows $arbiter_right $south_y $tile_2_x $notch_y
+clear_rows 0 $arbiter_top $notch_x $tile_1_y
+clear_rows $arbiter_right 0 $tile_2_x $notch_y
 
 # count RAM in the middle of the band south-west of the arbiter, mirrored so
 # that its pins face the logic toward the corner
@@ -205,6 +208,14 @@ lassign [block_grid $ram_master] ram_grid_x ram_grid_y
 set ram_x [snap_down [expr {($arbiter_x - [$ram_master getWidth]) / 2}] $ram_grid_x]
 set ram_y [snap_down [expr {($arbiter_y - [$ram_master getHeight]) / 2}] $ram_grid_y]
 place_block $count_ram $ram_x $ram_y MY
+
+# no rows within the memories' halo of the count RAM, as in the partitions:
+# with cells 0.2 um from its pin edge the router left 500 violations between
+# its pins and the ends of its M4 supply bars
+set ram_halo [um $::env(RAM_HALO)]
+clear_rows [expr {$ram_x - $ram_halo}] [snap_down [expr {$ram_y - $ram_halo}] $row_height] \
+  [expr {$ram_x + [$ram_master getWidth] + $ram_halo}] \
+  [snap_up [expr {$ram_y + [$ram_master getHeight] + $ram_halo}] $row_height]
 
 # ingress pins straight across the port strip from the tile pins they feed,
 # on the same layer and track
@@ -322,8 +333,8 @@ foreach master [dict keys $tie_masters] {
   }
 }
 
-# the ties of the outer tiles are packed into the end strips' rows beside
-# their pins, in pin order, and fixed there under dont_touch: the placer
+# the ties of the outer tiles are packed into the rows beside their pins, in
+# pin order, and fixed there under dont_touch: the placer
 # keeps every cell outside the slave's group out of the north strip, and
 # its legalizer, and later the repair's copies of the ties, had moved them
 # into the inner strip, whose wires then crossed the tile's corner where
@@ -343,7 +354,8 @@ proc occupied_spans {row} {
   return $spans
 }
 
-proc free_site {spans row want width} {
+# the first free site of a row from a wanted place, rightward or leftward
+proc free_site {spans row want width direction} {
   set box [$row getBBox]
   set step [[$row getSite] getWidth]
   set x [expr {[$box xMin] + max(0, ($want - [$box xMin]) / $step) * $step}]
@@ -353,21 +365,28 @@ proc free_site {spans row want width} {
     foreach span $spans {
       lassign $span left right
       if {$x < $right && $x + $width > $left} {
-        set x [expr {[$box xMin] + (($right - [$box xMin] + $step - 1) / $step) * $step}]
+        if {$direction eq "right"} {
+          set x [expr {[$box xMin] + (($right - [$box xMin] + $step - 1) / $step) * $step}]
+        } else {
+          set x [expr {[$box xMin] + int(floor(double($left - $width - [$box xMin]) / $step)) * $step}]
+        }
         set moved 1
       }
     }
   }
-  if {$x + $width > [$box xMax]} {
+  if {$x < [$box xMin] || $x + $width > [$box xMax]} {
     return ""
   }
   return $x
 }
 
-proc pack_ties {tile side} {
+# each tie goes to the rows beyond the edge that its pin lies on: the north
+# and east end strips for the feedthrough inputs, the channel for the grant
+# feedthrough inputs on the bus edge
+proc pack_ties {tile} {
   set block [ord::get_db_block]
   set edge [$tile getBBox]
-  set ties {}
+  set ties [dict create north {} south {} east {} west {}]
   foreach iterm [$tile getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
@@ -376,66 +395,85 @@ proc pack_ties {tile side} {
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
         set pin [$iterm getBBox]
-        lappend ties [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] [$other getInst]]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gaps [dict create north [expr {[$edge yMax] - $y}] south [expr {$y - [$edge yMin]}] \
+          east [expr {[$edge xMax] - $x}] west [expr {$x - [$edge xMin]}]]
+        set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+        dict lappend ties $side [list $x $y [$other getInst]]
       }
     }
   }
 
-  # rows of the end strip, nearest the tile's edge first
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$side eq "north" && [$box yMin] >= [$edge yMax] && [$box xMin] < [$edge xMax] && [$box xMax] > [$edge xMin]} {
-      lappend rows [list [expr {[$box yMin] - [$edge yMax]}] $row]
-    } elseif {$side eq "east" && [$box xMin] >= [$edge xMax] && [$box yMin] < [$edge yMax] && [$box yMax] > [$edge yMin]} {
-      lappend rows [list [$box yMin] $row]
+  dict for {side group} $ties {
+    if {![llength $group]} {
+      continue
     }
-  }
-  set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
-  set spans [dict create]
-  foreach row $rows {
-    dict set spans $row [occupied_spans $row]
-  }
 
-  set order [expr {$side eq "north" ? 0 : 1}]
-  foreach tie [lsort -integer -index $order $ties] {
-    lassign $tie pin_x pin_y inst
-    set width [[$inst getMaster] getWidth]
-    if {$side eq "north"} {
-      set candidates $rows
-      set want [expr {$pin_x - $width / 2}]
-    } else {
-      set candidates [lsort -command [list apply {{y a b} {
-        set da [expr {abs(([[$a getBBox] yMin] + [[$a getBBox] yMax]) / 2 - $y)}]
-        set db [expr {abs(([[$b getBBox] yMin] + [[$b getBBox] yMax]) / 2 - $y)}]
-        expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
-      }} $pin_y] $rows]
-      set want [$edge xMax]
-    }
-    set placed 0
-    foreach row $candidates {
-      set x [free_site [dict get $spans $row] $row $want $width]
-      if {$side eq "north" && $x ne "" && $x > $want + 4 * $width && $row ne [lindex $candidates end]} {
-        continue
+    # rows beyond the edge, nearest first
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set beside_x [expr {[$box xMin] < [$edge xMax] && [$box xMax] > [$edge xMin]}]
+      set beside_y [expr {[$box yMin] < [$edge yMax] && [$box yMax] > [$edge yMin]}]
+      switch $side {
+        north { set gap [expr {$beside_x && [$box yMin] >= [$edge yMax] ? [$box yMin] - [$edge yMax] : -1}] }
+        south { set gap [expr {$beside_x && [$box yMax] <= [$edge yMin] ? [$edge yMin] - [$box yMax] : -1}] }
+        east { set gap [expr {$beside_y && [$box xMin] >= [$edge xMax] ? 0 : -1}] }
+        west { set gap [expr {$beside_y && [$box xMax] <= [$edge xMin] ? 0 : -1}] }
       }
-      if {$x ne ""} {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [[$row getBBox] yMin]
-        $inst setPlacementStatus FIRM
-        $inst setDoNotTouch 1
-        [[$inst findITerm [expr {[$inst findITerm L] ne "NULL" ? "L" : "H"}]] getNet] setDoNotTouch 1
-        dict lappend spans $row [list $x [expr {$x + $width}]]
-        set placed 1
-        break
+      if {$gap >= 0} {
+        lappend rows [list $gap $row]
       }
     }
-    if {!$placed} {
-      error "no room for [$inst getName] in the end strip beside [$tile getName]"
+    set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
+    set spans [dict create]
+    foreach row $rows {
+      dict set spans $row [occupied_spans $row]
+    }
+
+    set across [expr {$side in {north south}}]
+    foreach tie [lsort -integer -index [expr {$across ? 0 : 1}] $group] {
+      lassign $tie pin_x pin_y inst
+      set width [[$inst getMaster] getWidth]
+      if {$across} {
+        set candidates $rows
+        set want [expr {$pin_x - $width / 2}]
+        set direction right
+      } else {
+        set candidates [lsort -command [list apply {{y a b} {
+          set da [expr {abs(([[$a getBBox] yMin] + [[$a getBBox] yMax]) / 2 - $y)}]
+          set db [expr {abs(([[$b getBBox] yMin] + [[$b getBBox] yMax]) / 2 - $y)}]
+          expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+        }} $pin_y] $rows]
+        set want [expr {$side eq "east" ? [$edge xMax] : [$edge xMin] - $width}]
+        set direction [expr {$side eq "east" ? "right" : "left"}]
+      }
+      set placed 0
+      foreach row $candidates {
+        set x [free_site [dict get $spans $row] $row $want $width $direction]
+        if {$across && $x ne "" && $x > $want + 4 * $width && $row ne [lindex $candidates end]} {
+          continue
+        }
+        if {$x ne ""} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x [[$row getBBox] yMin]
+          $inst setPlacementStatus FIRM
+          $inst setDoNotTouch 1
+          [[$inst findITerm [expr {[$inst findITerm L] ne "NULL" ? "L" : "H"}]] getNet] setDoNotTouch 1
+          dict lappend spans $row [list $x [expr {$x + $width}]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        error "no room for [$inst getName] beside the $side edge of [$tile getName]"
+      }
     }
   }
 }
-pack_ties $tile_0 north
-pack_ties $tile_3 east
+pack_ties $tile_0
+pack_ties $tile_3
 
 # a buffer on every switching port, between its pin and the block or logic
 # behind it

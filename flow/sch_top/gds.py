@@ -35,8 +35,9 @@ stream_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in cell_gds + block_gds:
     layout.read(path, stream_options)
 
-# a partition's pins are on the pin datatype only; the same shapes on the
-# drawing datatype join the top's wires to them
+# a partition's pin shapes go on the drawing datatype too, so that a top
+# wire ending on a pin meets metal where the partition's own wire stops
+# short of the pin's edge (one M3 pin of the arbiter)
 pin_datatype = 251
 blocks = []
 for path in block_gds:

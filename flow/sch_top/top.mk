@@ -1,5 +1,5 @@
-# sch_top: synthesis with the partitions as black boxes, their views, and the
-# layout of the L through placement
+# sch_top: synthesis with the partitions as black boxes by their views, the
+# layout of the L from floorplan to stream, its sign-off and flat timing
 
 TOP_BUILD := $(BUILD)/sch_top
 TOP_PARTITIONS := sch_tile_w sch_tile_s sch_arb
@@ -12,20 +12,19 @@ TT_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
 RTL_sch_top := rtl/sch_pkg.sv rtl/sch_clock_gate.sv \
   $(filter-out $(foreach l,$(TOP_PARTITIONS),$(RTL_$(l))),$(sort $(wildcard rtl/*.sv)))
 
-# partitions: the latest database of each, its floorplan until it is placed
-PARTITION_STAGES := 2_floorplan 3_pdn 7_place 8_cts 9_global_route 10_route 11_fill
-$(foreach l,$(TOP_PARTITIONS),$(eval PARTITION_DB_$(l) := $(or \
-  $(lastword $(wildcard $(foreach s,$(PARTITION_STAGES),$(BUILD)/$(l)/$(s).odb))),$(BUILD)/$(l)/2_floorplan.odb)))
-PARTITION_SDC_sch_tile_w := constraints/sch_tile_func.sdc
-PARTITION_SDC_sch_tile_s := constraints/sch_tile_func.sdc
-PARTITION_SDC_sch_arb := constraints/sch_arb_func.sdc
-
-TOP_VIEW_LEFS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l).lef)
-TOP_VIEW_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_ss.lib)
-TOP_VIEW_FAST_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_ff.lib)
-TOP_VIEW_TYPICAL_LIBS := $(foreach l,$(TOP_PARTITIONS),$(TOP_BUILD)/views/$(l)_tt.lib)
+# partitions: the views that their flow makes for the top (the abstract,
+# and a timing view at SS, TT and FF from its filled layout), and the
+# stream and filled database that their own sign-off names
+partition_file = $(shell sed -n 's/^$(2) = "\(.*\)"/\1/p' signoff/$(1).toml)
+$(foreach l,$(TOP_PARTITIONS),$(eval PARTITION_GDS_$(l) := $(call partition_file,$(l),gds)))
+$(foreach l,$(TOP_PARTITIONS),$(eval PARTITION_DB_$(l) := $(basename $(call partition_file,$(l),def)).odb))
+TOP_VIEW_LEFS := $(foreach l,$(TOP_PARTITIONS),$(BUILD)/$(l)/views/$(l).lef)
+TOP_VIEW_LIBS := $(foreach l,$(TOP_PARTITIONS),$(BUILD)/$(l)/views/$(l)_ss.lib)
+TOP_VIEW_FAST_LIBS := $(foreach l,$(TOP_PARTITIONS),$(BUILD)/$(l)/views/$(l)_ff.lib)
+TOP_VIEW_TYPICAL_LIBS := $(foreach l,$(TOP_PARTITIONS),$(BUILD)/$(l)/views/$(l)_tt.lib)
 MACRO_LIBS_sch_top := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(TOP_VIEW_LIBS)
-MACRO_LEFS_sch_top := $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_VIEW_LEFS)
+TOP_MACRO_LEFS := $(foreach m,$(TOP_MACROS),$(TOP_BUILD)/views/$(m).lef)
+MACRO_LEFS_sch_top := $(TOP_MACRO_LEFS) $(TOP_VIEW_LEFS)
 SDC_FUNC_sch_top := constraints/sch_top_func.sdc
 SDC_SHIFT_sch_top := constraints/sch_top_shift.sdc
 TOP_SETTINGS := $(shell grep "=" flow/sch_top/settings.env | grep -v "^\#")
@@ -43,38 +42,25 @@ top_env = DESIGN_NAME=sch_top PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
 .PHONY: sch_top-views sch_top-synth sch_top-floorplan sch_top-global-place sch_top-place sch_top-congestion \
   sch_top-cts sch_top-global-route sch_top-route sch_top-gds sch_top-signoff sch_top-flat-timing
 
-sch_top-views: $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS)
+sch_top-views: $(TOP_MACRO_LEFS)
+
+# a run-time copy of the count RAM's abstract whose M4 obstruction covers
+# the whole macro, as the tiles' memories' do: the platform's leaves a 0.1 um
+# strip at each side, where the router put its vias on the pins and broke
+# the spacing to the ends of the M4 supply bars 460 times
+$(TOP_BUILD)/views/%.lef: $(PLATFORM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '/^ *SIZE/ { width = $$2; height = $$4 } /^ *OBS/ { obs = 1 } \
+	  obs && /LAYER M4/ { print; cover = 1; next } \
+	  cover && /RECT/ { print "    RECT 0 0 " width " " height " ;"; cover = 0; next } { print }' $< > $@
 sch_top-synth: $(TOP_BUILD)/1_synth.v
 sch_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 sch_top-global-place: $(TOP_BUILD)/5_global_place.odb
-sch_top-place: $(TOP_BUILD)/7_place.odb runs/sch_top_place.png sch_top-views
-
-# partition views, from each partition's constraints without the driving
-# cells, which a view would otherwise count into every arc; a view is made
-# again when the hash of the partition's database changes, and the
-# partition's own stages are never run from here
-define top_partition_views
-$(TOP_BUILD)/views/$(1).sdc: $(PARTITION_SDC_$(1))
-	@mkdir -p $$(dir $$@)
-	grep -v "set_driving_cell" $$< > $$@
-
-$(TOP_BUILD)/views/$(1).inputs: FORCE
-	$$(call stamp,$(PARTITION_DB_$(1)) flow/sch_top/partition_view.tcl,$(LIB_FILES) $(TOOL_VERSIONS))
-
-$(TOP_BUILD)/views/$(1).lef $(TOP_BUILD)/views/$(1)_ss.lib &: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
-	$$(call partition_view,$(1),ss,$(LIB_FILES),$(TOP_BUILD)/views/$(1).lef)
-
-$(TOP_BUILD)/views/$(1)_ff.lib: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
-	$$(call partition_view,$(1),ff,$(FF_LIB_FILES),)
-
-$(TOP_BUILD)/views/$(1)_tt.lib: $(TOP_BUILD)/views/$(1).inputs $(TOP_BUILD)/views/$(1).sdc
-	$$(call partition_view,$(1),tt,$(TT_LIB_FILES),)
-endef
-$(foreach l,$(TOP_PARTITIONS),$(eval $(call top_partition_views,$(l))))
+sch_top-place: $(TOP_BUILD)/7_place.odb runs/sch_top_place.png
 
 # synthesis
-$(TOP_BUILD)/1_synth.inputs: $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) FORCE
-	$(call stamp,$(RTL_sch_top) $(SDC_FUNC_sch_top) tools/synth.tcl $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS),$(SYNTH_DONT_USE) $(LIB_FILES) $(TOOL_VERSIONS))
+$(TOP_BUILD)/1_synth.inputs: $(TOP_MACRO_LEFS) FORCE
+	$(call stamp,$(RTL_sch_top) $(SDC_FUNC_sch_top) tools/synth.tcl $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) $(TOP_MACRO_LEFS),$(SYNTH_DONT_USE) $(LIB_FILES) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
 	rm -rf $(TOP_BUILD)/synth && mkdir -p $(TOP_BUILD)/synth
@@ -100,11 +86,12 @@ $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/sch_top/global_pla
 $(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_global_place.odb flow/sch_top/scan_stitch.tcl
 	$(call top_stage,scan_stitch,flow/sch_top/scan_stitch.tcl)
 
-$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/detail_place.tcl
-	$(call top_stage,detail_place,flow/detail_place.tcl)
+$(TOP_BUILD)/7_place.odb: $(TOP_BUILD)/6_stitch.odb flow/sch_top/detail_place.tcl flow/sch_top/hooks.tcl $(TOP_HOOKS)
+	$(call top_stage,detail_place,flow/sch_top/detail_place.tcl)
 
 # clock tree and routing, each redone when the content of its inputs changes
-TOP_CORNER_COMMON := flow/sch_top/corners.tcl flow/sch_top/settings.env $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) \
+TOP_CORNER_COMMON := flow/sch_top/corners.tcl flow/sch_top/hooks.tcl $(TOP_HOOKS) flow/sch_top/settings.env \
+  $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) \
   $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS)
 
 sch_top-cts: $(TOP_BUILD)/8_cts.odb
@@ -132,7 +119,7 @@ $(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/10_route.inputs
 # the top's stream with each partition's stream under its instances, by the
 # platform's layer map; the count RAM has no layout
 TOP_GDS := $(TOP_BUILD)/sch_top.gds
-PARTITION_GDS := $(foreach l,$(TOP_PARTITIONS),$(BUILD)/$(l)/$(l).gds)
+PARTITION_GDS := $(foreach l,$(TOP_PARTITIONS),$(PARTITION_GDS_$(l)))
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 sch_top-gds: $(TOP_GDS)
 
@@ -183,13 +170,14 @@ flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
   FAST_LIB_FILES="$(FF_LIB_FILES)" TYPICAL_LIB_FILES="$(TT_LIB_FILES)" \
   LEVEL_MACRO_LIBS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LIBS_$(l))) $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib))" \
   LEVEL_MACRO_LEFS="$(sort $(foreach l,$(TOP_PARTITIONS),$(MACRO_LEFS_$(l))) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef))" \
-  SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(FLAT_REPORT)
+  SDC_FILES="$(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top)" REPORT=$(FLAT_REPORT) \
+  $(foreach l,$(TOP_PARTITIONS),FLAT_DB_$(l)=$(PARTITION_DB_$(l))) FLAT_DB_sch_top=$(FLAT_DB_sch_top)
 FLAT_REPORT := $(TOP_BUILD)/reports/flat_timing.rpt
 
 # the last database of every level, routed where it is
 TOP_STAGES := 7_place 8_cts 9_global_route 10_route
-FLAT_DBS := $(foreach l,$(TOP_PARTITIONS),$(PARTITION_DB_$(l))) \
-  $(lastword $(wildcard $(foreach s,$(TOP_STAGES),$(TOP_BUILD)/$(s).odb)))
+FLAT_DB_sch_top = $(lastword $(wildcard $(foreach s,$(TOP_STAGES),$(TOP_BUILD)/$(s).odb)))
+FLAT_DBS = $(foreach l,$(TOP_PARTITIONS) sch_top,$(if $(filter sch_top,$(l)),$(FLAT_DB_sch_top),$(PARTITION_DB_$(l))))
 sch_top-flat-timing: $(FLAT_REPORT)
 
 $(TOP_BUILD)/flat_timing.inputs: FORCE
