@@ -16,10 +16,12 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+lef = "build/sch_top/views/fakeregfile_128x64.lef"
 
 [files]
 synth = "build/sch_top/1_synth.v"
-def = "build/sch_top/7_place.def"
+def = "build/sch_top/10_route.def"
+gds = "build/sch_top/sch_top.gds"
 
 [[mode]]
 name = "func"
@@ -31,18 +33,21 @@ sdc = ["constraints/sch_top_shift.sdc"]
 
 [[macro]]
 name = "sch_tile_w"
-lef = "build/sch_top/views/sch_tile_w.lef"
-lib = { slow = "build/sch_top/views/sch_tile_w_ss.lib", typical = "build/sch_top/views/sch_tile_w_tt.lib", fast = "build/sch_top/views/sch_tile_w_ff.lib" }
+lef = "build/sch_tile_w/views/sch_tile_w.lef"
+gds = "build/sch_tile_w/13_final.gds"
+lib = { slow = "build/sch_tile_w/views/sch_tile_w_ss.lib", typical = "build/sch_tile_w/views/sch_tile_w_tt.lib", fast = "build/sch_tile_w/views/sch_tile_w_ff.lib" }
 
 [[macro]]
 name = "sch_tile_s"
-lef = "build/sch_top/views/sch_tile_s.lef"
-lib = { slow = "build/sch_top/views/sch_tile_s_ss.lib", typical = "build/sch_top/views/sch_tile_s_tt.lib", fast = "build/sch_top/views/sch_tile_s_ff.lib" }
+lef = "build/sch_tile_s/views/sch_tile_s.lef"
+gds = "build/sch_tile_s/13_final.gds"
+lib = { slow = "build/sch_tile_s/views/sch_tile_s_ss.lib", typical = "build/sch_tile_s/views/sch_tile_s_tt.lib", fast = "build/sch_tile_s/views/sch_tile_s_ff.lib" }
 
 [[macro]]
 name = "sch_arb"
-lef = "build/sch_top/views/sch_arb.lef"
-lib = { slow = "build/sch_top/views/sch_arb_ss.lib", typical = "build/sch_top/views/sch_arb_tt.lib", fast = "build/sch_top/views/sch_arb_ff.lib" }
+lef = "build/sch_arb/views/sch_arb.lef"
+gds = "build/sch_arb/13_final.gds"
+lib = { slow = "build/sch_arb/views/sch_arb_ss.lib", typical = "build/sch_arb/views/sch_arb_tt.lib", fast = "build/sch_arb/views/sch_arb_ff.lib" }
 
 # the ports and modes that the specification's budgets leave open take the
 # tightest of them, with the drivers and loads of the constraints
