@@ -3,7 +3,8 @@ load_stage 10_route 1
 
 # A buffer at every port but the clock, so that the top meets a cell of
 # known drive and load there: an input feeds one buffer alone, and an output
-# is driven by one. This comes after routing, where hold buffers already
+# is driven by one. The port keeps its net in both cases, since a net of the
+# port's name left elsewhere would join the port in the written netlist. This comes after routing, where hold buffers already
 # stand at most inputs: placed before the tree, a buffer on every bus input of
 # the arbiter left too little room between hold and setup.
 proc port_buffer_like {inst} {
@@ -49,9 +50,12 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $port_net
   } else {
-    $bterm connect $port_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $port_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
