@@ -241,6 +241,8 @@ At edges 0 and 6 the request registers of input i load, for each output o:
 * ``req_valid = nominee valid and input enabled and reserved and not matched``
 * ``req_key = {priority, rank}`` from the nominee and the current ct.
 
+``req_key`` is defined only while ``req_valid`` is high.
+
 An input is reserved for the cell time when ``deq_ready`` was high in phase 15
 of the previous cell time (the value sampled at edge 0). The input enable is
 sampled at the same edge and serves both iterations. ``deq_ready`` reaches the
@@ -289,6 +291,9 @@ d     empty, alone         empty: non-empty bit cleared                     head
                                                                             non-empty list (o, P) with its
                                                                             cached timestamp, or none
 ====  ===================  ===============================================  ==================================
+
+In case d with no non-empty list left, the nominee is written invalid and its
+flow and timestamp are not defined.
 
 If a list of (i, o) with a priority higher than p is non-empty at edge 13 (an
 activation earlier in this cell time), the nominee of (i, o) is left as the
@@ -345,7 +350,9 @@ Grant trees
 
 At edge 1 (and 7) the request capture registers load all 256 requests. Each
 output has a 16:1 tree that selects the requesting input with the least key,
-ties to the lower input. The first stage, in phase 1 (and 7), reduces each
+ties to the lower input. The key of an input that does not request takes no
+part in the select, so a pair with an invalid candidate is decided by the valid
+bits alone. The first stage, in phase 1 (and 7), reduces each
 group of four inputs to one candidate and registers it at edge 2 (and 8). The
 second stage, in phase 2 (and 8), selects among the four candidates, and the
 eligibility term is applied at its root. The grant registers load at edge 3
