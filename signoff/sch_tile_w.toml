@@ -115,6 +115,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[6]", "cfg_rdata[7]"]
+reason = "bits 7:6 of a FLOW read hold no field and read as zero, so the tile ties them"
+
 [files]
 synth = "build/sch_tile_w/1_synth.v"
 def = "build/sch_tile_w/12_fill.def"
