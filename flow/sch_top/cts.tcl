@@ -19,10 +19,12 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a clock buffer at a place in um, driving the given pins from a new net
+# a clock buffer at a place in um, driving the given pins from a new net of
+# the given name; the buffer takes the name with _buffer, since a netlist
+# reader refuses a cell and a net of one name
 proc trunk_buffer {name master input x y loads} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   $inst setLocation [micron $x] [micron $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -129,7 +131,7 @@ foreach inst $partitions {
   dict set branches [$inst getName] $name
 }
 detailed_placement
-set trunk [concat clk_root clk_top clk_west clk_south [dict values $branches]]
+set trunk [lmap name [concat clk_root clk_top clk_west clk_south [dict values $branches]] { string cat $name _buffer }]
 foreach name $trunk {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -270,9 +272,9 @@ proc branch_latencies {corner} {
 
 proc branch_input {branch} {
   if {$branch eq "top"} {
-    return clk_top/A
+    return clk_top_buffer/A
   } elseif {[dict exists $::branches $branch]} {
-    return [dict get $::branches $branch]/A
+    return [dict get $::branches $branch]_buffer/A
   }
   return $branch/CLK
 }
@@ -291,9 +293,9 @@ for {set round 0} {$round < 40} {incr round} {
     set load [branch_input $branch]
     set inst [$block findInst [lindex [split $load /] 0]]
     lassign [lmap value [centre [$inst getBBox]] { ord::dbu_to_microns $value }] x y
-    set name [string map {. _} [lindex [split $load /] 0]]_delay
+    set name [string map {. _} [lindex [split $load /] 0]]
     set pad [insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list $load] \
-      -location [list $x $y] -buffer_name $name -net_name $name]
+      -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delayed]
     lappend trunk [get_full_name $pad]
     incr added
     incr pads

@@ -359,6 +359,9 @@ proc free_site {spans row want width direction} {
   set box [$row getBBox]
   set step [[$row getSite] getWidth]
   set x [expr {[$box xMin] + max(0, ($want - [$box xMin]) / $step) * $step}]
+  if {$direction eq "left"} {
+    set x [expr {min($x, [$box xMin] + ([$box xMax] - $width - [$box xMin]) / $step * $step)}]
+  }
   set moved 1
   while {$moved} {
     set moved 0

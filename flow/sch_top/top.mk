@@ -96,7 +96,7 @@ TOP_CORNER_COMMON := flow/sch_top/corners.tcl flow/sch_top/hooks.tcl $(TOP_HOOKS
 
 sch_top-cts: $(TOP_BUILD)/8_cts.odb
 sch_top-global-route: $(TOP_BUILD)/9_global_route.odb
-sch_top-route: $(TOP_BUILD)/10_route.odb
+sch_top-route: $(TOP_BUILD)/10_route.odb runs/sch_top_route.png
 
 $(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb FORCE
 	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
@@ -164,6 +164,12 @@ runs/sch_top_place.png: $(TOP_BUILD)/7_place.odb flow/sch_top/picture.tcl
 	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/7_place.def PICTURE_PNG=$(TOP_BUILD)/7_place.png \
 	  openroad -no_init -no_splash -exit flow/sch_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	@convert $(TOP_BUILD)/7_place.png -filter Box -resize 640x640 -colors 32 $@
+
+runs/sch_top_route.png: $(TOP_BUILD)/10_route.odb flow/sch_top/picture.tcl
+	@echo "picture sch_top routed"
+	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/10_route.def PICTURE_PNG=$(TOP_BUILD)/10_route.png \
+	  openroad -no_init -no_splash -exit flow/sch_top/picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1
+	@convert $(TOP_BUILD)/10_route.png -filter Box -resize 640x640 -colors 32 $@
 
 # flat timing across the levels at both corners and in both modes
 flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
