@@ -25,6 +25,14 @@ place-tsw8-2    sch_arb     7_place    +40.6   0       -9.5     0         n/r   
 place-tsw8-3    sch_tile_w  7_place    +44.7   0       -10.8    0         n/r    5,814   21,644
 place-tsw8-3    sch_tile_s  7_place    +22.8   0       -8.6     0         n/r    5,833   21,716
 place-tsw8-3    sch_arb     7_place    +40.4   0       -10.7    0         n/r    3,116   19,018
+top-place-5     sch_top     7_place    +178.6  0       +35.0    0         n/r    53,996  9,201
+top-place-6     sch_top     7_place    +150.4  0       +35.7    0         n/r    53,704  7,784
+top-route-1     sch_top     10_route   trial                    0         471
+top-route-2     sch_top     10_route   +142.3  0       +12.4    0         4      54,426  15,230
+top-route-3     sch_top     10_route   +134.1  0       +13.9    0         0      54,530  16,276
+top-route-4     sch_top     10_route   +203.3  0       +14.8    0         0      n/r     9,881
+top-route-5     sch_top     10_route   +138.5  0       +11.7    0         0      n/r     9,219
+top-route-6     sch_top     10_route   +158.2  0       +13.2    0         0      53,873  9,691
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -36,6 +44,12 @@ after the scan chains were turned to end beside their outputs (Scan output of
 sch_tile_w at TS_W = 8). ``place-tsw8-3`` has the denser supply straps that
 the static drop asked for (Supply straps and static drop); it is the layout
 that Nuptse-SCH partitions: floorplans describes, shown below.
+
+The ``sch_top`` rows stand on the partitions' layouts of their time (Top
+placement, and Top clock tree and route, in this folder). Their placement
+timing has ideal clocks at the top; from the clock tree on, hold is at FF
+after repair, routed timing is on extracted wires, and DRC is the router's
+own count. ``top-route-6`` is the routed top that the documents describe.
 
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
 command's early run on each level of ``place-tsw8-3`` passed: no unconstrained
