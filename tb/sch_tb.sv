@@ -274,6 +274,8 @@ module sch_tb;
   int out_deq_count [PORTS];
   int out_deq_input [PORTS];
   int out_deq_cycle [PORTS];
+  int out_order [PORTS][$];
+  logic order_on = 1'b0;
   int in_deq_count [PORTS];
   int deq_total = 0;
 
@@ -836,6 +838,7 @@ module sch_tb;
         out_deq_count[o] = out_deq_count[o] + 1;
         out_deq_input[o] = i;
         out_deq_cycle[o] = cycle;
+        if (order_on) out_order[o].push_back(i);
         in_deq_count[i] = in_deq_count[i] + 1;
         deq_total = deq_total + 1;
         if (egr_on) begin
@@ -1795,6 +1798,100 @@ module sch_tb;
     if (got != b) fail($sformatf("wrap: last grant to input %0d, input %0d expected", got, b));
     $display("wrap: TS_W %0d, aged nominee held for %0d cell times, %0d grants checked", ts_w, ts_range + 60, 10);
     cells(4);
+
+    list_stamp_rounds();
+  endtask
+
+  // flow j of input i in the list rounds: bits 5:3 follow j, bits 2:0 the input
+  function automatic int round_flow(input int i, input int j);
+    return 8 * j + (5 * i + 3 * j) % 7 + 1;
+  endfunction
+
+  function automatic int round_output(input int pair);
+    return (5 * pair + 2) % PORTS;
+  endfunction
+
+  // Inputs 2k and 2k+1 share one output and each fill a priority-2 list of three flows behind a priority-1 flow.
+  // The priority-1 lists empty while the lower lists wait, whose heads then meet at equal age, or with input 2k one
+  // cell time younger when late is set.
+  task automatic stamp_round(input int start, input int late, input int set);
+    int flows [4];
+    int a;
+    int b;
+    int o;
+    int expect_third;
+
+    if (set == 0) flows = '{0, 3, 1, 2};
+    else flows = '{4, 7, 5, 6};
+    for (int k = 0; k < PORTS; k++) out_order[k].delete();
+    order_on = 1'b1;
+    while (cycle < start) @(posedge clk);
+
+    // priority-2 heads, one cell time apart when late
+    for (int k = 0; k < 8; k++) begin
+      push_enqueue(2 * k + 1, round_flow(2 * k + 1, flows[1]));
+      if (late == 0) push_enqueue(2 * k, round_flow(2 * k, flows[1]));
+    end
+    clocks(16);
+    if (late != 0) begin
+      for (int k = 0; k < 8; k++) push_enqueue(2 * k, round_flow(2 * k, flows[1]));
+    end
+    clocks(16);
+
+    // two more flows join each non-empty list, then the priority-1 flow and a second word for the head
+    for (int n = 2; n <= 4; n++) begin
+      for (int i = 0; i < PORTS; i++) push_enqueue(i, round_flow(i, flows[n % 4]));
+      clocks(16);
+    end
+    for (int i = 0; i < PORTS; i++) push_enqueue(i, round_flow(i, flows[1]));
+    cells(2);
+
+    // ten credits for the ten words of each pair
+    for (int k = 0; k < 8; k++) begin
+      for (int n = 0; n < 10; n++) schedule_pulse(round_output(k), cycle + 2 + n);
+    end
+    for (int n = 0; n < 20 && total_outstanding() > 0; n++) cells(1);
+    cells(1);
+    order_on = 1'b0;
+
+    for (int k = 0; k < 8; k++) begin
+      a = 2 * k;
+      b = 2 * k + 1;
+      o = round_output(k);
+      expect_third = (late != 0) ? b : a;
+      if (out_order[o].size() != 10) begin
+        fail($sformatf("list round: output %0d matched %0d times, 10 expected", o, out_order[o].size()));
+      end else if (out_order[o][0] != a || out_order[o][1] != b || out_order[o][2] != expect_third) begin
+        fail($sformatf("list round (late %0d): output %0d served inputs %0d, %0d, %0d first, %0d, %0d, %0d expected",
+                       late, o, out_order[o][0], out_order[o][1], out_order[o][2], a, b, expect_third));
+      end
+    end
+  endtask
+
+  // six rounds whose first timestamps lie a third of the timestamp range apart, so every timestamp bit is seen at 0
+  // and at 1 in the rounds of either kind
+  task automatic list_stamp_rounds();
+    int base;
+    int third;
+    int gap;
+
+    for (int i = 0; i < PORTS; i++) begin
+      for (int j = 0; j < 8; j++) set_flow(i, round_flow(i, j), round_output(i / 2), (j % 4 == 0) ? 1 : 2);
+    end
+    for (int k = 0; k < 8; k++) load_credit(round_output(k), 0);
+    wait_all();
+    cells(2);
+
+    // pushes six cycles after a cell-time boundary, so every word transfers mid-cell
+    base = cycle + 32;
+    while ((base - xb_phase + 32) % 16 != 6) base++;
+    third = ts_range / 3;
+    gap = 32;
+    for (int r = 0; r < 6; r++) begin
+      stamp_round(base + 16 * ((r / 2) * third + (r % 2) * gap), r % 2, (r / 2) % 2);
+    end
+    if (total_outstanding() != 0) fail($sformatf("list rounds: %0d words left", total_outstanding()));
+    $display("wrap: 6 list rounds, a priority-1 list emptied in front of a waiting list on 8 outputs in each");
   endtask
 
   // a FLOW write repeated back to back from inside the reset until the core takes it; one more always waits in
@@ -2038,6 +2135,8 @@ module sch_tb;
 
   task automatic test_credits();
     int got;
+    int previous;
+    int reads;
     int od;
     int first_edge;
     int pulse_at;
@@ -2145,7 +2244,23 @@ module sch_tb;
     reg_expect(REG_STATUS, 32'h3, "STATUS after a second overflow");
     reg_write(REG_CONTROL, 32'h2);
     reg_expect(REG_STATUS, 32'h1, "STATUS after the second clear");
-    $display("credits: loads of 0, 1, 2 and 250, pulses at %0d positions around a debit, saturation and OVF", 9);
+
+    // reads while a pulse arrives in every cycle, with nothing queued for output 6
+    load_credit(6, 0);
+    wait_all();
+    for (int n = 0; n < 200; n++) schedule_pulse(6, cycle + 2 + n);
+    previous = 0;
+    reads = 0;
+    while (reads < 2 || egr_pending[6] > 0 || pulses_due(6)) begin
+      reg_read(credit_addr(6), rdata);
+      if (rdata[7:0] < previous) fail($sformatf("CREDIT 6 reads %0d after %0d with pulses only", rdata[7:0], previous));
+      previous = rdata[7:0];
+      reads++;
+    end
+    cells(1);
+    reg_expect(credit_addr(6), 32'h100 | 32'd200, "CREDIT after 200 pulses in consecutive cycles");
+    $display("credits: loads of 0, 1, 2 and 250, pulses at %0d positions around a debit, saturation, OVF, %0d reads under pulses",
+             9, reads);
     drain(200);
   endtask
 
@@ -2385,7 +2500,7 @@ module sch_tb;
     model_reset();
 
     case (test_name)
-      "wrap": watchdog_ns = 40000.0 + 16.0 * clk_ns * 1400.0;
+      "wrap": watchdog_ns = 40000.0 + 16.0 * clk_ns * 2400.0;
       "reset_cross": watchdog_ns = 400000.0;
       default: watchdog_ns = 200000.0;
     endcase
