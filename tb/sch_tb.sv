@@ -2502,6 +2502,7 @@ module sch_tb;
     case (test_name)
       "wrap": watchdog_ns = 40000.0 + 16.0 * clk_ns * 2400.0;
       "reset_cross": watchdog_ns = 400000.0;
+      "credits": watchdog_ns = 60000.0;
       default: watchdog_ns = 200000.0;
     endcase
 
