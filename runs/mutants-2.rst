@@ -91,6 +91,10 @@ the lower input. With the shorter watchdog, mutants 12, 28 and 92 are reported
 as caught by the reset_both run. Mutant 107 is reported as hung in that run,
 whose watchdog is still 200 us, and counts as caught.
 
+A change to the arbiter's 4:1 select landed between the first check and the
+two after it. The draw kept every mutant but number 11, which moved to another
+term of the same select and is caught like the one before it.
+
 Every run passes on the unmutated RTL (``--only lock,design,bench``). The twelve
 runs take 7.9 s together (7.6 s before the change), and 10.6 s on a loaded
 machine, against the claimed 12 s and the 40 s limit. The wrap run grew from
