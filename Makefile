@@ -67,7 +67,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-trace ci-signoff ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
