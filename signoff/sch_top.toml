@@ -120,3 +120,9 @@ reason = "read data and error flag are held from before the acknowledge rises un
 scheme = "static"
 from = ["u_tile*.cfg_rdata[6]", "u_tile*.cfg_rdata[7]"]
 reason = "bits 6 and 7 of a tile's configuration read data are constant zeros, driven by tie cells inside the tile, so its view gives them no timing arc"
+
+# AHB-Lite inputs that the slave reads nothing from, as the interface states
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every beat is taken as a single access whatever its burst and protection, a transfer starts on htrans[1] alone, and the registers are 16 bits wide, so write data bits 31 to 16 are dropped"

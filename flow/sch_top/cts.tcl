@@ -178,7 +178,10 @@ proc registers_below {net} {
   return $found
 }
 
-# count RAM on the leaf net of the tap's tree nearest its clock pins
+# count RAM: a strong buffer of its own beside its clock pins, fed from the net
+# ahead of the nearest leaf of the tap's tree, so that it sees the clock with
+# the flops; hung on the leaf itself, its 50 fF of clock pins had slowed that
+# leaf's edge to 127 ps at TT
 set ram_point [centre [[lindex $ram_clocks 0] getBBox]]
 set best ""
 set best_distance 0
@@ -206,14 +209,18 @@ foreach inst [$block getInsts] {
   lassign [centre [$inst getBBox]] x y
   set distance [expr {abs($x - [lindex $ram_point 0]) + abs($y - [lindex $ram_point 1])}]
   if {$best eq "" || $distance < $best_distance} {
-    set best $net
+    set best $inst
     set best_distance $distance
   }
 }
+lassign [lmap value $ram_point { ord::dbu_to_microns $value }] ram_x ram_y
+trunk_buffer clk_count_ram $::env(CTS_BRANCH_BUFFER) [[$best findITerm A] getNet] \
+  [expr {$ram_x + 1.5}] $ram_y {}
 foreach iterm $ram_clocks {
-  $iterm connect $best
+  $iterm connect [$block findNet clk_count_ram]
 }
-puts "count RAM clock on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+detailed_placement
+puts "count RAM clock beside the leaf [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its pins"
 estimate_parasitics -placement
 
 # balance: each partition's registers see the clock at its pin plus its own

@@ -28,6 +28,13 @@ layout = db.Layout()
 layout.read(top_def, options)
 top = layout.top_cell()
 
+# the top's own vias take its name first: a partition's stream can hold a
+# generated via of the same name and other rows of cuts (VIA45_1_2_58_58),
+# and each partition must keep its own
+for cell in list(layout.each_cell()):
+    if cell.cell_index() != top.cell_index() and not cell.is_ghost_cell():
+        cell.name = os.environ["GDS_TOP"] + "_" + cell.name
+
 # cells already laid out are kept: the cells inside a partition's stream are
 # the same library cells as the top's
 stream_options = db.LoadLayoutOptions()
@@ -35,25 +42,16 @@ stream_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in cell_gds + block_gds:
     layout.read(path, stream_options)
 
-# a partition's pin shapes go on the drawing datatype too, so that a top
-# wire ending on a pin meets metal where the partition's own wire stops
-# short of the pin's edge (one M3 pin of the arbiter)
-pin_datatype = 251
+# the partitions' top cells, as their streams name them; they stay exactly
+# as streamed, since the sign-off holds each to its own library
 blocks = []
 for path in block_gds:
     stream = db.Layout()
     stream.read(path)
     blocks.append(stream.top_cell().name)
 for name in blocks:
-    cell = layout.cell(name)
-    if cell is None:
+    if layout.cell(name) is None:
         sys.exit(f"partition {name} is not in the top's layout")
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.datatype != pin_datatype:
-            continue
-        drawing = layout.layer(info.layer, 0)
-        cell.shapes(drawing).insert(cell.shapes(index))
 
 # every cell that the layout uses needs a stream, unless it may stay empty
 missing = sorted(
