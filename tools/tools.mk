@@ -31,6 +31,14 @@ define corner_stage
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
+# a stage timed at the fast corner alone, as sign-off times it
+define fast_stage
+	@echo "$(2) $(1)"
+	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) LIB_FILES="$(FAST_LIB_FILES)" \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+endef
+
 # a timing view at one corner: $(1) level, $(2) corner, $(3) abstract or nothing
 define view_stage
 	@echo "view $(1) $(2)"
