@@ -76,8 +76,8 @@ synth: $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
 floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/2_floorplan.odb)
 place: $(foreach l,$(LEVELS),$(BUILD)/$(l)/7_place.odb)
 cts: $(foreach l,$(LEVELS),$(BUILD)/$(l)/8_cts.odb)
-route: $(foreach l,$(LEVELS),$(BUILD)/$(l)/12_fill.odb)
-gds: $(foreach l,$(LEVELS),$(BUILD)/$(l)/13_final.gds)
+route: $(foreach l,$(LEVELS),$(BUILD)/$(l)/13_fill.odb)
+gds: $(foreach l,$(LEVELS),$(BUILD)/$(l)/14_final.gds)
 views: $(foreach l,$(LEVELS),$(foreach v,$(l).lef $(foreach c,$(VIEW_CORNERS),$(l)_$(c).lib),$(BUILD)/$(l)/views/$(v)))
 signoff: $(foreach l,$(LEVELS),$(BUILD)/signoff/$(l)/report.json)
 
@@ -85,8 +85,8 @@ $(foreach l,$(LEVELS),$(eval $(l)-synth: $(BUILD)/$(l)/1_synth.v))
 $(foreach l,$(LEVELS),$(eval $(l)-floorplan: $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval $(l)-place: $(BUILD)/$(l)/7_place.odb $(BUILD)/$(l)/7_place.png))
 $(foreach l,$(LEVELS),$(eval $(l)-cts: $(BUILD)/$(l)/8_cts.odb))
-$(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/12_fill.odb $(BUILD)/$(l)/12_fill.png))
-$(foreach l,$(LEVELS),$(eval $(l)-gds: $(BUILD)/$(l)/13_final.gds))
+$(foreach l,$(LEVELS),$(eval $(l)-route: $(BUILD)/$(l)/13_fill.odb $(BUILD)/$(l)/13_fill.png))
+$(foreach l,$(LEVELS),$(eval $(l)-gds: $(BUILD)/$(l)/14_final.gds))
 $(foreach l,$(LEVELS),$(eval $(l)-views: $(BUILD)/$(l)/views/$(l).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib)))
 $(foreach l,$(LEVELS),$(eval $(l)-signoff: $(BUILD)/signoff/$(l)/report.json))
 congestion: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/7_place_congestion.rpt)
@@ -132,7 +132,10 @@ $(BUILD)/%/10_route.inputs: $(BUILD)/%/9_global_route.odb FORCE
 $(BUILD)/%/11_eco.inputs: $(BUILD)/%/10_route.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
-$(BUILD)/%/12_fill.inputs: $(BUILD)/%/11_eco.odb FORCE
+$(BUILD)/%/12_hold.inputs: $(BUILD)/%/11_eco.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+
+$(BUILD)/%/13_fill.inputs: $(BUILD)/%/12_hold.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/fill.tcl,$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
@@ -165,7 +168,10 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.inputs
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.inputs
 	$(call corner_stage,$*,eco)
 
-$(BUILD)/%/12_fill.odb: $(BUILD)/%/12_fill.inputs
+$(BUILD)/%/12_hold.odb: $(BUILD)/%/12_hold.inputs
+	$(call fast_stage,$*,hold)
+
+$(BUILD)/%/13_fill.odb: $(BUILD)/%/13_fill.inputs
 	$(call corner_stage,$*,fill)
 
 $(BUILD)/%/reports/7_place_congestion.rpt: $(BUILD)/%/7_place.odb flow/congestion.tcl
@@ -190,9 +196,9 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram.*
 
-$(BUILD)/%/13_final.gds: $(BUILD)/%/12_fill.odb flow/gds.py
+$(BUILD)/%/14_final.gds: $(BUILD)/%/13_fill.odb flow/gds.py
 	@echo "gds $*"
-	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/12_fill.def -rd gds_file=$@ -rd tech=$(KLAYOUT_TECH) \
+	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/13_fill.def -rd gds_file=$@ -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  > $(BUILD)/$*/logs/gds.log 2>&1 || (tail -5 $(BUILD)/$*/logs/gds.log; exit 1)
 
@@ -207,19 +213,19 @@ $(BUILD)/$(1)/views/$(1).sdc: $(SDC_FUNC_$(1))
 	@mkdir -p $$(dir $$@)
 	grep -v "set_driving_cell" $$< > $$@
 
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib &: $(BUILD)/$(1)/12_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib &: $(BUILD)/$(1)/13_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
 	$$(call view_stage,$(1),ss,$(BUILD)/$(1)/views/$(1).lef)
 
-$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/12_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
+$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/13_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
 	$$(call view_stage,$(1),tt,)
 
-$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/12_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
+$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/13_fill.odb $(BUILD)/$(1)/views/$(1).sdc flow/views.tcl
 	$$(call view_stage,$(1),ff,)
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_view_rules,$(l))))
 
 # the whole sign-off run of a level, on the filled layout and its GDS
-$(BUILD)/signoff/%/report.json: $(BUILD)/%/13_final.gds $(BUILD)/%/12_fill.odb signoff/%.toml
+$(BUILD)/signoff/%/report.json: $(BUILD)/%/14_final.gds $(BUILD)/%/13_fill.odb signoff/%.toml
 	@echo "signoff $*"
 	@signoff run -j $(THREADS) signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/$*/logs/signoff.log 2>&1; \
 	  tail -1 $(BUILD)/$*/logs/signoff.log

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/12_fill.odb
+read_db $::env(RESULTS_DIR)/13_fill.odb
 set name [[ord::get_db_block] getName]
 
 # one corner a session, from the routed and extracted layout, with the port

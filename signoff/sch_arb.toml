@@ -72,5 +72,5 @@ reason = "the arbiter holds no memory, so test mode has nothing to hold idle in 
 
 [files]
 synth = "build/sch_arb/1_synth.v"
-def = "build/sch_arb/12_fill.def"
-gds = "build/sch_arb/13_final.gds"
+def = "build/sch_arb/13_fill.def"
+gds = "build/sch_arb/14_final.gds"

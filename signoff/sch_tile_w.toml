@@ -122,5 +122,5 @@ reason = "bits 7:6 of a FLOW read hold no field and read as zero, so the tile ti
 
 [files]
 synth = "build/sch_tile_w/1_synth.v"
-def = "build/sch_tile_w/12_fill.def"
-gds = "build/sch_tile_w/13_final.gds"
+def = "build/sch_tile_w/13_fill.def"
+gds = "build/sch_tile_w/14_final.gds"
