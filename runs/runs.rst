@@ -2,11 +2,14 @@
 Runs
 ====
 
-Runs of the partitions through placement. Timing is at SS with the functional
-constraints, 5% derates and the uncertainty, on estimated wires and an ideal
-clock, so hold is before any repair. Overflow is that of a global route of the
-placed level (``make congestion``). No level is routed yet, so no DRC count
-exists. Area is the placed cells and memories, cells exclude taps.
+Runs of the partitions. Timing is with the functional constraints, 5% derates
+and the uncertainty. Up to ``7_place`` it is at SS on estimated wires and an
+ideal clock, so hold is before any repair. From ``8_cts`` on, setup is the
+worst at SS and hold the worst at FF over both modes, on estimated wires
+(stages 8 and 9) or extracted ones (10 and 11); sign-off rows give the
+sign-off command's figures. Overflow is that of a global route of the placed
+level (``make congestion``) or of stage 9. DRC is the router's count of
+violations. Area is the placed cells and memories, cells exclude taps.
 
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 Run             Level       Stage      WNS     TNS     Hold     Overflow  DRC    Area    Cells
@@ -25,6 +28,26 @@ place-tsw8-2    sch_arb     7_place    +40.6   0       -9.5     0         n/r   
 place-tsw8-3    sch_tile_w  7_place    +44.7   0       -10.8    0         n/r    5,814   21,644
 place-tsw8-3    sch_tile_s  7_place    +22.8   0       -8.6     0         n/r    5,833   21,716
 place-tsw8-3    sch_arb     7_place    +40.4   0       -10.7    0         n/r    3,116   19,018
+place-pins-1    sch_tile_w  7_place    +35.9   0       -9.5     0         n/r    5,884   22,380
+place-pins-1    sch_tile_s  7_place    +28.7   0       -10.9    0         n/r    5,888   22,169
+cts-1           sch_tile_w  8_cts      0.0     0       -51.1    n/r       n/r    6,416   27,816
+cts-1           sch_tile_s  8_cts      -7.0    -11.8   +2.5     n/r       n/r    6,320   26,841
+cts-1           sch_arb     8_cts      +0.1    0       -55.9    n/r       n/r    3,280   20,865
+route-1         sch_tile_w  9 (10      +4.2    0       +8.0     0         fail   6,064   24,624
+                            fails)
+route-1         sch_tile_s  9 (10      +2.6    0       -3.5     0         fail   6,107   24,827
+                            fails)
+route-1         sch_arb     10_route   -1.2    -2.2    +0.9     0         0      3,634   25,742
+route-2         sch_tile_w  10_route   +2.3    0       +0.4     0         0      6,057   24,513
+route-2         sch_tile_s  10_route   -1.0    -1.0    +1.6     0         0      6,117   25,104
+signoff-1       sch_arb     route-1    -0.5    -0.6    +0.5     0         0      3,634   25,742
+route-3         sch_arb     10_route   -15.6   -2,083  +1.5     0         0      3,685   26,316
+route-4         sch_arb     10_route   -17.8   -2,255  +1.4     0         0      3,685   26,437
+route-6         sch_tile_w  11_eco     +0.3    0       +1.3     0         0      6,144   25,734
+route-6         sch_tile_s  11_eco     +0.2    0       +1.8     0         0      6,219   26,552
+route-6         sch_arb     11_eco     +0.1    0       +0.9     0         0      3,675   26,368
+signoff-3       sch_tile_w  route-6    +1.0    0       +1.7     0         0      6,144   25,734
+signoff-4       sch_tile_s  route-6    +4.3    0       -5.8     0         0      6,219   26,552
 top-place-5     sch_top     7_place    +178.6  0       +35.0    0         n/r    53,996  9,201
 top-place-6     sch_top     7_place    +150.4  0       +35.7    0         n/r    53,704  7,784
 top-route-1     sch_top     10_route   trial                    0         471
@@ -33,6 +56,8 @@ top-route-3     sch_top     10_route   +134.1  0       +13.9    0         0     
 top-route-4     sch_top     10_route   +203.3  0       +14.8    0         0      n/r     9,881
 top-route-5     sch_top     10_route   +138.5  0       +11.7    0         0      n/r     9,219
 top-route-6     sch_top     10_route   +158.2  0       +13.2    0         0      53,873  9,691
+top-place-7     sch_top     7_place    +159.8  0       +34.8    0         n/r    53,697  7,634
+top-route-7     sch_top     10_route   +208.4  0       +14.4    0         0      53,854  9,346
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -49,7 +74,16 @@ The ``sch_top`` rows stand on the partitions' layouts of their time (Top
 placement, and Top clock tree and route, in this folder). Their placement
 timing has ideal clocks at the top; from the clock tree on, hold is at FF
 after repair, routed timing is on extracted wires, and DRC is the router's
-own count. ``top-route-6`` is the routed top that the documents describe.
+own count. ``top-route-7`` is the routed top that the documents describe.
+
+``place-pins-1`` puts each tile's own bus pins over the arbiter and the
+carried ones beside them (Tile bus pin spans). ``cts-1`` to ``route-6`` build
+the clock trees, routes and the ECO stage (Clock tree and routing), and the
+``signoff-`` runs are whole sign-off runs of the routed levels (Partition
+sign-off). ``route-3`` and ``route-4`` put the port buffers before the tree
+and before global routing, and were given up for the ECO stage; ``route-5``
+had the ECO stage with a fault in its output buffers, which ``signoff-2``
+found in the equivalence check.
 
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
 command's early run on each level of ``place-tsw8-3`` passed: no unconstrained

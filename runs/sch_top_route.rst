@@ -2,7 +2,7 @@
 Top clock tree and route
 ========================
 
-Six runs took ``sch_top`` from placement to a routed layout with no router
+Seven runs took ``sch_top`` from placement to a routed layout with no router
 violation. Each starts from the partitions' views and streams as they stood
 then: runs 1 to 5 from the tiles' two pin spans and the first routed
 partitions, run 6 from the partitions after the arbiter's select change and
@@ -20,6 +20,7 @@ top-route-3  10_route    +134.1  0     +13.9   0         0      54,530  16,276
 top-route-4  10_route    +203.3  0     +14.8   0         0      n/r     9,881
 top-route-5  10_route    +138.5  0     +11.7   0         0      n/r     9,219
 top-route-6  10_route    +158.2  0     +13.2   0         0      53,873  9,691
+top-route-7  10_route    +208.4  0     +14.4   0         0      53,854  9,346
 ===========  ==========  ======  ====  ======  ========  =====  ======  ======
 
 Area is the placed cells with the blocks and the count RAM; cells leave out
@@ -116,11 +117,13 @@ Hold repair at FF added 1,209 buffers, most of them on the ingress ports and
 on the paths into the tiles' grant and configuration inputs; the bus nets
 between partitions keep their wire alone.
 
-What is left
-============
+The count RAM's clock
+=====================
 
-The count RAM hangs on its nearest leaf and sees the clock at 360.5 ps at
-SS, 79 ps after the top's registers, because its two clock pins load the
-leaf with 50 fF. Timing is met there, with hold buffers on its data pins.
-The figures above are the route stage's own; the sign-off command's run on
-this layout is recorded in Top sign-off, in this folder.
+In ``top-route-6`` the count RAM hung on its nearest leaf and saw the clock at
+360.5 ps at SS, 79 ps after the top's registers, since its two clock pins
+load the leaf with 50 fF; the sign-off command's run then found the edge at
+that leaf's flops at 126.7 ps at TT, against 60 ps. In ``top-route-7`` the
+RAM has a buffer of its own, BUFx12f, fed from the net ahead of that leaf,
+and sees the clock at 309.5 ps. The same run streams each partition exactly
+as its own flow streamed it (Top sign-off, in this folder).
