@@ -276,3 +276,7 @@ clean:
 FORCE:
 -include flow/sch_top/top.mk
 -include scripts/checks.mk
+
+# every level from a clean checkout to its sign-off, partitions first, then
+# the project's own checks
+signoff: sch_top-signoff checks
