@@ -133,7 +133,7 @@ $(BUILD)/%/11_eco.inputs: $(BUILD)/%/10_route.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/12_hold.inputs: $(BUILD)/%/11_eco.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*) $(wildcard flow/$*/signoff_swaps.tcl),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/13_fill.inputs: $(BUILD)/%/12_hold.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/fill.tcl,$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
