@@ -34,19 +34,19 @@ sdc = ["constraints/sch_top_shift.sdc"]
 [[macro]]
 name = "sch_tile_w"
 lef = "build/sch_tile_w/views/sch_tile_w.lef"
-gds = "build/sch_tile_w/13_final.gds"
+gds = "build/sch_tile_w/14_final.gds"
 lib = { slow = "build/sch_tile_w/views/sch_tile_w_ss.lib", typical = "build/sch_tile_w/views/sch_tile_w_tt.lib", fast = "build/sch_tile_w/views/sch_tile_w_ff.lib" }
 
 [[macro]]
 name = "sch_tile_s"
 lef = "build/sch_tile_s/views/sch_tile_s.lef"
-gds = "build/sch_tile_s/13_final.gds"
+gds = "build/sch_tile_s/14_final.gds"
 lib = { slow = "build/sch_tile_s/views/sch_tile_s_ss.lib", typical = "build/sch_tile_s/views/sch_tile_s_tt.lib", fast = "build/sch_tile_s/views/sch_tile_s_ff.lib" }
 
 [[macro]]
 name = "sch_arb"
 lef = "build/sch_arb/views/sch_arb.lef"
-gds = "build/sch_arb/13_final.gds"
+gds = "build/sch_arb/14_final.gds"
 lib = { slow = "build/sch_arb/views/sch_arb_ss.lib", typical = "build/sch_arb/views/sch_arb_tt.lib", fast = "build/sch_arb/views/sch_arb_ff.lib" }
 
 # the ports and modes that the specification's budgets leave open take the
