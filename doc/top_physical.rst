@@ -11,39 +11,50 @@ strips, channels and band around them. Signals at the top use M1 to M7, and
 M7 is the only signal layer over a block. M8 and M9 carry the supply over the
 whole L.
 
-Figures below come from run ``top-place-4`` unless another run is named
-(Top placement, in the runs folder). It was made at TS_W = 8 from the
-partitions of run ``place-tsw8-2``. No level is routed, so every timing
-figure rests on placement estimates of the wires and ideal clocks, and every
-memory figure on the platform's typical-only views. All of them are
+Figures below come from run ``top-route-8`` unless another run is named
+(Top placement, and Top clock tree and route, in the runs folder). It stands on
+the partitions' routed and filled layouts, their views at SS, TT and FF and
+their streams, as their own flow made them at TS_W = 8. Timing rests on
+extracted wires at the top and on the partitions' timing views, and every
+memory figure on the platform's typical-only views, so memory paths are
 estimates.
 
 Flow
 ====
 
-``make sch_top-place`` builds the top from the partitions' latest databases.
-Each stage reads the database of the one before and leaves a database and a
-DEF under ``build/sch_top``.
+``make sch_top-route`` builds the top from synthesis to a routed and filled
+layout, ``make sch_top-gds`` streams it, ``make sch_top-signoff`` runs the
+sign-off command on it and ``make sch_top-flat-timing`` times the routed levels
+as one design. Each stage reads the database of the one before, leaves a
+database, a DEF and a netlist under ``build/sch_top``, and is made again when
+the content of its inputs changes. The partitions' own stages are never run
+from here: the top reads the views, databases and streams that their flow
+leaves (Nuptse-SCH partitions: floorplans).
 
-==================  ===========================  ===========================================================
-Stage               Script                       Work
-==================  ===========================  ===========================================================
-views               flow/sch_top/partition_view  abstract and timing views (SS, TT, FF) of each partition,
-                                                 from its constraints without the driving cells
-1_synth             tools/synth.tcl              the top's own units, the partitions as black boxes by their
-                                                 views
-2_floorplan         flow/sch_top/floorplan       outline, blocks, count RAM, pins, rows, taps, ties, port
-                                                 buffers
-3_pdn               flow/sch_top/pdn             supply grid and the bump feed points
-4_scan              flow/scan_swap               scan flops for the top's own flops
-5_global_place      flow/sch_top/global_place    global placement by wire length
-6_stitch            flow/sch_top/scan_stitch     one chain on clk and one on hclk, by location
-7_place             flow/detail_place            repair of slew, length and timing, legal placement
-==================  ===========================  ===========================================================
+==================  ============================  ==========================================================
+Stage               Script                        Work
+==================  ============================  ==========================================================
+1_synth             tools/synth.tcl               the top's own units, the partitions as black boxes by
+                                                  their views
+2_floorplan         flow/sch_top/floorplan        outline, blocks, count RAM, pins, rows, taps, ties, port
+                                                  buffers
+3_pdn               flow/sch_top/pdn              supply grid and the bump feed points
+4_scan              flow/scan_swap                scan flops for the top's own flops
+5_global_place      flow/sch_top/global_place     global placement by wire length
+6_stitch            flow/sch_top/scan_stitch      one chain on clk and one on hclk, by location
+7_place             flow/sch_top/detail_place     repair of slew, length and timing, legal placement
+8_cts               flow/sch_top/cts              trunks, the top's own trees, balance against the
+                                                  partitions' insertion, repair at SS and hold at FF
+9_global_route      flow/sch_top/global_route     global route with no overflow, repair on its wires
+10_route            flow/sch_top/route            detailed route, repair on extracted wires, fillers
+stream              flow/sch_top/gds.py           the top's stream with each partition's stream merged
+==================  ============================  ==========================================================
 
-``make sch_top-flat-timing`` times the placed levels as one design
-(Flat timing, below). The synthesis and layout tools in use are listed in
-``tools/``.
+From the clock tree on, every stage times both modes at SS and FF, one scene
+each, with the partitions' views of each corner (``flow/sch_top/corners.tcl``).
+The steps that belong to the layout tool in use stand with the tools, and the
+stages call them at named points (``flow/sch_top/hooks.tcl``). The synthesis
+and layout tools in use are listed in ``tools/``.
 
 Outline
 =======
@@ -68,40 +79,41 @@ laid at it. The channels therefore come out just under the 12 um allowed.
 ==================================  =========  ==========================================
 Region                              Size (um)  Derivation
 ==================================  =========  ==========================================
-bounding box                        345.330    south arm length, rounded to 0.27 um
+bounding box                        345.600    south arm length, rounded to 0.27 um
 notch inner corner                  159.678,   west arm width, south arm height
                                     160.920
 west arm width                      159.678    3.456 + 146.178 + 10.044
 west port strip                     3.456      3.24 rounded up to 0.432 um
 west inner strip                    10.044     10.0 rounded up to the site
-north end strip                     12.150     rest of the square box; 6.0 needed
+north end strip                     12.420     rest of the square box; 6.0 needed
 west channel (tile 0 to tile 1)     10.260     at most 12, on the 2.16 um grid
 arbiter to tile 1                   11.340     at most 12, on the 2.16 um grid
 south arm height                    160.920    4.320 + 146.340 + 10.260
 south port strip                    4.320      3.24 rounded up to 2.16 um
 south inner strip                   10.260     10.0 rounded up to the row
-east end strip                      6.102      6.0 rounded up to the site
+east end strip                      6.048      6.0 rounded up to the site
 south channel (tile 2 to tile 3)    11.988     at most 12, on the 0.108 um grid
-arbiter to tile 2                   11.988     at most 12, on the 0.108 um grid
-band west of the arbiter            77.760     corner square less the arbiter
+arbiter to tile 2                   11.934     at most 12, on the 0.108 um grid
+band west of the arbiter            78.624     corner square less the arbiter
 band south of the arbiter           73.440     corner square less the arbiter
-die area (um2)                      85,016.7
+die area (um2)                      85,103.3
 ==================================  =========  ==========================================
 
 The plan's 308 um box assumed tiles of 144 x 62 um. The tiles measured
 146.178 x 78.300 um (west) and 77.976 x 146.340 um (south), so each arm
 reaches about 31 um further from the corner square than planned, and the port
-strips and the wider tile make each arm 6 to 7 um wider.
+strips and the wider tile make each arm 6 to 7 um wider. The arbiter is
+81.054 x 81.540 um; its east edge stays at the notch's inner corner.
 
 ==========  ===================  ===================  ======
 Instance    Cell                 Origin (um)          Arm
 ==========  ===================  ===================  ======
 u_tile0     sch_tile_w           3.456, 254.880       west
 u_tile1     sch_tile_w           3.456, 166.320       west
-u_arb       sch_arb              77.760, 73.440       corner
-u_tile2     sch_tile_s           171.288, 4.320       south
-u_tile3     sch_tile_s           261.252, 4.320       south
-count RAM   fakeregfile_128x64   34.668, 19.440 (MY)  band
+u_arb       sch_arb              78.624, 73.440       corner
+u_tile2     sch_tile_s           171.612, 4.320       south
+u_tile3     sch_tile_s           261.576, 4.320       south
+count RAM   fakeregfile_128x64   35.100, 19.440 (MY)  band
 ==========  ===================  ===================  ======
 
 The outer tile of each arm is the one whose feedthrough inputs are tied off.
@@ -115,18 +127,30 @@ the notch's edge was cut off from the grid.
 Rows and strips
 ===============
 
-Rows fill the L except under the blocks, which keep a halo of 0.216 um in x
-and 0.27 um in y, and except the two gaps between the arbiter and tiles 1 and
-2. These gaps carry the request, accept and grant buses where they turn toward
-the arbiter's edges, and a cell there costs tracks that the turn needs (Top
-placement, runs ``top-place-2`` and ``top-place-3``).
+Rows fill the L except under and beside the blocks. Rows stand 1 um clear of
+a block's sides and 0.54 um clear of its top and bottom, and 1 um clear of
+the count RAM on every side. Nearer, the via stacks of the M7 straps at the
+rails' ends block the layers on which the blocks' pins are reached, and two
+pins on neighbouring tracks that must both turn there break the cut spacing
+(Top clock tree and route, in the runs folder). The two gaps between the
+arbiter and tiles 1 and 2 have no rows, nor the port strips beside them:
+the gaps carry the request, accept and grant buses where they turn toward the
+arbiter's edges, and a cell there costs tracks that the turn needs.
 
 The port strips hold the buffers of the ingress ports, the north end strip
 holds the AHB-Lite slave and the ties of tile 0's feedthrough inputs, and the
 east end strip the ties of tile 3's. The slave's flops and its two
-synchronizers are held in the north end strip by a fence that admits other
-cells too, since the ties share the strip. The inner strips and the band hold the
-rest of the top's logic and the bus repeaters.
+synchronizers are fenced in the north end strip during global placement; the
+fence then goes, so that repair buffers and the hclk tree can stand there
+too. The inner strips and the band hold the rest of the top's logic and the
+bus repeaters.
+
+Each tie of an outer tile stands in the row beyond the edge its pin is on,
+in pin order, fixed and under dont_touch: the feedthrough inputs' ties in the
+end strips, and the grant feedthrough inputs' ties, on the bus edge, in the
+channels. The placer keeps every cell outside the slave's group out of its
+fence, and the repair copies ties that it finds too far from their pins, so
+placed ties had drifted into the inner strip, 700 of them.
 
 Pins
 ====
@@ -134,8 +158,8 @@ Pins
 An ingress pin lies straight across the port strip from the tile pin it
 feeds, on the same layer and track, so each one is a short wire through its
 port buffer. Pins on the notch's edges stand 0.1 um back from the edge: the
-router takes the notch for an obstruction, and a pin touching it breaks the
-metal spacing (DRT-9950 in a trial route).
+router takes the notch for an obstruction, and a pin touching it broke the
+metal spacing in a trial route.
 
 ==================================  =================================  =====  =========================================
 Pins                                Edge                               Layer  Place
@@ -220,87 +244,134 @@ Pitch      a (um)      dV (mV)   Share used
 =========  ==========  ========  ==========
 
 M7 carries current at most 5.4 um to an M8 strap of its net, which adds about
-0.8 mV. The drop has not been analysed on the layout yet.
+0.8 mV, so the top's own drop is estimated at 5.1 mV, 0.7% of the supply.
+
+The sign-off command's static analysis of the routed top (Top sign-off, in
+the runs folder) reads 35.6 mV on VDD (5.09%) and 27.0 mV on VSS (3.86%), both
+at the centre of tile 0. It counts each copy of ``sch_tile_w`` with the
+68.4 mW of its own run, and sinks that current at the nodes of the tile's
+M6 supply straps nearest the instance's centre, one column of 29 nodes at x
+= 76.545 um, instead of along its straps: the largest M6 currents run from the
+nearest M7 vias into that column. Away from the tiles' centres the same run
+reads under 6 mV in the band and 0.1 to 2 mV in the south arm, whose
+partitions count with their Liberty power only.
 
 Placement
 =========
 
 The top's cells are placed by wire length alone, with the blocks fixed, and
-repaired after placement for slew, wire length and timing at SS. Timing
-below is at SS, functional mode, estimated wires and ideal clocks, as the
-placement stage reports it.
+repaired after placement for slew, wire length and timing at SS. The repair
+buffers no net against crosstalk into or over the partitions, which no limit
+asks for and which had cost 4,400 buffers on the bus. Timing at placement is
+at SS, functional mode, estimated wires and ideal clocks at the top.
 
-===================================  =======
-Item                                 Count
-===================================  =======
-synthesized cells (with 963 flops)   4,143
-repeaters for slew and length        2,699
-port buffers                         1,107
-tie cells                            1,640
-placed cells, taps aside             9,614
-worst setup slack                    187.5 ps
-worst hold slack                     12.9 ps
-global-route overflow                9,738 tracks on 9,574 gcell edges
-===================================  =======
+===================================  ===================
+Item                                 top-place-8
+===================================  ===================
+synthesized cells (with 963 flops)   4,163
+placed cells, taps aside             7,744
+worst setup slack                    +208.9 ps
+worst hold slack                     +35.8 ps
+global-route overflow                0
+global-route wire length             293,934 um
+===================================  ===================
 
-The overflow lies where the buses part in the gaps round the arbiter. Tile
-1's own bus and tile 0's bus leave tile 1's south edge as alternate pins, and
-in the gap the own bits turn east to the arbiter's north edge while tile 0's
-turn west to the band and the arbiter's west edge; tile 2 and tile 3 do the
-same in the east gap. The gaps have about 700 horizontal tracks against a
-demand of the same order, so the router's result swings between runs of
-nearly the same placement (1,435 tracks in ``top-place-3``, 9,738 here) and
-spills over the blocks, where M2 to M6 are closed. The cure lies in the tiles'
-pin order (Top placement, What is left).
+With the tiles' own bus bits on the half of the bus edge over the arbiter and
+the carried bits on the other half, the buses part inside the tiles, and the
+gaps round the arbiter no longer overflow (9,346 tracks on the old pin order;
+Top placement, The tiles' pin spans).
 
-Flat timing
-===========
+Clock tree
+==========
 
-``scripts/flat_timing.tcl`` links each partition's placed netlist under the
-top and reads each level's parasitics at its instances. No level has
-extracted parasitics yet, so each level's own placement estimate is used,
-and the clocks are ideal. Setup is reported at SS and hold at FF, in both
-modes. The top's estimate ends at the partitions' pins, which the flat netlist
-holds as hierarchical pins, so the two halves of a boundary net are timed
-without the join between them.
+``clk`` enters at the notch's inner corner. A root buffer at the foot of the
+west inner strip, above the gap to the arbiter, drives a trunk buffer for each
+arm, a tap for the top's own tree, and a buffer beside the arbiter's clock
+pin. Each arm's trunk runs down its inner strip to a buffer beside each
+tile's clock pin. The tree builder then builds the top's own trees on the
+tap's net, on the nets behind the two clock gates of the crossbar selects,
+and on ``hclk`` in the north end strip, and leaves the trunk alone. The
+gates are then fed from the root's net, ahead of the tap, since their trees
+are built apart and would add their own depth to the tap's. The count RAM's
+two clock pins, taken off the clock while the trees are built, get a buffer
+of their own fed from the net ahead of the nearest leaf.
 
-=======  ======  ===========  ==========
-Corner   Mode    Setup (ps)   Hold (ps)
-=======  ======  ===========  ==========
-SS       func    +112.7       +12.9
-SS       shift   +5,512.1     +12.9
-FF       func    +392.4       -10.3
-FF       shift   +5,670.4     -10.3
-=======  ======  ===========  ==========
+The trunk is then balanced. A partition's registers see the clock at its
+pin plus its own insertion delay, which the tree builder does not read from
+the views, so the flow adds delay buffers in front of each early branch
+until it lands within 9 ps of the latest branch at the start. A
+partition's insertion is taken as the shortest clock tree path of its
+timing view: a tile's longest path ends at a memory's clock pin, while the
+shortest lies within 25 ps of its registers' mean arrival.
 
-The worst setup path lies inside tile 2. Every hold miss at FF is at a
-memory's data pin inside a tile (50 ps of hold), which the partitions repair
-after their clock trees. Across the boundaries:
+==============================  ==========  ==========  ==========
+Branch                          Insertion   SS (ps)     FF (ps)
+                                at SS (ps)
+==============================  ==========  ==========  ==========
+top's own registers                         276.2       165.5
+behind the capture gate                     284.3       167.7
+behind the select gate                      280.6       165.2
+u_tile0                         144.7       283.8       180.9
+u_tile1                         144.7       272.6       171.0
+u_tile2                         153.6       281.8       183.3
+u_tile3                         153.6       273.9       185.1
+u_arb                           134.8       279.6       173.9
+==============================  ==========  ==========  ==========
 
-===============================  ===========  ==========
-Paths                            Setup at SS  Hold at FF
-                                 (ps)         (ps)
-===============================  ===========  ==========
-tile 0 to arbiter (through 1)    +802.8       +87.8
-tile 1 to arbiter                +802.8       +49.4
-tile 2 to arbiter                +719.3       +44.3
-tile 3 to arbiter (through 2)    +719.3       +85.0
-arbiter to tile 0 (through 1)    +794.2       +98.7
-arbiter to tile 1                +794.2       +38.3
-arbiter to tile 2                +766.1       +34.9
-arbiter to tile 3 (through 2)    +766.1       +88.1
-into any tile, worst             +266.0       +0.9
-out of any tile, worst           +232.6       +33.6
-===============================  ===========  ==========
+22 delay buffers balance the branches within 11.7 ps at SS. At FF the
+tiles' insertion shrinks less than the top's own tree, and the spread is
+19.9 ps.
+After the tree the constraints are read again with the tree built, so the
+port budgets count from the top registers' mean arrival, and timing is
+repaired at SS and hold at FF with 15 ps of margin. The bus nets that join
+two partitions keep their wire alone: a hold buffer on one would stand in an
+inner strip and drag its wire over a block, where only M7 is free, so hold
+between partitions is the balance of their clocks and their own port
+budgets. Hold repair added 1,149 buffers, most on the ingress ports and on
+the paths into the tiles' grant and configuration inputs.
 
-A bus transfer between partitions arrives 310 to 390 ps after the clock, of
-the 1,141 ps available, so the budget of 150 ps on each side and 600 ps of top
-wire and feedthrough holds with room for the clock tree and routing.
+Routing
+=======
 
-Sign-off
-========
+Signals use M2 to M7, with M1 for the cells' pins only; M8 and M9 are the
+grid's. The global route has no overflow, and the repair on its wires changes
+almost nothing. Detailed routing leaves no violation, and the repair on
+extracted wires after it adds hold buffers only; fillers of both Vts then fill
+every gap of the rows.
 
-The early run of the sign-off command on the placed DEF of ``top-place-4``
-gave SIGNOFF PARTIAL: lock, placement (taps of 9,614 cells), exceptions,
-constrained and sdc passed, in both modes at every corner. The other checks
-need a routed layout and were not run.
+The count RAM is placed from a run-time copy of its abstract whose M4
+obstruction covers the whole macro, as the tiles' memories' abstracts do. The
+platform's leaves a 0.1 um strip free at each side, where the router put its
+vias on the pins and broke the spacing to the ends of the M4 supply bars, 24
+nm away, 465 times. The sign-off configuration names the same copy.
+
+=========================================  ===============
+Item (top-route-8)                         Figure
+=========================================  ===============
+router violations                          0
+cells, taps and fillers aside              9,422
+logic, flops, ties                         3,145, 963, 1,647
+port buffers, repairs, clock, hold         1,101, 888, 98, 1,580
+area with the blocks (um2)                 53,849
+vias                                       108,709
+worst setup, func, SS                      +168.9 ps
+worst hold, func, FF                       +12.6 ps
+worst setup, shift, SS                     +5,588.9 ps
+worst hold, shift, FF                      +12.6 ps
+=========================================  ===============
+
+Of the 1,580 hold buffers, 1,149 come from the clock tree stage and the rest
+from the repair on extracted wires. The route stage's clock latency at SS runs
+from 99.4 ps at tile 3's pin to 306.9 ps at the top's latest register.
+
+Stream
+======
+
+``flow/sch_top/gds.py`` reads the routed DEF with the platform's KLayout
+layer map and the LEF views, with every cell as an instance, then reads the
+cell libraries' streams and each partition's stream, whose cells fill the
+instances of the same name. The top's own generated vias take its name first,
+since a partition's stream can hold a via of the same name with other rows of
+cuts, and each partition is merged exactly as it was streamed. The count RAM
+has no layout, so it stays an empty cell, which the sign-off command takes as
+a black box by its LEF.

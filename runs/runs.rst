@@ -58,6 +58,8 @@ top-route-5     sch_top     10_route   +138.5  0       +11.7    0         0     
 top-route-6     sch_top     10_route   +158.2  0       +13.2    0         0      53,873  9,691
 top-place-7     sch_top     7_place    +159.8  0       +34.8    0         n/r    53,697  7,634
 top-route-7     sch_top     10_route   +208.4  0       +14.4    0         0      53,854  9,346
+top-place-8     sch_top     7_place    +208.9  0       +35.8    0         n/r    53,700  7,744
+top-route-8     sch_top     10_route   +168.9  0       +12.6    0         0      53,849  9,422
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -74,7 +76,8 @@ The ``sch_top`` rows stand on the partitions' layouts of their time (Top
 placement, and Top clock tree and route, in this folder). Their placement
 timing has ideal clocks at the top; from the clock tree on, hold is at FF
 after repair, routed timing is on extracted wires, and DRC is the router's
-own count. ``top-route-7`` is the routed top that the documents describe.
+own count. ``top-route-8``, on the partitions' latest streams, is the routed top that
+the documents describe.
 
 ``place-pins-1`` puts each tile's own bus pins over the arbiter and the
 carried ones beside them (Tile bus pin spans). ``cts-1`` to ``route-6`` build

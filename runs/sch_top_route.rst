@@ -2,11 +2,12 @@
 Top clock tree and route
 ========================
 
-Seven runs took ``sch_top`` from placement to a routed layout with no router
+Eight runs took ``sch_top`` from placement to a routed layout with no router
 violation. Each starts from the partitions' views and streams as they stood
 then: runs 1 to 5 from the tiles' two pin spans and the first routed
 partitions, run 6 from the partitions after the arbiter's select change and
-their port buffers, whose arbiter is 81.054 um wide instead of 81.540. Timing
+their port buffers, whose arbiter is 81.054 um wide instead of 81.540, and
+run 8 from the partitions' next streams, with no change at the top. Timing
 is the route stage's own report on extracted wires: setup at SS and hold at
 FF, functional mode.
 
@@ -21,6 +22,7 @@ top-route-4  10_route    +203.3  0     +14.8   0         0      n/r     9,881
 top-route-5  10_route    +138.5  0     +11.7   0         0      n/r     9,219
 top-route-6  10_route    +158.2  0     +13.2   0         0      53,873  9,691
 top-route-7  10_route    +208.4  0     +14.4   0         0      53,854  9,346
+top-route-8  10_route    +168.9  0     +12.6   0         0      53,849  9,422
 ===========  ==========  ======  ====  ======  ========  =====  ======  ======
 
 Area is the placed cells with the blocks and the count RAM; cells leave out
