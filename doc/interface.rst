@@ -116,24 +116,24 @@ read-only register gets an ERROR response and changes nothing. Every access
 holds ``ahb_hreadyout`` low until the core side answers. ERROR is the usual
 two-cycle AHB-Lite response.
 
-==================  ======  ======  ==================================================
-Address             Name    Access  Fields
-==================  ======  ======  ==================================================
-0x0000              ID      RO      0x5343_4800 + TS_W
-0x0004              STATUS  RO      bit 0 READY, bit 1 OVF (sticky, cleared by a write
-                                    of 1 to CONTROL bit 1)
-0x0008              CONTROL WO      bit 1 clears STATUS.OVF; reads as zero
-0x000C              INEN    RW      bits 15:0 enable inputs 0 to 15; reset 0
-0x0010              CTIME   RO      cell-time count, 32 bits
-0x0040 + 4o         CREDIT  RW      write: bits 7:0 load the credit count of output o
-                                    and enable it; read: bits 7:0 count, bit 8 enabled
-0x1000 + 0x100i     FLOW    RW      flow f of input i. Write: bits 3:0 output, bits 5:4
-+ 4f                                priority; refused with ERROR while the flow is active.
-                                    Read: bits 3:0 output, 5:4 priority, 8 active
-0x2000 + 8(4o+p)    CNTL    RO      bits 31:0 of the served count of output o, priority p;
-                                    the read also captures bits 63:32 of the same value
-0x2004 + 8(4o+p)    CNTH    RO      bits 63:32 captured by the last CNTL read
-==================  ======  ======  ==================================================
+==================  =======  ======  ==================================================
+Address             Name     Access  Fields
+==================  =======  ======  ==================================================
+0x0000              ID       RO      0x5343_4800 + TS_W
+0x0004              STATUS   RO      bit 0 READY, bit 1 OVF (sticky, cleared by a write
+                                     of 1 to CONTROL bit 1)
+0x0008              CONTROL  WO      bit 1 clears STATUS.OVF; reads as zero
+0x000C              INEN     RW      bits 15:0 enable inputs 0 to 15; reset 0
+0x0010              CTIME    RO      cell-time count, 32 bits
+0x0040 + 4o         CREDIT   RW      write: bits 7:0 load the credit count of output o
+                                     and enable it; read: bits 7:0 count, bit 8 enabled
+0x1000 + 0x100i     FLOW     RW      flow f of input i. Write: bits 3:0 output, bits 5:4
++ 4f                                 priority; refused with ERROR while the flow is active.
+                                     Read: bits 3:0 output, 5:4 priority, 8 active
+0x2000 + 8(4o+p)    CNTL     RO      bits 31:0 of the served count of output o, priority p;
+                                     the read also captures bits 63:32 of the same value
+0x2004 + 8(4o+p)    CNTH     RO      bits 63:32 captured by the last CNTL read
+==================  =======  ======  ==================================================
 
 Reads and writes reach the core in the order the master issues them, since the
 slave has one transfer in flight. A write to INEN takes effect at the next cell

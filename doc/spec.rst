@@ -182,7 +182,7 @@ reads, and its reads at edge 12 follow the enqueue and configuration writes of
 the same cell time, so every read sees the writes before it.
 
 ====  =========================================  =====================================  ========================================
-Edge  Flow RAMs (one access an edge, either RAM)  Link RAM                               List RAM
+Edge  Flow RAMs (one access an edge)             Link RAM                               List RAM
 ====  =========================================  =====================================  ========================================
 0     write t (refresh case a)
 1     read e (enqueue)

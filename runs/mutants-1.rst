@@ -25,7 +25,7 @@ Mutant      Change                                      Reading
                                                         only in refresh case d
 27          flow RAM chip enable forced by one term     extra reads that no output uses
 30          successor field of a tail update inverted   a list of three or more flows re-linked
-91          arbiter configuration read data loaded     a CREDIT read while its count moves
+91          arbiter configuration read data loaded      a CREDIT read while its count moves
             outside an access
 94, 96,     RAM enables stuck at 1 in control logic     extra reads that no output uses
 104, 108
