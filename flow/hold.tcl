@@ -1,18 +1,12 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 11_eco 1
 
-# Sign-off times each corner in a session of its own, and the port budgets
-# then count from the register nearest that corner's mean arrival. This pass
-# is such a session at FF: the joint session of both corners chose another
-# register and read up to 7.5 ps more hold at some control inputs.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_routed_timing -skip_design -setup_margin 0 -hold_margin $::env(FAST_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -hold_args {-max_buffer_percent 30}
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-
-# Hold buffers that a sign-off run found on the wrong side of a port path's
-# narrow window are sized one by one, from the list that scripts/signoff_eco.py
-# made of that run; only the swapped cells move and their nets are routed again.
+# Sign-off times each corner in a session of its own, so a port budget counts
+# from the register nearest that corner's mean arrival, which the joint
+# session of both corners does not see. Hold buffers that a sign-off run found
+# on the wrong side of a port path's narrow window are sized one by one, from
+# the list that scripts/signoff_eco.py made of that run; only the swapped
+# cells move, and their nets are routed again.
 set block [ord::get_db_block]
 set swapped {}
 proc swap_cell {name master} {
