@@ -2,7 +2,7 @@
 Clock tree and routing
 =========================
 
-Three runs took the partitions from placement to a routed, filled layout.
+These runs took the partitions from placement to a routed, filled layout.
 Timing below is from the flow's own reports: both modes at SS and FF in one
 session, placement or global-route estimates up to stage 9 and extracted
 wires at stage 10. Hold is the worst of the FF scenes, setup that of SS.
@@ -88,6 +88,53 @@ cells                      24,513      25,104      25,742
 utilization                55%         56%         58%
 =========================  ==========  ==========  ==========
 
-Both routed margins are thin, and sign-off (Partition sign-off, in this
-folder) reads them within a picosecond: the post-route repair there takes
-them back over the margins.
+Both routed margins are thin. Sign-off read the arbiter of ``route-1``
+(the same layout) at -0.5 ps of setup on two bus inputs, and 21 of its ports
+without a buffer (Partition sign-off, in this folder).
+
+route-3 to route-10: port buffers and the ECO stages
+====================================================
+
+The port buffers first went in before the tree (``route-3``) and then at the
+start of global routing (``route-4``). Either way the arbiter's bus inputs
+took a port buffer and hold buffers behind it, and the window between hold
+at FF and setup at SS closed::
+
+  Startpoint: req_key[116] (input port clocked by clk)
+     1    1.5   14.3    2.3 1187.5 v req_key[116] (in)
+     1    1.1   19.2   28.4 1215.9 v hold10551/Y (HB1xp67_ASAP7_75t_L)
+     1    0.5   20.4   57.1 1273.0 v hold1113/Y (HB3xp67_ASAP7_75t_L)
+     1    0.7   14.3   27.2 1300.2 v hold1114/Y (HB1xp67_ASAP7_75t_L)
+                             -15.6   slack (VIOLATED)
+
+The ECO stage on the routed database (``route-5`` and ``route-6``) adds a
+buffer only where a port still meets logic after hold repair (391 in the
+arbiter, 820 and 859 in the tiles), routes only the changed nets and repairs
+once more on extracted wires:
+
+=========================  ==========  ==========  ==========
+route-6, stage 11_eco      sch_tile_w  sch_tile_s  sch_arb
+=========================  ==========  ==========  ==========
+setup WNS at SS (ps)       +0.3        +0.2        0.0
+hold WNS at FF (ps)        +1.3        +1.8        +1.7
+router violations          0           0           0
+cells                      25,734      26,552      25,999
+=========================  ==========  ==========  ==========
+
+Sign-off then passed the arbiter and read ``sch_tile_s`` 5.8 ps short of hold
+at FF on 53 inputs, because it counts the port budgets from a register chosen
+at FF alone. A hold repair in a session of FF alone (``route-7``) mended those
+inputs in the flow's eyes, but its hold buffers made 78 grant inputs of
+``sch_tile_w`` miss setup at SS by up to 19.7 ps at sign-off, since that
+session could not see SS. It was taken out. ``route-9`` rebuilds ``route-6``
+exactly, with a hold stage that only sizes the hold buffers that a sign-off
+run lists, and ``route-10`` gives ``sch_tile_s`` the 53 sizes taken from
+``signoff-8``:
+
+===============================  ============  ============
+sch_tile_s                       route-9       route-10
+===============================  ============  ============
+hold buffers changed             0             53
+hold WNS at FF, flow (ps)        +1.8          +7.3
+router violations                0             0
+===============================  ============  ============

@@ -43,11 +43,16 @@ route-2         sch_tile_s  10_route   -1.0    -1.0    +1.6     0         0     
 signoff-1       sch_arb     route-1    -0.5    -0.6    +0.5     0         0      3,634   25,742
 route-3         sch_arb     10_route   -15.6   -2,083  +1.5     0         0      3,685   26,316
 route-4         sch_arb     10_route   -17.8   -2,255  +1.4     0         0      3,685   26,437
+route-5         sch_arb     11_eco     +0.1    0       +0.9     0         0      3,675   26,368
 route-6         sch_tile_w  11_eco     +0.3    0       +1.3     0         0      6,144   25,734
 route-6         sch_tile_s  11_eco     +0.2    0       +1.8     0         0      6,219   26,552
-route-6         sch_arb     11_eco     +0.1    0       +0.9     0         0      3,675   26,368
+route-6         sch_arb     11_eco     0.0     0       +1.7     0         0      3,629   25,999
 signoff-3       sch_tile_w  route-6    +1.0    0       +1.7     0         0      6,144   25,734
 signoff-4       sch_tile_s  route-6    +4.3    0       -5.8     0         0      6,219   26,552
+signoff-5       sch_arb     route-6    +3.2    0       +1.5     0         0      3,629   25,999
+signoff-6       sch_tile_s  route-7    -7.4    -30.4   -3.5     0         0      6,219   26,559
+signoff-7       sch_tile_w  route-7    -19.7   -1,052  +1.7     0         0      6,144   25,803
+signoff-8       sch_tile_s  route-9    +4.3    0       -5.8     0         0      6,219   26,552
 top-place-5     sch_top     7_place    +178.6  0       +35.0    0         n/r    53,996  9,201
 top-place-6     sch_top     7_place    +150.4  0       +35.7    0         n/r    53,704  7,784
 top-route-1     sch_top     10_route   trial                    0         471
@@ -80,13 +85,18 @@ own count. ``top-route-8``, on the partitions' latest streams, is the routed top
 the documents describe.
 
 ``place-pins-1`` puts each tile's own bus pins over the arbiter and the
-carried ones beside them (Tile bus pin spans). ``cts-1`` to ``route-6`` build
-the clock trees, routes and the ECO stage (Clock tree and routing), and the
-``signoff-`` runs are whole sign-off runs of the routed levels (Partition
-sign-off). ``route-3`` and ``route-4`` put the port buffers before the tree
-and before global routing, and were given up for the ECO stage; ``route-5``
-had the ECO stage with a fault in its output buffers, which ``signoff-2``
-found in the equivalence check.
+carried ones beside them (Tile bus pin spans). ``cts-1`` to ``route-10``
+build the clock trees, routes and the ECO stages (Clock tree and routing),
+and the ``signoff-`` runs are whole sign-off runs of the routed levels
+(Partition sign-off). ``route-3`` and ``route-4`` put the port buffers before
+the tree and before global routing, and were given up for the ECO stage.
+``route-5`` had the ECO stage with a fault in its output buffers, which
+``signoff-2`` found in the equivalence check; the arbiter's RTL changed
+between ``route-5`` and ``route-6``. ``route-7`` added a hold repair at FF
+alone, given up after ``signoff-6`` and ``signoff-7``. ``route-9`` is
+``route-6`` again with the hold stage that sizes hold buffers from a sign-off
+run's list, and ``route-10`` is ``sch_tile_s`` with the list of
+``signoff-8``.
 
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
 command's early run on each level of ``place-tsw8-3`` passed: no unconstrained
@@ -110,3 +120,17 @@ equivalence check of sch_tile_w).
 
    sch_arb, run place-tsw8-3: a bus at each edge, control at the north-east
    corner.
+
+.. figure:: route-9_sch_tile_w.png
+
+   sch_tile_w, run route-9, routed and filled: the feedthrough's shift from
+   the east half of the north edge to the west half of the south edge shows
+   in the horizontal wires below the memories.
+
+.. figure:: route-10_sch_tile_s.png
+
+   sch_tile_s, run route-10, routed and filled.
+
+.. figure:: route-9_sch_arb.png
+
+   sch_arb, run route-9, routed and filled.
