@@ -375,3 +375,63 @@ since a partition's stream can hold a via of the same name with other rows of
 cuts, and each partition is merged exactly as it was streamed. The count RAM
 has no layout, so it stays an empty cell, which the sign-off command takes as
 a black box by its LEF.
+
+Sign-off
+========
+
+The sign-off command's whole run on ``top-route-8`` (Top sign-off, in the
+runs folder) passes every check but three. The static drop reads 5.09% on
+VDD and 3.86% on VSS against the top's 2%, with each partition's current sunk
+at one column of its supply straps (Supply grid, above), and stands open with
+that cause. The levels check waits for each partition's own whole run on the
+stream that the top merges. The record check failed only because the layout
+had moved since its figures were recorded, and they are recorded since. DRC
+of the merged stream and LVS pass. Setup at SS is +176.7 ps and hold at FF
++9.5 ps, both modes, with the clock skew at 30.5 ps and the port skew at
+8.8 ps over the top's own registers.
+
+Flat timing
+===========
+
+``scripts/flat_timing.tcl`` links each partition's routed netlist under the
+top and reads each level's extracted parasitics at its instances, with the
+clocks propagated through the top's tree and the partitions' own. Port
+budgets then count from the mean arrival over every register of the flat
+design. Setup is reported at SS and hold at FF, in both modes.
+
+=======  ======  ===========  ==========
+Corner   Mode    Setup (ps)   Hold (ps)
+=======  ======  ===========  ==========
+SS       func    +120.7       +24.8
+SS       shift   +5,588.6     +24.8
+FF       func    +370.0       +9.5
+FF       shift   +5,708.9     +9.5
+=======  ======  ===========  ==========
+
+Across the boundaries, in functional mode:
+
+===============================  ===========  ==========
+Paths                            Setup at SS  Hold at FF
+                                 (ps)         (ps)
+===============================  ===========  ==========
+tile 0 to arbiter (through 1)    +620.0       +111.4
+tile 1 to arbiter                +620.0       +41.5
+tile 2 to arbiter                +667.9       +54.8
+tile 3 to arbiter (through 2)    +667.9       +118.9
+arbiter to tile 0 (through 1)    +663.3       +110.3
+arbiter to tile 1                +663.3       +48.7
+arbiter to tile 2                +607.1       +34.8
+arbiter to tile 3 (through 2)    +607.1       +109.4
+into any tile, worst             +188.3       +15.0
+out of any tile, worst           +310.2       +41.5
+===============================  ===========  ==========
+
+At the registers of the worst paths across each boundary, the clock arrives
+at SS at 265 to 321 ps in the arbiter and 255 to 312 ps in the tiles, and at
+FF at 165 to 205 ps. The skew between the two ends of such a path reaches
+-66.2 ps at SS, from the arbiter's grant registers (320.8 ps) to tile 3's
+accept registers (254.6 ps), beyond the 58.8 ps that the project's check
+allows; that path has 607 ps of setup slack. The balance of the partitions'
+pins holds within 12 ps, and the rest of the spread lies inside the
+partitions' own trees: 56 ps from the arbiter's input to its output
+registers and 47 ps across a tile's.
