@@ -14,13 +14,16 @@ import argparse
 import re
 import sys
 
-# delay in ps at a light load and a 20 ps slew, slow and fast corner; SLVT
-# loses more delay at the slow corner than at the fast one
+# delay in ps on a port path, slow and fast corner: the fast corner's from
+# the tables at a light load and a 20 ps slew, the slow corner's as sign-off
+# read them there, 1.3 to 1.35 times the tables' because of the slow edges
+# that these weak cells make; SLVT loses more delay at the slow corner than
+# at the fast one
 DELAY = {
-    "HB1xp67_ASAP7_75t_L": (19.0, 11.0), "HB1xp67_ASAP7_75t_SL": (15.8, 9.6),
-    "HB2xp67_ASAP7_75t_L": (28.6, 16.6), "HB2xp67_ASAP7_75t_SL": (23.8, 14.7),
-    "HB3xp67_ASAP7_75t_L": (39.5, 22.7), "HB3xp67_ASAP7_75t_SL": (32.8, 20.3),
-    "HB4xp67_ASAP7_75t_L": (51.6, 29.6), "HB4xp67_ASAP7_75t_SL": (43.0, 26.5),
+    "HB1xp67_ASAP7_75t_L": (25.0, 11.0), "HB1xp67_ASAP7_75t_SL": (20.5, 9.6),
+    "HB2xp67_ASAP7_75t_L": (38.6, 16.6), "HB2xp67_ASAP7_75t_SL": (30.9, 14.7),
+    "HB3xp67_ASAP7_75t_L": (54.4, 22.7), "HB3xp67_ASAP7_75t_SL": (42.7, 20.3),
+    "HB4xp67_ASAP7_75t_L": (69.7, 29.6), "HB4xp67_ASAP7_75t_SL": (55.9, 26.5),
 }
 
 
