@@ -32,9 +32,23 @@ Stage            Script                  Work
 6_stitch         ``scan_stitch.tcl``     two chains per partition, stitched by location
 7_place          ``detail_place.tcl``    design repair (``scan_en`` tree), detailed placement,
                                          setup repair, detailed placement
+8_cts            ``cts.tcl``             clock tree, port budgets on the built tree, setup and
+                                         hold repair at SS and FF
+9_global_route   ``global_route.tcl``    global route, repair on its wires, incremental route
+10_route         ``detail_route.tcl``    detailed route, timing on extracted wires
+11_eco           ``eco.tcl``             port buffers, last repair on extracted wires
+12_hold          ``hold.tcl``            hold buffers sized from a sign-off run's list
+13_fill          ``fill.tcl``            fillers in every gap of the rows, router's check
+14_final.gds     ``gds.py``              GDS stream of the filled DEF with the cells' layouts
+views            ``views.tcl``           abstract LEF and timing views at SS, TT and FF
 ===============  ======================  ========================================================
 
-Every level routes signals on M2 to M6. The settings of each level, grouped by
+From stage 8 on, every stage times both modes (``func`` and ``shift``) at
+SS and FF, one scene each, in one session. ``make LEVEL-route``,
+``LEVEL-gds``, ``LEVEL-views`` and ``LEVEL-signoff`` take a level on to its
+filled layout, its GDS, its views and a whole sign-off run, and ``make route``,
+``gds``, ``views`` and ``signoff`` do so for all three. Every level routes
+signals on M2 to M6. The settings of each level, grouped by
 stage, are in ``flow/LEVEL/settings.env``. ``make ci-flow`` runs ``sch_tile_w``
 through stage 6, fails on an unconstrained endpoint, a constraint that names
 nothing, an illegal macro or an open supply (``flow/checks.tcl``), and then
@@ -138,8 +152,8 @@ Pins
 ================  =======  ======  =====================================================
 Edge              Layers   Pins    Ports
 ================  =======  ======  =====================================================
-south (bus)       M3, M5   1,576   own request, accept outputs and grant inputs (M3),
-                                   ft_*_out and ft_gnt_valid_in (M5)
+south (bus)       M3, M5   1,576   own request, accept outputs and grant inputs (east),
+                                   ft_*_out and ft_gnt_valid_in (west)
 north (far)       M5       788     ft_req_*_in, ft_acc_*_in, ft_gnt_valid_out
 west (ingress)    M4       228     enq_*, deq_*, input 0 to the north, 0.144 um apart
 east (inner)      M4       41      clk (in the middle), rst_n, cell_start, cfg_*,
@@ -147,14 +161,35 @@ east (inner)      M4       41      clk (in the middle), rst_n, cell_start, cfg_*
 supply            M6       2       VDD and VSS straps
 ================  =======  ======  =====================================================
 
-The bus is laid in slots, one per bus bit (788 at TS_W = 8), 0.12 um apart,
-input 0 to the west. In a slot the tile's own pin is on M3, its feedthrough
-partner on M5 half a slot east, and the far partner on M5 straight north at the
-own pin's offset. Tile 0's own pins therefore meet tile 1's far pins straight
-across the channel between them, and the feedthrough crosses the tile on M5
-over the memories. Slots step past the M5 supply straps (0.05 um clear of each
-pair), so 788 slots span 112.2 um of the 144 um edge (14.0 pins per um on the
-bus edge, both layers together).
+The bus edge holds two spans of 788 pins each (the bus at TS_W = 8), in bit
+order with input 0 to the west, as on the arbiter's north edge. The tile's
+own pins (requests, accepts and grant inputs) take the east span, which lies
+over the arbiter once the tile stands as tile 1, and the feedthrough partners
+(``ft_*_out``, ``ft_gnt_valid_in``) take the west span, over the band west
+of the arbiter. The far partners (``ft_*_in``, ``ft_gnt_valid_out``) stand on
+the north edge at the offsets of the own pins, so tile 0's own pins meet
+tile 1's far pins straight across the channel between them. The feedthrough
+therefore enters over the memories on M5, shifts about 73 um west inside the
+tile and leaves on the bus edge's west span.
+
+In each span the pins lie on M5 tracks spread evenly between the edge's
+middle (2.0 um clear of it) and 1.0 um from its end, stepping past the M5
+straps. Every other pin is moved to the nearest M3 track, so the bus edge
+alternates between M5 and M3. The far pins are all on M5, which crosses the
+memories; an own pin on M3 meets its far partner with a layer change and an
+offset of at most 0.018 um.
+
+==============  ===========================  ==================  ========
+Span            Ports                        Offset (um)         Layers
+==============  ===========================  ==================  ========
+south, east     own pins                     75.13 to 145.16     M5, M3
+south, west     feedthrough partners         1.02 to 71.04       M5, M3
+north, east     far partners                 75.13 to 145.16     M5
+==============  ===========================  ==================  ========
+
+With the old order, own and carried bits alternated along the bus edge and
+parted only in the 12 um gaps round the arbiter, where the top's trial global
+route overflowed (Tile bus pin spans, in the runs folder).
 
 sch_tile_s
 ==========
@@ -186,17 +221,22 @@ Pins
 ================  =======  ======  =====================================================
 Edge              Layers   Pins    Ports
 ================  =======  ======  =====================================================
-west (bus)        M4, M6   1,576   own pins on M4, feedthrough partners on M6
+west (bus)        M4, M6   1,576   own pins (north), feedthrough partners (south)
 east (far)        M6       788     far partners, straight east of the own pins
 south (ingress)   M3       228     enq_*, deq_*, 0.144 um apart
 north (inner)     M3       41      clk and control, 0.192 um apart
 supply            M6       2       VDD and VSS straps
 ================  =======  ======  =====================================================
 
-Slots are 0.128 um apart (two M6 tracks) and step past the M6 supply straps,
-so 788 slots span 118.2 um. The groups' order along the edge follows their
-memories: inputs 1 and 3 in the south half, 2 and 0 in the north half. The
-feedthrough crosses the tile on M6, which runs east to west over the memories.
+The bus edge is laid as in ``sch_tile_w``, turned: the own pins take the
+north span (77.78 to 145.31 um from the south end), which lies over the
+arbiter once the tile stands as tile 2, and the feedthrough partners the
+south span (1.04 to 68.60 um), each with input 0 to the south, as on the
+arbiter's east and south edges. The spans keep 4.5 um clear of the edge's
+middle, so that the partners end south of the arbiter's south edge. Pins lie
+on M6 tracks clear of the straps, every other one moved to the nearest M4
+track, and the far partners are all on M6 at the own pins' offsets. The
+feedthrough crosses the memories on M6 and shifts south inside the tile.
 
 sch_arb
 =======
@@ -398,6 +438,106 @@ The worst paths of every level are port paths with the 150 ps budget: in
 ``sch_tile_s`` the last flop of a scan chain to ``scan_out[0]``, in
 ``sch_arb`` a grant register to its ``gnt_valid`` pin. The worst
 register-to-register path has more than 90 ps to spare in every level.
+
+Clock tree
+==========
+
+Each level has one clock, ``clk``, entering at its control edge. The tree is
+built from SLVT buffers (BUFx16f at the root, BUFx4, BUFx8 and BUFx12f below)
+with a skew limit of 15 ps and a slew aim of 50 ps at SS, on wire estimates
+of M5 (``set_wire_rc -clock -layer M5``), where the platform's default
+overstates clock wires at 51 ohm/um against M5's 19. SLVT takes about 25 ps
+off the insertion delay for 325 to 400 buffers, a small part of the SLVT
+share. The RTL's clock gates stay where they are and get branches of their
+own, balanced against the free ones.
+
+The memories keep their clock pins during the build, and the tree gives each
+one a leaf buffer beside it at the depth of the register leaves. Taken off
+the clock and hung on the nearest register leaf afterwards, they stood at the
+end of long leaf wires, clocked up to 150 ps after their data's registers,
+and hold repair ran out of room (Clock tree and routing, in the runs folder).
+
+Behind the tree the constraints are read again with ``clock_tree_built`` set,
+so that every port budget counts from the register nearest the tree's mean
+arrival (``at_mean_arrival``), and setup and hold are repaired in both modes
+at SS and FF together. Hold repair aims at 8 ps over the 8 ps of uncertainty
+with the platform's hold buffers (HB1xp67 to HB4xp67), which the bar on weak
+sizes excludes everywhere else. The memories' inputs ask 50 ps of hold at
+every corner, and every input port is held from the mean arrival with a
+minimum delay of 0, so an input path needs the derates on the tree, the
+uncertainty and the register's hold time, about 40 ps at SS, before any skew.
+That makes the arbiter, with 3,150 bus inputs, the level with most hold
+buffers.
+
+Tree figures from the tree builder (SS, before routing) and hold buffers
+added by the tree and global-route stages, run ``route-9``:
+
+==========  ============  ==========  ========  ============  ============
+Level       Sinks         Insertion   Skew      Clock slew    Hold buffers
+                          (ps)        (ps)      at a register
+                                                (ps)
+==========  ============  ==========  ========  ============  ============
+sch_tile_w  4,494 + 16    191 - 204   13.2      42.9          1,388
+sch_tile_s  4,494 + 16    192 - 209   17.2      50.3          1,613
+sch_arb     4,529         193 - 200   6.7       39.4          5,945
+==========  ============  ==========  ========  ============  ============
+
+Routing
+=======
+
+Global routing runs without overflow or the stage fails. Repair on its wires
+is followed by an incremental route of the changed nets, and detailed routing
+then uses M2 to M6. A memory's M4 pins stand 0.048 um apart from its origin,
+so a memory is placed only on rows at which its pins meet the M4 tracks,
+every 2.16 um; on the plain row grid most of its pins had no access point.
+
+The ECO stage (``eco.tcl``) works on the routed database. It puts a buffer
+(BUFx2) at every port that meets logic or is driven by it, routes only the
+nets that changed, and makes a last repair on extracted wires with margins of
+2 ps for setup and 6 ps for hold. Placed before the tree, a buffer on every
+bus input of the arbiter left too little room between the hold and the setup
+of those paths.
+
+Sign-off times each corner in a session of its own, so the register that a
+port budget counts from is chosen at that corner alone, where the flow's
+joint session of SS and FF chooses one that suits both. On the port paths
+whose hold buffers fill most of the window between hold at FF and setup at SS
+the two readings differ by up to 7.5 ps, in either direction. The hold stage
+(``hold.tcl``) therefore sizes the hold buffers of the ends that a sign-off
+run found short, from a list (``flow/LEVEL/signoff_swaps.tcl``) that
+``scripts/signoff_eco.py`` makes of that run's per-end slacks. For each end it
+picks the change of one or two hold buffers, in size or between LVT and SLVT,
+that leaves both checks furthest above 1.5 ps, by the buffers' delays at a
+light load: an SLVT buffer loses more delay at SS than at FF, which mends
+setup at little cost to hold. Only the swapped cells move, and their nets are
+routed again. A hold repair in a session of FF alone was tried in its place,
+and it made the SS setup of 78 grant inputs of ``sch_tile_w`` miss by 20 ps.
+Fillers of both Vts then fill every gap of the rows, and the router's check
+runs again.
+
+The GDS (``14_final.gds``) is streamed from the filled DEF with the
+platform's layer map, the cells kept as instances of their layouts and the
+pins on datatype 251. The memories have no layout in the platform, so they
+are empty cells of the stream, which sign-off takes as black boxes.
+
+Views for the top
+=================
+
+Each level gives the top an abstract and a timing view at each corner, from
+the filled database with extracted wires, in a session of one corner each, so
+that the fast view keeps the fast clock-to-output. The constraints of the
+view are the level's functional ones without ``set_driving_cell``, which a
+view would otherwise count into every arc.
+
+==========================================  ==================================
+File                                        Content
+==========================================  ==================================
+``build/LEVEL/views/LEVEL.lef``             abstract, pins as routed
+``build/LEVEL/views/LEVEL_ss.lib``          SS view
+``build/LEVEL/views/LEVEL_tt.lib``          TT view
+``build/LEVEL/views/LEVEL_ff.lib``          FF view
+``build/LEVEL/13_fill.def``                 filled layout, pins and wires
+==========================================  ==================================
 
 Open items
 ==========
