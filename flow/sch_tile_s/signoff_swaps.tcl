@@ -103,3 +103,20 @@ swap_cell hold2942 HB1xp67_ASAP7_75t_L
 swap_cell hold2937 HB3xp67_ASAP7_75t_SL
 swap_cell hold2939 HB4xp67_ASAP7_75t_SL
 swap_cell hold2867 HB3xp67_ASAP7_75t_SL
+# and from signoff-10, on the sizes above
+swap_cell hold2960 HB2xp67_ASAP7_75t_SL
+swap_cell hold2957 HB4xp67_ASAP7_75t_L
+swap_cell hold2952 HB2xp67_ASAP7_75t_SL
+swap_cell hold2966 HB4xp67_ASAP7_75t_SL
+swap_cell hold2887 HB4xp67_ASAP7_75t_L
+swap_cell hold2878 HB2xp67_ASAP7_75t_SL
+swap_cell hold2877 HB4xp67_ASAP7_75t_SL
+swap_cell hold2916 HB2xp67_ASAP7_75t_SL
+swap_cell hold2912 HB4xp67_ASAP7_75t_SL
+swap_cell hold2910 HB2xp67_ASAP7_75t_SL
+swap_cell hold2909 HB4xp67_ASAP7_75t_SL
+swap_cell hold2918 HB2xp67_ASAP7_75t_SL
+swap_cell hold2917 HB4xp67_ASAP7_75t_SL
+swap_cell hold2922 HB3xp67_ASAP7_75t_SL
+swap_cell hold2926 HB4xp67_ASAP7_75t_SL
+swap_cell hold2932 HB4xp67_ASAP7_75t_SL
