@@ -4,8 +4,9 @@
 Reads the per-endpoint slacks of one sign-off run (hold at the fast corner,
 setup at the slow one) and the level's final netlist, and writes swap_cell
 lines for each endpoint that misses: one or two hold buffers on its path
-change size or threshold voltage, whichever change keeps both checks
-furthest above the margin by the delays given below.
+change size or threshold voltage, the smallest change that keeps both
+checks above the margin by the delays given below, since those delays are
+only near.
 """
 
 import itertools
@@ -73,7 +74,7 @@ def hold_cells(endpoint, start, drivers, inputs):
 
 
 def choose(chain, hold, setup, margin):
-    """The swaps of at most two cells that mend the missing check and keep the other."""
+    """The smallest swaps of at most two cells that mend the missing check and keep the other."""
     best = None
     options = [[(name, new) for new in DELAY if new != master] for name, master in chain]
     masters = dict(chain)
@@ -83,8 +84,8 @@ def choose(chain, hold, setup, margin):
                 slow = sum(DELAY[new][0] - DELAY[masters[name]][0] for name, new in swaps)
                 fast = sum(DELAY[new][1] - DELAY[masters[name]][1] for name, new in swaps)
                 after = min(hold + fast, setup - slow)
-                if after >= margin and (best is None or after > best[0] + 0.5):
-                    best = (after, swaps)
+                if after >= margin and (best is None or abs(slow) < best[0]):
+                    best = (abs(slow), swaps)
         if best:
             break
     return best

@@ -120,3 +120,17 @@ swap_cell hold2917 HB4xp67_ASAP7_75t_SL
 swap_cell hold2922 HB3xp67_ASAP7_75t_SL
 swap_cell hold2926 HB4xp67_ASAP7_75t_SL
 swap_cell hold2932 HB4xp67_ASAP7_75t_SL
+# and from signoff-11, on the sizes above
+swap_cell hold2957 HB4xp67_ASAP7_75t_SL
+swap_cell hold2965 HB1xp67_ASAP7_75t_L
+swap_cell hold2888 HB2xp67_ASAP7_75t_L
+swap_cell hold2887 HB2xp67_ASAP7_75t_SL
+swap_cell hold2877 HB3xp67_ASAP7_75t_SL
+swap_cell hold2875 HB3xp67_ASAP7_75t_SL
+swap_cell hold2892 HB2xp67_ASAP7_75t_SL
+swap_cell hold2900 HB4xp67_ASAP7_75t_SL
+swap_cell hold2911 HB1xp67_ASAP7_75t_L
+swap_cell hold2910 HB1xp67_ASAP7_75t_L
+swap_cell hold2918 HB1xp67_ASAP7_75t_L
+swap_cell hold2925 HB1xp67_ASAP7_75t_L
+swap_cell hold2931 HB1xp67_ASAP7_75t_L
