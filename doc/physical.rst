@@ -472,15 +472,15 @@ buffers.
 Tree figures from the tree builder (SS, before routing) and hold buffers
 added by the tree and global-route stages, run ``route-9``:
 
-==========  ============  ==========  ========  ============  ============
-Level       Sinks         Insertion   Skew      Clock slew    Hold buffers
-                          (ps)        (ps)      at a register
+==========  ============  ==========  ========  ==============  ============
+Level       Sinks         Insertion   Skew      Clock slew at   Hold buffers
+                          (ps)        (ps)      a register
                                                 (ps)
-==========  ============  ==========  ========  ============  ============
-sch_tile_w  4,494 + 16    191 - 204   13.2      42.9          1,388
-sch_tile_s  4,494 + 16    192 - 209   17.2      50.3          1,613
-sch_arb     4,529         193 - 200   6.7       39.4          5,945
-==========  ============  ==========  ========  ============  ============
+==========  ============  ==========  ========  ==============  ============
+sch_tile_w  4,494 + 16    191 - 204   13.2      42.9            2,112
+sch_tile_s  4,494 + 16    192 - 209   17.2      50.3            2,308
+sch_arb     4,529         181 - 190   9.0       39.1            6,245
+==========  ============  ==========  ========  ==============  ============
 
 Routing
 =======
@@ -539,12 +539,58 @@ File                                        Content
 ``build/LEVEL/13_fill.def``                 filled layout, pins and wires
 ==========================================  ==================================
 
+Sign-off
+========
+
+Each level is signed off whole (``make LEVEL-signoff``) on its filled DEF
+and its GDS, in both modes at SS, TT and FF, with parasitics that the
+sign-off command extracts itself. The configuration lists what the layout
+adds to the RTL (scan ports, held by ``scan_en`` in functional mode) and the
+tiles' constant read bits (bits 7:6 of a FLOW read). The records of the runs
+are in Partition sign-off, in the runs folder, and their figures in
+``runs/signoff.csv``.
+
+==================================  ============  ============  ============
+Figure                              sch_tile_w    sch_tile_s    sch_arb
+==================================  ============  ============  ============
+run                                 signoff-14    signoff-15    signoff-5
+layout run                          route-9       route-10      route-6
+verdict                             PASS          FAIL          PASS
+setup slack at SS (ps)              +1.0          +0.1          +3.2
+hold slack at FF (ps)               +1.7          +0.1          +1.5
+hold slack at TT (ps)               +10.4         +6.7          +9.0
+mean clock arrival, SS / FF (ps)    182 / 115     189 / 124     169 / 105
+clock skew (ps)                     16.2          19.6          11.9
+port registers from the mean (ps)   9.6           8.2           6.4
+clock slew at TT (ps)               34.0          29.7          27.1
+router violations, DRC markers      0, 0          0, 0          0, 0
+static drop (limit 1%)              0.60%         0.77%         0.11%
+power at TT, workload (mW)          68.4          68.5          1.8
+placed cells                        25,734        26,552        25,999
+utilization                         56.0%         56.9%         58.0%
+wire (mm)                           282.5         289.3         177.9
+==================================  ============  ============  ============
+
+Every check of ``sch_tile_s`` passes; the run fails only because the
+pending list still holds a row for its slack, under which nothing fails now.
+
+The tiles' power is almost all the memories' stated 3, 1.5 and 1 mW each
+(66.7 mW of 68.4). Setup at SS and hold at FF keep 0.1 to 3.2 ps over the
+uncertainty, on bus and control inputs whose hold buffers fill the window
+between the two, and every other end has more. Flat timing at the top loses
+4 to 6 ps of hold inside the blocks, so these inputs are the first ends to
+watch there.
+
 Open items
 ==========
 
-- The clock tree, hold repair, routing and the views for the top are not yet
-  built, so no slack here is a sign-off figure.
-- The static drop was estimated at placement with a uniform activity, not
-  with the workload's power on the routed layout.
-- The sign-off configurations point at the top's testbench, which is still a
-  stub, so the function checks have not run at these levels.
+- The hold margin at FF for the top's flat timing (6 ps) is not reached on
+  the port paths named above: their window between hold at FF and setup at
+  SS is narrower than the derates on the tree, which count on both sides of
+  a port path with no clock pessimism taken off. A minimum input budget from
+  the launching register's clock-to-output and the top's wire would widen it.
+- The hold buffers of ``sch_tile_s`` were sized from the figures of sign-off
+  runs, so a change upstream of the hold stage needs a new list
+  (``scripts/signoff_eco.py``).
+- The arbiter's 3,150 bus inputs carry about 6,200 hold buffers for the same
+  reason, which takes the routed levels over the planned cell count.

@@ -62,8 +62,8 @@ route-1 and route-2
 ===================
 
 ``route-1`` built that tree and repaired with a setup margin of 5 ps and a
-hold margin of 8 ps. The tiles then took about 1,400 hold buffers and the
-arbiter 5,900, two for each bus input. The arbiter routed with no violation,
+hold margin of 8 ps. The tiles then took about 2,100 to 2,300 hold buffers and the
+arbiter 6,600, two for each bus input. The arbiter routed with no violation,
 but detailed routing of both tiles stopped at once::
 
   [ERROR DRT-0073] No access point for u_tile.g_input\[0\].u_input.u_flow_high.u_ram/rd_out[0] (fakeram_32x46).
@@ -80,7 +80,7 @@ route-2                    sch_tile_w  sch_tile_s  sch_arb
 =========================  ==========  ==========  ==========
 tree latency at SS (ps)    191 - 204   192 - 209   193 - 200
 tree skew at SS (ps)       13.2        17.2        6.7
-hold buffers (tree, GR)    1,388       1,613       5,945
+hold buffers (tree, GR)    2,112       2,308       6,578
 setup WNS, routed (ps)     +2.3        -1.0        -1.2
 hold WNS, routed (ps)      +0.4        +1.6        +0.9
 router violations          0           0           0

@@ -13,18 +13,18 @@ sch_arb,synth_cells,18356
 sch_arb,timed_endpoints,18950
 sch_arb,wire_length_um,177887
 sch_tile_s,bench_match_interval_cycles,16
-sch_tile_s,cell_area_um2,3744.17
+sch_tile_s,cell_area_um2,3744.63
 sch_tile_s,core_area_um2,10931.2
 sch_tile_s,die_area_um2,11411
 sch_tile_s,excepted_endpoints,0
 sch_tile_s,exceptions,4
-sch_tile_s,hold_slack_ns,-0.003468
+sch_tile_s,hold_slack_ns,9.5e-05
 sch_tile_s,period_ns,1.176
-sch_tile_s,power_mw,68.4869
-sch_tile_s,setup_slack_ns,-0.00741
+sch_tile_s,power_mw,68.487
+sch_tile_s,setup_slack_ns,7.5e-05
 sch_tile_s,synth_cells,20917
 sch_tile_s,timed_endpoints,22720
-sch_tile_s,wire_length_um,289321
+sch_tile_s,wire_length_um,289334
 sch_tile_w,bench_match_interval_cycles,16
 sch_tile_w,cell_area_um2,3696.63
 sch_tile_w,core_area_um2,10965.5

@@ -74,13 +74,50 @@ End (signoff-6)                          Hold at FF   Setup at SS
 ``cfg_wdata_q[0]``                       +5.9         -6.1
 =======================================  ===========  ===========
 
-The hold buffers change delay in steps of 5 to 7 ps at FF and 10 to 12 ps at
-SS from one size to the next, and an SLVT buffer of the same size is 3 to
-7 ps faster at SS but only 1 to 2.5 ps faster at FF. The hold stage now sizes
+The hold buffers change delay in steps of 5 to 7 ps at FF and 13 to 16 ps at
+SS from one size to the next, and an SLVT buffer of the same size is 5 to
+14 ps faster at SS but only 1 to 3 ps faster at FF. The hold stage now sizes
 the buffers of each missing end from the run's own table
 (``scripts/signoff_eco.py``), one or two cells an end.
+
+signoff-8 to signoff-13: sch_tile_s sized from its own runs
+===========================================================
+
+``route-9`` rebuilt ``route-6`` exactly, and ``signoff-8`` read it as
+``signoff-4`` had. Each later layout of ``sch_tile_s`` takes the sizes that
+the script drew from the run before it:
+
+===========  ==========  =======  ===========  ==========  ==========
+Run          Layout      Sizes    Setup at SS  Hold at FF  Ends that
+                                  (ps)         (ps)        miss
+===========  ==========  =======  ===========  ==========  ==========
+signoff-8    route-9     0        +4.3         -5.8        53
+signoff-9    route-10    53       -22.1        +1.0        50
+signoff-10   route-10    103      met          -8.7        13
+signoff-11   route-10    119      -14.5        -5.5        12
+signoff-12   route-10    132      -4.0         -1.1        3
+signoff-13   route-10    136      met          met         0
+===========  ==========  =======  ===========  ==========  ==========
+
+The first list counted the hold buffers' slow-corner delays from the
+library's tables at a 20 ps slew. On these paths sign-off read them 1.3 to
+1.35 times longer, because the weak cells make slow edges at SS, so the first
+sizes for hold took too much setup. With the delays as sign-off read them,
+and the smallest change that mends an end in place of the one that leaves
+most slack, the misses fell to three and then to none. ``signoff-10`` and
+``signoff-11`` were stopped once their timing was read, and ``signoff-12``
+and ``signoff-13`` ran the timing alone (``--only slack``), since each layout
+was to change again. ``signoff-14`` is the whole run of ``sch_tile_w`` on
+``route-9``, which is ``route-6`` again, and ``signoff-15`` the whole run of
+``sch_tile_s`` on its last layout.
 
 Results
 =======
 
-(Filled in below by the final runs.)
+==========  ===========  ==========  ============  =======================
+Level       Run          Layout      Verdict       Items that fail
+==========  ===========  ==========  ============  =======================
+sch_tile_w  signoff-14   route-9     PASS          none
+sch_tile_s  signoff-15   route-10    FAIL          pending/* (stale row)
+sch_arb     signoff-5    route-6     PASS          none
+==========  ===========  ==========  ============  =======================

@@ -134,7 +134,7 @@ swap_cell hold2910 HB1xp67_ASAP7_75t_L
 swap_cell hold2918 HB1xp67_ASAP7_75t_L
 swap_cell hold2925 HB1xp67_ASAP7_75t_L
 swap_cell hold2931 HB1xp67_ASAP7_75t_L
-# and from a timing run after those, on the sizes above
+# and from signoff-12, on the sizes above
 swap_cell hold2888 HB1xp67_ASAP7_75t_SL
 swap_cell hold2887 HB4xp67_ASAP7_75t_SL
 swap_cell hold2876 HB3xp67_ASAP7_75t_SL
