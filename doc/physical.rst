@@ -553,8 +553,8 @@ are in Partition sign-off, in the runs folder, and their figures in
 ==================================  ============  ============  ============
 Figure                              sch_tile_w    sch_tile_s    sch_arb
 ==================================  ============  ============  ============
-run                                 signoff-14    signoff-15    signoff-5
-layout run                          route-9       route-10      route-6
+run                                 signoff-14    signoff-15    signoff-16
+layout run                          route-9       route-10      route-9
 verdict                             PASS          FAIL          PASS
 setup slack at SS (ps)              +1.0          +0.1          +3.2
 hold slack at FF (ps)               +1.7          +0.1          +1.5

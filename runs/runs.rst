@@ -57,6 +57,8 @@ signoff-9       sch_tile_s  route-10   -22.1   -430    +1.0     0         0     
 signoff-11      sch_tile_s  route-10   -14.5   -36.6   -5.5     0         n/r    6,219   26,552
 signoff-13      sch_tile_s  route-10   met     0       met      0         n/r    6,219   26,552
 signoff-14      sch_tile_w  route-9    +1.0    0       +1.7     0         0      6,144   25,734
+signoff-15      sch_tile_s  route-10   +0.1    0       +0.1     0         0      6,219   26,552
+signoff-16      sch_arb     route-9    +3.2    0       +1.5     0         0      3,629   25,999
 top-place-5     sch_top     7_place    +178.6  0       +35.0    0         n/r    53,996  9,201
 top-place-6     sch_top     7_place    +150.4  0       +35.7    0         n/r    53,704  7,784
 top-route-1     sch_top     10_route   trial                    0         471

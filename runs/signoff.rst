@@ -108,8 +108,16 @@ most slack, the misses fell to three and then to none. ``signoff-10`` and
 ``signoff-11`` were stopped once their timing was read, and ``signoff-12``
 and ``signoff-13`` ran the timing alone (``--only slack``), since each layout
 was to change again. ``signoff-14`` is the whole run of ``sch_tile_w`` on
-``route-9``, which is ``route-6`` again, and ``signoff-15`` the whole run of
-``sch_tile_s`` on its last layout.
+``route-9``, which is ``route-6`` again, ``signoff-15`` the whole run of
+``sch_tile_s`` on its last layout, and ``signoff-16`` the whole run of
+``sch_arb`` on ``route-9``, with the same figures as ``signoff-5``.
+
+Every check of ``sch_tile_s`` passes in ``signoff-15`` but one: the pending
+list still holds a row for its slack, and a row under which nothing fails
+must go, so the run reads FAIL until the row is removed::
+
+  FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row sch_tile_s:slack: remove the row
 
 Results
 =======
@@ -119,5 +127,5 @@ Level       Run          Layout      Verdict       Items that fail
 ==========  ===========  ==========  ============  =======================
 sch_tile_w  signoff-14   route-9     PASS          none
 sch_tile_s  signoff-15   route-10    FAIL          pending/* (stale row)
-sch_arb     signoff-5    route-6     PASS          none
+sch_arb     signoff-16   route-9     PASS          none
 ==========  ===========  ==========  ============  =======================
