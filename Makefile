@@ -278,5 +278,9 @@ FORCE:
 -include scripts/checks.mk
 
 # every level from a clean checkout to its sign-off, partitions first, then
-# the project's own checks
-signoff: sch_top-signoff checks
+# flat timing across the levels and the project's own checks, on the routed
+# netlists and layouts of every level
+ROUTED_CHECKS := SCAN_STAGE=13_fill SCAN_NETLIST_sch_top=$(BUILD)/sch_top/10_route.v \
+  MEASURE_DEF_sch_top=$(BUILD)/sch_top/10_route.def
+signoff: sch_top-signoff sch_top-flat-timing
+	$(MAKE) checks $(ROUTED_CHECKS)

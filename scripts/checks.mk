@@ -63,7 +63,7 @@ reset-x-netlist:
 # MEASURE_DEF_level)
 measure_def = $(or $(MEASURE_DEF_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).def)
 TOP_PIN_PLAN ?= scripts/sch_top.pin_plan
-TOP_BLOCK_LEFS ?= $(foreach level,$(TOP_BLOCKS),$(BUILD)/sch_top/views/$(level).lef)
+TOP_BLOCK_LEFS ?= $(foreach level,$(TOP_BLOCKS),$(BUILD)/$(level)/views/$(level).lef)
 
 # the skew across partitions, from the balance report of the top's clock
 # tree and from flat timing, whose clocks must be propagated
