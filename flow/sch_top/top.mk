@@ -59,7 +59,7 @@ sch_top-global-place: $(TOP_BUILD)/5_global_place.odb
 sch_top-place: $(TOP_BUILD)/7_place.odb runs/sch_top_place.png
 
 # synthesis
-$(TOP_BUILD)/1_synth.inputs: $(TOP_MACRO_LEFS) FORCE
+$(TOP_BUILD)/1_synth.inputs: $(TOP_MACRO_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) FORCE
 	$(call stamp,$(RTL_sch_top) $(SDC_FUNC_sch_top) tools/synth.tcl $(TOP_VIEW_LIBS) $(TOP_VIEW_LEFS) $(TOP_MACRO_LEFS),$(SYNTH_DONT_USE) $(LIB_FILES) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.inputs
@@ -98,7 +98,7 @@ sch_top-cts: $(TOP_BUILD)/8_cts.odb
 sch_top-global-route: $(TOP_BUILD)/9_global_route.odb
 sch_top-route: $(TOP_BUILD)/10_route.odb runs/sch_top_route.png
 
-$(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb FORCE
+$(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb $(TOP_VIEW_FAST_LIBS) FORCE
 	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/9_global_route.inputs: $(TOP_BUILD)/8_cts.odb FORCE
@@ -123,7 +123,7 @@ PARTITION_GDS := $(foreach l,$(TOP_PARTITIONS),$(PARTITION_GDS_$(l)))
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 sch_top-gds: $(TOP_GDS)
 
-$(TOP_BUILD)/sch_top_gds.inputs: $(TOP_BUILD)/10_route.odb FORCE
+$(TOP_BUILD)/sch_top_gds.inputs: $(TOP_BUILD)/10_route.odb $(PARTITION_GDS) FORCE
 	$(call stamp,$(TOP_BUILD)/10_route.def flow/sch_top/gds.py $(PARTITION_GDS) $(TOP_VIEW_LEFS),$(CELL_GDS))
 
 $(TOP_GDS): $(TOP_BUILD)/sch_top_gds.inputs
@@ -138,7 +138,7 @@ $(TOP_GDS): $(TOP_BUILD)/sch_top_gds.inputs
 TOP_SIGNOFF := $(BUILD)/signoff/sch_top
 sch_top-signoff: $(TOP_SIGNOFF)/report.json
 
-$(TOP_BUILD)/signoff.inputs: $(TOP_GDS) FORCE
+$(TOP_BUILD)/signoff.inputs: $(TOP_GDS) $(TOP_VIEW_TYPICAL_LIBS) FORCE
 	$(call stamp,$(TOP_GDS) $(TOP_BUILD)/10_route.def $(TOP_BUILD)/1_synth.v signoff/sch_top.toml signoff/sch_top.limits.toml \
 	  $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS) \
 	  $(RTL_sch_top),$(shell signoff --version 2>&1 | head -1))
@@ -181,13 +181,13 @@ flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
   $(foreach l,$(TOP_PARTITIONS),FLAT_DB_$(l)=$(PARTITION_DB_$(l))) FLAT_DB_sch_top=$(FLAT_DB_sch_top)
 FLAT_REPORT := $(TOP_BUILD)/reports/flat_timing.rpt
 
-# the last database of every level, routed where it is
-TOP_STAGES := 7_place 8_cts 9_global_route 10_route
-FLAT_DB_sch_top = $(lastword $(wildcard $(foreach s,$(TOP_STAGES),$(TOP_BUILD)/$(s).odb)))
+# the routed database of every level; an earlier stage of the top is given
+# on the command line, for example FLAT_DB_sch_top=build/sch_top/8_cts.odb
+FLAT_DB_sch_top ?= $(TOP_BUILD)/10_route.odb
 FLAT_DBS = $(foreach l,$(TOP_PARTITIONS) sch_top,$(if $(filter sch_top,$(l)),$(FLAT_DB_sch_top),$(PARTITION_DB_$(l))))
 sch_top-flat-timing: $(FLAT_REPORT)
 
-$(TOP_BUILD)/flat_timing.inputs: FORCE
+$(TOP_BUILD)/flat_timing.inputs: $(FLAT_DBS) FORCE
 	$(call stamp,$(FLAT_DBS) scripts/flat_timing.tcl $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top),$(TOOL_VERSIONS))
 
 $(FLAT_REPORT): $(TOP_BUILD)/flat_timing.inputs
