@@ -38,5 +38,9 @@ if missing:
     print("no layout for: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(gds_file)
+# without the time of writing, so that the same database streams to the
+# same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("wrote %s: %d cells under %s" % (gds_file, layout.cells(), top.name))

@@ -68,5 +68,9 @@ for cell in layout.top_cells():
         layout.prune_cell(cell.cell_index(), -1)
 
 top.name = os.environ["GDS_TOP"]
-layout.write(output)
+# without the time of writing, so that the same database streams to the
+# same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"wrote {output}: {sum(1 for _ in layout.each_cell())} cells, partitions {' '.join(blocks)}")
