@@ -7,8 +7,10 @@ testbench at every level. Four things that it does not measure are checked by
 the project's own scripts: the scan chains are flushed in simulation, the top
 is reset from an unknown state, the floorplan and Vt targets are measured on
 the DEFs, and the clock skew across the partitions is read from the layout
-flow's reports. ``make checks`` runs all of them, and each also has a
-target of its own.
+flow's reports. A fifth stands in for a figure that the command does measure
+but models too coarsely: the static drop of the top with every partition's
+own cells and grid in place. ``make checks`` runs all of them, and each also
+has a target of its own.
 
 =================  ==========================  =================================================
 Target             Script                      Inputs
@@ -17,12 +19,16 @@ Target             Script                      Inputs
 ``reset-x``        ``scripts/reset_x.py``      the RTL, and the top's and partitions' netlists
 ``measure``        ``scripts/measure.py``      each level's DEF, the partitions' abstracts, the
                                                top's pin plan, the clock reports of the top
+``flat-ir``        ``scripts/flat_ir.py``,     the routed top and partitions, each level's
+                   ``flow/flat_ir.tcl``        power from its last sign-off run
 =================  ==========================  =================================================
 
 The netlists are those of stage ``SCAN_STAGE`` (``7_place`` unless given),
 and a stage that writes no netlist is read from its DEF. One level can be
 given another file, for example ``make scan-flush SCAN_STAGE=8_cts
-SCAN_NETLIST_sch_top=build/sch_top/9_route.def``. Results go to
+SCAN_NETLIST_sch_top=build/sch_top/8_cts.def``. ``make signoff`` runs every
+check on the routed levels (``13_fill`` of each partition and ``10_route`` of
+the top), after flat timing. Results go to
 ``build/checks``. Every script exits 1 and prints a ``FAIL`` line for each
 fault, and a check that cannot run (a missing file, an unread line, a
 simulation that ends early or does not reach its closing line) fails in the
@@ -266,6 +272,207 @@ gates against 969 ps at the arbiter, a skew of +75.1 ps from the arbiter to
 the match capture gate, and failed. The flat timing report still times ideal
 clocks, so that half of ``measure-skew`` fails and ``make checks`` with it.
 
+Flat static drop
+================
+
+The sign-off command counts each partition of the top as one instance that
+draws its level's whole power, and sinks that current at the column of the
+partition's M6 supply nodes nearest the instance's centre. ``flat-ir``
+analyses the routed top with every partition's own cells and supply grid in
+place instead.
+
+Merge
+-----
+
+``scripts/flat_ir.py merge`` writes one DEF from the top's routed DEF
+(``10_route``) and each partition's routed and filled DEF (``13_fill``).
+Every partition instance, placed N, is replaced by its level's cells, moved
+by the instance's origin and named after it (``u_tile0.u_tile.g_input[0]...``),
+and by its level's VDD and VSS wiring. The partitions' vias are renamed after
+their level, because the top holds vias of the same name with other cuts.
+Signal nets are left out. The top's supply pins become plain wiring, and each
+feed point of the top's sign-off configuration becomes a pin of 1.6 um square
+on M9, so that the grid is fed there alone, as sign-off feeds it.
+
+Each instance draws the power that its level's last whole sign-off run gives
+it (``build/signoff/LEVEL/power/instances.tsv``), plus the memory power that
+the level's limits file assumes, which is how sign-off counts it. Every copy
+of a partition takes its level's figures. A power file that does not list
+exactly the instances of its layout belongs to another run, and the merge
+fails.
+
+The analysis reports voltages at instance pins only. A probe block without
+power is therefore placed on both ends of each M6 to M7 via of the top's grid
+(24,352 vias, 48,704 probes). The M6 probes inside a partition's outline give
+the voltage at that partition's supply pins.
+
+Analysis
+--------
+
+``flow/flat_ir.tcl`` reads the merged DEF with the platform's LEFs, the
+memories' LEFs, the count RAM's run-time abstract and the partitions'
+abstracts, sets the resistance of each layer as the sign-off analysis sets
+it, gives every instance its power (``set_pdnsim_inst_power``) and runs
+``analyze_power_grid`` on VDD at 0.7 V and on VSS. The platform's LEF has no
+resistances of its own.
+
+=====  ==============  =====  ===========
+Metal  ohm per square  Cut    ohm per cut
+=====  ==============  =====  ===========
+M1     1.268           V1     17.2
+M2     0.832           V2     17.2
+M3     0.654           V3     17.2
+M4     0.487           V4     11.8
+M5     0.463           V5     11.8
+M6     0.380           V6     8.2
+M7     0.401           V7     8.2
+M8     0.401           V8     6.3
+M9     0.401           V9     6.3
+=====  ==============  =====  ===========
+
+The analysis is OpenROAD's, the one that sign-off runs. The layout tool's
+own analysis spreads a block's current over all of the block's supply pins
+and does not reproduce sign-off's figure (``tools/``).
+
+Figures and limits
+------------------
+
+``scripts/flat_ir.py report`` reads the analysis's report of each net and
+the voltage at every instance pin, and takes the drop (0.7 V less the
+voltage on VDD, the voltage on VSS) over these groups:
+
+==================  ==================================================  ===============
+Figure              Taken over                                          Limit
+==================  ==================================================  ===============
+top share           the top's own cells, the top's M6 and M7 probes     2% (``sch_top``)
+                    and every partition's M6 pins
+inside a copy       each cell of the copy, below the copy's M6 pin      1% (the
+                    nearest to it                                       partition's)
+==================  ==================================================  ===============
+
+The limits are those of each level's limits file (``ir_drop_pct``). The
+whole drop at a partition's cell is bounded by the two, so the 3% per rail of
+the specification is not checked apart. The check fails when:
+
+- A figure is over its limit.
+- An input is missing, a power file does not match its layout, or a line of
+  a DEF or a power file cannot be read.
+- The analysis stops, runs past ``FLAT_IR_TIMEOUT`` (3,600 s) or reports an
+  error, a net's grid is not connected, or the power that it analysed differs
+  from the merged power by more than 1%.
+- A line of its IR report or of a voltage file cannot be read, or either is
+  missing for a net.
+
+``flat-ir-lumped`` runs the same scripts with each partition kept as a block
+from its abstract, drawing its level's whole power, which is sign-off's model.
+It reports the same figures but applies no limit, since it serves to
+calibrate the analysis. ``FLAT_IR_UNPOWERED`` takes the levels that it names
+without power. Results go to ``build/checks/flat_ir/flat`` and
+``build/checks/flat_ir/lumped`` (with ``-without-LEVEL`` for each level taken
+without power).
+
+``flat-ir`` stands beside ``measure`` in ``make checks`` rather than inside
+it, because it reads the routed layouts and the sign-off runs' power where
+``measure`` reads the placed DEFs, and it takes eight minutes and 5.6 GB. A
+level's DEF or power file can be given another path, for example
+``FLAT_IR_DEF_sch_arb`` or ``FLAT_IR_POWER_sch_top``.
+
+Calibration
+-----------
+
+All runs below read the routed top of ``top-route-8``, the partitions'
+``13_fill`` DEFs and the power files of each level's last whole sign-off run,
+copied before any later run rewrote them and given by ``FLAT_IR_POWER_LEVEL``:
+
+=========================================  ================
+Input                                      sha256 (start)
+=========================================  ================
+``build/sch_top/10_route.def``             38ecaee8197b1d42
+``build/sch_tile_w/13_fill.def``           dad954a6f21168e7
+``build/sch_tile_s/13_fill.def``           6b54089878b2890f
+``build/sch_arb/13_fill.def``              03c56a54eabe1d90
+power of ``sch_top``                       4549b7f9f59c890a
+power of ``sch_tile_w``                    bca0abab10f0179f
+power of ``sch_tile_s``                    9160f777fd522724
+power of ``sch_arb``                       f9b35a3e9fa4e2e8
+=========================================  ================
+
+Sign-off's run on ``top-route-8`` (Top sign-off, in the runs folder) counted
+``sch_tile_s`` and ``sch_arb`` without power, since neither had a whole run
+then. The lumped run with those two levels unpowered reproduces its figures
+exactly, at the same worst point (``u_tile0`` at 76.545, 293.307 um), with
+the probes in place:
+
+==========================================  ==========  ================  ================
+Run                                         Power       VDD               VSS
+==========================================  ==========  ================  ================
+sign-off, ``top-route-8``                   145.5 mW    35.6 mV (5.09%)   27.0 mV (3.86%)
+``flat-ir-lumped``, ``sch_tile_s`` and      145.5 mW    35.60 mV (5.09%)  27.00 mV (3.86%)
+``sch_arb`` unpowered
+``flat-ir-lumped``                          284.3 mW    37.80 mV (5.40%)  28.70 mV (4.10%)
+``flat-ir``                                 284.3 mW    53.60 mV (7.66%)  50.10 mV (7.16%)
+==========================================  ==========  ================  ================
+
+A copy of ``sch_tile_w`` draws 68.41 mW, one of ``sch_tile_s`` 68.49 mW and
+the arbiter 1.76 mW, its own run's figure. The top's own instances draw
+8.69 mW. The memories' power rests on their typical-only views, so every
+figure here is an estimate.
+
+Flat run
+--------
+
+==================  ================  ================  =====
+Figure              VDD               VSS               Limit
+==================  ================  ================  =====
+worst, any cell     53.60 mV (7.66%)  50.10 mV (7.16%)
+top share           48.35 mV (6.91%)  45.97 mV (6.57%)  2%
+top's own cells     40.21 mV (5.74%)  36.05 mV (5.15%)  2%
+pins of u_tile0     27.51 mV (3.93%)  22.13 mV (3.16%)  2%
+pins of u_tile1     19.69 mV (2.81%)  16.40 mV (2.34%)  2%
+pins of u_tile2     32.21 mV (4.60%)  24.42 mV (3.49%)  2%
+pins of u_tile3     48.35 mV (6.91%)  45.97 mV (6.57%)  2%
+pins of u_arb       2.74 mV (0.39%)   1.52 mV (0.22%)   2%
+inside u_tile0      3.85 mV (0.55%)   6.92 mV (0.99%)   1%
+inside u_tile1      3.76 mV (0.54%)   3.61 mV (0.52%)   1%
+inside u_tile2      7.28 mV (1.04%)   8.16 mV (1.17%)   1%
+inside u_tile3      9.11 mV (1.30%)   7.45 mV (1.06%)   1%
+inside u_arb        0.89 mV (0.13%)   0.75 mV (0.11%)   1%
+==================  ================  ================  =====
+
+The check fails on the top share of both nets and on the drop inside tiles 2
+and 3. The worst points lie at the east end of the south arm. On VDD the
+worst cell is the flow RAM ``u_tile.g_input[2].u_input.u_flow_low.u_ram`` of
+``u_tile3`` at (335.410, 89.664) um, the worst pin is tile 3's at the M7
+strap x = 337.234 um, and the worst cells of the top are fill cells of the
+east end strip at x = 340.740 um. On VSS the same places lead. The last
+column of feed points lies at x = 310.5 um on VDD and 305.1 um on VSS, so the
+grid has no feed over the last 35 to 40 um of the arm, and tile 3's pins read
+11 to 48 mV on VDD. In the middle of the west arm, tile 1's pins read 3 to
+20 mV. Both are far above the 5.1 mV estimated for the top's own drop
+(Nuptse-SCH top: physical design, Bumps).
+
+The flat run reads more than the lumped one at the same power because the
+lumped model sinks tile 3's current at its centre column (x = 300.564 um),
+while in place the tile draws it up to its east edge at 339.552 um, beyond
+the last feed column. The drop inside a copy is taken against the nearest
+pin, so it also holds the slope of the top's grid between pins. The
+partitions' own sign-off runs, with every M6 pin at one voltage, read 0.60%
+(``sch_tile_w``), 0.77% (``sch_tile_s``) and 0.11% (``sch_arb``) on VDD.
+Tiles 0 and 1 agree with them, and tiles 2 and 3 read more where the top's
+grid slopes most.
+
+The merge took 27 s and 1.4 GB, the whole ``flat-ir`` target 488 s and
+5.6 GB (1,725,726 instances with the probes), ``flat-ir-lumped`` about 200 s
+and 2.7 GB, all at four threads. With ``FLAT_IR_DEF_sch_arb`` set to a DEF that
+does not exist, the target printed ``FAIL missing input
+build/sch_arb/14_fill.def`` and stopped before the analysis, and a run whose
+analysis was killed printed ``FAIL the analysis stopped``.
+
+Only the static drop at the typical corner was analysed. Electromigration,
+the dynamic drop and the resistance of the bumps themselves were not, and
+each memory draws its current at the node nearest its centre, as in the
+partitions' own runs.
+
 Failing cases
 =============
 
@@ -292,6 +499,14 @@ the tile's walk counter                          the release, READY never read
 ``skew_over.rpt``,                  skew         a boundary path and a tree branch skewed beyond
 ``balance_over.rpt``                             58.8 ps
 ``skew_ideal.rpt``                  skew         flat timing with ideal clocks
+``flat_ir_part.def`` missing        flat drop    a partition without its DEF
+``flat_ir_part.tsv`` without its    flat drop    a power file of another layout
+fill cell
+``flat_ir_*.voltage.csv``,          flat drop    ten times the power: top share 3.57% and
+``flat_ir_analysis.log``                         2.43% inside the partition on VDD
+``flat_ir_analysis.log`` edited     flat drop    an unread line, no report of VSS, less power
+                                                 analysed than merged; and a missing voltage
+                                                 file
 ==================================  ===========  =================================================
 
 The reset case patches a copy of the RTL under ``build/checks/tests`` and
@@ -300,11 +515,6 @@ fails if the patch no longer applies.
 Not covered
 ===========
 
-- The top is not routed yet (its global route stopped on congestion), so
-  the top's checks ran at ``8_cts`` at the latest. The scripts take the
-  later stages' netlists or DEFs as they come.
-- Flat timing has not been run on the clock tree stage yet, so the skew of
-  individual paths across the boundaries is unmeasured.
 - The flush is a zero-delay simulation: it shows that every chain shifts,
   not that it meets hold in shift mode, which sign-off times. Capture mode is
   not simulated.

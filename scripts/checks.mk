@@ -13,9 +13,10 @@ SCAN_STAGE ?= 7_place
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/$(SCAN_STAGE).v) $(BUILD)/$(1)/$(SCAN_STAGE).def))
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
-.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew
+.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew \
+  flat-ir flat-ir-lumped
 
-checks: scan-flush reset-x measure
+checks: scan-flush reset-x measure flat-ir
 
 # scan flush
 scan-flush: $(foreach level,$(CHECK_LEVELS),scan-flush-$(level)) scan-flush-flat
@@ -80,3 +81,41 @@ measure-top:
 measure-skew:
 	@status=0; for report in $(SKEW_REPORTS); do echo "skew from $$report"; \
 	  python3 scripts/measure.py skew $$report || status=1; done; exit $$status
+
+# static drop of the routed top with every partition's cells and grid in
+# place (flat-ir), or with the partitions as blocks, each drawing its level's
+# whole power as sign-off counts it (flat-ir-lumped); FLAT_IR_UNPOWERED names
+# levels taken without power, and the run folder then names them too
+FLAT_IR := $(CHECKS)/flat_ir
+FLAT_IR_TOP_DEF ?= $(BUILD)/sch_top/10_route.def
+FLAT_IR_UNPOWERED ?=
+FLAT_IR_VOLTS ?= 0.7
+FLAT_IR_TIMEOUT ?= 3600
+flat_ir_def = $(or $(FLAT_IR_DEF_$(1)),$(BUILD)/$(1)/13_fill.def)
+flat_ir_power = $(or $(FLAT_IR_POWER_$(1)),$(BUILD)/signoff/$(1)/power/instances.tsv)
+FLAT_IR_LEFS ?= $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(BUILD)/sch_top/views/fakeregfile_128x64.lef $(TOP_BLOCK_LEFS)
+
+# $(1) run folder, $(2) merge options
+define flat_ir_run
+	@echo "static drop of $(FLAT_IR_TOP_DEF), $(1)"
+	@rm -rf $(FLAT_IR)/$(1) && mkdir -p $(FLAT_IR)/$(1)
+	@python3 scripts/flat_ir.py merge $(FLAT_IR_TOP_DEF) $(2) --config signoff/sch_top.toml \
+	  --power sch_top=$(call flat_ir_power,sch_top) --limits sch_top=signoff/sch_top.limits.toml \
+	  $(foreach level,$(TOP_BLOCKS),--block $(level)=$(call flat_ir_def,$(level)) \
+	    --power $(level)=$(call flat_ir_power,$(level)) --limits $(level)=signoff/$(level).limits.toml) \
+	  $(foreach level,$(FLAT_IR_UNPOWERED),--unpowered $(level)) \
+	  --out $(FLAT_IR)/$(1) > $(FLAT_IR)/$(1)/merge.log 2>&1 || { cat $(FLAT_IR)/$(1)/merge.log; exit 1; }
+	@env TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" FLAT_IR_LEFS="$(FLAT_IR_LEFS)" FLAT_IR_DIR=$(FLAT_IR)/$(1) \
+	  FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) timeout $(FLAT_IR_TIMEOUT) $(FLAT_IR_ANALYSIS) > $(FLAT_IR)/$(1)/analysis.log 2>&1 \
+	  || { tail -20 $(FLAT_IR)/$(1)/analysis.log; echo "FAIL the analysis stopped"; exit 1; }
+	@python3 scripts/flat_ir.py report $(FLAT_IR)/$(1) --log $(FLAT_IR)/$(1)/analysis.log --volts $(FLAT_IR_VOLTS)
+endef
+
+flat_ir_folder = $(1)$(if $(strip $(FLAT_IR_UNPOWERED)),-without-$(subst $(space),-,$(strip $(FLAT_IR_UNPOWERED))))
+
+flat-ir:
+	$(call flat_ir_run,$(call flat_ir_folder,flat),)
+
+flat-ir-lumped:
+	$(call flat_ir_run,$(call flat_ir_folder,lumped),--lumped)
