@@ -550,3 +550,37 @@ cells of the unused feedthrough inputs come on top of 4,200 cells of logic.
 The request bus at TS_W = 8 is 2,816 bits (valid and 10-bit key for each input
 and output), and the whole bus 3,152 bits, 788 per tile.
 
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``c4ab8ff`` (the arbiter's select decides a pair
+with an invalid candidate by the valid bits alone, after the four-state
+simulator showed the undefined key of an invalid request spreading into the
+picks). The whole sign-off runs of every level on the routed layouts built
+from that RTL, flat timing across the levels, the scan flush, the reset
+check from unknown and the measurement scripts called for no further RTL
+change. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit; a change asked for as an ECO goes as a
+patch under ``eco/`` onto a copy of the frozen RTL (Nuptse-SCH requirements,
+Sign-off).
+
+Outlines at the starting utilization (tiles 52%, arbiter 48%), from the
+floorplan stage of the frozen RTL (``reports/2_floorplan_area.rpt`` of each
+level, ``make floorplan``). Cell area counts every flop as its scan flop; the
+die adds 1.08 um all round the core:
+
+==========  ==========  ===========  =================  ===========  ==========  =================  ==========
+Level       Cells       Macros       Core (um)          Core area    Utili-      Die (um)           Die area
+            (um2)       (um2)                           (um2)        zation                         (um2)
+==========  ==========  ===========  =================  ===========  ==========  =================  ==========
+sch_tile_w  3,278.3     2,396.1      144.018 x 76.140   10,965.5     51.7%       146.178 x 78.300   11,445.7
+sch_tile_s  3,278.3     2,396.1      75.816 x 144.180   10,931.2     51.9%       77.976 x 146.340   11,411.0
+sch_arb     2,986.9     0            78.894 x 79.380    6,262.6      47.7%       81.054 x 81.540    6,609.1
+==========  ==========  ===========  =================  ===========  ==========  =================  ==========
+
+The top is the L of Nuptse-SCH top: physical design, Outline: a 345.600 um
+square less the notch beyond the inner corner at (159.678, 160.920), a die
+of 85,103.3 um2, of which the core takes 84,916.7 um2; the four tiles, the
+arbiter, the count RAM and the top's own cells fill 63.4% of the core after
+routing (``make measure-top`` on the routed top).
