@@ -14,9 +14,9 @@ scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/$(
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
 .PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew \
-  flat-ir flat-ir-lumped
+  flat-ir flat-ir-lumped bumps sch_top-bumps
 
-checks: scan-flush reset-x measure flat-ir
+checks: scan-flush reset-x measure flat-ir bumps
 
 # scan flush
 scan-flush: $(foreach level,$(CHECK_LEVELS),scan-flush-$(level)) scan-flush-flat
@@ -119,3 +119,13 @@ flat-ir:
 
 flat-ir-lumped:
 	$(call flat_ir_run,$(call flat_ir_folder,lumped),--lumped)
+
+# the top's sign-off configuration takes its supply sources from the bump
+# report of the grid stage; sch_top-bumps rewrites them there
+BUMP_REPORT ?= $(BUILD)/sch_top/reports/3_pdn_bumps.toml
+
+bumps:
+	@python3 scripts/bump_sources.py --check $(BUMP_REPORT) signoff/sch_top.toml
+
+sch_top-bumps: $(BUILD)/sch_top/3_pdn.odb
+	@python3 scripts/bump_sources.py $(BUMP_REPORT) signoff/sch_top.toml

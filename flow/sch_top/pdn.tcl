@@ -66,6 +66,8 @@ set pad $::env(BUMP_PAD)
 set upper_pitch $::env(UPPER_STRAP_PITCH)
 set first [expr {$::env(UPPER_STRAP_OFFSET) + $upper_pitch / 4}]
 set first [expr {$first + max(0, ceil(($pad / 2 - $first) / $upper_pitch)) * $upper_pitch}]
+set first_row $::env(BUMP_FIRST_ROW)
+set reach [expr {$pad * 3 / 8}]
 set corners [[$block getDieAreaPolygon] getPoints]
 set notch_x [ord::dbu_to_microns [lindex [lsort -integer -unique [lmap point $corners { lindex $point 0 }]] 1]]
 set notch_y [ord::dbu_to_microns [lindex [lsort -integer -unique [lmap point $corners { lindex $point 1 }]] 1]]
@@ -83,9 +85,9 @@ set die [$block getDieArea]
 set sources [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
 for {set column 0} {$first + $column * $pitch + $pad / 2 <= [ord::dbu_to_microns [$die xMax]]} {incr column} {
-  for {set row 0} {$first + $row * $pitch + $pad / 2 <= [ord::dbu_to_microns [$die yMax]]} {incr row} {
+  for {set row 0} {$first_row + $row * $pitch + $pad / 2 <= [ord::dbu_to_microns [$die yMax]]} {incr row} {
     set x [expr {$first + $column * $pitch}]
-    set y [expr {$first + $row * $pitch}]
+    set y [expr {$first_row + $row * $pitch}]
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     if {$x + $pad / 2 > $notch_x && $y + $pad / 2 > $notch_y} {
       continue
@@ -94,11 +96,11 @@ for {set column 0} {$first + $column * $pitch + $pad / 2 <= [ord::dbu_to_microns
     foreach strap [dict get $straps $net] {
       lassign [lmap value $strap { ord::dbu_to_microns $value }] x0 y0 x1 y1
       set middle [expr {($x0 + $x1) / 2}]
-      if {abs($middle - $x) > $pad / 2 || $y0 > $y - $pad / 2 || $y1 < $y + $pad / 2} {
+      if {abs($middle - $x) > $pad / 2 || $y0 > $y - $reach || $y1 < $y + $reach} {
         continue
       }
       foreach step {-1 0 1} {
-        lappend points [format {["M9", %.3f, %.3f]} $middle [expr {$y + $step * $pad * 3 / 8}]]
+        lappend points [format {["M9", %.3f, %.3f]} $middle [expr {$y + $step * $reach}]]
       }
     }
     if {[llength $points]} {
