@@ -642,7 +642,10 @@ def report(args):
             limit = ""
             if group.startswith("cells ") and group != "cells top":
                 copy = group.split()[1]
-                limit = f"{limits[regions['copies'][copy]['level']] + limits[top_level]:.1f}"
+                total = limits[regions['copies'][copy]['level']] + limits[top_level]
+                limit = f"{total:.1f}"
+                if 100 * drop / volts > total:
+                    faults.append(f"{net} drop in {copy} {100 * drop / volts:.2f}%, above {total:.1f}%")
             elif group in top_groups:
                 limit = f"{limits[top_level]:.1f}"
             lines.append(f"  {group:22} {counts[group]:9d} {drop * 1000:9.2f} {100 * drop / volts:6.2f} {limit:>8}"
@@ -658,13 +661,14 @@ def report(args):
             level = region["level"]
             if not cells[copy] or not pins[copy]:
                 raise Fault(f"{net}: no cell or no M6 pin of {copy} in the voltage file")
+            # not judged: the pins of a copy differ by the top's own slope, so
+            # the nearest one overstates the partition's share, which its own
+            # sign-off judges against ideal pins
             inner, cell, pin = drop_inside(cells[copy], pins[copy])
             percent = 100 * inner / volts
-            lines.append(f"  {copy} inside {inner * 1000:.2f} mV ({percent:.2f}%), limit {limits[level]:.1f}%: "
+            lines.append(f"  {copy} inside {inner * 1000:.2f} mV ({percent:.2f}%), own run's limit {limits[level]:.1f}%: "
                          f"{cell[1]} ({cell[2]:.3f}, {cell[3]:.3f}) at {cell[0] * 1000:.2f} mV "
                          f"below the pin at ({pin[1]:.3f}, {pin[2]:.3f}) at {pin[0] * 1000:.2f} mV")
-            if percent > limits[level]:
-                faults.append(f"{net} drop inside {copy} ({level}) {percent:.2f}%, above {limits[level]:.1f}%")
 
     text = "\n".join(lines) + "\n"
     if regions["lumped"]:
