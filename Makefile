@@ -224,10 +224,12 @@ $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/13_fill.odb $(BUILD)/$(1)/views/$
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_view_rules,$(l))))
 
-# the whole sign-off run of a level, on the filled layout and its GDS
+# the whole sign-off run of a level, on the filled layout and its GDS;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 $(BUILD)/signoff/%/report.json: $(BUILD)/%/14_final.gds $(BUILD)/%/13_fill.odb signoff/%.toml
 	@echo "signoff $*"
-	@signoff run -j $(THREADS) signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/$*/logs/signoff.log 2>&1; \
+	@signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/$*/logs/signoff.log 2>&1; \
 	  tail -1 $(BUILD)/$*/logs/signoff.log
 
 # continuous integration: the project's tests, the CI flow, and every placed

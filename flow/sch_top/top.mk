@@ -143,10 +143,12 @@ $(TOP_BUILD)/signoff.inputs: $(TOP_GDS) $(TOP_VIEW_TYPICAL_LIBS) FORCE
 	  $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS) \
 	  $(RTL_sch_top),$(shell signoff --version 2>&1 | head -1))
 
-# the check of levels reads the partitions' own whole runs, so they go first
+# the check of levels reads the partitions' own whole runs, so they go first;
+# TOP_SIGNOFF_ARGS=--record records the top's figures alone
+TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 $(TOP_SIGNOFF)/report.json: $(TOP_BUILD)/signoff.inputs $(foreach l,$(TOP_PARTITIONS),$(BUILD)/signoff/$(l)/report.json)
 	@echo "signoff sch_top"
-	@signoff run signoff/sch_top.toml -j $(THREADS) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/logs/signoff.log 2>&1; \
+	@signoff run signoff/sch_top.toml -j $(THREADS) $(TOP_SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/logs/signoff.log 2>&1; \
 	  tail -1 $(TOP_BUILD)/logs/signoff.log
 
 # a trial global route of the placed top, for its congestion only
