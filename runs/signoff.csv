@@ -39,16 +39,16 @@ sch_tile_w,synth_cells,20917
 sch_tile_w,timed_endpoints,22720
 sch_tile_w,wire_length_um,282510
 sch_top,bench_match_interval_cycles,16
-sch_top,cell_area_um2,1022.87
+sch_top,cell_area_um2,1055.64
 sch_top,core_area_um2,119253
 sch_top,die_area_um2,119439
-sch_top,excepted_endpoints,386
+sch_top,excepted_endpoints,388
 sch_top,exceptions,16
-sch_top,hold_slack_ns,0.009507
+sch_top,hold_slack_ns,0.013207
 sch_top,max_delays_ns,11.176
 sch_top,period_ns,1.176
-sch_top,power_mw,147.268
-sch_top,setup_slack_ns,0.176687
-sch_top,synth_cells,4163
+sch_top,power_mw,284.207
+sch_top,setup_slack_ns,0.160084
+sch_top,synth_cells,4151
 sch_top,timed_endpoints,12649
-sch_top,wire_length_um,275795
+sch_top,wire_length_um,277134
