@@ -584,3 +584,12 @@ square less the notch beyond the inner corner at (159.678, 160.920), a die
 of 85,103.3 um2, of which the core takes 84,916.7 um2; the four tiles, the
 arbiter, the count RAM and the top's own cells fill 63.4% of the core after
 routing (``make measure-top`` on the routed top).
+
+Supply
+======
+
+The block has one supply (VDD, 0.7 V at the typical corner) and one ground
+(VSS). They are fed from a checkerboard of VDD and VSS bumps at a pitch of
+27.0 um with 16 um pads, 60 of each over the L, onto the top's M9 straps
+(Nuptse-SCH top: physical design, Bumps). The static drop is at most 3% per
+rail, 2% in the top's grid and 1% inside each partition.

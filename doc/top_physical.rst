@@ -194,8 +194,8 @@ M1, M2       horizontal  0.018  0.27         rails of the top's rows
 M5, M6       both        0.12,  5.4          over the count RAM only, from its M4 supply bars
                          0.288
 M7           vertical    0.288  5.4          rails and the partitions' M6 straps up to M8
-M8           horizontal  1.6    10.8         mesh
-M9           vertical    1.6    10.8         mesh, fed by the bumps
+M8           horizontal  1.6    5.4          mesh
+M9           vertical    1.6    5.4          mesh, fed by the bumps
 ===========  ==========  =====  ===========  ==================================================
 
 The pitch is that of one VDD and one VSS strap. The rails join M7 by stacked
@@ -204,57 +204,66 @@ piece of 3.0 um or more meets both nets; the first pair is centred on the
 west port strip's rows (3.24 um), the narrowest piece. The partitions' M6
 straps are their supply pins, met by vias from every M7 strap of the same net
 that crosses them. The vias from M6 to M8 are cut at 0.078 um and those from
-M8 to M9 at 0.114 um, inside the spacing rules of V6 to V8.
+M8 to M9 at 0.114 um, inside the spacing rules of V6 to V8. On M8 and M9 the
+straps of the two nets alternate every 2.7 um and stand 1.1 um apart, above
+the 1.0 um that the rules ask between wide shapes. The rules cap a strap at
+2.0 um.
 
 Bumps
 -----
 
-The bumps form a checkerboard of VDD and VSS at 32.4 um with 16 um pads, each
-centred between a VDD and a VSS strap of M9, kept where the whole pad lies on
-the die: 35 VDD and 38 VSS bumps. Each bump feeds the grid at three points,
-6 um apart, along the M9 strap of its net under the pad. The grid stage lists
-these points (``reports/3_pdn_bumps.toml``) as the sign-off's supply sources;
-they move with the outline.
+The bumps form a checkerboard of VDD and VSS at 27.0 um (five strap pitches)
+with 16 um pads. The 13 columns run from x = 10.8 um to 334.8 um, each centred
+between a VDD and a VSS strap of M9. The 13 rows run from y = 12.42 um to
+336.42 um, so that the three feed points on each strap lie on it, since the
+M9 straps end 6.22 um from the die's edges. A bump is kept where its pad
+lies clear of the notch, which leaves 60 VDD and 60 VSS bumps. Each bump feeds
+every M9 strap of its net under its pad (three) at three points 6 um apart.
+The grid stage lists these points (``reports/3_pdn_bumps.toml``), and the
+top's sign-off configuration takes them as its supply sources (``make
+sch_top-bumps``; ``make bumps`` fails where the two differ).
 
 The static drop is shared out as 2% of the supply at the top and 1% inside
-each partition. At the typical corner (0.7 V) the top's share is 14 mV, of
-which half is given to the spreading in M8 and M9 and half to M7, the vias
-and the top's own rails.
+each partition, 3% per rail in all. A tile draws about 68.4 mW over 11,445
+um2, 6.0 W/mm2 or 8.5 uA/um2 at 0.7 V, so a bump of the 27.0 um checkerboard
+(1,458 um2 of die per net) carries about 12 mA. Near the bump that current
+runs in the few straps under the pad, whose resistance the sheet estimate
+of a continuous plane leaves out. The first grid, with 1.6 um straps every
+10.8 um per net and bumps at 32.4 um, carried half of a bump's 18 mA through
+one M9 strap and one M8 strap, 2.7 ohm over the first 10.8 um of each, and
+read 7.66% in the flat analysis of the routed levels against 0.7% in the
+sheet estimate. Halving the strap pitch puts three straps of the net under
+each pad, and the closer bumps bring the arms' ends, which the 32.4 um array
+left 35 to 40 um short, within 11 um of a bump row or column.
 
-The pitch follows from that share. The flat run's power at the typical
-corner, by default activity and without a clock tree, is 285 mW, of which
-160 mW is the memories' Liberty; with the memories at their stated 114.5 mW
-it is 240 mW. A tile draws about 28 mW in memories and 25 mW in logic over
-11,445 um2, so the densest region is taken at 5 W/mm2, 7.1 uA/um2 at 0.7 V.
-Each of M8 and M9 carries one direction with a sheet resistance of
-0.4 ohm/sq x 10.8 / 1.6 = 2.7 ohm/sq. A bump of a checkerboard at pitch p
-feeds 2p^2, and the drop at the farthest point of its area is about
+The project's flat analysis of the routed levels (Nuptse-SCH: the project's
+checks, Flat static drop) reads the top's share and each partition copy's
+drop:
 
-  dV = R j a^2 / (2 pi) x (ln(a / (1.77 r)) - 0.5)
+=========================================  ================  ================  =====
+Run                                        VDD               VSS               Limit
+=========================================  ================  ================  =====
+10.8 um straps, 32.4 um bumps, worst       53.60 mV (7.66%)  50.10 mV (7.16%)  3%
+10.8 um straps, 32.4 um bumps, top share   48.35 mV (6.91%)  45.97 mV (6.57%)  2%
+5.4 um straps, 32.4 um bumps, worst        12.30 mV (1.76%)  16.70 mV (2.38%)  3%
+5.4 um straps, 32.4 um bumps, top share    11.19 mV (1.60%)  10.81 mV (1.54%)  2%
+5.4 um straps (1.7 um), 27.0 um, worst     12.00 mV (1.71%)  14.00 mV (1.99%)  3%
+5.4 um straps (1.7 um), 27.0 um, share     10.75 mV (1.54%)  8.36 mV (1.19%)   2%
+5.4 um straps, 27.0 um bumps, worst        11.20 mV (1.59%)  13.90 mV (1.99%)  3%
+5.4 um straps, 27.0 um bumps, top share    10.89 mV (1.56%)  8.29 mV (1.19%)   2%
+=========================================  ================  ================  =====
 
-with a^2 = 2p^2 and r = 8 um, the half width of the pad over which the feed
-points spread. The pitch must be a whole number of strap pitches, so that
-each pad sits between a VDD and a VSS strap.
+The rows before the last are trial builds of the top on the same partitions;
+the last is the grid as built (run ``clean-2``).
 
-=========  ==========  ========  ==========
-Pitch      a (um)      dV (mV)   Share used
-=========  ==========  ========  ==========
-32.4 um    45.8        4.3       62%
-43.2 um    61.1        10.9      156%
-=========  ==========  ========  ==========
-
-M7 carries current at most 5.4 um to an M8 strap of its net, which adds about
-0.8 mV, so the top's own drop is estimated at 5.1 mV, 0.7% of the supply.
-
-The sign-off command's static analysis of the routed top (Top sign-off, in
-the runs folder) reads 35.6 mV on VDD (5.09%) and 27.0 mV on VSS (3.86%), both
-at the centre of tile 0. It counts each copy of ``sch_tile_w`` with the
-68.4 mW of its own run, and sinks that current at the nodes of the tile's
-M6 supply straps nearest the instance's centre, one column of 29 nodes at x
-= 76.545 um, instead of along its straps: the largest M6 currents run from the
-nearest M7 vias into that column. Away from the tiles' centres the same run
-reads under 6 mV in the band and 0.1 to 2 mV in the south arm, whose
-partitions count with their Liberty power only.
+The sign-off command's static analysis counts each partition with its own
+run's power and sinks it at the nodes of the partition's M6 supply straps
+nearest the instance's centre, one column of 29 nodes in a west tile,
+instead of along its straps. With the first grid it read 5.40% on VDD at the
+centre of tile 0, less than the flat analysis, because it also drew tile 3's
+current at that tile's centre, far from the east end that lacked bumps. With
+the grid as built it reads 2.08% on VDD (14.5 mV), again at the centre of tile 0, where
+the flat analysis reads the tile's pins at 6.00 mV (0.86%).
 
 Placement
 =========
@@ -379,16 +388,15 @@ a black box by its LEF.
 Sign-off
 ========
 
-The sign-off command's whole run on ``top-route-8`` (Top sign-off, in the
-runs folder) passes every check but three. The static drop reads 5.09% on
-VDD and 3.86% on VSS against the top's 2%, with each partition's current sunk
-at one column of its supply straps (Supply grid, above), and stands open with
-that cause. The levels check waits for each partition's own whole run on the
-stream that the top merges. The record check failed only because the layout
-had moved since its figures were recorded, and they are recorded since. DRC
-of the merged stream and LVS pass. Setup at SS is +176.7 ps and hold at FF
-+9.5 ps, both modes, with the clock skew at 30.5 ps and the port skew at
-8.8 ps over the top's own registers.
+The sign-off command's whole run on the top of ``clean-2`` (Clean rebuild,
+in the runs folder) passes every check but the static drop, which reads
+2.08% on VDD against the top's 2% with each partition's current sunk at one
+column of its supply straps (Supply grid, above), and stands open with that
+cause and the flat analysis in its place. The levels check passes on the
+partitions' own runs on the streams that the top merges. DRC of the merged
+stream and LVS pass. Setup at SS is +160.1 ps and hold at FF +13.2 ps, both
+modes, with the clock skew at 38.0 ps and the port skew at 17.0 ps over the
+top's own registers.
 
 Flat timing
 ===========
@@ -397,18 +405,21 @@ Flat timing
 top and reads each level's extracted parasitics at its instances, with the
 clocks propagated through the top's tree and the partitions' own. Port
 budgets then count from the mean arrival over every register of the flat
-design. Setup is reported at SS and hold at FF, in both modes.
+design. Setup is reported at SS and hold at FF, in both modes. Run
+``clean-2``:
 
 =======  ======  ===========  ==========
 Corner   Mode    Setup (ps)   Hold (ps)
 =======  ======  ===========  ==========
 SS       func    +120.7       +24.8
-SS       shift   +5,588.6     +24.8
-FF       func    +370.0       +9.5
-FF       shift   +5,708.9     +9.5
+SS       shift   +5,545.2     +24.8
+FF       func    +390.2       +2.3
+FF       shift   +5,738.4     +2.3
 =======  ======  ===========  ==========
 
-Across the boundaries, in functional mode:
+The worst hold at FF runs from the top's crossbar select register to its
+``xbar_sel`` port. Across the boundaries, in functional mode (run
+``top-route-8``, before the last hold stage of ``sch_tile_s``):
 
 ===============================  ===========  ==========
 Paths                            Setup at SS  Hold at FF
@@ -426,12 +437,12 @@ into any tile, worst             +188.3       +15.0
 out of any tile, worst           +310.2       +41.5
 ===============================  ===========  ==========
 
-At the registers of the worst paths across each boundary, the clock arrives
-at SS at 265 to 321 ps in the arbiter and 255 to 312 ps in the tiles, and at
-FF at 165 to 205 ps. The skew between the two ends of such a path reaches
--66.2 ps at SS, from the arbiter's grant registers (320.8 ps) to tile 3's
-accept registers (254.6 ps), beyond the 58.8 ps that the project's check
-allows; that path has 607 ps of setup slack. The balance of the partitions'
+At the registers of the worst paths across each boundary in ``clean-2``,
+the clock arrives at SS at 265 to 318 ps in the arbiter and 252 to 309 ps in
+the tiles, and at FF at 163 to 207 ps. The skew between the two ends of such
+a path reaches -63.4 ps at SS, from the arbiter's grant registers (315.4 ps)
+to tile 3's accept registers (252.0 ps), beyond the 58.8 ps that the
+project's check allows; that path has about 607 ps of setup slack. The balance of the partitions'
 pins holds within 12 ps, and the rest of the spread lies inside the
 partitions' own trees: 56 ps from the arbiter's input to its output
 registers and 47 ps across a tile's.

@@ -71,6 +71,12 @@ top-place-7     sch_top     7_place    +159.8  0       +34.8    0         n/r   
 top-route-7     sch_top     10_route   +208.4  0       +14.4    0         0      53,854  9,346
 top-place-8     sch_top     7_place    +208.9  0       +35.8    0         n/r    53,700  7,744
 top-route-8     sch_top     10_route   +168.9  0       +12.6    0         0      53,849  9,422
+signoff-17      sch_tile_s  route-10   +0.1    0       +0.1     0         0      6,219   26,552
+hold-budget-15  sch_arb     11_eco     +0.5    0       +3.7     n/r       0      n/r     25,128
+hold-budget-40  sch_arb     11_eco     +0.3    0       +3.1     n/r       0      n/r     23,510
+clean-1         sch_top     10_route   +152.2  0       +13.4    0         0      53,886  9,766
+trial-grid-2    sch_top     10_route   +150.5  0       +13.9    0         0      53,887  9,768
+clean-2         sch_top     10_route   +150.5  0       +13.9    0         0      53,887  9,768
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -103,6 +109,16 @@ alone, given up after ``signoff-6`` and ``signoff-7``. ``route-9`` is
 ``route-6`` again with the hold stage that sizes hold buffers from a sign-off
 run's list, and ``route-10`` is ``sch_tile_s`` with the list of
 ``signoff-8``.
+
+``signoff-17`` is the whole run of ``sch_tile_s`` after its stale open item
+went, SIGNOFF PASS. ``hold-budget-15`` and ``hold-budget-40`` rebuilt the
+arbiter with a minimum input delay on its bus inputs (Minimum input budget
+of the arbiter). ``clean-1`` and ``clean-2`` are ``make signoff`` from a clean
+checkout in an empty build folder (Clean rebuild, in this folder), whose
+partitions came out byte for byte as ``route-9`` and ``route-10``.
+``trial-grid-1`` and ``trial-grid-2`` rebuilt the top of ``clean-1`` with the
+new supply grid (Top supply grid from flat drop); ``trial-grid-1`` kept no
+stage report.
 
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
 command's early run on each level of ``place-tsw8-3`` passed: no unconstrained

@@ -87,3 +87,11 @@ static drop, VDD and VSS        5.09%, 3.86%
 
 The DRC of the merged stream took 41 minutes of the run's 43 and found no
 marker beyond the stock blocks' (175,380 stock markers).
+
+Later runs
+==========
+
+The open items above were settled in the clean rebuilds (Clean rebuild, in
+this folder): the levels check passes on the partitions' own runs, the
+record was taken again, and the flat analysis showed the static drop to be a
+fault of the grid, fixed since (Top supply grid from flat drop).

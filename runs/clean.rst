@@ -1,0 +1,92 @@
+=============
+Clean rebuild
+=============
+
+``make -j3 -k signoff THREADS=4`` ran in a fresh clone with an empty build
+folder: ``clean-1`` at commit ``5da434a`` and ``clean-2`` at ``d7efee8``, the
+second with ``TOP_SIGNOFF_ARGS=--record``. Each synthesized every level, laid
+out the three partitions and the top to GDS, ran the sign-off command on
+each partition and then on the top, flat timing across the levels and the
+project's own checks on the routed levels.
+
+Every layout stage repeats exactly. The partitions' synthesis netlists, DEFs
+and routed netlists of both runs equal those of ``route-9`` (``sch_tile_w``,
+``sch_arb``) and ``route-10`` (``sch_tile_s``) byte for byte, and their GDS
+does too since the streams are written without a time stamp. The top of
+``clean-1`` differed from ``top-route-8``, because ``sch_tile_s``'s views had
+changed with its hold stage after that run.
+
+The first attempt stopped at once: flat timing and the top's synthesis had no
+prerequisites on the partitions' databases and views, so they started before
+the partitions existed. The top's rules now name every view, stream and
+database that they read.
+
+clean-1
+=======
+
+Whole run: 72 minutes (458 minutes of processor time).
+
+::
+
+  SIGNOFF PASS sch_tile_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS sch_tile_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS sch_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  SIGNOFF FAIL sch_top (not signed off): 27 passed; failed: levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+          fail pending/*: nothing fails under the pending row sch_top:levels: remove the row
+          fail power_mw: 284.21, recorded as 147.27 (within 2.95)
+          fail drop/VDD: 5.3984 % (at most 2), 37.8 mV at u_tile3 (300.564, 76.497)
+
+The top's levels check passed on the partitions' own runs, so its open row
+went. The record check failed because the recorded figures were those of
+``top-route-8``, whose partitions in the south arm and the arbiter had no run
+of their own and counted without power. Of the own checks, every scan chain
+flushed, the reset from unknown passed, the Vt mix and the top's floorplan
+passed, and the skew across the partitions failed at -65.1 ps. The flat
+static drop was not yet part of ``make checks``; run on the same levels it
+read 7.66% (Top supply grid from flat drop).
+
+clean-2
+=======
+
+Whole run: 76 minutes. The partitions' runs, identical to those of
+``clean-1``, passed again, and the top's run recorded its figures
+(``runs/signoff.csv``, copied from the run's checkout):
+
+::
+
+  SIGNOFF PASS sch_tile_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS sch_tile_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS sch_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  OPEN  ir           1 of 2 items passed, 973 s
+          fail drop/VDD: 2.0764 % (at most 2), 14.5 mV at u_tile0 (76.545, 293.307) [open: tool: ...]
+  SIGNOFF OPEN sch_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top now has the supply grid of 5.4 um straps and 27.0 um bumps (Top
+supply grid from flat drop). Its drop by the command's lumped model stays
+just over 2% at the centre of tile 0, the open row that the flat analysis
+stands in for. The own checks, on the routed levels:
+
+==========================  ==============================================  ======
+Check                       Result                                          Status
+==========================  ==============================================  ======
+scan flush                  12 chains through the levels, 23,468 flops,     pass
+                            and each level's own chains
+reset from unknown          READY 169 cycles after the reset, RTL and       pass
+                            netlists
+Vt mix                      16,501 SLVT of 140,339 cells (11.8%)            pass
+top floorplan               63.5% of the core, channels 10.3 to 12.0 um     pass
+bump feed points            configuration equal to the grid's report        pass
+flat static drop            1.59% (VDD) and 1.99% (VSS) worst, top share    pass
+                            1.56% and 1.19%
+skew across partitions      -63.4 ps at SS, u_arb to u_tile3, beyond        fail
+                            58.8 ps
+==========================  ==============================================  ======
+
+Flat timing across the levels met setup by 120.7 ps at SS and hold by 2.3
+ps at FF, in both modes; the FF hold path runs from the top's crossbar
+select register to its ``xbar_sel`` port. ``make signoff`` ended with exit
+code 2, from the skew measure alone.
+
+Not run in these rebuilds: pictures (made from their databases afterwards),
+``make ci`` (run apart, in a clean clone with an empty home folder, which
+passed in 18 minutes).
