@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling on synthesized cells, twice the planned 24,000, to cover the spread of synthesis settings
 cells = 48000
 
 [[timing.clock]]
@@ -20,3 +21,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at the starting utilization, frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 6610

@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling on synthesized cells, twice the planned 20,000, to cover the spread of synthesis settings
 cells = 40000
 
 [[timing.clock]]
@@ -25,3 +26,8 @@ top_supply_layer = "M6"
 fakeram7_256x34 = 3.0
 fakeram_32x46 = 1.5
 fakeram7_64x28 = 1.0
+
+# outline at the starting utilization, frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 11446

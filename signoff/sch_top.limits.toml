@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling on synthesized cells, twice the planned 10,000, to cover the spread of synthesis settings
 cells = 20000
 
 [[timing.clock]]
@@ -67,3 +68,8 @@ fakeregfile_128x64 = 2.5
 [[goal]]
 figure = "bench_match_interval_cycles"
 max = 16
+
+# the L's bounding box, 345.6 um square
+[[goal]]
+figure = "die_area_um2"
+max = 119440
