@@ -26,7 +26,12 @@ module sch_top_reset
     .q  (core_sync)
   );
 
-  assign core_source = test_mode ? rst_n : core_sync;
+  sch_reset_mux u_bypass_core (
+    .test_mode   (test_mode),
+    .test_reset_n(rst_n),
+    .sync_reset_n(core_sync),
+    .reset_n     (core_source)
+  );
 
   // the top's own logic sees the reset through two registers, as the
   // partitions do through this register and their boundary register
@@ -44,7 +49,12 @@ module sch_top_reset
     .q  (slave_sync)
   );
 
-  assign slave_rst_n = test_mode ? hresetn : slave_sync;
+  sch_reset_mux u_bypass_slave (
+    .test_mode   (test_mode),
+    .test_reset_n(hresetn),
+    .sync_reset_n(slave_sync),
+    .reset_n     (slave_rst_n)
+  );
 
   // core reset seen by the slave
   sch_sync u_sync_core_hclk (
@@ -53,6 +63,11 @@ module sch_top_reset
     .q  (core_hclk_sync)
   );
 
-  assign core_rst_n_hclk = test_mode ? rst_n : core_hclk_sync;
+  sch_reset_mux u_bypass_core_hclk (
+    .test_mode   (test_mode),
+    .test_reset_n(rst_n),
+    .sync_reset_n(core_hclk_sync),
+    .reset_n     (core_rst_n_hclk)
+  );
 
 endmodule

@@ -90,7 +90,11 @@ def defined_modules(paths):
 def gate_models(work, masters, platform=None, models=None):
     """Model files for a netlist's cells and memories, and the cells they define."""
     files = platform_cells(work, platform or default_platform())
-    files += sorted(str(path) for path in Path(models or ROOT / "tb" / "models").glob("*.v"))
+    cells = defined_modules(files)
+    # the RTL's own cell models give way to the platform's
+    for path in sorted(Path(models or ROOT / "tb" / "models").glob("*.v")):
+        if not defined_modules([path]) <= cells:
+            files.append(str(path))
     files.append(sequential_models(work, masters, defined_modules(files)))
     return files, defined_modules(files)
 

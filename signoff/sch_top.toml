@@ -80,17 +80,6 @@ to = ["u_reset.u_sync_core.stage", "u_reset.u_sync_core_hclk.stage"]
 modes = ["func"]
 reason = "core reset port, asynchronous, synchronized in clk and in hclk by sch_sync"
 
-# In functional mode test_mode is held low and the registers below take the
-# synchronized reset. Synthesis built the test bypass of the reset as one
-# OA222 with a redundant consensus term, through which rst_n keeps a path to
-# them that case analysis cannot cut, although it never decides their value.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_reset.arb_rst_n", "u_reset.core_stage", "u_reset.tile_rst_n"]
-modes = ["func"]
-reason = "test-mode bypass of the core reset: with test_mode low the select passes only the synchronized reset, and the raw reset reaches these registers only through a consensus term of the bypass gate that never sets their value"
-
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
