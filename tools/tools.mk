@@ -3,12 +3,18 @@
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
+# every tool that CI and the flow call, present before anything runs
+REQUIRED_TOOLS := signoff verilator poppy $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) openroad klayout
+.PHONY: tools-present
+tools-present:
+	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
 
 # synthesis of one level: $(1) level, $(2) output folder
 define synthesize
 	@echo "synthesis $(1)"
-	@DESIGN=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
+	@DESIGN=$(or $(TOP_$(1)),$(1)) SYNTH_DIR=$(2) THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_FUNC_$(1)) \
@@ -34,7 +40,7 @@ endef
 # a stage timed at the fast corner alone, as sign-off times it
 define fast_stage
 	@echo "$(2) $(1)"
-	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) LIB_FILES="$(FAST_LIB_FILES)" \
+	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) LIB_FILES="$(FAST_LIB_FILES)" SHIFT_SDC_FILE=$(SDC_SHIFT_$(1)) \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
