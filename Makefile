@@ -123,7 +123,10 @@ $(BUILD)/%/7_place.inputs: $(BUILD)/%/6_stitch.odb FORCE
 $(BUILD)/%/8_cts.inputs: $(BUILD)/%/7_place.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
-$(BUILD)/%/9_global_route.inputs: $(BUILD)/%/8_cts.odb FORCE
+$(BUILD)/%/8_hold.inputs: $(BUILD)/%/8_cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/cts_hold.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+
+$(BUILD)/%/9_global_route.inputs: $(BUILD)/%/8_hold.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/global_route.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/10_route.inputs: $(BUILD)/%/9_global_route.odb FORCE
@@ -133,7 +136,7 @@ $(BUILD)/%/11_eco.inputs: $(BUILD)/%/10_route.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/12_hold.inputs: $(BUILD)/%/11_eco.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*) $(wildcard flow/$*/signoff_swaps.tcl),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/13_fill.inputs: $(BUILD)/%/12_hold.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/fill.tcl,$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
@@ -158,6 +161,9 @@ $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.inputs
 
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.inputs
 	$(call corner_stage,$*,cts)
+
+$(BUILD)/%/8_hold.odb: $(BUILD)/%/8_hold.inputs
+	$(call fast_stage,$*,cts_hold)
 
 $(BUILD)/%/9_global_route.odb: $(BUILD)/%/9_global_route.inputs
 	$(call corner_stage,$*,global_route)
@@ -234,7 +240,7 @@ $(BUILD)/signoff/%/report.json: $(BUILD)/%/14_final.gds $(BUILD)/%/13_fill.odb s
 
 # continuous integration: the project's tests, the CI flow, and every placed
 # level held to its floorplan settings and to the sign-off command's early checks
-ci: ci-tests ci-trace ci-signoff ci-flow check-floorplan early
+ci: tools-present ci-tests ci-trace ci-signoff ci-flow check-floorplan early
 
 # function checks of the sign-off command at every level: the testbench on
 # the RTL, and at the top its coverage and mutants as well
@@ -279,10 +285,14 @@ FORCE:
 -include flow/sch_top/top.mk
 -include scripts/checks.mk
 
-# every level from a clean checkout to its sign-off, partitions first, then
-# flat timing across the levels and the project's own checks, on the routed
-# netlists and layouts of every level
+# every level of both revisions from a clean checkout to its sign-off,
+# partitions first, then flat timing across the levels and the project's own
+# checks on the routed netlists and layouts of every level, the checks of
+# revision B, and the hand-off views of both revisions
 ROUTED_CHECKS := SCAN_STAGE=13_fill SCAN_NETLIST_sch_top=$(BUILD)/sch_top/10_route.v \
   MEASURE_DEF_sch_top=$(BUILD)/sch_top/10_route.def
-signoff: sch_top-signoff sch_top-flat-timing
-	$(MAKE) checks $(ROUTED_CHECKS)
+signoff: sch_top-signoff sch_top-flat-timing sch_top_eco-signoff
+	@status=0; $(MAKE) -k checks $(ROUTED_CHECKS) || status=1; $(MAKE) -k checks-eco || status=1; \
+	  $(MAKE) handoff REVISION=base || status=1; $(MAKE) handoff REVISION=eco || status=1; exit $$status
+-include eco/eco.mk
+-include scripts/handoff.mk

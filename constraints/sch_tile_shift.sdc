@@ -28,8 +28,19 @@ set_load 10 [all_outputs]
 # port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set pin_share 150
+set pin_share 200
 set registered [expr {$period - $setup_uncertainty - $pin_share}]
+
+# Least delays across a boundary between partitions. The driving side holds
+# its outputs to 30 ps after its mean clock arrival and the receiving side
+# counts on 20 ps, which leaves 10 ps for skew between the partitions' trees.
+# Inputs from the top take the same 40 ps, which the top's own hold check
+# against this level's timing view guarantees.
+set least_output 30
+set least_input 20
+# the arbiter's grants keep 10 ps less on each side, for their setup at SS
+set least_grant_input 10
+set least_grant_output 20
 # ingress ports take the top's 470 ps and 30 ps for its port buffer and wire;
 # the bus's 600 ps of top wire are shared as 50 across the channel between
 # tiles, 200 through this tile's feedthrough and 350 through the corner band
@@ -41,34 +52,34 @@ set grant_feedthrough_out [expr {$period - $setup_uncertainty - 700}]
 
 # request and accept bus to the arbiter, grants back
 set_output_delay {*}$outside -max $registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
-set_output_delay {*}$outside -min 0 [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_output_delay {*}$outside -min -$least_output [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_input_delay {*}$outside -max $registered [get_ports {gnt_valid*}]
-set_input_delay {*}$outside -min 0 [get_ports {gnt_valid*}]
+set_input_delay {*}$outside -min $least_grant_input [get_ports {gnt_valid*}]
 
 # feedthrough of the next tile outward
 set_input_delay {*}$outside -max $feedthrough_in [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
+set_input_delay {*}$outside -min $least_input [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
 set_output_delay {*}$outside -max $feedthrough_out [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
+set_output_delay {*}$outside -min -$least_output [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
 set_input_delay {*}$outside -max $grant_feedthrough_in [get_ports {ft_gnt_valid_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {ft_gnt_valid_in*}]
+set_input_delay {*}$outside -min $least_grant_input [get_ports {ft_gnt_valid_in*}]
 set_output_delay {*}$outside -max $grant_feedthrough_out [get_ports {ft_gnt_valid_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {ft_gnt_valid_out*}]
+set_output_delay {*}$outside -min -$least_grant_output [get_ports {ft_gnt_valid_out*}]
 
 # ingress managers
 set_input_delay {*}$outside -max $ingress [get_ports {enq_valid* enq_data* deq_ready*}]
-set_input_delay {*}$outside -min 0 [get_ports {enq_valid* enq_data* deq_ready*}]
+set_input_delay {*}$outside -min $least_input [get_ports {enq_valid* enq_data* deq_ready*}]
 set_output_delay {*}$outside -max $ingress [get_ports {enq_ready* deq_valid* deq_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {enq_ready* deq_valid* deq_data*}]
 
 # reset, cell start and configuration from the top's registers
 set_input_delay {*}$outside -max $registered [get_ports {rst_n cell_start cfg_valid cfg_write cfg_input* cfg_flow* cfg_wdata* cfg_input_enable*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n cell_start cfg_valid cfg_write cfg_input* cfg_flow* cfg_wdata* cfg_input_enable*}]
+set_input_delay {*}$outside -min $least_input [get_ports {rst_n cell_start cfg_valid cfg_write cfg_input* cfg_flow* cfg_wdata* cfg_input_enable*}]
 set_output_delay {*}$outside -max $registered [get_ports {cfg_ready cfg_error cfg_rdata* cfg_init_done}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ready cfg_error cfg_rdata* cfg_init_done}]
 
 # scan chain ends
 set_input_delay {*}$outside -max $registered [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min $least_input [get_ports {scan_in*}]
 set_output_delay {*}$outside -max $registered [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min -$least_output [get_ports {scan_out*}]

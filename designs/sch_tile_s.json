@@ -40,6 +40,7 @@
       "rtl/sch_sync.sv",
       "rtl/sch_tile_w.sv",
       "rtl/sch_top.sv",
+      "rtl/sch_reset_mux.sv",
       "rtl/sch_top_reset.sv",
       "rtl/sch_top_seq.sv",
       "rtl/sch_xbar_sel.sv",

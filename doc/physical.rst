@@ -32,19 +32,21 @@ Stage            Script                  Work
 6_stitch         ``scan_stitch.tcl``     two chains per partition, stitched by location
 7_place          ``detail_place.tcl``    design repair (``scan_en`` tree), detailed placement,
                                          setup repair, detailed placement
-8_cts            ``cts.tcl``             clock tree, port budgets on the built tree, setup and
-                                         hold repair at SS and FF
+8_cts            ``cts.tcl``             port buffers, clock tree, port budgets on the built
+                                         tree, setup repair at SS and FF
+8_hold           ``cts_hold.tcl``        hold repair at FF alone
 9_global_route   ``global_route.tcl``    global route, repair on its wires, incremental route
 10_route         ``detail_route.tcl``    detailed route, timing on extracted wires
-11_eco           ``eco.tcl``             port buffers, last repair on extracted wires
-12_hold          ``hold.tcl``            hold buffers sized from a sign-off run's list
+11_eco           ``eco.tcl``             last setup repair on extracted wires
+12_hold          ``hold.tcl``            last hold repair on extracted wires, at FF alone
 13_fill          ``fill.tcl``            fillers in every gap of the rows, router's check
 14_final.gds     ``gds.py``              GDS stream of the filled DEF with the cells' layouts
 views            ``views.tcl``           abstract LEF and timing views at SS, TT and FF
 ===============  ======================  ========================================================
 
 From stage 8 on, every stage times both modes (``func`` and ``shift``) at
-SS and FF, one scene each, in one session. ``make LEVEL-route``,
+SS and FF, one scene each, in one session, except the two hold stages, which
+time FF alone (see Port budgets). ``make LEVEL-route``,
 ``LEVEL-gds``, ``LEVEL-views`` and ``LEVEL-signoff`` take a level on to its
 filled layout, its GDS, its views and a whole sign-off run, and ``make route``,
 ``gds``, ``views`` and ``signoff`` do so for all three. Every level routes
@@ -331,25 +333,29 @@ Port budgets
 Budgets count from the mean clock arrival at the partition's registers
 (``at_mean_arrival``), at SS with 5% OCV derates on cell and net delays (10% on
 the memories, whose view is typical only) and 35 ps of setup uncertainty. A
-bus transfer between partitions takes one cycle of 1,176 ps: 150 ps from the
-launch register to the pin, 600 ps of top wire and feedthrough, 150 ps from the
-pin to the capture register, and 35 ps of uncertainty, 935 ps in all. The
-600 ps are shared as 50 ps across the channel between two tiles, 200 ps
-through the feedthrough of the inner tile and 350 ps through the corner band
-to the arbiter. The ingress and credit ports take the top's budgets plus 30 ps
-for the top's port buffer (about 18 ps for a BUFx4 driving 10 fF at SS), up
-to 10 um of wire and the clock arrival between the top's registers and the
-partition's.
+bus transfer between partitions takes one cycle of 1,176 ps: 200 ps from the
+launch register to the pin, up to 741 ps of top wire and feedthrough, 200 ps
+from the pin to the capture register, and 35 ps of uncertainty. The plan gave
+each partition 150 ps and the top 600 ps. The routed top used at most about
+300 ps of wire on any bus hop (flat timing of run ``clean-2`` met the worst
+bus path with 637 ps to spare), while the partitions' port paths were their
+worst paths with no margin, so each side of a boundary takes 50 ps more and the
+top keeps 141 ps over the plan's 600. The 600 ps are shared as 50 ps across
+the channel between two tiles, 200 ps through the feedthrough of the inner
+tile and 350 ps through the corner band to the arbiter. The ingress and
+credit ports take the top's budgets plus 30 ps for the top's port buffer
+(about 18 ps for a BUFx4 driving 10 fF at SS), up to 10 um of wire and the
+clock arrival between the top's registers and the partition's.
 
 Functional mode (period 1,176 ps):
 
 ===========================================  =======  ==========  ===============================
 Ports                                        Dir.     Delay (ps)  Derivation
 ===========================================  =======  ==========  ===============================
-``req_*``, ``acc_*`` (tile)                  out      991         1,176 - 35 - 150
-``gnt_valid`` (tile)                         in       991         1,176 - 35 - 150
-``req_*``, ``acc_*`` (arbiter)               in       991         1,176 - 35 - 150
-``gnt_valid`` (arbiter)                      out      991         1,176 - 35 - 150
+``req_*``, ``acc_*`` (tile)                  out      941         1,176 - 35 - 200
+``gnt_valid`` (tile)                         in       941         1,176 - 35 - 200
+``req_*``, ``acc_*`` (arbiter)               in       941         1,176 - 35 - 200
+``gnt_valid`` (arbiter)                      out      941         1,176 - 35 - 200
 ``ft_req_*_in``, ``ft_acc_*_in``             in       200         150 launch + 50 channel
 ``ft_req_*_out``, ``ft_acc_*_out``           out      741         1,176 - 35 - 400, so 200 inside
 ``ft_gnt_valid_in``                          in       500         150 launch + 350 corner band
@@ -357,19 +363,71 @@ Ports                                        Dir.     Delay (ps)  Derivation
 ``enq_valid``, ``enq_data``, ``deq_ready``   in       500         470 + 30
 ``enq_ready``, ``deq_valid``, ``deq_data``   out      500         470 + 30
 ``egr_credit`` (arbiter)                     in       620         590 + 30
-``match_*`` (arbiter)                        out      991         1,176 - 35 - 150
-``rst_n``, ``cell_start``, ``cfg_*`` inputs  in       991         from the top's registers
-``cfg_*`` outputs                            out      991         to the top's registers
-``scan_in``, ``scan_out``                    in, out  991         as the control ports
+``match_*`` (arbiter)                        out      941         1,176 - 35 - 200
+``rst_n``, ``cell_start``, ``cfg_*`` inputs  in       941         from the top's registers
+``cfg_*`` outputs                            out      941         to the top's registers
+``scan_in``, ``scan_out``                    in, out  941         as the control ports
 ===========================================  =======  ==========  ===============================
 
-Every minimum delay is 0. In shift mode (10,000 ps) the same shares apply
-inside the partition, so the outside delays grow with the period, except the
-ingress, credit and feedthrough input delays, which stay as above. Every input
+In shift mode (10,000 ps) the same shares apply inside the partition, so
+the outside delays grow with the period, except the ingress, credit and
+feedthrough input delays, which stay as above. Every input
 is driven by a BUFx4_ASAP7_75t_L (the top's repeaters and port buffers) and
 every output sees 10 fF (about 50 um of top wire at 0.17 fF/um and a repeater's
 input). The sign-off configurations state the same budgets, drivers and loads
 as ``[[timing.port]]`` entries.
+
+Least delays
+------------
+
+A boundary between two partitions is registered on both sides, so its hold
+check is the launch register's clock-to-output and the wire against the
+capture register's hold time and the skew between the two. A minimum delay of
+0 on both sides, as first set, counted none of the launch side and left the
+whole requirement to the receiving partition, which padded every bus input
+(5,560 hold buffers on the arbiter's request and accept inputs in run
+``clean-2``). Each boundary class now has a least delay that the driving
+partition guarantees with a negative minimum output delay, so that its own
+hold check holds its output path to at least that long after its mean clock
+arrival, and a smaller one that the receiving partition takes as its minimum
+input delay. The two differ by 10 ps, which covers the skew between the mean
+port-register arrivals of two partitions, since the top balances its clock
+trunks on those arrivals to 9 ps (Nuptse-SCH top: physical design, Clock).
+The wire between the partitions is not counted. Flat timing at FF proves each
+pair.
+
+At FF a scan flop's clock-to-output is 25 to 31 ps and the port buffer
+(BUFx2, 10 fF) adds 10 to 20 ps, so a registered output gives about 40 ps
+without padding, and 30 ps plus the 8 ps of hold uncertainty is met by most
+outputs as they are. The arbiter's grant registers sit behind a clock gate
+for each input and see the clock about 27 ps after the mean at SS. At a
+30 ps guarantee their port buffers became hold cells and the grants missed
+setup at SS by 22 ps, so the grants keep 10 ps less on both sides.
+
+===============================================  ============  =============  ================================
+Boundary class                                   Driving side  Receiving      Proved by
+                                                 (ps)          side (ps)
+===============================================  ============  =============  ================================
+request and accept bus, tile to arbiter          30            20             flat timing at FF
+feedthrough of requests and accepts, tile        30            20             flat timing at FF
+to tile
+grants, arbiter to tile, and their feedthrough   20            10             flat timing at FF
+configuration, cell start and reset, top to      top's own     20             the top's hold check against the
+partition                                        check                        partition's view
+ingress and credits, top port to partition       top's own     20             the top's hold check (its ports
+                                                 check                        keep the specification's 0)
+scan chain ends                                  30            20             flat timing at FF
+match, configuration answers and ingress         0             top's own      the top's hold check
+outputs, partition to top                                      check
+===============================================  ============  =============  ================================
+
+Hold is repaired in sessions of FF alone (stages 8_hold and 12_hold). A
+session that holds both corners takes one reference register for each port
+budget, and at FF that register's arrival is tens of picoseconds away from
+the mean that sign-off counts from, each corner in a session of its own. In
+the joint session the arbiter read -28.7 ps of hold at SS and -14.7 ps at FF
+on bus inputs that met hold by more than 13 ps in a session of FF alone, and
+padded them. Setup is repaired in the joint session, where SS decides it.
 
 Modes are held by case analysis: ``scan_en`` and ``test_mode`` at 0 in
 functional mode and at 1 in shift mode. The arbiter holds no memory and does
@@ -457,17 +515,16 @@ the clock and hung on the nearest register leaf afterwards, they stood at the
 end of long leaf wires, clocked up to 150 ps after their data's registers,
 and hold repair ran out of room (Clock tree and routing, in the runs folder).
 
-Behind the tree the constraints are read again with ``clock_tree_built`` set,
-so that every port budget counts from the register nearest the tree's mean
-arrival (``at_mean_arrival``), and setup and hold are repaired in both modes
-at SS and FF together. Hold repair aims at 8 ps over the 8 ps of uncertainty
-with the platform's hold buffers (HB1xp67 to HB4xp67), which the bar on weak
-sizes excludes everywhere else. The memories' inputs ask 50 ps of hold at
-every corner, and every input port is held from the mean arrival with a
-minimum delay of 0, so an input path needs the derates on the tree, the
-uncertainty and the register's hold time, about 40 ps at SS, before any skew.
-That makes the arbiter, with 3,150 bus inputs, the level with most hold
-buffers.
+Before the tree is built, a buffer (BUFx2) is placed at every port that
+meets logic or is driven by it, so that the port budgets meet the cells that
+the top will see. Behind the tree the constraints are read again with
+``clock_tree_built`` set, so that every port budget counts from the register
+nearest the tree's mean arrival (``at_mean_arrival``), and setup is repaired
+in both modes at SS and FF together with a margin of 10 ps. Hold is repaired
+next (stage 8_hold) at FF alone, with a margin of 4 ps over the 8 ps of
+uncertainty, by the platform's hold buffers (HB1xp67 to HB4xp67), which the
+bar on weak sizes excludes everywhere else. The memories' inputs ask 50 ps of
+hold at every corner, which makes most of the tiles' hold buffers.
 
 Tree figures from the tree builder (SS, before routing) and hold buffers
 added by the tree and global-route stages, run ``route-9``:
@@ -491,27 +548,17 @@ then uses M2 to M6. A memory's M4 pins stand 0.048 um apart from its origin,
 so a memory is placed only on rows at which its pins meet the M4 tracks,
 every 2.16 um; on the plain row grid most of its pins had no access point.
 
-The ECO stage (``eco.tcl``) works on the routed database. It puts a buffer
-(BUFx2) at every port that meets logic or is driven by it, routes only the
-nets that changed, and makes a last repair on extracted wires with margins of
-2 ps for setup and 6 ps for hold. Placed before the tree, a buffer on every
-bus input of the arbiter left too little room between the hold and the setup
-of those paths.
-
-Sign-off times each corner in a session of its own, so the register that a
-port budget counts from is chosen at that corner alone, where the flow's
-joint session of SS and FF chooses one that suits both. On the port paths
-whose hold buffers fill most of the window between hold at FF and setup at SS
-the two readings differ by up to 7.5 ps, in either direction. The hold stage
-(``hold.tcl``) therefore sizes the hold buffers of the ends that a sign-off
-run found short, from a list (``flow/LEVEL/signoff_swaps.tcl``) that
-``scripts/signoff_eco.py`` makes of that run's per-end slacks. For each end it
-picks the change of one or two hold buffers, in size or between LVT and SLVT,
-that leaves both checks furthest above 1.5 ps, by the buffers' delays at a
-light load: an SLVT buffer loses more delay at SS than at FF, which mends
-setup at little cost to hold. Only the swapped cells move, and their nets are
-routed again. A hold repair in a session of FF alone was tried in its place,
-and it made the SS setup of 78 grant inputs of ``sch_tile_w`` miss by 20 ps.
+The ECO stage (``eco.tcl``) works on the routed database. It adds a port
+buffer where repair has taken one away, routes only the nets that changed,
+and makes a last setup repair on extracted wires with a margin of 10 ps, in
+which the repair may spend up to 20% of area for 1% of the period
+(``ECO_AREA_PER_PERIOD``). The hold stage (``hold.tcl``) then repairs hold on
+extracted wires at FF alone with a margin of 6 ps, as sign-off times that
+corner (see Port budgets). Earlier runs instead sized hold buffers from the
+slack lists of a sign-off run, because the joint session of SS and FF read
+port paths up to 7.5 ps off sign-off; with the least delays above, the port
+paths no longer fill the window between hold and setup, and no such list is
+used.
 Fillers of both Vts then fill every gap of the rows, and the router's check
 runs again.
 

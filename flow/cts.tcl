@@ -2,6 +2,12 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 7_place
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# Port buffers stand before the tree, so that the port budgets meet the
+# cells that the top will see. Each port's budget then covers its buffer, and
+# no hold buffer is needed on a bus bit whose least delay the budgets give.
+add_port_buffers
+detailed_placement
+
 # The memories stay on the clock while the tree is built, and each gets a
 # leaf buffer of its own in the register tree. Taken off and hung on the
 # nearest register leaf afterwards, they sat at the end of long leaf wires,
@@ -9,18 +15,12 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [split $::env(CTS_BUFFERS) ,] \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# port budgets from the built tree's mean arrival, then repair at both corners
+# port budgets from the built tree's mean arrival, then setup repair at both corners
 estimate_parasitics -placement
 read_constraints 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-
-# the memories ask 50 ps of hold at every corner, so hold buffers are freed
-# for this repair, which the barred weak sizes would otherwise exclude
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement
 

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 8_cts 1
+load_stage 8_hold 1
 
 # no overflow is accepted: the stage fails with it
 global_route -congestion_iterations 100 -verbose

@@ -52,6 +52,27 @@ proc read_constraints {{tree 0}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Sign-off times each corner in a session of its own, and a port budget
+# counts from the register nearest that corner's mean arrival. The joint
+# session of both corners takes that reference off by up to tens of
+# picoseconds at the fast corner and pads port paths that meet hold, so hold
+# is repaired in sessions of the fast corner alone, which read this.
+proc read_fast_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach mode {func shift} {
+    define_scene ${mode}_ff -mode $mode -liberty $::slow_libs
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set ::scenes {func_ff shift_ff}
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
 proc load_stage {stage {tree 0}} {
   read_db $::env(RESULTS_DIR)/$stage.odb
   read_constraints $tree
@@ -72,7 +93,7 @@ proc report_stage {stage} {
   report_design_area >> $report
 
   # setup and hold of every scene
-  if {[info exists ::fast_libs]} {
+  if {[info exists ::scenes]} {
     set scenes [open $report a]
     foreach scene $::scenes {
       foreach {side path} {setup max hold min} {
@@ -118,4 +139,73 @@ proc scan_twin {master} {
 
 proc micron {value} {
   return [ord::microns_to_dbu $value]
+}
+
+# A buffer at every port but the clock, so that the top meets a cell of known
+# drive and load there: an input feeds one buffer alone, and an output is
+# driven by one. The port keeps its net in both cases, since a net of the
+# port's name left elsewhere would join the port in the written netlist.
+proc port_buffer_like {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match HB* $name]}]
+}
+
+proc add_port_buffers {} {
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+  set added 0
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || $net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$input} {
+      set kept [expr {[llength $iterms] == 0 || ([llength $iterms] == 1 && [port_buffer_like [[lindex $iterms 0] getInst]])}]
+    } else {
+      set kept 0
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal] && [port_buffer_like [$iterm getInst]]} {
+          set kept 1
+        }
+        if {[$iterm isOutputSignal] && [string match {TIE*} [[[$iterm getInst] getMaster] getName]]} {
+          set kept 1
+        }
+      }
+    }
+    if {$kept} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    while {[$block findNet port_net_$index] ne "NULL" || [$block findInst port_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set port_net [odb::dbNet_create $block port_net_$index]
+    set inst [odb::dbInst_create $block $port_buffer port_buffer_$index]
+    if {$input} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $port_net
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr added
+    incr index
+  }
+  puts "port buffers added: $added"
 }

@@ -29,35 +29,35 @@ sdc = ["constraints/sch_arb_shift.sdc"]
 # port budgets of the partition, from the bus transfer and the top's port budgets
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.620]
-output_ns = [0.0, 0.991]
+input_ns = [0.020, 0.620]
+output_ns = [0.0, 0.941]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.991]
+input_ns = [0.020, 0.941]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-input_ns = [0.0, 0.991]
+input_ns = [0.020, 0.941]
 
 [[timing.port]]
 name = "gnt_valid*"
 modes = ["func"]
-output_ns = [0.0, 0.991]
+output_ns = [0.0, 0.941]
 
 [[timing.port]]
 name = "egr_credit*"
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.020, 0.620]
 
 [[timing.port]]
 name = "match_*"
 modes = ["func"]
-output_ns = [0.0, 0.991]
+output_ns = [0.0, 0.941]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,7 +29,7 @@ sdc = ["constraints/sch_tile_shift.sdc"]
 # port budgets of the partition, from the bus transfer and the top's port budgets
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.200]
+input_ns = [0.020, 0.200]
 output_ns = [0.0, 0.441]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -37,27 +37,27 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [0.0, 0.991]
+output_ns = [0.0, 0.941]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-output_ns = [0.0, 0.991]
+output_ns = [0.0, 0.941]
 
 [[timing.port]]
 name = "gnt_valid*"
 modes = ["func"]
-input_ns = [0.0, 0.991]
+input_ns = [0.010, 0.941]
 
 [[timing.port]]
 name = "ft_req_*_in*"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.020, 0.200]
 
 [[timing.port]]
 name = "ft_acc_*_in*"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.020, 0.200]
 
 [[timing.port]]
 name = "ft_req_*_out*"
@@ -72,7 +72,7 @@ output_ns = [0.0, 0.741]
 [[timing.port]]
 name = "ft_gnt_valid_in*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = "ft_gnt_valid_out*"
@@ -82,17 +82,17 @@ output_ns = [0.0, 0.441]
 [[timing.port]]
 name = "enq_valid*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "enq_data*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "deq_ready*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "enq_ready*"

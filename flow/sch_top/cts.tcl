@@ -47,15 +47,12 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# insertion delay inside a partition at its clock pin, from the clock tree
-# path of its timing view at the sharpest edge
-proc view_insertion {lib type} {
-  set text [read [open $lib]]
-  set start [string first {pin("clk")} $text]
-  set at [string first "timing_type : $type" $text $start]
-  if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)} $text -> value]} {
-    error "$lib has no $type at its clock pin"
-  }
+# mean clock arrival at a partition's port registers after its clock pin,
+# which its view stage writes beside the timing view of each corner
+proc port_arrival {lib} {
+  set handle [open [file rootname $lib].port_arrival]
+  set value [lindex [gets $handle] 0]
+  close $handle
   return $value
 }
 
@@ -230,18 +227,19 @@ estimate_parasitics -placement
 # target stays fixed, since a pad that overshoots a moving target lets every
 # branch creep up a buffer at a time.
 read_constraints 1
-# The shortest clock tree path of a view stands for the partition's
-# registers: a tile's longest path ends at a memory's clock pin, 170 to 200
-# ps after its registers, while the shortest lies within 25 ps of their mean.
-# Balancing on the midpoint put every tile's bus launch 100 ps early into the
-# arbiter and broke hold on 2,000 bus bits at FF.
+# Each partition counts as the mean arrival at its port registers, since the
+# budgets of its ports count from there and the skew across a boundary is
+# between such registers. The views' shortest clock tree path, used before,
+# lay within 25 ps of every register's mean but not of the port registers',
+# and left 63 ps of skew at SS from the arbiter's grant registers to tile 3's
+# accept registers in flat timing.
 set views [dict create]
 foreach inst $partitions {
   set level [[$inst getMaster] getName]
   foreach corner {ss ff} {
     set libs [expr {$corner eq "ss" ? $::env(ADDITIONAL_LIBS) : $::env(FAST_ADDITIONAL_LIBS)}]
     set lib [lsearch -inline -glob $libs */${level}_${corner}.lib]
-    dict set views $corner [$inst getName] [view_insertion $lib $::env(CTS_VIEW_INSERTION)_clock_tree_path]
+    dict set views $corner [$inst getName] [port_arrival $lib]
   }
 }
 

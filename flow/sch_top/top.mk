@@ -98,8 +98,11 @@ sch_top-cts: $(TOP_BUILD)/8_cts.odb
 sch_top-global-route: $(TOP_BUILD)/9_global_route.odb
 sch_top-route: $(TOP_BUILD)/10_route.odb runs/sch_top_route.png
 
-$(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb $(TOP_VIEW_FAST_LIBS) FORCE
-	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+# the views' stages write each partition's mean clock arrival at its port
+# registers beside its timing views, which the balance of the trunks reads
+TOP_PORT_ARRIVALS := $(foreach l,$(TOP_PARTITIONS),$(foreach c,ss ff,$(BUILD)/$(l)/views/$(l)_$(c).port_arrival))
+$(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts.tcl $(TOP_PORT_ARRIVALS),$(TOP_SETTINGS) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/9_global_route.inputs: $(TOP_BUILD)/8_cts.odb FORCE
 	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/global_route.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
