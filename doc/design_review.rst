@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows R1 to R10 come from the review of the plan of
-record, rows S1 to S6 from a second review of the plan and the requirements.
+record, rows S1 to S6 from a second review of the plan and the requirements,
+and rows V1 to V5 from the review of revision B, given only the requirements
+and the revision's specification (Nuptse-SCH specification, Revision B).
 Test names are the testbench's runs (``+test=NAME``), the project's scripts and
 the flow's stages.
 
@@ -144,3 +146,50 @@ the flow's stages.
        inside the tile.
      - each tile's global route without overflow (``place-pins-1``) and the
        top's (``top-place-5``)
+   * - V1
+     - A CREDIT load of 0 lands between the eligibility sample (edge 1) and
+       the debit (edge 13) of a cell time in which the output is matched, so
+       the debit meets an empty counter, which the specification did not
+       define; in revision B a load of 1 after a match in the previous cell
+       time leaves the output matched with one credit.
+     - medium
+     - The specification states that a debit at 0 leaves 0 (the counter
+       already saturates there) and that a load is first seen by the next
+       eligibility sample, so the cell time in progress can still take one
+       credit.
+     - ``+test=revision_b`` (loads of one and two between cell times); a
+       load of 0 during a matched cell time is not tested, since the bench
+       counts a credit as unknown while a write is in flight
+   * - V2
+     - An output matched in every cell time with its credits coming back R
+       cell times later needs R + 1 credits in revision B, against R in the
+       base, so a workload sized for the base loses throughput.
+     - low
+     - The specification gives the rule and a worked example; the sustained
+       workload loads enough credits for both revisions.
+     - ``+test=workload`` on both revisions (FIGURE match_interval_cycles
+       16.00); ``+test=revision_b`` (two and three credits returned two cell
+       times later)
+   * - V3
+     - The interface said a pulse and a debit in the same cycle both count,
+       with no word on a load at the debit edge.
+     - low
+     - The interface's Egress credits section states the order of load,
+       pulse and debit.
+     - not tested at the ports, for the same reason as V1
+   * - V4
+     - The rule for which pulse counts toward a matching's eligibility was
+       given in the arbiter's phases only, not at the ports.
+     - low
+     - The interface gives it at the ports: a pulse counts for a match when it
+       comes 16 or more cycles before that match's dequeue word, and an output
+       was matched in the previous cell time when a dequeue word named it
+       exactly 16 cycles earlier.
+     - ``+test=revision_b`` (pulse in the debit cycle, iterations 1 and 2)
+   * - V5
+     - After a scan shift and no core reset, credit enables, counts and match
+       bits hold shifted values, so an output can be granted without a load.
+     - low
+     - The specification requires a core reset of the minimum length after a
+       scan shift and before functional traffic.
+     - none: a reset after scan is a rule for the chip's test program

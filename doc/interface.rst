@@ -84,6 +84,10 @@ sample may be matched in that cell time, and then gets exactly one dequeue word,
 ``deq_ready`` is low. Since the sample point is not visible, a manager learns
 nothing from the phase and needs only the rule above.
 
+Apart from the core reset, which clears it to zero, ``deq_data`` changes only
+in a cycle in which ``deq_valid`` is high. Between words it holds the last word
+offered, and after a core reset it reads zero until the first word.
+
 For every dequeue word of input i with output o, ``xbar_sel`` of output o
 names input i with valid high during the cell time that follows the dequeue's
 cell time (the word is offered in phase 14, and ``xbar_sel`` changes at edge 16,
@@ -99,6 +103,21 @@ before the load are ignored. Each matching of output o takes one credit, and
 output o is matched only while it holds at least one credit (at least two in
 revision B when it was matched in the previous cell time). A pulse and a debit
 in the same cycle both count. Credits above 255 are lost and set STATUS.OVF.
+
+At the ports a matching of output o is the dequeue word that names o. The
+credits that it may use are the loaded value, plus the pulses that came 16 or
+more cycles before that word, less the earlier matchings of o since the load.
+A pulse 15 cycles or less before the word counts only for later matchings. In
+revision B, output o was matched in the previous cell time when a dequeue word
+named it exactly 16 cycles before, and it then needs two of these credits. The
+first matching after a core reset needs one. Both revisions count credits
+alike, and CREDIT reads the same in each.
+
+A CREDIT write that lands in the same cycle as a pulse or a debit wins: the
+written value stands, and the pulse and the debit are lost. A write is first
+seen by the matching of the next cell time, so the cell time in progress can
+still take a credit from the written value, and a debit of an empty counter
+leaves it at 0.
 
 Crossbar selects
 ================

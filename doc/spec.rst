@@ -371,7 +371,11 @@ pulses are ignored. A register write loads the counter and sets the enable.
 The credit port is registered at every edge. At every edge the counter adds
 the registered pulse (when enabled) and subtracts one at edge 13 when the output
 is matched in this cell time. Both apply at once. A counter at 255 that gains a
-pulse stays at 255 and sets the sticky overflow bit of the status register.
+pulse stays at 255 and sets the sticky overflow bit of the status register. A
+debit of a counter at 0 leaves it at 0. A load is first seen by the next
+eligibility sample, so an output that was eligible at edge 1 can still be
+matched in that cell time after a load of 0 or 1 lands, and its debit then
+meets the loaded value.
 
 The eligibility register loads at edge 1 with ``enable and count >= 1`` and
 serves both iterations of the cell time. A pulse on ``egr_credit`` in phase k
@@ -386,9 +390,65 @@ c + 2, and a load lands at the same edge. An access is taken on each rising
 edge of the registered ``cfg_valid``. An overflow clear and a new overflow at
 the same edge leave the bit set.
 
-Revision B changes the eligibility term only: an output that was matched in
-the previous cell time needs ``count >= 2``. The match registers still hold the
-previous cell time's matching at edge 1, so the change needs no new register.
+Revision B
+~~~~~~~~~~
+
+Revision B (variant ``eco`` of ``sch_arb`` and ``sch_top``) changes the
+eligibility term and nothing else. An output that was matched in the previous
+cell time is eligible only with at least two credits, and any other output
+still needs one. The eligibility register loads at edge 1 with
+``enable and count > match_valid``, where ``match_valid`` is the output's valid
+bit in the match registers.
+
+The match registers load at edge 13 and hold until the next edge 13, so at
+edge 1 of cell time n, where the eligibility register loads, they still hold
+the matching of cell time n - 1. The rule reads them there, and no register is
+added. The sequencer sends a cell start every 16 cycles from the first one
+after the core reset, so cell time n - 1 is always the one that has just
+ended. Seen at the arbiter's own ports, a cell start that comes late finds the
+phase counter waiting at 15 and the match registers unchanged, and the rule
+then reads the last matching made, however long before.
+
+The core reset clears the valid bits of the match registers, and no bank loads
+before the first cell time, so in the first cell time after a core reset every
+output needs one credit. A CREDIT write leaves the match registers as they are,
+so a load that lands between a matching of the output and the next edge 1 is
+still judged against two credits. After a scan shift the match registers hold
+whatever was shifted in, as every other register does, and the rule can apply
+to any output until a core reset clears them.
+
+The rule reads the same count as revision A, in phase 0. That count includes
+the previous matching's debit at edge 13 and every pulse up to phase 14 of the
+previous cell time, so an output matched in cell time n - 1 is eligible in
+cell time n only if it holds two credits after that debit.
+
+Software sees no new register or field, and ID reads the same in both
+revisions. The counter, its debit and its overflow behave as in revision A, and
+CREDIT reads the same count. Only the cell times in which an output is granted
+change. An output loaded with one credit, which gains no credit but those of
+its own cells coming back, is never matched in two cell times in a row, so it
+is matched in at most every other cell time, however soon its credits come
+back. When the credit of each
+matching is counted R cell times later, an output is matched in every cell time
+with R credits in revision A, and needs R + 1 in revision B.
+
+For example, output 3 is loaded with two credits, every input requests it, and
+the credit of each matching comes back in phase 5 of the next cell time, so it
+is counted two cell times after its matching (R = 2). Revision A matches the
+output in every cell time, reading a count of 2, 1, 1, 1 and so on. Revision B
+matches it in every other cell time:
+
+=========  ===============  ==========================  ===================
+Cell time  Count at edge 1  Matched in the previous     Eligible and matched
+                            cell time
+=========  ===============  ==========================  ===================
+0          2                no                          yes
+1          1                yes                         no
+2          2                no                          yes
+3          1                yes                         no
+=========  ===============  ==========================  ===================
+
+With a third credit, revision B also matches the output in every cell time.
 
 Matching
 --------
@@ -519,7 +579,9 @@ in each tile, two in the arbiter, one in the top's clk logic and one in its
 hclk logic, twelve at the top. Clock gates are ASAP7 ICG cells behind
 ``sch_clock_gate``, with the test enable on ``scan_en``. In ``test_mode`` the
 memories are held idle (chip enable low, and both enables of the count RAM
-low), so scan capture cannot change their words.
+low), so scan capture cannot change their words. After a scan shift every register holds shifted
+data, including the credit enables and counts, so functional traffic needs a
+core reset of the minimum length first.
 
 Sizing
 ======
@@ -564,6 +626,14 @@ change. A later RTL change needs a reason from a report, a review or a
 failing test, written in its commit; a change asked for as an ECO goes as a
 patch under ``eco/`` onto a copy of the frozen RTL (Nuptse-SCH requirements,
 Sign-off).
+
+One change was made after the freeze. The test bypass of each reset
+synchronizer (``sch_top_reset``) now goes through ``sch_reset_mux``, an
+inverter and an AO22 of the platform's cells, in place of a written select.
+Synthesis had folded the core reset's select into one OA222 with a consensus
+term, so the crossing check found a path from ``rst_n`` to the top's reset
+registers that case analysis of ``test_mode`` could not cut, and the crossing
+was listed as unverified. The function is unchanged.
 
 Outlines at the starting utilization (tiles 52%, arbiter 48%), from the
 floorplan stage of the frozen RTL (``reports/2_floorplan_area.rpt`` of each
