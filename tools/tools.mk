@@ -37,6 +37,14 @@ define corner_stage
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
+# a stage timed at the slow corner alone, as sign-off times it
+define slow_stage
+	@echo "$(2) $(1)"
+	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) SHIFT_SDC_FILE=$(SDC_SHIFT_$(1)) \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+endef
+
 # a stage timed at the fast corner alone, as sign-off times it
 define fast_stage
 	@echo "$(2) $(1)"
