@@ -172,7 +172,7 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.inputs
 	$(call corner_stage,$*,detail_route)
 
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.inputs
-	$(call corner_stage,$*,eco)
+	$(call slow_stage,$*,eco)
 
 $(BUILD)/%/12_hold.odb: $(BUILD)/%/12_hold.inputs
 	$(call fast_stage,$*,hold)

@@ -25,6 +25,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set pin_share 200
 set registered [expr {$period - $setup_uncertainty - $pin_share}]
+# the request and accept inputs give 50 ps of their share to the tiles
+set bus_registered [expr {$registered + 50}]
 
 # Least delays across a boundary between partitions. The driving side holds
 # its outputs to 30 ps after its mean clock arrival and the receiving side
@@ -41,7 +43,7 @@ set least_grant_output 20
 set credit [expr {590 + 30}]
 
 # requests and accepts of the four tiles, grants back
-set_input_delay {*}$outside -max $registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_input_delay {*}$outside -max $bus_registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_input_delay {*}$outside -min $least_input [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_output_delay {*}$outside -max $registered [get_ports {gnt_valid*}]
 set_output_delay {*}$outside -min -$least_grant_output [get_ports {gnt_valid*}]

@@ -30,6 +30,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set pin_share 200
 set registered [expr {$period - $setup_uncertainty - $pin_share}]
+# The request and accept outputs leave from registers that also feed the
+# tile's own logic, and the arbiter takes them into a buffer and a register,
+# so 50 ps of the arbiter's share of that hop goes to the tile.
+set bus_registered [expr {$registered - 50}]
 
 # Least delays across a boundary between partitions. The driving side holds
 # its outputs to 30 ps after its mean clock arrival and the receiving side
@@ -51,7 +55,7 @@ set grant_feedthrough_in 500
 set grant_feedthrough_out [expr {$period - $setup_uncertainty - 700}]
 
 # request and accept bus to the arbiter, grants back
-set_output_delay {*}$outside -max $registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_output_delay {*}$outside -max $bus_registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_output_delay {*}$outside -min -$least_output [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_input_delay {*}$outside -max $registered [get_ports {gnt_valid*}]
 set_input_delay {*}$outside -min $least_grant_input [get_ports {gnt_valid*}]

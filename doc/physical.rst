@@ -340,7 +340,11 @@ each partition 150 ps and the top 600 ps. The routed top used at most about
 300 ps of wire on any bus hop (flat timing of run ``clean-2`` met the worst
 bus path with 637 ps to spare), while the partitions' port paths were their
 worst paths with no margin, so each side of a boundary takes 50 ps more and the
-top keeps 141 ps over the plan's 600. The 600 ps are shared as 50 ps across
+top keeps 141 ps over the plan's 600. On the request and accept bus the
+tile takes 250 ps and the arbiter 150: the tile's bus registers also feed its
+own logic, while the arbiter takes each bit into a port buffer and a
+register, and the tiles missed setup at SS on those outputs by 8 to 17 ps
+with 200 each (run ``closure-4``). The 600 ps are shared as 50 ps across
 the channel between two tiles, 200 ps through the feedthrough of the inner
 tile and 350 ps through the corner band to the arbiter. The ingress and
 credit ports take the top's budgets plus 30 ps for the top's port buffer
@@ -352,9 +356,9 @@ Functional mode (period 1,176 ps):
 ===========================================  =======  ==========  ===============================
 Ports                                        Dir.     Delay (ps)  Derivation
 ===========================================  =======  ==========  ===============================
-``req_*``, ``acc_*`` (tile)                  out      941         1,176 - 35 - 200
+``req_*``, ``acc_*`` (tile)                  out      891         1,176 - 35 - 250
 ``gnt_valid`` (tile)                         in       941         1,176 - 35 - 200
-``req_*``, ``acc_*`` (arbiter)               in       941         1,176 - 35 - 200
+``req_*``, ``acc_*`` (arbiter)               in       991         1,176 - 35 - 150
 ``gnt_valid`` (arbiter)                      out      941         1,176 - 35 - 200
 ``ft_req_*_in``, ``ft_acc_*_in``             in       200         150 launch + 50 channel
 ``ft_req_*_out``, ``ft_acc_*_out``           out      741         1,176 - 35 - 400, so 200 inside
@@ -392,7 +396,7 @@ hold check holds its output path to at least that long after its mean clock
 arrival, and a smaller one that the receiving partition takes as its minimum
 input delay. The two differ by 10 ps, which covers the skew between the mean
 port-register arrivals of two partitions, since the top balances its clock
-trunks on those arrivals to 9 ps (Nuptse-SCH top: physical design, Clock).
+trunks on those arrivals to 5 ps at SS (Nuptse-SCH top: physical design, Clock tree).
 The wire between the partitions is not counted. Flat timing at FF proves each
 pair.
 

@@ -308,10 +308,15 @@ of their own fed from the net ahead of the nearest leaf.
 The trunk is then balanced. A partition's registers see the clock at its
 pin plus its own insertion delay, which the tree builder does not read from
 the views, so the flow adds delay buffers in front of each early branch
-until it lands within 9 ps of the latest branch at the start. A
-partition's insertion is taken as the shortest clock tree path of its
-timing view: a tile's longest path ends at a memory's clock pin, while the
-shortest lies within 25 ps of its registers' mean arrival.
+until it lands within 5 ps of the latest branch at the start. A
+partition's insertion is taken as the mean clock arrival at its port
+registers, the registers that its port budgets count from and between which
+the skew across a boundary is measured. The view stage of each partition
+writes it beside each timing view (at SS 158.8 ps for sch_tile_w, 170.3 ps
+for sch_tile_s and 150.8 ps for sch_arb). The shortest clock tree path of
+the view, taken before, lay within 25 ps of all the registers' mean arrival
+but not of the port registers', and left -63.4 ps of skew at SS from the
+arbiter's grant registers to tile 3's accept registers in flat timing.
 
 ==============================  ==========  ==========  ==========
 Branch                          Insertion   SS (ps)     FF (ps)

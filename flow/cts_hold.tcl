@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(RESULTS_DIR)/8_cts.odb
-read_fast_constraints
+read_corner_constraints ff
 estimate_parasitics -placement
 
 # the memories ask 50 ps of hold at every corner, so hold buffers are freed

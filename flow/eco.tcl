@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 10_route 1
+read_db $::env(RESULTS_DIR)/10_route.odb
+read_corner_constraints ss
 
 add_port_buffers
 
@@ -19,8 +20,8 @@ foreach inst $moved {
 }
 detailed_route -verbose 0
 
-# setup repair on extracted wires, with the margin that the top needs; hold
-# follows in a session of the fast corner alone. Area is cheap at this
+# setup repair on extracted wires at SS alone, with the margin that the top
+# needs; hold follows in a session of FF alone. Area is cheap at this
 # utilization, so the repair may spend more of it for each picosecond.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains \

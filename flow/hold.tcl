@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(RESULTS_DIR)/11_eco.odb
-read_fast_constraints
+read_corner_constraints ff
 
 # hold repair on extracted wires
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]

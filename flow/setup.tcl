@@ -55,18 +55,21 @@ proc read_constraints {{tree 0}} {
 # Sign-off times each corner in a session of its own, and a port budget
 # counts from the register nearest that corner's mean arrival. The joint
 # session of both corners takes that reference off by up to tens of
-# picoseconds at the fast corner and pads port paths that meet hold, so hold
-# is repaired in sessions of the fast corner alone, which read this.
-proc read_fast_constraints {} {
+# picoseconds at either corner and repairs port paths against the wrong
+# edge, so the last setup repair runs with SS alone and every hold repair
+# with FF alone, in sessions that read this; the corner's libraries are the
+# level's LIB_FILES there.
+proc read_corner_constraints {corner} {
   set ::clock_tree_built 1
   read_sdc -mode func $::env(SDC_FILE)
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set ::scenes {}
   foreach mode {func shift} {
-    define_scene ${mode}_ff -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_$corner -mode $mode -liberty $::slow_libs
     set_mode $mode
     set_propagated_clock [all_clocks]
+    lappend ::scenes ${mode}_$corner
   }
-  set ::scenes {func_ff shift_ff}
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)

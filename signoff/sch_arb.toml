@@ -37,12 +37,12 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.020, 0.941]
+input_ns = [0.020, 0.991]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-input_ns = [0.020, 0.941]
+input_ns = [0.020, 0.991]
 
 [[timing.port]]
 name = "gnt_valid*"

@@ -38,12 +38,12 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.020, 0.941]
+input_ns = [0.020, 0.991]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-input_ns = [0.020, 0.941]
+input_ns = [0.020, 0.991]
 
 [[timing.port]]
 name = "gnt_valid*"
@@ -86,8 +86,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["FILLER*"]
 reason = "fillers are removed before the ECO's cells are placed and laid again after routing"
 
-# at most 2% of the base's 24,105 placed cells (taps and fillers aside)
+# at most 2% of the base's 25,177 placed cells (taps and fillers aside)
 # added or moved
 [[goal]]
 figure = "cells_added + cells_moved"
-max = 482
+max = 503

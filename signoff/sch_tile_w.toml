@@ -37,12 +37,12 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-output_ns = [0.0, 0.941]
+output_ns = [0.0, 0.891]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-output_ns = [0.0, 0.941]
+output_ns = [0.0, 0.891]
 
 [[timing.port]]
 name = "gnt_valid*"
