@@ -147,9 +147,13 @@ CNTL and CNTH of (0, 0), (15, 3)     0x2000 to 0x21FC  0
 ===================================  ================  ============
 
 At the end an idle, ready scheduler must show ``enq_ready`` all ones,
-``deq_valid`` zero and ``xbar_sel`` zero. The run passes on the closing line
-``RESET X PASS``. ``reset-x`` runs the bench on the RTL and on the top's
-netlist linked with the partitions' netlists.
+``deq_valid`` zero and ``xbar_sel`` zero. The bench ends a failing run with
+``$error``, as does its watchdog at 50 us, so the simulator's exit status shows
+the failure as well as the log. ``scripts/reset_x.py`` passes a run only when the simulator exits 0,
+the closing line ``RESET X PASS`` is printed, and no line reports ``BENCH
+FAIL``, ``RESET X FAIL``, a ``FAULT`` or an unknown control output. Each of
+these prints a ``FAIL`` line of its own. ``reset-x`` runs the bench on the RTL
+and on the top's netlist linked with the partitions' netlists.
 
 An RTL simulation takes an unknown ``if`` condition as false, so an
 unknown reset in the first cycles loads the ``else`` branch and can hide a
@@ -166,6 +170,8 @@ top and partitions at ``7_place``  169       edge 5       pass
 top and partitions at ``8_cts``    169       edge 5       pass
 top at ``8_cts``, partitions at    169       edge 5       pass
 ``11_fill``
+top at ``10_route``, partitions    169       edge 5       pass
+at ``13_fill`` (run ``clean-2``)
 =================================  ========  ===========  ======
 
 READY is read 169 cycles after the release. The walks end at about cycle
@@ -520,6 +526,10 @@ the tile's walk counter                          the release, READY never read
                                                  LEF
 ``vt_block_fast.def``               Vt           the whole design at 40% SLVT
 ``vt_top.def`` alone                Vt           a partition without its DEF
+``reset_x_bench_fail.log``          reset        a run that closes with ``BENCH FAIL`` while the
+                                                 simulator exits 0
+``reset_x_pass.log`` edited in      reset        ``BENCH FAIL`` beside the pass line, an unknown
+``tests/test_reset_x.py``                        ``xbar_sel``, no pass line, and exit status 1
 ``skew_over.rpt``,                  skew         a boundary path and a tree branch skewed beyond
 ``balance_over.rpt``                             58.8 ps
 ``skew_ideal.rpt``                  skew         flat timing with ideal clocks
@@ -537,7 +547,19 @@ bump report and configuration in    bumps        sources that differ from the re
 ==================================  ===========  =================================================
 
 The reset case patches a copy of the RTL under ``build/checks/tests`` and
-fails if the patch no longer applies.
+fails if the patch no longer applies. The log cases stand in for the simulator
+with a command that prints the stored log and exits with the given status, so
+they test the script's judgement alone::
+
+    $ python3 scripts/reset_x.py --rtl rtl --work build/checks/tests/bench_fail \
+        --simulator "sh -c 'cat \"\$0\"' $PWD/tests/cases/reset_x_bench_fail.log {files} {top}"
+    ...
+    reset x: 578 clk cycles after the reset, 0 faults
+    BENCH FAIL
+    FAIL the testbench printed: BENCH FAIL
+    FAIL the pass line is missing
+    $ echo $?
+    1
 
 Not covered
 ===========

@@ -77,6 +77,7 @@ hold-budget-40  sch_arb     11_eco     +0.3    0       +3.1     n/r       0     
 clean-1         sch_top     10_route   +152.2  0       +13.4    0         0      53,886  9,766
 trial-grid-2    sch_top     10_route   +150.5  0       +13.9    0         0      53,887  9,768
 clean-2         sch_top     10_route   +150.5  0       +13.9    0         0      53,887  9,768
+mutants-3       sch_top     RTL        n/r     n/r     n/r      n/r       n/r    n/r     n/r
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which

@@ -14,7 +14,10 @@ import simulation  # noqa: E402
 
 ROOT = simulation.ROOT
 BENCH = ROOT / "tb" / "sch_reset_x_tb.sv"
-RESULT_LINES = ("reset", "control outputs", "STATUS", "read ", "FAULT", "reset x:", "RESET X")
+RESULT_LINES = ("reset", "control outputs", "STATUS", "read ", "FAULT", "reset x:", "RESET X", "BENCH")
+PASS_LINE = "RESET X PASS"
+FAIL_WORDS = ("BENCH FAIL", "RESET X FAIL")
+CONTROL_OUTPUTS = ("enq_ready", "deq_valid", "xbar_sel", "ahb_hreadyout", "ahb_hresp", "control output")
 
 
 def rtl_files(design, rtl):
@@ -30,6 +33,23 @@ def rtl_files(design, rtl):
             if str(path) not in files:
                 files.append(str(path))
     return files
+
+
+def faults(status, lines):
+    """Reasons to fail a run, from the simulator's exit status and the bench's lines."""
+    found = []
+    if status != 0:
+        found.append("the simulation ended with %s" % status)
+    for line in lines:
+        if any(word in line for word in FAIL_WORDS):
+            found.append("the testbench printed: %s" % line)
+        elif "unknown" in line and any(name in line for name in CONTROL_OUTPUTS):
+            found.append("a control output is unknown: %s" % line)
+        elif line.startswith("FAULT"):
+            found.append("the testbench printed: %s" % line)
+    if PASS_LINE not in lines:
+        found.append("the pass line is missing")
+    return found
 
 
 def main():
@@ -69,16 +89,14 @@ def main():
     for line in lines:
         if line.startswith(RESULT_LINES):
             print(line)
-    passed = status == 0 and "RESET X PASS" in lines and not any(line.startswith("FAULT") for line in lines)
-    if not passed:
-        if status != 0:
-            print("FAIL the simulation ended with %s; the last lines of %s:" % (status, work / "simulation.log"))
-            for line in lines[-5:]:
-                print("  " + line)
-        else:
-            print("FAIL the testbench did not pass")
-        return 1
-    return 0
+    found = faults(status, lines)
+    for reason in found:
+        print("FAIL " + reason)
+    if status != 0:
+        print("the last lines of %s:" % (work / "simulation.log"))
+        for line in lines[-5:]:
+            print("  " + line)
+    return 1 if found else 0
 
 
 if __name__ == "__main__":

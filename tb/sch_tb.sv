@@ -897,6 +897,9 @@ module sch_tb;
   // ports while the core is in reset and during the walks
   int rst_low_cycles = 0;
   int since_release = 0;
+  logic [PORTS*DEQ_W-1:0] deq_data_held;
+  int deq_hold_errors = 0;
+  int deq_clear_errors = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -917,8 +920,29 @@ module sch_tb;
         if (enq_ready !== '0 || deq_valid !== '0 || xbar_sel !== '0) begin
           fail($sformatf("core in reset or walk: enq_ready %h deq_valid %h xbar_sel %h", enq_ready, deq_valid, xbar_sel));
         end
+        if (deq_data !== '0) begin
+          deq_clear_errors = deq_clear_errors + 1;
+          if (deq_clear_errors == 1) fail($sformatf("core in reset or walk: deq_data %h", deq_data));
+        end
       end
     end
+  end
+
+  // deq_data holds between words and is cleared by the core reset
+  always @(posedge clk) begin
+    logic [DEQ_W-1:0] word;
+    for (int i = 0; i < PORTS; i++) begin
+      word = deq_data[DEQ_W*i +: DEQ_W];
+      if (judge && deq_valid[i] === 1'b0 && word !== deq_data_held[DEQ_W*i +: DEQ_W]
+          && !(rst_n !== 1'b1 && word === '0)) begin
+        deq_hold_errors = deq_hold_errors + 1;
+        if (deq_hold_errors == 1) begin
+          fail($sformatf("input %0d: deq_data moved from %h to %h with deq_valid low", i,
+                         deq_data_held[DEQ_W*i +: DEQ_W], word));
+        end
+      end
+    end
+    deq_data_held = deq_data;
   end
 
   always @(negedge rst_n) begin
@@ -2551,6 +2575,7 @@ module sch_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("%0d errors", total);
     end
     $finish;
   endtask

@@ -21,4 +21,18 @@ module fakeram7_256x34 (
     end
   end
 
+  // a read after 16 busy cycles is outside the slot table, since every cell
+  // time leaves idle slots and only the initialization walk, which writes,
+  // runs longer
+  reg [15:0] busy_cycles = 16'h0000;
+  reg        slot_reported = 1'b0;
+
+  always @(posedge clk) begin
+    busy_cycles <= {busy_cycles[14:0], ce_in === 1'b1};
+    if (&busy_cycles && ce_in === 1'b1 && we_in !== 1'b1 && !slot_reported) begin
+      slot_reported <= 1'b1;
+      $error("%m: read after 16 busy cycles, outside the slots of a cell time");
+    end
+  end
+
 endmodule
