@@ -16,8 +16,8 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
-# mean clock arrival at the registers on port paths, from the clock pin, for
-# the top's balance of its trunks
+# mean, earliest and latest clock arrival at the registers on port paths,
+# from the clock pin, for the top's balance of its trunks
 proc clock_pin_arrival {pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -95,16 +95,16 @@ proc port_registers {} {
   return [dict keys $found]
 }
 set registers [port_registers]
-set total 0.0
-set count 0
+set arrivals {}
 foreach register $registers {
   set clock_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/CLK"]
   if {$clock_pin eq ""} {
     continue
   }
-  set total [expr {$total + [clock_pin_arrival $clock_pin]}]
-  incr count
+  lappend arrivals [clock_pin_arrival $clock_pin]
 }
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set arrival [open [file rootname $::env(VIEW_LIB)].port_arrival w]
-puts $arrival [format "%.2f %d" [expr {$total / $count}] $count]
+puts $arrival [format "%.2f %d %.2f %.2f" $mean [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $arrival

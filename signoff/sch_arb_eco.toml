@@ -77,17 +77,14 @@ synth = "build/sch_arb_eco/1_synth.v"
 def = "build/sch_arb_eco/13_fill.def"
 gds = "build/sch_arb_eco/14_final.gds"
 
-# The ECO starts from the base's final routed layout. Its fillers are taken
-# out and laid again around the new cells, so they are the only start cells
-# that move or go; every other start cell keeps its place.
+# the ECO starts from the base's final routed layout
 [frozen]
 start = "build/sch_arb/13_fill.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fillers are removed before the ECO's cells are placed and laid again after routing"
 
-# at most 2% of the base's 25,177 placed cells (taps and fillers aside)
+# at most 2% of the base's 25,788 placed cells (taps and fillers aside)
 # added or moved
 [[goal]]
-figure = "cells_added + cells_moved"
-max = 503
+figure = "cells_changed"
+value = "cells_added + cells_moved"
+max = 515

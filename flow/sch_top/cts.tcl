@@ -47,13 +47,14 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# mean clock arrival at a partition's port registers after its clock pin,
-# which its view stage writes beside the timing view of each corner
+# midpoint between the earliest and the latest clock arrival at a
+# partition's port registers after its clock pin, which its view stage
+# writes beside the timing view of each corner
 proc port_arrival {lib} {
   set handle [open [file rootname $lib].port_arrival]
-  set value [lindex [gets $handle] 0]
+  lassign [gets $handle] mean count earliest latest
   close $handle
-  return $value
+  return [expr {($earliest + $latest) / 2}]
 }
 
 # partitions and the places they take the clock
@@ -227,12 +228,14 @@ estimate_parasitics -placement
 # target stays fixed, since a pad that overshoots a moving target lets every
 # branch creep up a buffer at a time.
 read_constraints 1
-# Each partition counts as the mean arrival at its port registers, since the
-# budgets of its ports count from there and the skew across a boundary is
-# between such registers. The views' shortest clock tree path, used before,
-# lay within 25 ps of every register's mean but not of the port registers',
-# and left 63 ps of skew at SS from the arbiter's grant registers to tile 3's
-# accept registers in flat timing.
+# Each partition counts as the midpoint of its port registers' arrivals,
+# since the skew across a boundary lies between a launch register of one
+# partition and a capture register of the other, in both directions, and the
+# midpoint leaves the latest and the earliest equally far off. The views'
+# shortest clock tree path, used before, left -63.4 ps of skew at SS from the
+# arbiter's grant registers to tile 3's accept registers in flat timing, and
+# the port registers' mean -63.1 ps: the arbiter's grant registers, behind a
+# clock gate for each input, arrive about 25 ps after its mean.
 set views [dict create]
 foreach inst $partitions {
   set level [[$inst getMaster] getName]
