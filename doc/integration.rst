@@ -143,17 +143,18 @@ previous cell time joins arbitration only with at least two credits
 (Nuptse-SCH specification, Eligibility and credits). Revision B goes with the
 egress block's longer credit return, and the base revision without it.
 
-Revision B changes the arbiter only, as an ECO on its routed database. The
-tiles, the floorplan, the pins, the memories and the clock tree are those of
-the base, and the top keeps the base's routed database with the revised
-arbiter's stream and views merged in, so both revisions have the same ports,
-outline and pin order and the chip can take either unchanged. A revision is
-chosen by building its hand-off (``make handoff REVISION=eco``) and taking
-the views of its folder. Revision B's hand-off reads the arbiter from
-``build/sch_arb_eco``, the top's stream from ``build/sch_top_eco`` and the
-rest from the base's folders. Those folders did not exist when the base
-hand-off was built, so revision B's hand-off has not been built yet, and its
-target fails on the first missing file.
+Revision B changes the arbiter only, as an ECO on its routed database
+(``eco/sch_arb_rev_b.tcl``): 80 cells are added beside the eligibility
+registers and 16 spare AND2 gates are used, and no cell of the base moves.
+The tiles, the floorplan, the pins, the memories and the clock tree are
+those of the base, and the top keeps the base's routed database with the
+revised arbiter's stream and views merged in, so both revisions have the
+same ports, outline and pin order and the chip can take either unchanged. A
+revision is chosen by building its hand-off (``make handoff REVISION=eco``)
+and taking the views of its folder. Revision B's hand-off reads the arbiter
+from ``build/sch_arb_eco``, the top's stream from ``build/sch_top_eco`` and
+the rest from the base's folders. ``make signoff`` builds both revisions'
+hand-off after their sign-off runs.
 
 Ports
 =====

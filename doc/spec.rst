@@ -613,6 +613,32 @@ The request bus at TS_W = 8 is 2,816 bits (valid and 10-bit key for each input
 and output), and the whole bus 3,152 bits, 788 per tile.
 
 
+Timing margins
+==============
+
+Every level aims at 5 ps over its uncertainty in sign-off, for setup at SS
+and hold at FF in both modes. The flow reaches that by repairing each check
+in a session of the one corner that decides it, as sign-off times each
+corner alone: setup at SS with a margin of 10 ps after routing, and hold at
+FF with a margin of 4 ps before routing and 10 ps after it. The difference
+between the flow's last reading and sign-off's, on the same database, was
+measured in run ``closure-5``:
+
+==========  ======================  ======================  ======================  ======================
+Level       Setup at SS, flow (ps)  Setup at SS, sign-off   Hold at FF, flow (ps)   Hold at FF, sign-off
+                                    (ps)                                            (ps)
+==========  ======================  ======================  ======================  ======================
+sch_tile_w  +12.0                   +11.9                   +12.3                   +11.2
+sch_tile_s  +11.4                   +11.4                   +10.1                   +9.6
+sch_arb     +16.3                   +7.0                    +10.0                   +9.2
+==========  ======================  ======================  ======================  ======================
+
+The flow's setup figure is taken before the hold repair, whose buffers cost
+the arbiter's grant outputs 9 ps at SS that the session of FF cannot see.
+A session that held both corners read port paths up to 22 ps off at SS and
+about 30 ps off at FF, because the port budgets count from one reference register
+for both corners there (Nuptse-SCH partitions: floorplans, Port budgets).
+
 RTL freeze
 ==========
 

@@ -98,7 +98,46 @@ drive the tile's own logic as well (a fanout of 10, 101 ps from clock to
 output at SS) and are clocked about 30 ps after the tile's mean, while the
 arbiter takes each bus bit into a port buffer and a register.
 ``closure-5`` gives the tile 250 ps of the bus hop and the arbiter 150 ps,
-which leaves the top's 741 ps unchanged.
+which leaves the top's 741 ps unchanged. Every partition then signed off
+with more than 5 ps on both checks:
+
+======================  ==========  ==========  ==========
+Sign-off, ``closure-5``  sch_arb     sch_tile_w  sch_tile_s
+======================  ==========  ==========  ==========
+setup at SS (ps)        +7.0        +11.9       +11.4
+hold at FF (ps)         +9.2        +11.2       +9.6
+flow, setup at SS (ps)  +16.3       +12.0       +11.4
+flow, hold at FF (ps)   +10.0       +12.3       +10.1
+verdict                 record      PASS        PASS
+======================  ==========  ==========  ==========
+
+The arbiter's run failed only the record check, whose figures were those of
+run ``clean-2``. Its setup at SS lost 9 ps after the flow's last reading,
+on the grant outputs, to the hold stage's buffers.
+
+Top
+===
+
+The top balances its trunk on each partition's port registers, at first on
+their mean arrival and then on the midpoint of their earliest and latest,
+which the views' stage writes beside each timing view. On the views of
+``closure-3`` the skew measure passed at -55.6 ps. On those of ``closure-4``
+it read -59.3 ps with the branches balanced within 9 ps, and -45.4 ps within
+5 ps. On those of ``closure-5`` it reads -63.1 ps at SS, from the arbiter's
+grant registers to tile 3's accept registers, with the mean and with the
+midpoint alike (the two placed the same delay buffers)::
+
+    corner ss, mode func, propagated clocks, max u_arb to u_tile3:
+      launch in u_arb 339.0 ps, capture in u_tile3 275.9 ps, skew -63.1 ps
+    corner ss, mode func, propagated clocks, max u_tile3 to u_arb:
+      launch in u_tile3 325.9 ps, capture in u_arb 294.1 ps, skew -31.8 ps
+
+Taken off their derates (late 1.05, early 0.95), the arbiter's port
+registers see the clock from 309.6 to 322.9 ps and tile 3's from 290.4 to
+310.4 ps, so tile 3's branch came out about 16 ps early against the
+arbiter's after routing, where the balance at the clock tree stage had
+estimated it 4.7 ps late. The derates add about 30 ps to the 33 ps that
+remain. Flat timing met setup at SS by 127.4 ps and hold at FF by 7.5 ps.
 
 Results
 =======

@@ -78,6 +78,19 @@ clean-1         sch_top     10_route   +152.2  0       +13.4    0         0     
 trial-grid-2    sch_top     10_route   +150.5  0       +13.9    0         0      53,887  9,768
 clean-2         sch_top     10_route   +150.5  0       +13.9    0         0      53,887  9,768
 mutants-3       sch_top     RTL        n/r     n/r     n/r      n/r       n/r    n/r     n/r
+closure-1       sch_arb     11_eco     -22.8   -1,224  +1.2     n/r       n/r    n/r     24,189
+closure-1       sch_tile_w  11_eco     -31.3   n/r     +0.5     n/r       n/r    n/r     26,738
+closure-1       sch_tile_s  11_eco     -25.1   n/r     +0.4     n/r       n/r    n/r     27,185
+closure-2       sch_arb     12_hold    +3.2    0       +6.0     n/r       0      n/r     24,016
+closure-3       sch_arb     sign-off   +24.0   0       +2.8     0         0      3,422   24,105
+closure-3       sch_tile_w  sign-off   +28.3   0       +2.5     0         0      n/r     25,861
+closure-3       sch_tile_s  sign-off   -15.6   n/r     +7.5     0         0      n/r     26,847
+closure-3       sch_top     10_route   +196.4  0       +14.8    0         0      n/r     10,918
+closure-4       sch_tile_w  sign-off   -8.0    n/r     n/r      0         0      n/r     26,699
+closure-4       sch_tile_s  sign-off   -16.6   n/r     n/r      0         0      n/r     27,083
+closure-5       sch_arb     sign-off   +7.0    0       +9.2     0         0      n/r     25,788
+closure-5       sch_tile_w  sign-off   +11.9   0       +11.2    0         0      n/r     25,895
+closure-5       sch_tile_s  sign-off   +11.4   0       +9.6     0         0      n/r     26,422
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -120,6 +133,14 @@ partitions came out byte for byte as ``route-9`` and ``route-10``.
 ``trial-grid-1`` and ``trial-grid-2`` rebuilt the top of ``clean-1`` with the
 new supply grid (Top supply grid from flat drop); ``trial-grid-1`` kept no
 stage report.
+
+``closure-1`` to ``closure-5`` set least delays at the partition
+boundaries and moved each repair to the corner that decides it (Least delays
+at the boundaries, and one corner a repair). Their stage rows are the flow's
+last reading, at SS for setup and FF for hold; ``closure-1`` and
+``closure-2`` were judged in the flow alone, and the rows marked sign-off are
+whole sign-off runs of the partitions (``closure-4`` stopped at its timing
+failures).
 
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
 command's early run on each level of ``place-tsw8-3`` passed: no unconstrained
