@@ -318,23 +318,30 @@ the view, taken before, lay within 25 ps of all the registers' mean arrival
 but not of the port registers', and left -63.4 ps of skew at SS from the
 arbiter's grant registers to tile 3's accept registers in flat timing.
 
-==============================  ==========  ==========  ==========
-Branch                          Insertion   SS (ps)     FF (ps)
-                                at SS (ps)
-==============================  ==========  ==========  ==========
-top's own registers                         276.2       165.5
-behind the capture gate                     284.3       167.7
-behind the select gate                      280.6       165.2
-u_tile0                         144.7       283.8       180.9
-u_tile1                         144.7       272.6       171.0
-u_tile2                         153.6       281.8       183.3
-u_tile3                         153.6       273.9       185.1
-u_arb                           134.8       279.6       173.9
-==============================  ==========  ==========  ==========
+==============================  ==============  ==========  ==========
+Branch                          Port registers  SS (ps)     FF (ps)
+                                in the view,
+                                SS (ps)
+==============================  ==============  ==========  ==========
+top's own registers                             307.8       179.8
+behind the capture gate                         312.4       176.1
+behind the select gate                          301.5       170.6
+u_tile0                         161.2 to 186.2  308.5       200.6
+u_tile1                         161.2 to 186.2  297.3       190.8
+u_tile2                         171.7 to 183.1  303.5       200.0
+u_tile3                         171.7 to 183.1  318.7       213.1
+u_arb                           145.8 to 164.9  314.0       195.1
+==============================  ==============  ==========  ==========
 
-22 delay buffers balance the branches within 11.7 ps at SS. At FF the
-tiles' insertion shrinks less than the top's own tree, and the spread is
-19.9 ps.
+The figures are those of the balance report of run ``closure-5`` (32 delay
+buffers). The partitions' branches spread over 21 ps at SS although the
+tolerance is 5 ps. The target is the latest branch at the start (tile 3,
+302.3 ps), and a delay buffer with its wire adds about 20 ps, more than the
+tolerance: after the first round tile 3 read 296.4 ps, 5.9 ps under the
+target, and its buffer took it to 318.7 ps, while tile 1 stayed at 297.3 ps.
+A smaller step (a weaker delay cell, or a buffer placed nearer its branch)
+would keep the branches within the tolerance; it has not been tried. At FF the tiles' insertion shrinks less than the top's
+own tree, and the spread is 42.5 ps.
 After the tree the constraints are read again with the tree built, so the
 port budgets count from the top registers' mean arrival, and timing is
 repaired at SS and hold at FF with 15 ps of margin. The bus nets that join

@@ -82,6 +82,7 @@ set added {}
 set touched {}
 set used {}
 set start_not [register_output {cell_start_q$}]
+lassign [[$start_not getInst] getLocation] start_x start_y
 for {set output 0} {$output < 16} {incr output} {
   set register [[register_output "eligible\[$output\]"] getInst]
   lassign [$register getLocation] x y
@@ -101,11 +102,18 @@ for {set output 0} {$output < 16} {incr output} {
     lappend count_not [register_output "g_credit\[$output\].u_credit.count\[$bit\]"]
   }
 
+  # The cell start register feeds every output's new gate, across the
+  # arbiter, so each output takes it through a buffer of its own beside it.
+  set start_tap [new_net eco_${output}_start_not]
+  set gate [new_cell BUFx2_ASAP7_75t_L eco_${output}_start_tap $start_x $start_y]
+  join_net [$gate findITerm A] [$start_not getNet]
+  join_net [$gate findITerm Y] $start_tap
+
   # count[0] & cell_start_q & match_valid
   set start_match [new_net eco_${output}_start_match]
   set gate [new_cell NOR3x1_ASAP7_75t_L eco_${output}_start_match_nor $x $y]
   join_net [$gate findITerm A] [[lindex $count_not 0] getNet]
-  join_net [$gate findITerm B] [$start_not getNet]
+  join_net [$gate findITerm B] $start_tap
   join_net [$gate findITerm C] $match_not
   join_net [$gate findITerm Y] $start_match
 
