@@ -73,7 +73,13 @@ sch_arb_eco-signoff: $(BUILD)/signoff/sch_arb_eco/report.json
 ECO_TOP := $(BUILD)/sch_top_eco
 ECO_PARTITION_GDS := $(PARTITION_GDS_sch_tile_w) $(PARTITION_GDS_sch_tile_s) $(ECO_ARB)/14_final.gds
 ECO_TOP_LEFS := $(TOP_MACRO_LEFS) $(BUILD)/sch_tile_w/views/sch_tile_w.lef $(BUILD)/sch_tile_s/views/sch_tile_s.lef $(ECO_ARB)/views/sch_arb_eco.lef
-sch_top_eco: $(ECO_TOP)/sch_top.gds
+sch_top_eco: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/10_route.def
+
+# revision B's top database is the base's, copied, so that its sign-off can
+# hold it to the base's as its start
+$(ECO_TOP)/10_route.def: $(TOP_BUILD)/10_route.odb
+	@mkdir -p $(dir $@)
+	cp $(TOP_BUILD)/10_route.def $@
 
 $(ECO_TOP)/sch_top_gds.inputs: $(TOP_BUILD)/10_route.odb $(ECO_PARTITION_GDS) $(ECO_ARB)/views/sch_arb_eco.lef FORCE
 	$(call stamp,$(TOP_BUILD)/10_route.def flow/sch_top/gds.py $(ECO_PARTITION_GDS) $(ECO_TOP_LEFS),$(CELL_GDS))
@@ -85,7 +91,7 @@ $(ECO_TOP)/sch_top.gds: $(ECO_TOP)/sch_top_gds.inputs
 	  GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(ECO_PARTITION_GDS)" GDS_ALLOW_EMPTY='fake.*' \
 	  klayout -zz -r flow/sch_top/gds.py > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -5 $(ECO_TOP)/logs/gds.log; exit 1)
 
-$(BUILD)/signoff/sch_top_eco/report.json: $(ECO_TOP)/sch_top.gds $(ECO_ARB)/views/sch_arb_eco_ff.lib $(ECO_ARB)/views/sch_arb_eco_tt.lib \
+$(BUILD)/signoff/sch_top_eco/report.json: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/10_route.def $(ECO_ARB)/views/sch_arb_eco_ff.lib $(ECO_ARB)/views/sch_arb_eco_tt.lib \
   signoff/sch_top_eco.toml $(BUILD)/signoff/sch_arb_eco/report.json $(BUILD)/signoff/sch_tile_w/report.json $(BUILD)/signoff/sch_tile_s/report.json
 	@echo "signoff sch_top_eco"
 	@signoff run -j $(THREADS) $(TOP_SIGNOFF_ARGS) signoff/sch_top_eco.toml --out $(BUILD)/signoff/sch_top_eco > $(ECO_TOP)/logs/signoff.log 2>&1; \

@@ -19,10 +19,11 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 lef = "build/sch_top/views/fakeregfile_128x64.lef"
 
-# revision B: the base's routed top with the revised arbiter's stream and views
+# revision B: a copy of the base's routed top with the revised arbiter's
+# stream and views
 [files]
 synth = "build/sch_top/1_synth.v"
-def = "build/sch_top/10_route.def"
+def = "build/sch_top_eco/10_route.def"
 gds = "build/sch_top_eco/sch_top.gds"
 
 # the top itself is not changed by revision B
