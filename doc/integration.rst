@@ -3,7 +3,7 @@ Nuptse-SCH integration
 ========================
 
 Nuptse-SCH is delivered to chip integration as the hard block ``sch_top``,
-an L in ASAP7: a 345.600 um square less the north-east notch beyond the inner
+an L in ASAP7: a 344.790 um square less the north-east notch beyond the inner
 corner at (159.678, 160.920) um, which the crossbar control block takes. It
 holds four input tiles (``sch_tile_w`` as ``u_tile0`` and ``u_tile1`` in the
 west arm, ``sch_tile_s`` as ``u_tile2`` and ``u_tile3`` in the south arm) and
@@ -13,9 +13,12 @@ Signals use M1 to M7 and the supply M8 and M9. What the ports and registers
 do is given in Nuptse-SCH interface, and the layout in Nuptse-SCH top:
 physical design.
 
-The block is not signed off. The three partitions pass, and the top stands
-open on the sign-off command's static drop alone (see Supply). Figures below come
-from run ``clean-2`` and from the base hand-off built on its layouts.
+The block is not signed off. The three partitions and revision B's arbiter
+pass; both tops stand open on the sign-off command's static drop (see
+Supply), and revision B's top also on its frozen table, which the command
+cannot run on a database that the revision leaves unchanged. Figures below
+come from run ``clean-3`` and its hand-off of both revisions, unless another
+run is named.
 
 Hand-off
 ========
@@ -100,8 +103,8 @@ Abstracts
 
 A partition's abstract has its pins as routed and an obstruction over every
 layer that it uses. The top's abstract has the bounding box as its size
-(345.6 x 345.6 um) and its obstructions drawn as the L of the die on every
-layer, so the notch (185.922 x 184.680 um) holds no obstruction. The
+(344.79 x 344.79 um) and its obstructions drawn as the L of the die on every
+layer, so the notch (185.112 x 183.870 um) holds no obstruction. The
 technology LEF of the platform defines no overlap layer, so a tool that
 checks block overlaps by their size sees the whole square.
 
@@ -267,10 +270,12 @@ Supply
 
 The block has one supply, VDD (0.70 V at TT), and one ground, VSS. The
 abstract's supply pins are the ends of the rails and of the M8 straps at the
-die's edge, but the block is fed from above: a checkerboard of 60 VDD and 60
+die's edge, but the block is fed from above: a checkerboard of 60 VDD and 57
 VSS bumps at a pitch of 27.0 um with 16 um pads over the L, in 13 columns
 from x = 10.8 um to 334.8 um and 13 rows from y = 12.42 um to 336.42 um,
-wherever the pad is clear of the notch. Each bump feeds every M9 strap of
+wherever the pad is clear of the notch and a strap of its net lies under it
+(the three VSS bumps of the top row at x = 36.45, 90.45 and 144.45 um have
+none). Each bump feeds every M9 strap of
 its net under its pad at three points 6 um apart. The top's grid stage lists
 these points in ``reports/3_pdn_bumps.toml`` of the top's build folder
 (Nuptse-SCH top: physical design, Bumps).
@@ -278,22 +283,22 @@ these points in ``reports/3_pdn_bumps.toml`` of the top's build folder
 The static drop is at most 3% of the supply per rail, counted from the bump
 pads, shared as 2% in the top's grid and 1% inside each partition. The drop
 in the bumps, the package and the chip's own grid is not part of it. The
-power at TT over the sustained workload is 284.2 mW, of which each tile
+power at TT over the sustained workload is 283.9 mW, of which each tile
 draws about 68.4 mW.
 
 ================================================  ================================  =====
 Drop                                              Figure                            Limit
 ================================================  ================================  =====
 inside ``sch_tile_w``, its own run                0.60%                             1%
-inside ``sch_tile_s``, its own run                0.77%                             1%
-inside ``sch_arb``, its own run                   0.11%                             1%
-top's grid, flat analysis                         1.56% on VDD, 1.19% on VSS        2%
-whole rail, flat analysis                         1.59% on VDD, 1.99% on VSS        3%
-top, sign-off command's lumped model              2.08% on VDD                      2%
+inside ``sch_tile_s``, its own run                0.75%                             1%
+inside ``sch_arb``, its own run                   0.09%                             1%
+top's grid, flat analysis                         1.56% on VDD, 1.20% on VSS        2%
+whole rail, flat analysis                         1.60% on VDD, 1.97% on VSS        3%
+top, sign-off command's lumped model              2.07% on VDD, 2.10% on VSS        2%
 ================================================  ================================  =====
 
 The sign-off command sinks each partition's current at one column of its
-supply straps and reads 2.08% at the top, which stays open. The project's
+supply straps and reads 2.07% and 2.10% at the top, which stays open. The project's
 flat analysis, in which every partition draws its current through its own
 cells and grid, stands in for it (Nuptse-SCH top: physical design, Supply
 grid).

@@ -604,44 +604,35 @@ are in Partition sign-off, in the runs folder, and their figures in
 ==================================  ============  ============  ============
 Figure                              sch_tile_w    sch_tile_s    sch_arb
 ==================================  ============  ============  ============
-run                                 signoff-14    signoff-15    signoff-16
-layout run                          route-9       route-10      route-9
-verdict                             PASS          FAIL          PASS
-setup slack at SS (ps)              +1.0          +0.1          +3.2
-hold slack at FF (ps)               +1.7          +0.1          +1.5
-hold slack at TT (ps)               +10.4         +6.7          +9.0
-mean clock arrival, SS / FF (ps)    182 / 115     189 / 124     169 / 105
-clock skew (ps)                     16.2          19.6          11.9
-port registers from the mean (ps)   9.6           8.2           6.4
-clock slew at TT (ps)               34.0          29.7          27.1
-router violations, DRC markers      0, 0          0, 0          0, 0
-static drop (limit 1%)              0.60%         0.77%         0.11%
-power at TT, workload (mW)          68.4          68.5          1.8
-placed cells                        25,734        26,552        25,999
-utilization                         56.0%         56.9%         58.0%
-wire (mm)                           282.5         289.3         177.9
+run                                 clean-3       clean-3       clean-3
+verdict                             PASS          PASS          PASS
+setup slack at SS (ps)              +11.9         +11.4         +7.0
+hold slack at FF (ps)               +11.2         +9.6          +9.2
+hold slack at TT (ps)               +18.5         +16.3         +15.7
+mean clock arrival, SS / FF (ps)    199 / 126     200 / 131     176 / 111
+clock skew (ps)                     25.9          15.1          18.4
+port registers from the mean (ps)   15.2          7.0           9.5
+clock slew at TT (ps)               33.9          33.9          35.1
+static drop (limit 1%)              0.60%         0.75%         0.09%
+power at TT, workload (mW)          68.3          68.5          1.7
+synthesized cells                   20,791        20,791        18,354
+placed cells                        25,895        26,422        25,788
+wire (mm)                           280.2         287.0         174.3
+mutants, all and control            96.7%, 90%    90%, 90%      90%, 90%
 ==================================  ============  ============  ============
 
-Every check of ``sch_tile_s`` passes; the run fails only because the
-pending list still holds a row for its slack, under which nothing fails now.
-
-The tiles' power is almost all the memories' stated 3, 1.5 and 1 mW each
-(66.7 mW of 68.4). Setup at SS and hold at FF keep 0.1 to 3.2 ps over the
-uncertainty, on bus and control inputs whose hold buffers fill the window
-between the two, and every other end has more. Flat timing at the top loses
-4 to 6 ps of hold inside the blocks, so these inputs are the first ends to
-watch there.
+The tiles' power is almost all the memories' stated 3, 1.5 and 1 mW each.
+Every level keeps more than 5 ps over the uncertainty at SS and FF in both
+modes (Nuptse-SCH specification, Timing margins). The arbiter's setup at SS
+is its grant outputs, whose registers sit behind the clock gates of their
+input banks.
 
 Open items
 ==========
 
-- The hold margin at FF for the top's flat timing (6 ps) is not reached on
-  the port paths named above: their window between hold at FF and setup at
-  SS is narrower than the derates on the tree, which count on both sides of
-  a port path with no clock pessimism taken off. A minimum input budget from
-  the launching register's clock-to-output and the top's wire would widen it.
-- The hold buffers of ``sch_tile_s`` were sized from the figures of sign-off
-  runs, so a change upstream of the hold stage needs a new list
-  (``scripts/signoff_eco.py``).
-- The arbiter's 3,150 bus inputs carry about 6,200 hold buffers for the same
-  reason, which takes the routed levels over the planned cell count.
+- The routed levels hold about 2,300 hold buffers each in the tiles and
+  3,460 in the arbiter, for the memories' 50 ps of hold and the 10 ps hold
+  margin at FF, which takes the design over the planned cell count
+  (Nuptse-SCH specification, Sizing; the pending list).
+- The hold repair at FF cannot see setup at SS, and on the arbiter's grant
+  outputs it cost 9 ps of setup after the flow's last setup reading.

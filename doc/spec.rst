@@ -675,9 +675,16 @@ sch_tile_s  3,278.3     2,396.1      75.816 x 144.180   10,931.2     51.9%      
 sch_arb     2,986.9     0            78.894 x 79.380    6,262.6      47.7%       81.054 x 81.540    6,609.1
 ==========  ==========  ===========  =================  ===========  ==========  =================  ==========
 
-The top is the L of Nuptse-SCH top: physical design, Outline: a 345.600 um
-square less the notch beyond the inner corner at (159.678, 160.920), a die
-of 85,103.3 um2, of which the core takes 84,916.7 um2; the four tiles, the
+With the least delays at the partition boundaries (Nuptse-SCH partitions:
+floorplans, Port budgets) the tiles' synthesized area fell by 0.8%, and at
+the same utilization their outlines came out one row smaller: 146.178 x
+77.760 um (11,366.8 um2) for sch_tile_w and 77.598 x 146.340 um
+(11,355.7 um2) for sch_tile_s. The arbiter's is unchanged. Both stay inside
+the outlines above, which are the die-area goals of the locked limits.
+
+The top is the L of Nuptse-SCH top: physical design, Outline: a 344.790 um
+square (345.600 um at the freeze) less the notch beyond the inner corner at
+(159.678, 160.920), a die of 84,843.6 um2 (85,103.3 um2 at the freeze); the four tiles, the
 arbiter, the count RAM and the top's own cells fill 63.4% of the core after
 routing (``make measure-top`` on the routed top).
 
@@ -686,6 +693,6 @@ Supply
 
 The block has one supply (VDD, 0.7 V at the typical corner) and one ground
 (VSS). They are fed from a checkerboard of VDD and VSS bumps at a pitch of
-27.0 um with 16 um pads, 60 of each over the L, onto the top's M9 straps
+27.0 um with 16 um pads, 60 VDD and 57 VSS bumps over the L, onto the top's M9 straps
 (Nuptse-SCH top: physical design, Bumps). The static drop is at most 3% per
 rail, 2% in the top's grid and 1% inside each partition.

@@ -79,7 +79,7 @@ laid at it. The channels therefore come out just under the 12 um allowed.
 ==================================  =========  ==========================================
 Region                              Size (um)  Derivation
 ==================================  =========  ==========================================
-bounding box                        345.600    south arm length, rounded to 0.27 um
+bounding box                        344.790    south arm length, rounded to 0.27 um
 notch inner corner                  159.678,   west arm width, south arm height
                                     160.920
 west arm width                      159.678    3.456 + 146.178 + 10.044
@@ -96,11 +96,13 @@ south channel (tile 2 to tile 3)    11.988     at most 12, on the 0.108 um grid
 arbiter to tile 2                   11.934     at most 12, on the 0.108 um grid
 band west of the arbiter            78.624     corner square less the arbiter
 band south of the arbiter           73.440     corner square less the arbiter
-die area (um2)                      85,103.3
+die area (um2)                      84,843.6
 ==================================  =========  ==========================================
 
 The plan's 308 um box assumed tiles of 144 x 62 um. The tiles measured
-146.178 x 78.300 um (west) and 77.976 x 146.340 um (south), so each arm
+146.178 x 78.300 um (west) and 77.976 x 146.340 um (south) at the RTL
+freeze, and 146.178 x 77.760 um and 77.598 x 146.340 um since the port
+budgets changed, which took the box from 345.600 to 344.790 um, so each arm
 reaches about 31 um further from the corner square than planned, and the port
 strips and the wider tile make each arm 6 to 7 um wider. The arbiter is
 81.054 x 81.540 um; its east edge stays at the notch's inner corner.
@@ -217,7 +219,10 @@ with 16 um pads. The 13 columns run from x = 10.8 um to 334.8 um, each centred
 between a VDD and a VSS strap of M9. The 13 rows run from y = 12.42 um to
 336.42 um, so that the three feed points on each strap lie on it, since the
 M9 straps end 6.22 um from the die's edges. A bump is kept where its pad
-lies clear of the notch, which leaves 60 VDD and 60 VSS bumps. Each bump feeds
+lies clear of the notch, which left 60 VDD and 60 VSS bumps on the 345.600 um
+box. On the 344.790 um box the VSS straps of the north edge end 5.4 um
+lower, so the three VSS bumps of the top row (x = 36.45, 90.45 and 144.45 um) lose their
+feed points, and 60 VDD and 57 VSS bumps remain. Each bump feeds
 every M9 strap of its net under its pad (three) at three points 6 um apart.
 The grid stage lists these points (``reports/3_pdn_bumps.toml``), and the
 top's sign-off configuration takes them as its supply sources (``make

@@ -90,3 +90,73 @@ code 2, from the skew measure alone.
 Not run in these rebuilds: pictures (made from their databases afterwards),
 ``make ci`` (run apart, in a clean clone with an empty home folder, which
 passed in 18 minutes).
+
+clean-3
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``f14f6b9``, with the revision B arbiter and top, the project's checks on
+both revisions and the hand-off views of both. Its sign-off steps ran three
+times, each time on the same layouts:
+
+- The first pass failed the lock check at every level: the copy of the
+  locked limits beside that clone predated the lock's change, and was
+  brought up to date. Revision B's arbiter also failed the electrical check,
+  24 pins over the 0.32 ns slew limit on the cell start register's net,
+  which the ECO had spread to sixteen new gates across the arbiter::
+
+      fail slew/func/SS: 24 pins over; worst eco_4_start_match_nor/B 0.4887 ns (at most 0.32)
+
+  The ECO script now takes that register through a buffer beside it for
+  each output (``d520d05``), and the sign-off steps ran again.
+- The project's checks then found the bump feed points of the top's
+  configuration stale (``make bumps``) and the flat drop stopped on them: the
+  tiles' outlines had come out one row smaller at the new port budgets, the
+  top's L shrank from 345.600 to 344.790 um, and three VSS bumps of the north
+  row lost their straps. The feed points were regenerated (``b5d3d38``) and
+  the two tops' sign-off ran again.
+
+The partitions' layouts, streams and reports equal those of run
+``closure-5`` in the working build.
+
+Results:
+
+================================  =========================================================
+Item                              Result
+================================  =========================================================
+sch_tile_w, sch_tile_s, sch_arb   SIGNOFF PASS; setup +11.9, +11.4, +7.0 ps at SS, hold
+                                  +11.2, +9.6, +9.2 ps at FF
+sch_top                           SIGNOFF OPEN, open only ir (2.07% VDD, 2.10% VSS, the
+                                  'tool:' row); setup +197.0 ps, hold +14.0 ps, 283.9 mW
+revision B, sch_arb               SIGNOFF PASS; 96 cells added, none moved; setup +6.2 ps,
+                                  hold +9.2 ps; frozen table and equivalence with the
+                                  patched RTL pass
+revision B, sch_top               SIGNOFF FAIL; frozen failed with an error (the command
+                                  refuses a start equal to the final layout; its
+                                  pending row came after the run began), ir open;
+                                  setup +197.0 ps, hold +13.7 ps
+flat timing                       setup +127.4 ps at SS, hold +7.5 ps at FF
+scan flush                        12 chains, 23,468 flops, on both revisions
+reset from unknown                READY 169 cycles after reset, RTL and netlists, both
+                                  revisions
+Vt mix, top floorplan             8.0% SLVT; 63.4% of the top's core, channels 10.8 to
+                                  11.9 um
+skew across the partitions        fails: -63.1 ps at SS against 58.8 ps
+flat static drop                  passes: worst 1.60% VDD and 1.97% VSS of 3%, top share
+                                  1.56% and 1.20% of 2%, each partition inside its 1%
+bump feed points                  pass
+hand-off                          52 files for each revision, with their manifests
+================================  =========================================================
+
+From the checks::
+
+    build/sch_top/10_route.v: 12 chains flushed, 0 through black boxes, 23468 scan flops, 2521 cycles a pass, 0 faults
+    FAIL corner ss, mode func, propagated clocks, max u_arb to u_tile3: skew -63.1 ps, beyond 58.8 ps
+    top share 10.89 mV (1.56%), limit 2.0%
+    FLAT IR PASS
+    handoff eco: 52 files in build/handoff/eco, commit e4dc151894ac45d14059a6aed6d519302fd2720d-dirty
+
+The hand-off's manifests name the clone's commit with ``-dirty``, since the
+sign-off runs had rewritten ``runs/signoff.csv`` there (``--record``).
+
+

@@ -91,6 +91,11 @@ closure-4       sch_tile_s  sign-off   -16.6   n/r     n/r      0         0     
 closure-5       sch_arb     sign-off   +7.0    0       +9.2     0         0      n/r     25,788
 closure-5       sch_tile_w  sign-off   +11.9   0       +11.2    0         0      n/r     25,895
 closure-5       sch_tile_s  sign-off   +11.4   0       +9.6     0         0      n/r     26,422
+clean-3         sch_arb     sign-off   +7.0    0       +9.2     0         0      n/r     25,788
+clean-3         sch_tile_w  sign-off   +11.9   0       +11.2    0         0      n/r     25,895
+clean-3         sch_tile_s  sign-off   +11.4   0       +9.6     0         0      n/r     26,422
+clean-3         sch_top     sign-off   +197.0  0       +14.0    0         0      n/r     10,890
+clean-3 eco     sch_arb     sign-off   +6.2    0       +9.2     0         0      n/r     25,884
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -142,6 +147,10 @@ last reading, at SS for setup and FF for hold; ``closure-1`` and
 whole sign-off runs of the partitions (``closure-4`` stopped at its timing
 failures).
 
+``clean-3`` is ``make signoff`` of both revisions from a clean checkout
+(Clean rebuild, in this folder); ``clean-3 eco`` is revision B's arbiter.
+Its routed partitions are shown at the end.
+
 The CI flow on ``sch_tile_w`` (stage 6, checks, equivalence) and the sign-off
 command's early run on each level of ``place-tsw8-3`` passed: no unconstrained
 endpoint, no constraint that names nothing, legal macros, whole supplies, the
@@ -178,3 +187,16 @@ equivalence check of sch_tile_w).
 .. figure:: route-9_sch_arb.png
 
    sch_arb, run route-9, routed and filled.
+
+.. figure:: clean-3_sch_tile_w.png
+
+   sch_tile_w, run clean-3, routed and filled.
+
+.. figure:: clean-3_sch_tile_s.png
+
+   sch_tile_s, run clean-3, routed and filled.
+
+.. figure:: clean-3_sch_arb.png
+
+   sch_arb, run clean-3, routed and filled (revision B differs by 96 cells
+   beside the eligibility registers).
