@@ -22,9 +22,9 @@ database of the one before, with a database and a DEF saved after each under
 Stage            Script                  Work
 ===============  ======================  ========================================================
 1_synth          (synthesis)             netlist at the slow corner, LVT and SLVT
-2_floorplan      ``floorplan.tcl``       outline from the scan netlist's area, memories and pins
-                                         by the level's ``flow/LEVEL/floorplan.tcl``, halos and
-                                         taps
+2_floorplan      ``floorplan.tcl``       outline and core from the settings, utilization report,
+                                         memories and pins by the level's
+                                         ``flow/LEVEL/floorplan.tcl``, halos and taps
 3_pdn            ``pdn.tcl``             power grid up to M6, supply pins on M6
 4_scan           ``scan_swap.tcl``       every flop to its scan twin, shift enable on
                                          ``scan_en``
@@ -89,17 +89,37 @@ the arbiter's at TS_W = 8.
 Outlines
 ========
 
-Each outline follows from the synthesized netlist with every flop counted as
-its scan flop (SDFH for DFFHQN, same drive and Vt). Utilization is cell area
-plus macro area over core area. The core is a whole number of sites (0.054 um)
-and of an even number of rows (0.27 um), and the die adds 1.08 um all round,
-which is 20 sites, 4 rows and 30 M1 tracks, so the rows and tracks of the core
-stay in step with the die's origin.
+The outlines are fixed numbers since release 1.0. Each level's die and core
+are given in um in its settings (``DIE_AREA`` and ``CORE_AREA``), so that
+the abstracts and pins handed to chip integration, and with them the top's
+outline and bumps, stay as delivered when synthesis changes. The die adds 1.08 um all round the core, which is 20
+sites, 4 rows and 30 M1 tracks, so the rows and tracks of the core stay in
+step with the die's origin. The core is a whole number of sites (0.054 um)
+and an even number of rows (0.27 um).
 
-The tiles keep the long side that the arm gives them: the west arm is 154 um
-wide, of which the inner strip takes 10 um, so ``sch_tile_w`` is 144 um wide
-and ``sch_tile_s`` 144 um tall, and the other side follows from the area. The
-arbiter is square.
+==========  =================  =================  =============  =======
+Level       Die (um)           Core (um)          Utilization    Limit
+                                                  (release 1.0)
+==========  =================  =================  =============  =======
+sch_tile_w  146.178 x 77.760   144.018 x 75.600   51.9%          70%
+sch_tile_s  77.598 x 146.340   75.438 x 144.180   51.9%          70%
+sch_arb     81.054 x 81.540    78.894 x 79.380    47.7%          66%
+==========  =================  =================  =============  =======
+
+Utilization is a reported figure. It is cell area plus macro area over core
+area, with every flop of the netlist counted as its scan flop (SDFH for
+DFFHQN, same drive and Vt), and the floorplan stage writes it to
+``reports/2_floorplan_area.rpt``. The stage fails only when it exceeds the
+level's limit (``MAX_UTILIZATION``), since the netlist would then not fit the
+outline. ``make check-floorplan`` holds each placed level to the same limit
+and to its die.
+
+The numbers were derived from the synthesized netlist at the starting
+utilization of 52% in the tiles and 48% in the arbiter. The tiles keep the
+long side that the arm gives them: the west arm is 154 um wide, of which the
+inner strip takes 10 um, so ``sch_tile_w`` is 144 um wide and ``sch_tile_s``
+144 um tall, and the other side followed from the area. The arbiter is
+square.
 
 Run ``place-tsw8-3`` (TS_W = 8):
 
@@ -122,6 +142,11 @@ against 3,278 um2 measured with scan, so the tile is 14 um deeper and the arm
 At TS_W = 10 (run ``place-tsw10``) the same rules gave 144.018 x 78.840 um for
 ``sch_tile_w``, 78.786 x 144.180 um for ``sch_tile_s`` and 84.672 x 84.780 um
 for ``sch_arb``.
+
+After the RTL freeze the least delays at the partition boundaries took 0.8%
+off the tiles' synthesized area, and at the same utilization their outlines
+came out one row smaller (Nuptse-SCH specification, RTL freeze). Those are
+the outlines of release 1.0 in the table above.
 
 sch_tile_w
 ==========

@@ -59,15 +59,24 @@ and layout tools in use are listed in ``tools/``.
 Outline
 =======
 
-Every size follows from the partitions' outlines, which the floorplan script
-reads from their abstracts, and from the strip widths in
-``flow/sch_top/settings.env``. The west arm is, from west to east, a port
-strip, ``sch_tile_w`` and an inner strip. The south arm is, from south to
-north, a port strip, ``sch_tile_s`` and an inner strip. The notch's inner
-corner lies where the two inner strips end. The arbiter sits in the corner
-square against that corner, and the tiles follow outward from it, each at
-most a channel from the next. The box is made square, so the longer arm sets
-the side and the other arm's end strip takes up the difference.
+The L and the places of the four tiles and the arbiter are fixed numbers
+since release 1.0, so that the outline, pins and bumps handed to chip
+integration stay as delivered when a partition's netlist changes. They are
+given in um in ``flow/sch_top/settings.env``: the die and the core as
+polygons (``DIE_AREA``, ``CORE_AREA``) and each block as a box
+(``TILE_0_PLACE`` to ``TILE_3_PLACE``, ``ARBITER_PLACE``). The floorplan
+stage fails when a block's abstract differs in size from its box or when a
+box is off the block's grid. The count RAM, the pins and the rows follow
+from these numbers.
+
+The numbers were derived from the partitions' outlines and the strip widths of
+the plan. The west arm is, from west to east, a port strip, ``sch_tile_w`` and
+an inner strip. The south arm is, from south to north, a port strip,
+``sch_tile_s`` and an inner strip. The notch's inner corner lies where the two
+inner strips end. The arbiter sits in the corner square against that corner,
+and the tiles follow outward from it, each at most a channel from the next.
+The box was made square, so the longer arm sets the side and the other arm's
+end strip takes up the difference.
 
 Each block is placed on a grid that keeps its pins on the top's tracks. In x
 that is 0.432 um (sites of 0.054 um, M3 at 0.036 um and M5 at 0.048 um). In y
@@ -85,14 +94,14 @@ notch inner corner                  159.678,   west arm width, south arm height
 west arm width                      159.678    3.456 + 146.178 + 10.044
 west port strip                     3.456      3.24 rounded up to 0.432 um
 west inner strip                    10.044     10.0 rounded up to the site
-north end strip                     12.420     rest of the square box; 6.0 needed
-west channel (tile 0 to tile 1)     10.260     at most 12, on the 2.16 um grid
+north end strip                     12.150     rest of the square box; 6.0 needed
+west channel (tile 0 to tile 1)     10.800     at most 12, on the 2.16 um grid
 arbiter to tile 1                   11.340     at most 12, on the 2.16 um grid
 south arm height                    160.920    4.320 + 146.340 + 10.260
 south port strip                    4.320      3.24 rounded up to 2.16 um
 south inner strip                   10.260     10.0 rounded up to the row
 east end strip                      6.048      6.0 rounded up to the site
-south channel (tile 2 to tile 3)    11.988     at most 12, on the 0.108 um grid
+south channel (tile 2 to tile 3)    11.934     at most 12, on the 0.108 um grid
 arbiter to tile 2                   11.934     at most 12, on the 0.108 um grid
 band west of the arbiter            78.624     corner square less the arbiter
 band south of the arbiter           73.440     corner square less the arbiter
@@ -114,7 +123,7 @@ u_tile0     sch_tile_w           3.456, 254.880       west
 u_tile1     sch_tile_w           3.456, 166.320       west
 u_arb       sch_arb              78.624, 73.440       corner
 u_tile2     sch_tile_s           171.612, 4.320       south
-u_tile3     sch_tile_s           261.576, 4.320       south
+u_tile3     sch_tile_s           261.144, 4.320       south
 count RAM   fakeregfile_128x64   35.100, 19.440 (MY)  band
 ==========  ===================  ===================  ======
 

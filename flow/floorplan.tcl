@@ -5,8 +5,21 @@ read_verilog $::env(NETLIST)
 link_design $block_name
 read_constraints
 
-# outline from the scan netlist's area
+# outline and core as delivered, from the settings
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
 set block [ord::get_db_block]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL" && $site ne ""} {
+    break
+  }
+}
+set ::site_width [ord::dbu_to_microns [$site getWidth]]
+set ::row_height [ord::dbu_to_microns [$site getHeight]]
+
+# utilization of the scan netlist, every flop counted as its scan twin
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,49 +35,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL" && $site ne ""} {
-    break
-  }
-}
-set ::site_width [ord::dbu_to_microns [$site getWidth]]
-set ::row_height [ord::dbu_to_microns [$site getHeight]]
-if {[info exists ::env(CORE_WIDTH)]} {
-  set core_width $::env(CORE_WIDTH)
-  set core_height [expr {$core_area / $core_width}]
-} elseif {[info exists ::env(CORE_HEIGHT)]} {
-  set core_height $::env(CORE_HEIGHT)
-  set core_width [expr {$core_area / $core_height}]
-} else {
-  set core_width [expr {sqrt($core_area)}]
-  set core_height $core_width
-}
-set sites [expr {int(ceil($core_width / $::site_width))}]
-set rows [expr {int(ceil($core_height / $::row_height))}]
-if {$rows % 2} {
-  incr rows
-}
-
-set margin $::env(CORE_MARGIN)
-set core_width [expr {$sites * $::site_width}]
-set core_height [expr {$rows * $::row_height}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-
 set core [$block getCoreArea]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set report [open $::env(REPORTS_DIR)/2_floorplan_area.rpt w]
 puts $report [format "scan netlist cell area %.1f um2" $cell_area]
 puts $report [format "macro area %.1f um2" $macro_area]
 puts $report [format "core %.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "utilization %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization %.1f %%" $utilization]
 close $report
+if {$utilization > $::env(MAX_UTILIZATION)} {
+  error [format "utilization %.1f%% over %s%%: the netlist does not fit the outline" $utilization $::env(MAX_UTILIZATION)]
+}
 
 # macros and pins of the level
 source $level_dir/floorplan.tcl

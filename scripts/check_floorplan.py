@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed partition (DEF) to its floorplan and scan settings.
 
-Checks utilization, macro halos and orientation, pin sides, pin and supply
-layers, and the scan chains. Exits 1 and lists the faults when any fails.
+Checks the outline, utilization, macro halos and orientation, pin sides, pin
+and supply layers, and the scan chains. Exits 1 and lists the faults when any
+fails.
 """
 
 import argparse
@@ -25,7 +26,7 @@ def read_settings(path):
             if not line or line.startswith("#") or "=" not in line:
                 continue
             key, value = line.split("=", 1)
-            settings[key.strip()] = value.strip()
+            settings[key.strip()] = value.strip().strip('"')
     return settings
 
 
@@ -164,10 +165,16 @@ def check(design, settings, sizes, classes):
             cell_area += area
             cells.append((component, size))
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    least = float(settings["CORE_UTILIZATION"]) - 1.0
     most = float(settings.get("MAX_UTILIZATION", "100"))
-    if not least <= utilization <= most:
-        faults.append("utilization %.1f%% outside %.1f%% to %.1f%%" % (utilization, least, most))
+    if utilization > most:
+        faults.append("utilization %.1f%% over %.1f%%" % (utilization, most))
+
+    # outline as delivered
+    if "DIE_AREA" in settings:
+        wanted = [int(round(float(value) * units)) for value in settings["DIE_AREA"].split()]
+        if wanted != design["die"]:
+            faults.append("die %s, not the settings' %s" % (
+                " ".join("%.3f" % (value / units) for value in design["die"]), settings["DIE_AREA"]))
 
     # macros: inside the core, turned by no more than a flip, apart and clear of cells
     halo = float(settings.get("MACRO_HALO", "0")) * units

@@ -101,7 +101,6 @@ foreach lib [$db getLibs] {
     break
   }
 }
-set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 # partitions: two tiles in each arm, outer first, and the arbiter
@@ -126,38 +125,49 @@ lassign [block_grid $south_master M6] south_grid_x south_grid_y
 lassign [block_grid $arbiter_master M6] arbiter_grid_x arbiter_grid_y
 set m6_period [expr {$south_grid_y / [gcd $south_grid_y $m6_pitch] * $m6_pitch}]
 
-set port_strip [um $::env(PORT_STRIP)]
-set inner_strip [um $::env(INNER_STRIP)]
-set end_strip [um $::env(END_STRIP)]
-set channel [um $::env(CHANNEL)]
+# Each block's place comes from the settings and must match its abstract
+# and stand on its grid, since a partition that changed size or a place off
+# the grid would leave the block's pins off the top's tracks.
+proc block_place {setting inst grid_x grid_y} {
+  lassign [lmap value $::env($setting) { um $value }] x0 y0 x1 y1
+  set master [$inst getMaster]
+  if {$x1 - $x0 != [$master getWidth] || $y1 - $y0 != [$master getHeight]} {
+    error [format "%s gives %s a place of %.3f x %.3f um, but its abstract %s is %.3f x %.3f um" \
+      $setting [$inst getName] [expr {double($x1 - $x0) / $::dbu}] [expr {double($y1 - $y0) / $::dbu}] \
+      [$master getName] [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+  }
+  if {$x0 % $grid_x || $y0 % $grid_y} {
+    error [format "%s puts %s off its grid of %.3f x %.3f um" $setting [$inst getName] \
+      [expr {double($grid_x) / $::dbu}] [expr {double($grid_y) / $::dbu}]]
+  }
+  return [list $x0 $y0]
+}
 
-# arms: port strip, tile, inner strip across each arm; the notch's inner
-# corner lies where the two inner strips end
-set west_x [snap_up $port_strip $west_grid_x]
-set notch_x [snap_up [expr {$west_x + $west_width + $inner_strip}] $site_width]
-set south_y [snap_up $port_strip $south_grid_y]
-set notch_y [snap_up [expr {$south_y + $south_height + $inner_strip}] $row_height]
+lassign [block_place TILE_0_PLACE $tile_0 $west_grid_x $west_grid_y] west_x tile_0_y
+lassign [block_place TILE_1_PLACE $tile_1 $west_grid_x $west_grid_y] tile_1_x tile_1_y
+lassign [block_place TILE_2_PLACE $tile_2 $south_grid_x $south_grid_y] tile_2_x south_y
+lassign [block_place TILE_3_PLACE $tile_3 $south_grid_x $south_grid_y] tile_3_x tile_3_y
+lassign [block_place ARBITER_PLACE $arbiter $arbiter_grid_x $arbiter_grid_y] arbiter_x arbiter_y
+foreach {name y} [list TILE_3_PLACE $tile_3_y ARBITER_PLACE $arbiter_y] {
+  if {($y - $south_y) % $m6_period} {
+    error [format "%s is off the M6 phase of tile 2, whose period is %.3f um" $name [expr {double($m6_period) / $dbu}]]
+  }
+}
 
-# arbiter at the inner corner, tiles outward from it at most a channel apart
-set arbiter_x [snap_down [expr {$notch_x - $arbiter_width}] $arbiter_grid_x]
-set arbiter_y [expr {$south_y + [snap_down [expr {$notch_y - $arbiter_height - $south_y}] $m6_period]}]
-set tile_1_y [snap_down [expr {$arbiter_y + $arbiter_height + $channel}] $west_grid_y]
-set tile_0_y [snap_down [expr {$tile_1_y + $west_height + $channel}] $west_grid_y]
-set tile_2_x [snap_down [expr {$arbiter_x + $arbiter_width + $channel}] $south_grid_x]
-set tile_3_x [snap_down [expr {$tile_2_x + $south_width + $channel}] $south_grid_x]
+# the L: the bounding box side and the notch's inner corner, the one corner
+# of the outline inside the box
+set outline [lmap value $::env(DIE_AREA) { um $value }]
+set side 0
+foreach {x y} $outline {
+  set side [expr {max($side, $x, $y)}]
+}
+foreach {x y} $outline {
+  if {$x > 0 && $x < $side && $y > 0 && $y < $side} {
+    lassign [list $x $y] notch_x notch_y
+  }
+}
 
-# square bounding box, end strips beyond the outer tiles
-set corner_grid [expr {$site_width / [gcd $site_width $row_height] * $row_height}]
-set side [snap_up [expr {max($tile_0_y + $west_height, $tile_3_x + $south_width) + $end_strip}] $corner_grid]
-
-# the core leaves one row free along the die's horizontal edges, whose rails
-# would otherwise lie on the edge and be cut off at the notch
-set outline [list 0 0 $side 0 $side $notch_y $notch_x $notch_y $notch_x $side 0 $side]
-set core [list 0 $row_height $side $row_height $side [expr {$notch_y - $row_height}] \
-  $notch_x [expr {$notch_y - $row_height}] $notch_x [expr {$side - $row_height}] 0 [expr {$side - $row_height}]]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [lmap value $outline { expr {double($value) / $dbu} }] \
-  -core_area [lmap value $core { expr {double($value) / $dbu} }]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set m6_grid [$block findTrackGrid [$tech findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] m6_origin
@@ -166,9 +176,9 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr {double($m6_origin
   -y_pitch [expr {double($m6_pitch) / $dbu}]
 
 place_block $tile_0 $west_x $tile_0_y R0
-place_block $tile_1 $west_x $tile_1_y R0
+place_block $tile_1 $tile_1_x $tile_1_y R0
 place_block $tile_2 $tile_2_x $south_y R0
-place_block $tile_3 $tile_3_x $south_y R0
+place_block $tile_3 $tile_3_x $tile_3_y R0
 place_block $arbiter $arbiter_x $arbiter_y R0
 
 # the gaps between the arbiter and tiles 1 and 2 carry the request bus as it
