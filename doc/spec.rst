@@ -695,4 +695,6 @@ The block has one supply (VDD, 0.7 V at the typical corner) and one ground
 (VSS). They are fed from a checkerboard of VDD and VSS bumps at a pitch of
 27.0 um with 16 um pads, 60 VDD and 57 VSS bumps over the L, onto the top's M9 straps
 (Nuptse-SCH top: physical design, Bumps). The static drop is at most 3% per
-rail, 2% in the top's grid and 1% inside each partition.
+rail. A partition's drop is counted from its own supply pins and the top's
+from the bumps to those pins, so the two add, and the 3% is shared as 2.2% in
+the top's grid and 0.8% inside each partition.

@@ -75,8 +75,7 @@ ECO_PARTITION_GDS := $(PARTITION_GDS_sch_tile_w) $(PARTITION_GDS_sch_tile_s) $(E
 ECO_TOP_LEFS := $(TOP_MACRO_LEFS) $(BUILD)/sch_tile_w/views/sch_tile_w.lef $(BUILD)/sch_tile_s/views/sch_tile_s.lef $(ECO_ARB)/views/sch_arb_eco.lef
 sch_top_eco: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/10_route.def
 
-# revision B's top database is the base's, copied, so that its sign-off can
-# hold it to the base's as its start
+# revision B's top database is the base's, copied unchanged
 $(ECO_TOP)/10_route.def: $(TOP_BUILD)/10_route.odb
 	@mkdir -p $(dir $@)
 	cp $(TOP_BUILD)/10_route.def $@
@@ -98,11 +97,33 @@ $(BUILD)/signoff/sch_top_eco/report.json: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/10_r
 	  tail -1 $(ECO_TOP)/logs/signoff.log
 sch_top_eco-signoff: $(BUILD)/signoff/sch_top_eco/report.json
 
-# the scan flush and the reset check on revision B: the revised arbiter's
-# routed netlist in place of the base's, and the patched RTL
+# flat timing of revision B: the revised arbiter's routed database with the
+# base's tiles and top, at both corners and in both modes
+ECO_FLAT_REPORT ?= $(ECO_TOP)/reports/flat_timing.rpt
+ECO_FLAT_BUILD ?= $(ECO_BUILD)
+ECO_FLAT_DBS = $(PARTITION_DB_sch_tile_w) $(PARTITION_DB_sch_tile_s) $(ECO_ARB)/13_fill.odb $(FLAT_DB_sch_top)
+.PHONY: sch_top_eco-flat-timing
+sch_top_eco-flat-timing: $(ECO_FLAT_REPORT)
+
+$(ECO_FLAT_BUILD)/sch_top/flat_timing.inputs: $(ECO_FLAT_DBS) FORCE
+	$(call stamp,$(ECO_FLAT_DBS) scripts/flat_timing.tcl $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top),$(TOOL_VERSIONS))
+
+# The timing script writes the levels' netlists and parasitics under
+# BUILD_DIR/sch_top/flat, so revision B's session gets a folder of its own as
+# BUILD_DIR, and the arbiter's database in place of the base's.
+$(ECO_FLAT_REPORT): private FLAT_REPORT = $(ECO_FLAT_REPORT)
+$(ECO_FLAT_REPORT): private flat_env += BUILD_DIR=$(ECO_FLAT_BUILD) FLAT_DB_sch_arb=$(ECO_ARB)/13_fill.odb
+$(ECO_FLAT_REPORT): $(ECO_FLAT_BUILD)/sch_top/flat_timing.inputs
+	@mkdir -p $(dir $@)
+	$(call flat_timing,$(ECO_FLAT_BUILD)/sch_top/logs/flat_timing.log)
+
+# the scan flush, the reset check and the skew across the partitions on
+# revision B: the revised arbiter's routed netlist in place of the base's,
+# the patched RTL, and revision B's flat timing; the top's clock tree is the
+# base's, whose balance report the base's checks read
 ECO_CHECKS := $(BUILD)/checks-eco
 .PHONY: checks-eco
 checks-eco: $(ECO_ARB)/13_fill.odb $(ECO_BUILD)/src.done
-	$(MAKE) scan-flush-sch_arb scan-flush-flat reset-x CHECKS=$(ECO_CHECKS) SCAN_STAGE=13_fill \
+	$(MAKE) scan-flush-sch_arb scan-flush-flat reset-x measure-skew CHECKS=$(ECO_CHECKS) SCAN_STAGE=13_fill \
 	  SCAN_NETLIST_sch_arb=$(ECO_ARB)/13_fill.v SCAN_REPORT_sch_arb=$(BUILD)/sch_arb/reports/6_scan_chains.rpt \
-	  SCAN_NETLIST_sch_top=$(BUILD)/sch_top/10_route.v RESET_X_RTL=$(ECO_SRC)/rtl
+	  SCAN_NETLIST_sch_top=$(BUILD)/sch_top/10_route.v RESET_X_RTL=$(ECO_SRC)/rtl SKEW_REPORTS=$(ECO_FLAT_REPORT)

@@ -96,6 +96,10 @@ flat_ir_power = $(or $(FLAT_IR_POWER_$(1)),$(BUILD)/signoff/$(1)/power/instances
 FLAT_IR_LEFS ?= $(foreach macro,$(TILE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
   $(BUILD)/sch_top/views/fakeregfile_128x64.lef $(TOP_BLOCK_LEFS)
 
+# the whole rail is held to the specification's static drop per rail, and the
+# top's grid and pins to the top's share in its limits file
+FLAT_IR_RAIL_PCT := 3
+
 # $(1) run folder, $(2) merge options
 define flat_ir_run
 	@echo "static drop of $(FLAT_IR_TOP_DEF), $(1)"
@@ -109,7 +113,8 @@ define flat_ir_run
 	@env TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" FLAT_IR_LEFS="$(FLAT_IR_LEFS)" FLAT_IR_DIR=$(FLAT_IR)/$(1) \
 	  FLAT_IR_VOLTS=$(FLAT_IR_VOLTS) timeout $(FLAT_IR_TIMEOUT) $(FLAT_IR_ANALYSIS) > $(FLAT_IR)/$(1)/analysis.log 2>&1 \
 	  || { tail -20 $(FLAT_IR)/$(1)/analysis.log; echo "FAIL the analysis stopped"; exit 1; }
-	@python3 scripts/flat_ir.py report $(FLAT_IR)/$(1) --log $(FLAT_IR)/$(1)/analysis.log --volts $(FLAT_IR_VOLTS)
+	@python3 scripts/flat_ir.py report $(FLAT_IR)/$(1) --log $(FLAT_IR)/$(1)/analysis.log --volts $(FLAT_IR_VOLTS) \
+	  --rail-limit $(FLAT_IR_RAIL_PCT)
 endef
 
 flat_ir_folder = $(1)$(if $(strip $(FLAT_IR_UNPOWERED)),-without-$(subst $(space),-,$(strip $(FLAT_IR_UNPOWERED))))

@@ -639,21 +639,20 @@ def report(args):
         top_worst = max(worst[group][0] for group in top_groups)
         for group in sorted(worst):
             drop, name, x, y = worst[group]
-            limit = ""
-            if group.startswith("cells ") and group != "cells top":
-                copy = group.split()[1]
-                total = limits[regions['copies'][copy]['level']] + limits[top_level]
-                limit = f"{total:.1f}"
-                if 100 * drop / volts > total:
-                    faults.append(f"{net} drop in {copy} {100 * drop / volts:.2f}%, above {total:.1f}%")
-            elif group in top_groups:
-                limit = f"{limits[top_level]:.1f}"
-            lines.append(f"  {group:22} {counts[group]:9d} {drop * 1000:9.2f} {100 * drop / volts:6.2f} {limit:>8}"
+            limit = limits[top_level] if group in top_groups else args.rail_limit
+            lines.append(f"  {group:22} {counts[group]:9d} {drop * 1000:9.2f} {100 * drop / volts:6.2f} {limit:8.1f}"
                          f"  {name} ({x:.3f}, {y:.3f})")
         percent = 100 * top_worst / volts
         lines.append(f"  top share {top_worst * 1000:.2f} mV ({percent:.2f}%), limit {limits[top_level]:.1f}%")
         if percent > limits[top_level]:
             faults.append(f"{net} drop at the top's grid and pins {percent:.2f}%, above {limits[top_level]:.1f}%")
+
+        # every node of the analysis counts, not only the cells and probes
+        rail_worst = max(log["worst_drop_v"], max(drop for drop, *_ in worst.values()))
+        percent = 100 * rail_worst / volts
+        lines.append(f"  whole rail {rail_worst * 1000:.2f} mV ({percent:.2f}%), limit {args.rail_limit:.1f}%")
+        if percent > args.rail_limit:
+            faults.append(f"{net} drop on the whole rail {percent:.2f}%, above {args.rail_limit:.1f}%")
 
         for copy, region in sorted(regions["copies"].items()):
             if regions["lumped"]:
@@ -703,6 +702,7 @@ def main():
     check.add_argument("run", help="folder of the merge and the analysis")
     check.add_argument("--log", required=True, help="log of the analysis")
     check.add_argument("--volts", type=float, default=0.7)
+    check.add_argument("--rail-limit", type=float, required=True, help="largest drop on a rail, percent of the supply")
     args = parser.parse_args()
     try:
         status = merge(args) if args.command == "merge" else report(args)

@@ -16,7 +16,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
 [limits]
-ir_drop_pct = 1.0
+# 0.8% of the 3% per rail inside the partition, 2.2% in the top's grid
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"

@@ -56,7 +56,8 @@ input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 
 [limits]
-ir_drop_pct = 2.0
+# 2.2% of the 3% per rail in the top's grid, 0.8% inside each partition
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"

@@ -19,17 +19,13 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 lef = "build/sch_top/views/fakeregfile_128x64.lef"
 
-# revision B: a copy of the base's routed top with the revised arbiter's
-# stream and views
+# revision B's top, tiles, floorplan, pins and clock tree are the base's
+# databases, copied by make, with the revised arbiter's stream and views; the
+# ECO changes the arbiter alone, and its configuration holds the frozen table
 [files]
 synth = "build/sch_top/1_synth.v"
 def = "build/sch_top_eco/10_route.def"
 gds = "build/sch_top_eco/sch_top.gds"
-
-# the top itself is not changed by revision B
-[frozen]
-start = "build/sch_top/10_route.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -21,6 +21,10 @@ def merge(out, *extra, part_def=CASES / "flat_ir_part.def", part_power=CASES / "
                    "--out", out, *extra)
 
 
+def report(run, log, rail=3.0):
+    return flat_ir("report", run, "--log", log, "--rail-limit", rail)
+
+
 def analysed(run, factor=1.0):
     """The recorded analysis of the small top, its drops taken factor times."""
     for net in ("VDD", "VSS"):
@@ -83,7 +87,7 @@ def test_power_of_another_layout_fails(tmp_path):
 
 def test_recorded_analysis_passes(tmp_path):
     assert merge(tmp_path).returncode == 0
-    result = flat_ir("report", tmp_path, "--log", analysed(tmp_path))
+    result = report(tmp_path, analysed(tmp_path))
     assert result.returncode == 0, result.stdout
     assert "u_part inside 1.70 mV (0.24%), own run's limit 1.0%" in result.stdout
     assert "top share 3.00 mV (0.43%), limit 2.0%" in result.stdout
@@ -92,10 +96,19 @@ def test_recorded_analysis_passes(tmp_path):
 
 def test_tenfold_power_fails(tmp_path):
     assert merge(tmp_path, "--scale", "10").returncode == 0
-    result = flat_ir("report", tmp_path, "--log", analysed(tmp_path, 10))
+    result = report(tmp_path, analysed(tmp_path, 10))
     assert result.returncode == 1, result.stdout
     assert "FAIL VDD drop at the top's grid and pins 3.57%, above 2.0%" in result.stdout
-    assert "FAIL VDD drop in u_part" in result.stdout and "above 3.0%" in result.stdout
+    assert "FAIL VDD drop on the whole rail" in result.stdout and "above 3.0%" in result.stdout
+    assert result.stdout.endswith("FLAT IR FAIL\n")
+
+
+def test_whole_rail_over_its_limit_fails(tmp_path):
+    assert merge(tmp_path).returncode == 0
+    result = report(tmp_path, analysed(tmp_path), rail=0.5)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL VDD drop on the whole rail 0.60%, above 0.5%" in result.stdout
+    assert "top's grid" not in result.stdout
     assert result.stdout.endswith("FLAT IR FAIL\n")
 
 
@@ -103,7 +116,7 @@ def test_unread_report_line_fails(tmp_path):
     assert merge(tmp_path).returncode == 0
     log = analysed(tmp_path)
     log.write_text(log.read_text().replace("Average voltage  : 2.10e-03 V", "Average voltage  : nan V?"))
-    result = flat_ir("report", tmp_path, "--log", log)
+    result = report(tmp_path, log)
     assert result.returncode == 1, result.stdout
     assert "cannot read 'Average voltage  : nan V?'" in result.stdout
 
@@ -112,7 +125,7 @@ def test_missing_net_report_fails(tmp_path):
     assert merge(tmp_path).returncode == 0
     log = analysed(tmp_path)
     log.write_text(log.read_text().split("[INFO PSM-0040] All shapes on net VSS")[0])
-    result = flat_ir("report", tmp_path, "--log", log)
+    result = report(tmp_path, log)
     assert result.returncode == 1, result.stdout
     assert "has no IR report of VSS" in result.stdout
 
@@ -121,7 +134,7 @@ def test_power_not_applied_fails(tmp_path):
     assert merge(tmp_path).returncode == 0
     log = analysed(tmp_path)
     log.write_text(log.read_text().replace("3.81e-03 W", "1.00e-03 W"))
-    result = flat_ir("report", tmp_path, "--log", log)
+    result = report(tmp_path, log)
     assert result.returncode == 1, result.stdout
     assert "FAIL VDD analysed with 1.0 mW, 3.8 mW were given" in result.stdout
 
@@ -130,6 +143,6 @@ def test_missing_voltage_file_fails(tmp_path):
     assert merge(tmp_path).returncode == 0
     log = analysed(tmp_path)
     (tmp_path / "VSS.voltage.csv").unlink()
-    result = flat_ir("report", tmp_path, "--log", log)
+    result = report(tmp_path, log)
     assert result.returncode == 1, result.stdout
     assert "cannot read" in result.stdout and "VSS.voltage.csv" in result.stdout
