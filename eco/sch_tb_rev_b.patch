@@ -1,6 +1,6 @@
 --- a/tb/sch_tb.sv
 +++ b/tb/sch_tb.sv
-@@ -720,9 +720,9 @@
+@@ -734,9 +734,9 @@
        return;
      end
      for (int o = 0; o < PORTS; o++) begin
@@ -12,7 +12,7 @@
          eligible[o] = 1'b0;
        end else begin
          skipped_cells = skipped_cells + 1;
-@@ -2196,9 +2196,9 @@
+@@ -2234,9 +2234,9 @@
                         pulse_at, out_deq_cycle[3], out_deq_count[3] - count_before, od));
        end
        cells(4);
@@ -24,7 +24,7 @@
        end
        reg_expect(credit_addr(3), 32'h100, "CREDIT after a pulse beside the debit");
      end
-@@ -2521,6 +2521,7 @@
+@@ -2805,6 +2805,7 @@
      $display("test %s, seed %0d, clk %.3f ns, TS_W %0d", test_name, seed, clk_ns, ts_w);
  
      case (test_name)
@@ -32,7 +32,7 @@
        "workload": test_workload();
        "permutation": test_permutation();
        "reserve": test_reserve();
-@@ -2562,4 +2563,6 @@
+@@ -2848,4 +2849,6 @@
      finish_run();
    end
  

@@ -243,6 +243,9 @@ module sch_tb;
   int   cr_hist_hi [PORTS][32];
   int   cr_hist_en [PORTS][32];
   int   cr_load_pending [PORTS];
+  logic cr_land_known [PORTS];
+  int   cr_land_edge [PORTS];
+  int   cr_land_value [PORTS];
   logic cr_window [PORTS];
   int   cr_save_lo [PORTS];
   int   cr_save_hi [PORTS];
@@ -594,7 +597,7 @@ module sch_tb;
   // one edge of the counter: a pulse seen at cycle t-1 and a debit at edge t apply together
   function automatic void credit_edge(input int t, input logic [PORTS-1:0] pulse, input logic [PORTS-1:0] debit);
     for (int o = 0; o < PORTS; o++) begin
-      if (cr_load_pending[o] > 0 && !cr_window[o]) begin
+      if (cr_load_pending[o] > 0 && !cr_window[o] && !cr_land_known[o]) begin
         cr_window[o] = 1'b1;
         cr_save_lo[o] = cr_lo[o];
         cr_save_hi[o] = cr_hi[o];
@@ -602,7 +605,12 @@ module sch_tb;
         cr_win_pulses[o] = 0;
         cr_win_debits[o] = 0;
       end
-      if (cr_window[o]) begin
+      // a load at a known edge wins over that edge's pulse and debit
+      if (cr_land_known[o] && t == cr_land_edge[o]) begin
+        cr_lo[o] = cr_land_value[o];
+        cr_hi[o] = cr_land_value[o];
+        cr_en[o] = 1;
+      end else if (cr_window[o]) begin
         if (pulse[o]) cr_win_pulses[o] = cr_win_pulses[o] + 1;
         if (debit[o]) cr_win_debits[o] = cr_win_debits[o] + 1;
         if (pulse[o]) ovf_may = 1'b1;
@@ -646,7 +654,13 @@ module sch_tb;
       value = cr_event_value.pop_front();
       ok = cr_event_ok.pop_front();
       cr_load_pending[o] = cr_load_pending[o] - 1;
-      if (cr_load_pending[o] == 0 && cr_window[o]) begin
+      if (cr_land_known[o]) begin
+        if (!ok || t <= cr_land_edge[o]) begin
+          fail($sformatf("CREDIT %0d: the load stated for edge %0d was answered at edge %0d%s", o, cr_land_edge[o], t,
+                         ok ? "" : " with ERROR"));
+        end
+        cr_land_known[o] = 1'b0;
+      end else if (cr_load_pending[o] == 0 && cr_window[o]) begin
         cr_window[o] = 1'b0;
         if (ok) begin
           cr_en[o] = 1;
@@ -2285,6 +2299,249 @@ module sch_tb;
     reg_expect(credit_addr(6), 32'h100 | 32'd200, "CREDIT after 200 pulses in consecutive cycles");
     $display("credits: loads of 0, 1, 2 and 250, pulses at %0d positions around a debit, saturation, OVF, %0d reads under pulses",
              9, reads);
+    zero_load_cases();
+    drain(200);
+  endtask
+
+  // loads of zero at stated edges of a matched cell time
+
+  int zero_period_hclk = 0;
+  int zero_period_cycles = 0;
+  int zero_post [16];
+  int zero_land [16];
+  int zero_output = 0;
+  int zero_post_hclk = 0;
+  int zero_edge = 0;
+
+  // phase of credit edge t in its cell time, counted from the edge whose count the eligibility sample reads
+  function automatic int credit_phase(input int t);
+    return ((t + 17 - my_phase) % 16 + 16) % 16;
+  endfunction
+
+  task automatic wait_hclk_edge(input int h);
+    while (hcycle < h) @(posedge hclk);
+    #0.1;
+  endtask
+
+  // Edge at which a CREDIT write of 0, posted after hclk edge h, lands on output o, which has nothing queued. A pulse
+  // counts at every edge around it, and the count read back holds those after the load.
+  task automatic zero_landing(input int o, input int h, output int landed);
+    int          first;
+    int          last;
+    logic [31:0] rdata;
+
+    if (hcycle >= h - 10) fail($sformatf("load landing: hclk edge %0d has passed", h - 10));
+    wait_hclk_edge(h - 10);
+    first = cycle;
+    last = first + 100;
+    for (int at = first + 2; at <= last; at++) schedule_pulse(o, at);
+    wait_hclk_edge(h);
+    load_credit(o, 0);
+    wait_all();
+    while (cycle < last + 6) @(posedge clk);
+    reg_read(credit_addr(o), rdata);
+    landed = last + 2 - int'(rdata[7:0]);
+    if (rdata[7:0] == 0 || int'(rdata[7:0]) >= last - first - 1) begin
+      fail($sformatf("load landing: CREDIT %0d reads %0d after %0d pulses", o, rdata[7:0], last - first - 1));
+    end
+  endtask
+
+  // Successive candidates are posted a little less than one core cycle later in the cell time, so their landings
+  // step through every phase. A write posted whole periods later, when hclk, clk and the cell time line up again,
+  // lands the same number of periods later.
+  task automatic find_zero_landings(input int o, input int stated [4]);
+    int   hclk_ps;
+    int   clk_ps;
+    int   cell_ps;
+    int   step;
+    int   h;
+    int   landed;
+    int   phase;
+    logic missing;
+
+    hclk_ps = int'(HCLK_NS * 1000.0);
+    clk_ps = int'(clk_ns * 1000.0);
+    cell_ps = 16 * clk_ps;
+    zero_period_hclk = 0;
+    for (int n = 1; n <= 20000 && zero_period_hclk == 0; n++) begin
+      if ((n * hclk_ps) % cell_ps == 0) zero_period_hclk = n;
+    end
+    // one measurement takes about 40 hclk edges
+    step = 48;
+    while (step < 2000 && ((step * hclk_ps) % cell_ps == 0 || (step * hclk_ps) % cell_ps >= clk_ps)) step++;
+    if (zero_period_hclk == 0 || step >= 2000) begin
+      fail($sformatf("load landing: clk at %.3f ns never lines up with hclk and the cell time", clk_ns));
+      return;
+    end
+    zero_period_cycles = zero_period_hclk * hclk_ps / clk_ps;
+
+    for (int e = 0; e < 16; e++) zero_post[e] = -1;
+    h = hcycle + 20;
+    missing = 1'b1;
+    for (int d = 0; d < 20 && missing; d++) begin
+      zero_landing(o, h, landed);
+      phase = credit_phase(landed);
+      if (zero_post[phase] < 0) begin
+        zero_post[phase] = h;
+        zero_land[phase] = landed;
+      end
+      h = h + step;
+      missing = 1'b0;
+      for (int c = 0; c < 4; c++) missing = missing | (zero_post[stated[c]] < 0);
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (zero_post[stated[c]] < 0) fail($sformatf("load landing: no CREDIT write landed at edge %0d", stated[c]));
+    end
+  endtask
+
+  task automatic post_zero_load();
+    wait_hclk_edge(zero_post_hclk);
+    if (cr_load_pending[zero_output] != 0) fail("load_zero: a CREDIT write is still in flight at the stated load");
+    cr_land_edge[zero_output] = zero_edge;
+    cr_land_value[zero_output] = 0;
+    cr_land_known[zero_output] = 1'b1;
+    load_credit(zero_output, 0);
+  endtask
+
+  // Output o serves input y in iteration 2 of every cell time, since input x, which also requests o, accepts output a
+  // in iteration 1. A load of 0 lands at edge edge_number of cell time n with a pulse at the same edge, but for
+  // edge 13, where it meets the debit alone. Cell times n - 2 to n + 3 are checked.
+  task automatic zero_load_case(input int o, input int a, input int y, input int x, input int edge_number, input int h,
+                                input int landed);
+    int    first_at;
+    int    at;
+    int    got;
+    int    predicted_from;
+    logic  expected;
+    string seen;
+    string pattern;
+    string label;
+
+    load_credit(a, 255);
+    wait_all();
+    load_credit(o, 100);
+    wait_all();
+    first_at = landed + 15 - edge_number - 32;
+    if (hcycle >= h || cycle >= first_at - 16) begin
+      fail($sformatf("load_zero: setup for edge %0d ended at cycle %0d, too late for cycle %0d", edge_number, cycle, first_at));
+    end
+    while (cycle < landed - 200) @(posedge clk);
+    if (edge_number != 13) schedule_pulse(o, landed - 2);
+    zero_output = o;
+    zero_post_hclk = h;
+    zero_edge = landed;
+    fork
+      post_zero_load();
+    join_none
+
+    while (cycle < first_at - 1) @(posedge clk);
+    predicted_from = predicted_cells;
+    seen = "";
+    pattern = "";
+    for (int m = 0; m < 6; m++) begin
+      at = first_at + 16 * m;
+      expected = m < 2 || (m == 2 && edge_number != 0);
+      while (cycle <= at) @(posedge clk);
+      got = (out_deq_cycle[o] == at) ? out_deq_input[o] : -1;
+      label = (m < 2) ? $sformatf("n-%0d", 2 - m) : (m == 2) ? "n" : $sformatf("n+%0d", m - 2);
+      seen = {seen, (got >= 0) ? "1" : "0"};
+      pattern = {pattern, expected ? "1" : "0"};
+      if (expected && got != y) begin
+        fail($sformatf("load_zero at edge %0d: cell time %s, output %0d went to input %0d, input %0d expected",
+                       edge_number, label, o, got, y));
+      end else if (!expected && got >= 0) begin
+        fail($sformatf("load_zero at edge %0d: cell time %s, output %0d matched to input %0d with no credit",
+                       edge_number, label, o, got));
+      end
+      if (out_deq_cycle[a] != at || out_deq_input[a] != x) begin
+        fail($sformatf("load_zero at edge %0d: cell time %s, input %0d did not take output %0d in iteration 1",
+                       edge_number, label, x, a));
+      end
+    end
+    if (predicted_cells - predicted_from != 6) begin
+      fail($sformatf("load_zero at edge %0d: %0d of 6 cell times predicted", edge_number, predicted_cells - predicted_from));
+    end
+    wait_all();
+    reg_expect(credit_addr(o), 32'h100, $sformatf("CREDIT after a load of 0 at edge %0d", edge_number));
+    $display("load_zero: load of 0 at edge %0d of cell time n (cycle %0d), output %0d over n-2 to n+3 %s, %s expected",
+             edge_number, landed, o, seen, pattern);
+  endtask
+
+  task automatic zero_load_cases();
+    int   o;
+    int   a;
+    int   y;
+    int   x;
+    int   got;
+    int   stated [4];
+    logic done [4];
+    int   best;
+    int   best_landed;
+    int   best_periods;
+    int   periods;
+    int   landed;
+
+    o = 10;
+    a = 13;
+    y = 12;
+    x = 7;
+    stated = '{0, 1, 7, 13};
+    egr_on = 1'b0;
+    set_flow(y, 40, o, 2);
+    set_flow(x, 41, a, 0);
+    set_flow(x, 42, o, 1);
+    load_credit(o, 0);
+    load_credit(a, 0);
+    wait_all();
+
+    // a first match gives the cell-time phase
+    push_enqueue(y, 40);
+    cells(3);
+    schedule_pulse(o, cycle + 1);
+    next_match(o, 4, got);
+    if (got != y || !my_locked) fail($sformatf("load_zero: first match of output %0d went to input %0d", o, got));
+    cells(2);
+    find_zero_landings(o, stated);
+    for (int c = 0; c < 4; c++) begin
+      if (zero_period_cycles == 0 || zero_post[stated[c]] < 0) return;
+    end
+
+    gen_flows[y].push_back(40);
+    gen_cap[y] = 6;
+    gen_on[y] = 1'b1;
+    push_enqueue(x, 42);
+    push_enqueue(x, 42);
+    gen_flows[x].push_back(41);
+    gen_cap[x] = 24;
+    gen_on[x] = 1'b1;
+
+    // the cases in the order of their next landing
+    for (int c = 0; c < 4; c++) done[c] = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      best = -1;
+      for (int c = 0; c < 4; c++) begin
+        periods = (cycle + 320 - zero_land[stated[c]] + zero_period_cycles - 1) / zero_period_cycles;
+        landed = zero_land[stated[c]] + periods * zero_period_cycles;
+        if (!done[c] && (best < 0 || landed < best_landed)) begin
+          best = c;
+          best_landed = landed;
+          best_periods = periods;
+        end
+      end
+      done[best] = 1'b1;
+      while (cycle < best_landed - 320) @(posedge clk);
+      zero_load_case(o, a, y, x, stated[best], zero_post[stated[best]] + best_periods * zero_period_hclk, best_landed);
+    end
+    gen_on[x] = 1'b0;
+    gen_on[y] = 1'b0;
+    $display("load_zero: period %0d hclk edges and %0d cycles, 4 loads of 0 while output %0d is matched in iteration 2",
+             zero_period_hclk, zero_period_cycles, o);
+  endtask
+
+  task automatic test_load_zero();
+    traffic_defaults();
+    reg_write(REG_INEN, 32'h0000_ffff);
+    zero_load_cases();
     drain(200);
   endtask
 
@@ -2502,6 +2759,9 @@ module sch_tb;
     for (int k = 0; k < PORTS * FLOWS; k++) flow_busy[k] = 1'b0;
     for (int o = 0; o < PORTS; o++) begin
       cr_load_pending[o] = 0;
+      cr_land_known[o] = 1'b0;
+      cr_land_edge[o] = 0;
+      cr_land_value[o] = 0;
       cr_watch[o] = 0;
       egr_pending[o] = 0;
       out_deq_count[o] = 0;
@@ -2554,6 +2814,7 @@ module sch_tb;
       "reset_both": test_reset_both();
       "reset_cross": test_reset_cross();
       "credits": test_credits();
+      "load_zero": test_load_zero();
       "config": test_config();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
