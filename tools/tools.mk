@@ -25,7 +25,7 @@ endef
 define layout_stage
 	@echo "$(2) $(1)"
 	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) \
-	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
@@ -33,7 +33,7 @@ endef
 define corner_stage
 	@echo "$(2) $(1)"
 	@env $(LEVEL_SETTINGS_$(1)) $(call corner_env,$(1)) \
-	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
@@ -41,7 +41,7 @@ endef
 define slow_stage
 	@echo "$(2) $(1)"
 	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) SHIFT_SDC_FILE=$(SDC_SHIFT_$(1)) \
-	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 
@@ -49,7 +49,7 @@ endef
 define fast_stage
 	@echo "$(2) $(1)"
 	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) LIB_FILES="$(FAST_LIB_FILES)" SHIFT_SDC_FILE=$(SDC_SHIFT_$(1)) \
-	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
 endef
 

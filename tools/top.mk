@@ -29,6 +29,18 @@ define flat_timing
 	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/flat_timing.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
 
+# one stage of the top at one corner alone, as sign-off times it: $(1) stage
+# name, $(2) script, $(3) ss or ff
+top_corner_libs = $(if $(filter ff,$(1)),LIB_FILES="$(FF_LIB_FILES)" \
+  ADDITIONAL_LIBS="$(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib) $(TOP_VIEW_FAST_LIBS)")
+define top_single_stage
+	@echo "$(1) sch_top"
+	@env $(TOP_SETTINGS) $(top_env) $(call top_corner_libs,$(3)) STAGE_CORNER=$(3) SHIFT_SDC_FILE=$(SDC_SHIFT_sch_top) \
+	  LAYOUT_HOOKS=$(TOP_HOOKS) \
+	$(PNR_TOOL) -threads $(THREADS) -no_init -exit $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1)
+endef
+
 # one stage of the top from the clock tree on, with both corners: $(1) stage
 # name, $(2) script
 define top_corner_stage

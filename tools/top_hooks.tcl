@@ -13,8 +13,14 @@ switch $::hook_point {
     # and no delay of a tree for hold into another
     set ::hook_args [list -max_skew $::env(CTS_MAX_SKEW) -no_tree_balance]
   }
-  detailed_route {
-    # repair on extracted wires, with the routes of what it changes
-    repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  routed_setup {
+    # setup repair on extracted wires, with the routes of what it changes
+    repair_routed_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_hold \
+      -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  }
+  routed_hold {
+    # hold repair on extracted wires, with the routes of what it changes
+    repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+      -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   }
 }
