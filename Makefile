@@ -61,7 +61,7 @@ define stamp
 	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-FLOW_COMMON := flow/setup.tcl
+FLOW_COMMON := flow/setup.tcl tools/layout_hooks.tcl
 comma := ,
 space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
@@ -121,7 +121,7 @@ $(BUILD)/%/7_place.inputs: $(BUILD)/%/6_stitch.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/detail_place.tcl,$(LEVEL_SETTINGS_$*))
 
 $(BUILD)/%/8_cts.inputs: $(BUILD)/%/7_place.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/port_balance.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/8_hold.inputs: $(BUILD)/%/8_cts.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/cts_hold.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
@@ -133,7 +133,7 @@ $(BUILD)/%/10_route.inputs: $(BUILD)/%/9_global_route.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/detail_route.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/11_eco.inputs: $(BUILD)/%/10_route.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+	$(call stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/port_balance.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/12_hold.inputs: $(BUILD)/%/11_eco.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))

@@ -179,5 +179,5 @@ detailed_route -check_only -output_drc $::env(REPORTS_DIR)/13_fill_drc.rpt
 save_stage 13_fill
 write_verilog $::env(RESULTS_DIR)/13_fill.v
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(RESULTS_DIR)/13_fill.spef
 report_stage 13_fill

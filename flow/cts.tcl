@@ -15,8 +15,13 @@ detailed_placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [split $::env(CTS_BUFFERS) ,] \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
-# port budgets from the built tree's mean arrival, then setup repair at both corners
 estimate_parasitics -placement
+read_constraints 1
+estimate_parasitics -placement
+set balance_report 8_cts_port_balance.rpt
+source $::env(FLOW_DIR)/port_balance.tcl
+
+# port budgets from the balanced tree's mean arrival, then setup repair at both corners
 read_constraints 1
 estimate_parasitics -placement
 repair_design

@@ -7,5 +7,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/10_route_drc.rpt -verbose 1
 save_stage 10_route
 
 # timing on extracted wires, after the database and the DEF are written
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(RESULTS_DIR)/10_route.spef
 report_stage 10_route

@@ -20,14 +20,18 @@ foreach inst $moved {
 }
 detailed_route -verbose 0
 
+# the port registers' balance again on extracted wires, by Vt alone
+extract_routed $::env(RESULTS_DIR)/11_eco_start.spef
+set routed_balance 1
+set balance_report 11_eco_port_balance.rpt
+source $::env(FLOW_DIR)/port_balance.tcl
+
 # setup repair on extracted wires at SS alone, with the margin that the top
 # needs; hold follows in a session of FF alone. Area is cheap at this
 # utilization, so the repair may spend more of it for each picosecond.
-set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold -all_gains \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+hook routed_setup
 detailed_route -output_drc $::env(REPORTS_DIR)/11_eco_drc.rpt -verbose 1
 save_stage 11_eco
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(RESULTS_DIR)/11_eco.spef
 report_stage 11_eco

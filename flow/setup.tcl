@@ -76,6 +76,26 @@ proc read_corner_constraints {corner} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# steps that belong to the layout tool in use stand with the tools; a stage
+# calls the hook at its named points, and a point that the tool needs
+# nothing at passes
+proc hook {point} {
+  set ::hook_args {}
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set ::hook_point $point
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+  }
+  return $::hook_args
+}
+
+# parasitics of the routed wires by the platform's extraction rules, read
+# back for timing
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 proc load_stage {stage {tree 0}} {
   read_db $::env(RESULTS_DIR)/$stage.odb
   read_constraints $tree
@@ -153,6 +173,23 @@ proc port_buffer_like {inst} {
   return [expr {[string match BUF* $name] || [string match HB* $name]}]
 }
 
+# Buffers that drive an output port keep their size through hold repair:
+# resized to a hold cell, one drove the top's load with 158 ps at SS, after
+# the last setup repair. The repair then pads ahead of them instead.
+proc hold_output_drivers {hold} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [port_buffer_like [$iterm getInst]]} {
+        [$iterm getInst] setDoNotTouch $hold
+      }
+    }
+  }
+}
+
 proc add_port_buffers {} {
   set block [ord::get_db_block]
   set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
@@ -211,4 +248,86 @@ proc add_port_buffers {} {
     incr index
   }
   puts "port buffers added: $added"
+}
+
+# clock arrival at a register's clock pin, midway between early and late
+proc clock_pin_arrival {pin {scene ""}} {
+  if {$scene eq ""} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+  } else {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# registers that a port reaches through logic, by the database's netlist
+proc port_registers {} {
+  set found [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk scan_en test_mode}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen f[$inst getName]]} {
+        continue
+      }
+      dict set seen f[$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen b[$inst getName]]} {
+        continue
+      }
+      dict set seen b[$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend backward [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
 }

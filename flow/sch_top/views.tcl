@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(RESULTS_DIR)/10_route.odb
+read_db $::env(RESULTS_DIR)/13_fill.odb
 
 # as the partitions' views: one corner a session, on the routed and extracted
 # top with the partitions by their own views of that corner
@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed [file rootname $::env(VIEW_LIB)].spef
 
 write_timing_model -library_name sch_top_$::env(VIEW_CORNER) -cell_name sch_top $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
