@@ -289,8 +289,8 @@ FORCE:
 # partitions first, then flat timing across the levels and the project's own
 # checks on the routed netlists and layouts of every level, the checks of
 # revision B, and the hand-off views of both revisions
-ROUTED_CHECKS := SCAN_STAGE=13_fill SCAN_NETLIST_sch_top=$(BUILD)/sch_top/10_route.v \
-  MEASURE_DEF_sch_top=$(BUILD)/sch_top/10_route.def
+ROUTED_CHECKS := SCAN_STAGE=13_fill SCAN_NETLIST_sch_top=$(BUILD)/sch_top/13_fill.v \
+  MEASURE_DEF_sch_top=$(BUILD)/sch_top/13_fill.def
 signoff: sch_top-signoff sch_top-flat-timing sch_top_eco-signoff sch_top_eco-flat-timing
 	@status=0; $(MAKE) -k checks $(ROUTED_CHECKS) || status=1; $(MAKE) -k checks-eco || status=1; \
 	  $(MAKE) handoff REVISION=base || status=1; $(MAKE) handoff REVISION=eco || status=1; exit $$status

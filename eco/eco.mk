@@ -73,24 +73,24 @@ sch_arb_eco-signoff: $(BUILD)/signoff/sch_arb_eco/report.json
 ECO_TOP := $(BUILD)/sch_top_eco
 ECO_PARTITION_GDS := $(PARTITION_GDS_sch_tile_w) $(PARTITION_GDS_sch_tile_s) $(ECO_ARB)/14_final.gds
 ECO_TOP_LEFS := $(TOP_MACRO_LEFS) $(BUILD)/sch_tile_w/views/sch_tile_w.lef $(BUILD)/sch_tile_s/views/sch_tile_s.lef $(ECO_ARB)/views/sch_arb_eco.lef
-sch_top_eco: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/10_route.def
+sch_top_eco: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/13_fill.def
 
 # revision B's top database is the base's, copied unchanged
-$(ECO_TOP)/10_route.def: $(TOP_BUILD)/10_route.odb
+$(ECO_TOP)/13_fill.def: $(TOP_BUILD)/13_fill.odb
 	@mkdir -p $(dir $@)
-	cp $(TOP_BUILD)/10_route.def $@
+	cp $(TOP_BUILD)/13_fill.def $@
 
-$(ECO_TOP)/sch_top_gds.inputs: $(TOP_BUILD)/10_route.odb $(ECO_PARTITION_GDS) $(ECO_ARB)/views/sch_arb_eco.lef FORCE
-	$(call stamp,$(TOP_BUILD)/10_route.def flow/sch_top/gds.py $(ECO_PARTITION_GDS) $(ECO_TOP_LEFS),$(CELL_GDS))
+$(ECO_TOP)/sch_top_gds.inputs: $(TOP_BUILD)/13_fill.odb $(ECO_PARTITION_GDS) $(ECO_ARB)/views/sch_arb_eco.lef FORCE
+	$(call stamp,$(TOP_BUILD)/13_fill.def flow/sch_top/gds.py $(ECO_PARTITION_GDS) $(ECO_TOP_LEFS),$(CELL_GDS))
 
 $(ECO_TOP)/sch_top.gds: $(ECO_TOP)/sch_top_gds.inputs
 	@echo "gds sch_top revision B"
-	@env GDS_DEF=$(TOP_BUILD)/10_route.def GDS_TOP=sch_top GDS_OUT=$@ \
+	@env GDS_DEF=$(TOP_BUILD)/13_fill.def GDS_TOP=sch_top GDS_OUT=$@ \
 	  GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ECO_TOP_LEFS)" \
 	  GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(ECO_PARTITION_GDS)" GDS_ALLOW_EMPTY='fake.*' \
 	  klayout -zz -r flow/sch_top/gds.py > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -5 $(ECO_TOP)/logs/gds.log; exit 1)
 
-$(BUILD)/signoff/sch_top_eco/report.json: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/10_route.def $(ECO_ARB)/views/sch_arb_eco_ff.lib $(ECO_ARB)/views/sch_arb_eco_tt.lib \
+$(BUILD)/signoff/sch_top_eco/report.json: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/13_fill.def $(ECO_ARB)/views/sch_arb_eco_ff.lib $(ECO_ARB)/views/sch_arb_eco_tt.lib \
   signoff/sch_top_eco.toml $(BUILD)/signoff/sch_arb_eco/report.json $(BUILD)/signoff/sch_tile_w/report.json $(BUILD)/signoff/sch_tile_s/report.json
 	@echo "signoff sch_top_eco"
 	@signoff run -j $(THREADS) $(TOP_SIGNOFF_ARGS) signoff/sch_top_eco.toml --out $(BUILD)/signoff/sch_top_eco > $(ECO_TOP)/logs/signoff.log 2>&1; \
@@ -126,4 +126,4 @@ ECO_CHECKS := $(BUILD)/checks-eco
 checks-eco: $(ECO_ARB)/13_fill.odb $(ECO_BUILD)/src.done
 	$(MAKE) scan-flush-sch_arb scan-flush-flat reset-x measure-skew CHECKS=$(ECO_CHECKS) SCAN_STAGE=13_fill \
 	  SCAN_NETLIST_sch_arb=$(ECO_ARB)/13_fill.v SCAN_REPORT_sch_arb=$(BUILD)/sch_arb/reports/6_scan_chains.rpt \
-	  SCAN_NETLIST_sch_top=$(BUILD)/sch_top/10_route.v RESET_X_RTL=$(ECO_SRC)/rtl SKEW_REPORTS=$(ECO_FLAT_REPORT)
+	  SCAN_NETLIST_sch_top=$(BUILD)/sch_top/13_fill.v RESET_X_RTL=$(ECO_SRC)/rtl SKEW_REPORTS=$(ECO_FLAT_REPORT)

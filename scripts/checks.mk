@@ -68,7 +68,7 @@ TOP_BLOCK_LEFS ?= $(foreach level,$(TOP_BLOCKS),$(BUILD)/$(level)/views/$(level)
 
 # the skew across partitions, from the balance report of the top's clock
 # tree and from flat timing, whose clocks must be propagated
-SKEW_REPORTS ?= $(BUILD)/sch_top/reports/8_cts_balance.rpt $(BUILD)/sch_top/reports/flat_timing.rpt
+SKEW_REPORTS ?= $(BUILD)/sch_top/reports/11_eco_balance.rpt $(BUILD)/sch_top/reports/flat_timing.rpt
 
 measure: measure-vt measure-top measure-skew
 
@@ -87,7 +87,7 @@ measure-skew:
 # whole power as sign-off counts it (flat-ir-lumped); FLAT_IR_UNPOWERED names
 # levels taken without power, and the run folder then names them too
 FLAT_IR := $(CHECKS)/flat_ir
-FLAT_IR_TOP_DEF ?= $(BUILD)/sch_top/10_route.def
+FLAT_IR_TOP_DEF ?= $(BUILD)/sch_top/13_fill.def
 FLAT_IR_UNPOWERED ?=
 FLAT_IR_VOLTS ?= 0.7
 FLAT_IR_TIMEOUT ?= 3600

@@ -30,7 +30,7 @@ HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || 
 handoff_build = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_BUILDS_$(REVISION))))
 handoff_folder = $(BUILD)/$(call handoff_build,$(1))
 handoff_database_folder = $(if $(filter sch_top,$(1)),$(BUILD)/$(HANDOFF_TOP_DATABASE_$(REVISION)),$(call handoff_folder,$(1)))
-handoff_stage = $(if $(filter sch_top,$(1)),10_route,13_fill)
+handoff_stage = 13_fill
 handoff_source_gds = $(call handoff_folder,$(1))/$(if $(filter sch_top,$(1)),sch_top.gds,14_final.gds)
 handoff_source_def = $(call handoff_database_folder,$(1))/$(call handoff_stage,$(1)).def
 handoff_source_netlist = $(call handoff_database_folder,$(1))/$(call handoff_stage,$(1)).v
@@ -43,7 +43,7 @@ handoff_source_sdc = constraints/$(if $(filter sch_tile_%,$(1)),sch_tile,$(1))_$
 # them: without those rules its folders would match the partitions' pattern
 # rules, which rebuild with the base's settings.
 handoff_made = $(if $(filter base,$(REVISION)),$(1))
-handoff_database = $(call handoff_made,$(if $(filter sch_top,$(1)),$(TOP_BUILD)/10_route.odb,$(BUILD)/$(1)/13_fill.odb))
+handoff_database = $(call handoff_made,$(if $(filter sch_top,$(1)),$(TOP_BUILD)/13_fill.odb,$(BUILD)/$(1)/13_fill.odb))
 
 HANDOFF_TOP := $(call handoff_database_folder,sch_top)
 HANDOFF_TOP_LEFS := $(HANDOFF_TOP)/views/fakeregfile_128x64.lef $(foreach p,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(p)/$(p).lef)

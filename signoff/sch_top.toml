@@ -20,7 +20,7 @@ lef = "build/sch_top/views/fakeregfile_128x64.lef"
 
 [files]
 synth = "build/sch_top/1_synth.v"
-def = "build/sch_top/10_route.def"
+def = "build/sch_top/13_fill.def"
 gds = "build/sch_top/sch_top.gds"
 
 [[mode]]

@@ -24,7 +24,7 @@ lef = "build/sch_top/views/fakeregfile_128x64.lef"
 # ECO changes the arbiter alone, and its configuration holds the frozen table
 [files]
 synth = "build/sch_top/1_synth.v"
-def = "build/sch_top_eco/10_route.def"
+def = "build/sch_top_eco/13_fill.def"
 gds = "build/sch_top_eco/sch_top.gds"
 
 [[mode]]

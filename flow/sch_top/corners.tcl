@@ -1,15 +1,30 @@
 # the top's stages from the clock tree on: both modes at the slow and the
-# fast corner, one scene each, with the partitions' views of each corner
+# fast corner, one scene each, with the partitions' views of each corner; a
+# stage that names its corner reads that corner's libraries alone, as
+# sign-off times it
 
 set slow_libs [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
-set fast_libs [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)]
-foreach lib [concat $slow_libs $fast_libs] {
-  read_liberty $lib
+if {[info exists ::env(STAGE_CORNER)]} {
+  set stage_corners [list $::env(STAGE_CORNER)]
+  set corner_libs [dict create $::env(STAGE_CORNER) $slow_libs]
+} else {
+  set stage_corners {ss ff}
+  set corner_libs [dict create ss $slow_libs ff [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)]]
+}
+foreach corner $stage_corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
 }
 
 source $::env(FLOW_DIR)/sch_top/hooks.tcl
 set block_name $::env(DESIGN_NAME)
-set scenes {func_ss func_ff shift_ss shift_ff}
+set scenes {}
+foreach mode {func shift} {
+  foreach corner $stage_corners {
+    lappend scenes ${mode}_$corner
+  }
+}
 
 # behind the clock tree the constraints are read with the tree built, so
 # that the port budgets count from the registers' mean clock arrival
@@ -19,8 +34,9 @@ proc read_constraints {{tree_built 0}} {
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
   if {![info exists ::scenes_defined]} {
     foreach mode {func shift} {
-      define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
-      define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+      foreach corner $::stage_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libs $corner]
+      }
     }
     set ::scenes_defined 1
   }
@@ -93,14 +109,88 @@ proc report_stage {stage} {
   report_tns -max -digits 1 >> $report
   report_tns -min -digits 1 >> $report
   report_design_area >> $report
-  foreach scene {func_ss func_ff} {
-    report_clock_latency -scenes $scene -digits 1 >> $report
-    report_clock_skew -scenes $scene -digits 1 >> $report
+  foreach corner $::stage_corners {
+    report_clock_latency -scenes func_$corner -digits 1 >> $report
+    report_clock_skew -scenes func_$corner -digits 1 >> $report
   }
-  report_checks -path_delay max -scenes func_ss -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
-  report_checks -path_delay min -scenes {func_ff shift_ff} -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+  if {"ss" in $::stage_corners} {
+    report_checks -path_delay max -scenes func_ss -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+  }
+  if {"ff" in $::stage_corners} {
+    report_checks -path_delay min -scenes {func_ff shift_ff} -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+  }
 }
 
 proc micron {value} {
   return [ord::microns_to_dbu $value]
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# midpoint between the earliest and the latest clock arrival at a
+# partition's port registers after its clock pin, which its view stage
+# writes beside the timing view of each corner
+proc port_arrival {lib} {
+  set handle [open [file rootname $lib].port_arrival]
+  lassign [gets $handle] mean count earliest latest
+  close $handle
+  return [expr {($earliest + $latest) / 2}]
+}
+
+# registers below a clock net, through the tree's buffers
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm SI] ne "NULL"} {
+      lappend found $inst
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set found [concat $found [registers_below [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {registers scene} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [clock_arrival [$inst getName]/CLK $scene]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# buffers that hold repair added, by the names it gives them
+proc hold_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }

@@ -5,20 +5,6 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc instances_of {master} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend found $inst
-    }
-  }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # a clock buffer at a place in um, driving the given pins from a new net of
 # the given name; the buffer takes the name with _buffer, since a netlist
 # reader refuses a cell and a net of one name
@@ -36,25 +22,6 @@ proc trunk_buffer {name master input x y loads} {
   }
   [$inst findITerm Y] connect $net
   return $net
-}
-
-# clock arrival at a pin, midway between early and late, at one corner
-proc clock_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# midpoint between the earliest and the latest clock arrival at a
-# partition's port registers after its clock pin, which its view stage
-# writes beside the timing view of each corner
-proc port_arrival {lib} {
-  set handle [open [file rootname $lib].port_arrival]
-  lassign [gets $handle] mean count earliest latest
-  close $handle
-  return [expr {($earliest + $latest) / 2}]
 }
 
 # partitions and the places they take the clock
@@ -158,24 +125,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# registers below a clock net, through the tree's buffers
-proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$inst findITerm SI] ne "NULL"} {
-      lappend found $inst
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
-      set found [concat $found [registers_below [[$inst findITerm Y] getNet]]]
-    }
-  }
-  return $found
-}
-
 # count RAM: a strong buffer of its own beside its clock pins, fed from the net
 # ahead of the nearest leaf of the tap's tree, so that it sees the clock with
 # the flops; hung on the leaf itself, its 50 fF of clock pins had slowed that
@@ -227,6 +176,8 @@ estimate_parasitics -placement
 # within the tolerance of the branch that was latest at the start. The
 # target stays fixed, since a pad that overshoots a moving target lets every
 # branch creep up a buffer at a time.
+# This balance reads placement estimates; the routed top is balanced again
+# on extracted wires, in steps finer than a delay buffer.
 read_constraints 1
 # Each partition counts as the midpoint of its port registers' arrivals,
 # since the skew across a boundary lies between a launch register of one
@@ -257,14 +208,6 @@ foreach inst [registers_below $tap] {
   lappend ungated $inst
 }
 dict set groups top $ungated
-
-proc mean_arrival {registers scene} {
-  set total 0.0
-  foreach inst $registers {
-    set total [expr {$total + [clock_arrival [$inst getName]/CLK $scene]}]
-  }
-  return [expr {$total / [llength $registers]}]
-}
 
 proc branch_latencies {corner} {
   set latencies [dict create]
@@ -355,11 +298,10 @@ foreach net [$block getNets] {
 }
 puts "bus nets between partitions under dont_touch: $bus_nets"
 
-# repair against the constraints as read after the tree: setup at the slow
-# corner, then hold at the fast one with a margin for extraction
+# setup repair against the constraints as read after the tree; hold follows
+# in a session of the fast corner alone
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement
 

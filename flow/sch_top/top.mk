@@ -94,9 +94,9 @@ TOP_CORNER_COMMON := flow/sch_top/corners.tcl flow/sch_top/hooks.tcl $(TOP_HOOKS
   $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) \
   $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS)
 
-sch_top-cts: $(TOP_BUILD)/8_cts.odb
+sch_top-cts: $(TOP_BUILD)/8_hold.odb
 sch_top-global-route: $(TOP_BUILD)/9_global_route.odb
-sch_top-route: $(TOP_BUILD)/10_route.odb runs/sch_top_route.png
+sch_top-route: $(TOP_BUILD)/13_fill.odb runs/sch_top_route.png
 
 # the views' stages write each partition's mean clock arrival at its port
 # registers beside its timing views, which the balance of the trunks reads
@@ -104,20 +104,44 @@ TOP_PORT_ARRIVALS := $(foreach l,$(TOP_PARTITIONS),$(foreach c,ss ff,$(BUILD)/$(
 $(TOP_BUILD)/8_cts.inputs: $(TOP_BUILD)/7_place.odb $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) FORCE
 	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts.tcl $(TOP_PORT_ARRIVALS),$(TOP_SETTINGS) $(TOOL_VERSIONS))
 
-$(TOP_BUILD)/9_global_route.inputs: $(TOP_BUILD)/8_cts.odb FORCE
+$(TOP_BUILD)/8_hold.inputs: $(TOP_BUILD)/8_cts.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/cts_hold.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/9_global_route.inputs: $(TOP_BUILD)/8_hold.odb FORCE
 	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/global_route.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
 
 $(TOP_BUILD)/10_route.inputs: $(TOP_BUILD)/9_global_route.odb FORCE
 	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/route.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
 
+$(TOP_BUILD)/11_eco.inputs: $(TOP_BUILD)/10_route.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/eco.tcl $(TOP_PORT_ARRIVALS),$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/12_hold.inputs: $(TOP_BUILD)/11_eco.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/hold.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
+$(TOP_BUILD)/13_fill.inputs: $(TOP_BUILD)/12_hold.odb FORCE
+	$(call stamp,$< $(TOP_CORNER_COMMON) flow/sch_top/fill.tcl,$(TOP_SETTINGS) $(TOOL_VERSIONS))
+
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.inputs
 	$(call top_corner_stage,cts,flow/sch_top/cts.tcl)
+
+$(TOP_BUILD)/8_hold.odb: $(TOP_BUILD)/8_hold.inputs
+	$(call top_single_stage,cts_hold,flow/sch_top/cts_hold.tcl,ff)
 
 $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/9_global_route.inputs
 	$(call top_corner_stage,global_route,flow/sch_top/global_route.tcl)
 
 $(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/10_route.inputs
 	$(call top_corner_stage,route,flow/sch_top/route.tcl)
+
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/11_eco.inputs
+	$(call top_single_stage,eco,flow/sch_top/eco.tcl,ss)
+
+$(TOP_BUILD)/12_hold.odb: $(TOP_BUILD)/12_hold.inputs
+	$(call top_single_stage,hold,flow/sch_top/hold.tcl,ff)
+
+$(TOP_BUILD)/13_fill.odb: $(TOP_BUILD)/13_fill.inputs
+	$(call top_corner_stage,fill,flow/sch_top/fill.tcl)
 
 # the top's stream with each partition's stream under its instances, by the
 # platform's layer map; the count RAM has no layout
@@ -126,12 +150,12 @@ PARTITION_GDS := $(foreach l,$(TOP_PARTITIONS),$(PARTITION_GDS_$(l)))
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 sch_top-gds: $(TOP_GDS)
 
-$(TOP_BUILD)/sch_top_gds.inputs: $(TOP_BUILD)/10_route.odb $(PARTITION_GDS) FORCE
-	$(call stamp,$(TOP_BUILD)/10_route.def flow/sch_top/gds.py $(PARTITION_GDS) $(TOP_VIEW_LEFS),$(CELL_GDS))
+$(TOP_BUILD)/sch_top_gds.inputs: $(TOP_BUILD)/13_fill.odb $(PARTITION_GDS) FORCE
+	$(call stamp,$(TOP_BUILD)/13_fill.def flow/sch_top/gds.py $(PARTITION_GDS) $(TOP_VIEW_LEFS),$(CELL_GDS))
 
 $(TOP_GDS): $(TOP_BUILD)/sch_top_gds.inputs
 	@echo "gds sch_top"
-	@env GDS_DEF=$(TOP_BUILD)/10_route.def GDS_TOP=sch_top GDS_OUT=$@ \
+	@env GDS_DEF=$(TOP_BUILD)/13_fill.def GDS_TOP=sch_top GDS_OUT=$@ \
 	  GDS_TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_sch_top)" \
 	  GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(PARTITION_GDS)" GDS_ALLOW_EMPTY='fake.*' \
 	  klayout -zz -r flow/sch_top/gds.py > $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -5 $(TOP_BUILD)/logs/gds.log; exit 1)
@@ -142,7 +166,7 @@ TOP_SIGNOFF := $(BUILD)/signoff/sch_top
 sch_top-signoff: $(TOP_SIGNOFF)/report.json
 
 $(TOP_BUILD)/signoff.inputs: $(TOP_GDS) $(TOP_VIEW_TYPICAL_LIBS) FORCE
-	$(call stamp,$(TOP_GDS) $(TOP_BUILD)/10_route.def $(TOP_BUILD)/1_synth.v signoff/sch_top.toml signoff/sch_top.limits.toml \
+	$(call stamp,$(TOP_GDS) $(TOP_BUILD)/13_fill.def $(TOP_BUILD)/1_synth.v signoff/sch_top.toml signoff/sch_top.limits.toml \
 	  $(SDC_FUNC_sch_top) $(SDC_SHIFT_sch_top) $(TOP_VIEW_LEFS) $(TOP_VIEW_LIBS) $(TOP_VIEW_FAST_LIBS) $(TOP_VIEW_TYPICAL_LIBS) \
 	  $(RTL_sch_top),$(shell signoff --version 2>&1 | head -1))
 
@@ -171,11 +195,11 @@ runs/sch_top_place.png: $(TOP_BUILD)/7_place.odb flow/sch_top/picture.tcl
 	  openroad -no_init -no_splash -exit flow/sch_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	@convert $(TOP_BUILD)/7_place.png -filter Box -resize 640x640 -colors 32 $@
 
-runs/sch_top_route.png: $(TOP_BUILD)/10_route.odb flow/sch_top/picture.tcl
+runs/sch_top_route.png: $(TOP_BUILD)/13_fill.odb flow/sch_top/picture.tcl
 	@echo "picture sch_top routed"
-	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/10_route.def PICTURE_PNG=$(TOP_BUILD)/10_route.png \
+	@QT_QPA_PLATFORM=offscreen env $(top_env) PICTURE_DEF=$(TOP_BUILD)/13_fill.def PICTURE_PNG=$(TOP_BUILD)/13_fill.png \
 	  openroad -no_init -no_splash -exit flow/sch_top/picture.tcl > $(TOP_BUILD)/logs/picture_route.log 2>&1
-	@convert $(TOP_BUILD)/10_route.png -filter Box -resize 640x640 -colors 32 $@
+	@convert $(TOP_BUILD)/13_fill.png -filter Box -resize 640x640 -colors 32 $@
 
 # flat timing across the levels at both corners and in both modes
 flat_env = $(top_env) LEVELS="$(TOP_PARTITIONS)" BUILD_DIR=$(BUILD) \
@@ -188,7 +212,7 @@ FLAT_REPORT := $(TOP_BUILD)/reports/flat_timing.rpt
 
 # the routed database of every level; an earlier stage of the top is given
 # on the command line, for example FLAT_DB_sch_top=build/sch_top/8_cts.odb
-FLAT_DB_sch_top ?= $(TOP_BUILD)/10_route.odb
+FLAT_DB_sch_top ?= $(TOP_BUILD)/13_fill.odb
 FLAT_DBS = $(foreach l,$(TOP_PARTITIONS) sch_top,$(if $(filter sch_top,$(l)),$(FLAT_DB_sch_top),$(PARTITION_DB_$(l))))
 sch_top-flat-timing: $(FLAT_REPORT)
 
