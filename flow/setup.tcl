@@ -173,13 +173,25 @@ proc port_buffer_like {inst} {
   return [expr {[string match BUF* $name] || [string match HB* $name]}]
 }
 
-# Buffers that drive an output port keep their size through hold repair:
-# resized to a hold cell, one drove the top's load with 158 ps at SS, after
-# the last setup repair. The repair then pads ahead of them instead.
+# Buffers that drive an output port or a memory's pin keep their size
+# through hold repair, which then pads ahead of them. Resized to a hold cell,
+# one drove the top's load with 158 ps at SS after the last setup repair,
+# and one a memory's write data pin with a slew of 0.34 ns against 0.32,
+# which a hold session of FF alone does not see.
 proc hold_output_drivers {hold} {
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+  foreach net [[ord::get_db_block] getNets] {
+    set heavy 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set heavy 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set heavy 1
+      }
+    }
+    if {!$heavy} {
       continue
     }
     foreach iterm [$net getITerms] {
