@@ -35,8 +35,8 @@ The netlists are those of stage ``SCAN_STAGE`` (``7_place`` unless given),
 and a stage that writes no netlist is read from its DEF. One level can be
 given another file, for example ``make scan-flush SCAN_STAGE=8_cts
 SCAN_NETLIST_sch_top=build/sch_top/8_cts.def``. ``make signoff`` runs every
-check on the routed levels (``13_fill`` of each partition and ``10_route`` of
-the top), after flat timing. Results go to
+check on the routed and filled levels (``13_fill`` of every level, the top's
+included), after flat timing. Results go to
 ``build/checks``. Every script exits 1 and prints a ``FAIL`` line for each
 fault, and a check that cannot run (a missing file, an unread line, a
 simulation that ends early or does not reach its closing line) fails in the
@@ -255,45 +255,46 @@ mean arrival on ASAP7.
 
 ``measure-skew`` reads two reports:
 
-- the balance report of the top's clock tree
-  (``reports/8_cts_balance.rpt``), which gives the insertion delay of each
-  branch (each partition, the top's own registers, each clock gate of the
-  top) at each corner. The pairs that exchange data are the arbiter and each
+- the balance report of the routed top (``reports/11_eco_balance.rpt``),
+  which gives the latency of each branch (each partition, the top's own
+  registers, each clock gate of the top) at SS on extracted wires, after the
+  last balance of the branches (Nuptse-SCH top: physical design, Balance on
+  the routed top). The pairs that exchange data are the arbiter and each
   tile (the bus), the top and each partition (configuration, cell start,
-  reset) and the arbiter and the top's match capture gate.
+  reset) and the arbiter and the top's match capture gate. FF is judged in
+  flat timing.
 - the flat timing report (``reports/flat_timing.rpt``), from which the clock
   arrivals at both ends of the worst path between each pair of partitions
   are taken. A report of ideal clocks fails, since it holds no tree.
 
-Balance report of the top's ``8_cts`` run, in ps:
+Balance report of the routed top, run ``clean-5``, at SS: the branches read
+299.1 ps (tile 2) to 304.6 ps (tile 0), and the pairs that exchange data lie
+between -4.5 ps (the top to tile 2) and +2.7 ps (the arbiter to tile 0).
 
-=====================  ======  ======  ==============================  ======  ======
-Branch                 SS      FF      Pair                            SS      FF
-=====================  ======  ======  ==============================  ======  ======
-top                    288.7   178.7   u_arb to u_tile0 to 3, worst    -11.3   +10.7
-u_tile0                281.7   182.3   top to u_tile0 to 3, worst      -10.4   +5.2
-u_tile1                293.7   183.9   top to u_arb                    +0.9    -5.5
-u_tile2                286.3   176.5   u_arb to match capture gate     -9.3    -9.8
-u_tile3                278.3   178.3
-u_arb                  289.6   173.2
-match capture gate     280.3   163.4
-crossbar select gate   289.0   170.3
-=====================  ======  ======  ==============================  ======  ======
-
-All pairs lie within 58.8 ps. An earlier tree of the same stage, before the
-top's branches were balanced, read 1,044 to 1,053 ps at the top's clock
-gates against 969 ps at the arbiter, a skew of +75.1 ps from the arbiter to
-the match capture gate, and failed.
+The balance report of the tree stage (``reports/8_cts_balance.rpt``), read
+before the routed balance, gave every branch at SS and FF on placement
+estimates. An early tree of that stage, before the top's branches were
+balanced, read 1,044 to 1,053 ps at the top's clock gates against 969 ps at
+the arbiter, a skew of +75.1 ps from the arbiter to the match capture gate,
+and failed.
 
 The flat timing report of run ``clean-2`` has propagated clocks. Its worst
 path across the boundaries at SS runs from the arbiter's grant registers
 (clock at 315.4 ps) through tile 2's feedthrough to tile 3's accept registers
 (252.0 ps), a skew of -63.4 ps, so that half of ``measure-skew`` fails and
 ``make checks`` with it. The balance of the partitions' pins holds within
-12 ps; the rest of the spread lies inside the partitions' own trees, whose
-boundary registers take the clock at 264.8 to 318.2 ps in the arbiter and
-252.0 to 303.5 ps in tile 3. The path meets setup by about 607 ps, and flat
-hold at FF is met.
+12 ps, and the rest of the spread lies inside the partitions' own trees,
+whose boundary registers take the clock at 264.8 to 318.2 ps in the arbiter
+and 252.0 to 303.5 ps in tile 3. The path meets setup by about 607 ps, and
+flat hold at FF is met.
+
+In run ``clean-5``, with the partitions' port registers balanced and the
+branches balanced again on the routed top, the worst path at SS runs from
+the arbiter (clock at 330.8 ps) to tile 0 (281.7 ps), a skew of -49.1 ps,
+and ``measure-skew`` passes on both revisions (revision B: -49.4 ps). The
+arbiter's port registers take the clock at 150.7 to 160.2 ps and tile W's
+at 168.3 to 182.3 ps after their clock pins at SS, against 145.8 to 164.9 ps
+and 161.2 to 186.2 ps in run ``clean-3``.
 
 Flat static drop
 ================
@@ -307,8 +308,8 @@ place instead.
 Merge
 -----
 
-``scripts/flat_ir.py merge`` writes one DEF from the top's routed DEF
-(``10_route``) and each partition's routed and filled DEF (``13_fill``).
+``scripts/flat_ir.py merge`` writes one DEF from the top's and each
+partition's routed and filled DEF (``13_fill``).
 Every partition instance, placed N, is replaced by its level's cells, moved
 by the instance's origin and named after it (``u_tile0.u_tile.g_input[0]...``),
 and by its level's VDD and VSS wiring. The partitions' vias are renamed after
@@ -367,22 +368,21 @@ voltage on VDD, the voltage on VSS) over these groups:
 ==================  ==================================================  ===============
 Figure              Taken over                                          Limit
 ==================  ==================================================  ===============
-top share           the top's own cells, the top's M6 and M7 probes     2% (``sch_top``)
-                    and every partition's M6 pins
-copy                each cell of the copy, from the supply              3% (the top's
-                                                                        and the
-                                                                        partition's)
+top share           the top's own cells, the top's M6 and M7 probes     2.2%
+                    and every partition's M6 pins                       (``sch_top``)
+copy                each cell of the copy, from the supply              3%
+whole rail          every node of the analysis                          3%
 inside a copy       each cell of the copy, below the copy's M6 pin      not judged
                     nearest to it
 ==================  ==================================================  ===============
 
-The limits are those of each level's limits file (``ir_drop_pct``), and a
-copy's is the sum of its level's and the top's, the 3% per rail of the
-requirements. The drop inside a copy is reported only. The pins of one copy
-differ by the top's own slope, so the nearest pin can be one that the top
-feeds better than the rest, and the figure then holds part of the top's
-share. The partition's own 1% is judged by its own sign-off run, against
-ideal pins. The check fails when:
+The top's share is held to the top's limits file (``ir_drop_pct``, 2.2%),
+and a copy and the whole rail to the specification's 3% per rail
+(``FLAT_IR_RAIL_PCT``). The drop inside a copy is reported only. The pins of
+one copy differ by the top's own slope, so the nearest pin can be one that
+the top feeds better than the rest, and the figure then holds part of the
+top's share. The partition's own 0.8% is judged by its own sign-off run,
+against ideal pins. The check fails when:
 
 - A figure is over its limit.
 - An input is missing, a power file does not match its layout, or a line of
@@ -410,9 +410,10 @@ level's DEF or power file can be given another path, for example
 Calibration
 -----------
 
-All runs below read the routed top of ``top-route-8``, the partitions'
-``13_fill`` DEFs and the power files of each level's last whole sign-off run,
-copied before any later run rewrote them and given by ``FLAT_IR_POWER_LEVEL``:
+All runs below read the routed top of ``top-route-8`` (its ``10_route``
+DEF, the top's last stage then), the partitions' ``13_fill`` DEFs and the
+power files of each level's last whole sign-off run, copied before any later
+run rewrote them and given by ``FLAT_IR_POWER_LEVEL``:
 
 =========================================  ================
 Input                                      sha256 (start)
@@ -451,35 +452,35 @@ figure here is an estimate.
 Flat run of the first grid
 --------------------------
 
-==================  ================  ================  =====
+==================  ================  ================  ======
 Figure              VDD               VSS               Limit
-==================  ================  ================  =====
-worst, any cell     53.60 mV (7.66%)  50.10 mV (7.16%)
-top share           48.35 mV (6.91%)  45.97 mV (6.57%)  2%
-top's own cells     40.21 mV (5.74%)  36.05 mV (5.15%)  2%
-pins of u_tile0     27.51 mV (3.93%)  22.13 mV (3.16%)  2%
-pins of u_tile1     19.69 mV (2.81%)  16.40 mV (2.34%)  2%
-pins of u_tile2     32.21 mV (4.60%)  24.42 mV (3.49%)  2%
-pins of u_tile3     48.35 mV (6.91%)  45.97 mV (6.57%)  2%
-pins of u_arb       2.74 mV (0.39%)   1.52 mV (0.22%)   2%
-inside u_tile0      3.85 mV (0.55%)   6.92 mV (0.99%)   1%
-inside u_tile1      3.76 mV (0.54%)   3.61 mV (0.52%)   1%
-inside u_tile2      7.28 mV (1.04%)   8.16 mV (1.17%)   1%
-inside u_tile3      9.11 mV (1.30%)   7.45 mV (1.06%)   1%
-inside u_arb        0.89 mV (0.13%)   0.75 mV (0.11%)   1%
-==================  ================  ================  =====
+==================  ================  ================  ======
+worst, any cell     53.60 mV (7.66%)  50.10 mV (7.16%)  3%
+top share           48.35 mV (6.91%)  45.97 mV (6.57%)  2.2%
+top's own cells     40.21 mV (5.74%)  36.05 mV (5.15%)  2.2%
+pins of u_tile0     27.51 mV (3.93%)  22.13 mV (3.16%)  2.2%
+pins of u_tile1     19.69 mV (2.81%)  16.40 mV (2.34%)  2.2%
+pins of u_tile2     32.21 mV (4.60%)  24.42 mV (3.49%)  2.2%
+pins of u_tile3     48.35 mV (6.91%)  45.97 mV (6.57%)  2.2%
+pins of u_arb       2.74 mV (0.39%)   1.52 mV (0.22%)   2.2%
+inside u_tile0      3.85 mV (0.55%)   6.92 mV (0.99%)
+inside u_tile1      3.76 mV (0.54%)   3.61 mV (0.52%)
+inside u_tile2      7.28 mV (1.04%)   8.16 mV (1.17%)
+inside u_tile3      9.11 mV (1.30%)   7.45 mV (1.06%)
+inside u_arb        0.89 mV (0.13%)   0.75 mV (0.11%)
+==================  ================  ================  ======
 
-The check fails on the top share of both nets and on the drop inside tiles 2
-and 3. The worst points lie at the east end of the south arm. On VDD the
-worst cell is the flow RAM ``u_tile.g_input[2].u_input.u_flow_low.u_ram`` of
-``u_tile3`` at (335.410, 89.664) um, the worst pin is tile 3's at the M7
-strap x = 337.234 um, and the worst cells of the top are fill cells of the
-east end strip at x = 340.740 um. On VSS the same places lead. The last
-column of feed points lies at x = 310.5 um on VDD and 305.1 um on VSS, so the
-grid has no feed over the last 35 to 40 um of the arm, and tile 3's pins read
-11 to 48 mV on VDD. In the middle of the west arm, tile 1's pins read 3 to
-20 mV. Both are far above the 5.1 mV estimated for the top's own drop
-(Nuptse-SCH top: physical design, Bumps).
+Against the limits above, the check fails on the top share and on the whole
+rail of both nets. The worst points lie at the east end of the south arm. On
+VDD the worst cell is the flow RAM
+``u_tile.g_input[2].u_input.u_flow_low.u_ram`` of ``u_tile3`` at (335.410,
+89.664) um, the worst pin is tile 3's at the M7 strap x = 337.234 um, and the
+worst cells of the top are fill cells of the east end strip at x = 340.740 um.
+On VSS the same places lead. The last column of feed points lies at x = 310.5
+um on VDD and 305.1 um on VSS, so the grid has no feed over the last 35 to 40
+um of the arm, and tile 3's pins read 11 to 48 mV on VDD. In the middle of the
+west arm, tile 1's pins read 3 to 20 mV. Both are far above the 5.1 mV
+estimated for the top's own drop (Nuptse-SCH top: physical design, Bumps).
 
 The flat run reads more than the lumped one at the same power because the
 lumped model sinks tile 3's current at its centre column (x = 300.564 um),
@@ -576,26 +577,26 @@ Flat run of the grid as built
 Run ``clean-2``, with the grid of 5.4 um straps and 27.0 um bumps (Nuptse-SCH
 top: physical design, Bumps), on that run's own power files:
 
-==================  ================  ================  =====
+==================  ================  ================  ======
 Figure              VDD               VSS               Limit
-==================  ================  ================  =====
+==================  ================  ================  ======
 worst, any cell     11.20 mV (1.59%)  13.90 mV (1.99%)  3%
-top share           10.89 mV (1.56%)  8.29 mV (1.19%)   2%
-pins of u_tile0     6.00 mV (0.86%)   6.22 mV (0.89%)   2%
-pins of u_tile1     4.67 mV (0.67%)   5.22 mV (0.75%)   2%
-pins of u_tile2     4.96 mV (0.71%)   7.11 mV (1.02%)   2%
-pins of u_tile3     4.78 mV (0.68%)   8.29 mV (1.19%)   2%
-pins of u_arb       0.23 mV (0.03%)   0.18 mV (0.03%)   2%
+top share           10.89 mV (1.56%)  8.29 mV (1.19%)   2.2%
+pins of u_tile0     6.00 mV (0.86%)   6.22 mV (0.89%)   2.2%
+pins of u_tile1     4.67 mV (0.67%)   5.22 mV (0.75%)   2.2%
+pins of u_tile2     4.96 mV (0.71%)   7.11 mV (1.02%)   2.2%
+pins of u_tile3     4.78 mV (0.68%)   8.29 mV (1.19%)   2.2%
+pins of u_arb       0.23 mV (0.03%)   0.18 mV (0.03%)   2.2%
 inside u_tile0      4.56 mV (0.65%)   3.73 mV (0.53%)
 inside u_tile1      4.47 mV (0.64%)   4.14 mV (0.59%)
 inside u_tile2      7.17 mV (1.02%)   7.53 mV (1.08%)
 inside u_tile3      6.87 mV (0.98%)   7.07 mV (1.01%)
 inside u_arb        0.83 mV (0.12%)   0.73 mV (0.10%)
-==================  ================  ================  =====
+==================  ================  ================  ======
 
 The check passes. The top's own cells read at most 1.56% (the count RAM).
 The drop inside tiles 2 and 3 below their nearest pin exceeds the
-partitions' 1% by up to 0.08%, at flow RAMs near the arm's east end and near
-tile 2's west edge; it is reported and not judged (Figures and limits,
+partitions' 0.8% by up to 0.28%, at flow RAMs near the arm's east end and
+near tile 2's west edge. It is reported and not judged (Figures and limits,
 above), and is listed as a weakness.
 

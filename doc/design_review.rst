@@ -85,7 +85,8 @@ the flow's stages.
    * - R9
      - At 74 x 74 um the arbiter's scan flops alone took half the cell area.
      - medium
-     - The arbiter's outline follows its synthesized area at 48%.
+     - The arbiter's outline was set from its synthesized area at 48%, and
+       is a fixed number since release 1.0.
      - arbiter synthesis and floorplan utilization in runs/
    * - R10
      - Grant bits travel outward, against the rule of feedthrough inputs on the
@@ -157,9 +158,10 @@ the flow's stages.
        already saturates there) and that a load is first seen by the next
        eligibility sample, so the cell time in progress can still take one
        credit.
-     - ``+test=revision_b`` (loads of one and two between cell times); a
-       load of 0 during a matched cell time is not tested, since the bench
-       counts a credit as unknown while a write is in flight
+     - ``+test=credits`` (loads of 0 landing at edges 0, 1, 7 and 13 of a
+       cell time in which the output is matched in iteration 2, both
+       revisions); ``+test=revision_b`` (loads of one and two between cell
+       times)
    * - V2
      - An output matched in every cell time with its credits coming back R
        cell times later needs R + 1 credits in revision B, against R in the
@@ -176,7 +178,9 @@ the flow's stages.
      - low
      - The interface's Egress credits section states the order of load,
        pulse and debit.
-     - not tested at the ports, for the same reason as V1
+     - ``+test=credits``: a load of 0 at edge 13 meets the debit, and at
+       edges 0, 1 and 7 a pulse at the same edge. A load of a non-zero value
+       at the debit edge is not tested.
    * - V4
      - The rule for which pulse counts toward a matching's eligibility was
        given in the arbiter's phases only, not at the ports.

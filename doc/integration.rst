@@ -13,10 +13,10 @@ Signals use M1 to M7 and the supply M8 and M9. What the ports and registers
 do is given in Nuptse-SCH interface, and the layout in Nuptse-SCH top:
 physical design.
 
-The block is not signed off. In run ``clean-3`` the three partitions and
-revision B's arbiter passed, and both tops stood open on the sign-off
-command's static drop (see Supply). Figures below come from that run and its
-hand-off of both revisions, unless another run is named.
+The block is signed off: in run ``clean-5`` (release 1.1) every level of
+both revisions gave SIGNOFF PASS, and flat timing and the project's own
+checks passed on both. Figures below come from that run and its hand-off of
+both revisions, unless another run is named.
 
 Hand-off
 ========
@@ -45,8 +45,8 @@ File                           Content                                     Made 
 =============================  ==========================================  =============================================
 ``LEVEL.gds``                  stream; the top's holds the partitions'     ``14_final.gds``; the top's ``sch_top.gds``
                                streams
-``LEVEL.def``                  routed and filled database                  ``13_fill.def``; the top's ``10_route.def``
-``LEVEL.v``                    routed netlist with every placed cell,      ``13_fill.v``; the top's ``10_route.v``
+``LEVEL.def``                  routed and filled database                  ``13_fill.def``
+``LEVEL.v``                    routed netlist with every placed cell,      ``13_fill.v``
                                taps and fillers included
 ``LEVEL.lef``                  abstract                                    the views stage; the top's by
                                                                            ``flow/sch_top/views.tcl``
@@ -217,13 +217,14 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous to each other. In shift mode both run at
 10 ns. Insertion delay is the clock tree path of the top's timing view from
-the clock pin to the registers, at the smallest input slew of its table:
+the clock pin to the registers, rising, at the smallest input slew of its
+table:
 
 =====  ============  ===========  ===========  ===========
 Clock  Period (ns)   SS (ps)      TT (ps)      FF (ps)
 =====  ============  ===========  ===========  ===========
-clk    1.176         231 to 304   174 to 235   139 to 198
-hclk   4.0           24 to 27     18 to 21     15 to 18
+clk    1.176         270 to 314   204 to 242   162 to 206
+hclk   4.0           24 to 28     18 to 22     16 to 18
 =====  ============  ===========  ===========  ===========
 
 ``clk`` enters 1 um above the notch's inner corner and ``hclk`` in the middle
@@ -310,7 +311,7 @@ on either rail.
 The sign-off command sinks each partition's current at one column of its
 supply straps, which overstates the drop near that column. Run ``clean-3``
 judged the top against an earlier split of 2% and 1%, so both tops stood
-open there. The project's flat analysis, in which every partition draws its
+open there; run ``clean-5`` passes them at 2.2%. The project's flat analysis, in which every partition draws its
 current through its own cells and grid, judges the top's grid and pins
 against the top's 2.2% and the worst drop anywhere on the rail against the
 3% (Nuptse-SCH top: physical design, Supply grid).

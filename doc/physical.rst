@@ -32,12 +32,14 @@ Stage            Script                  Work
 6_stitch         ``scan_stitch.tcl``     two chains per partition, stitched by location
 7_place          ``detail_place.tcl``    design repair (``scan_en`` tree), detailed placement,
                                          setup repair, detailed placement
-8_cts            ``cts.tcl``             port buffers, clock tree, port budgets on the built
-                                         tree, setup repair at SS and FF
+8_cts            ``cts.tcl``             port buffers, clock tree, port registers' balance,
+                                         port budgets on the built tree, setup repair at SS
+                                         and FF
 8_hold           ``cts_hold.tcl``        hold repair at FF alone
 9_global_route   ``global_route.tcl``    global route, repair on its wires, incremental route
 10_route         ``detail_route.tcl``    detailed route, timing on extracted wires
-11_eco           ``eco.tcl``             last setup repair on extracted wires
+11_eco           ``eco.tcl``             port registers' balance by Vt, last setup repair on
+                                         extracted wires, at SS alone
 12_hold          ``hold.tcl``            last hold repair on extracted wires, at FF alone
 13_fill          ``fill.tcl``            fillers in every gap of the rows, router's check
 14_final.gds     ``gds.py``              GDS stream of the filled DEF with the cells' layouts
@@ -46,11 +48,13 @@ views            ``views.tcl``           abstract LEF and timing views at SS, TT
 
 From stage 8 on, every stage times both modes (``func`` and ``shift``) at
 SS and FF, one scene each, in one session, except the two hold stages, which
-time FF alone (see Port budgets). ``make LEVEL-route``,
-``LEVEL-gds``, ``LEVEL-views`` and ``LEVEL-signoff`` take a level on to its
-filled layout, its GDS, its views and a whole sign-off run, and ``make route``,
-``gds``, ``views`` and ``signoff`` do so for all three. Every level routes
-signals on M2 to M6. The settings of each level, grouped by
+time FF alone, and ``11_eco``, which times SS alone (see Port budgets). From
+``10_route`` on, the extracted wires are read for timing through a SPEF
+beside each stage's database. ``make LEVEL-route``, ``LEVEL-gds``,
+``LEVEL-views`` and ``LEVEL-signoff`` take a level on to its filled layout,
+its GDS, its views and a whole sign-off run, and ``make route``, ``gds``,
+``views`` and ``signoff`` do so for all three. Every level routes signals on
+M2 to M6. The settings of each level, grouped by
 stage, are in ``flow/LEVEL/settings.env``. ``make ci-flow`` runs ``sch_tile_w``
 through stage 6, fails on an unconstrained endpoint, a constraint that names
 nothing, an illegal macro or an open supply (``flow/checks.tcl``), and then
@@ -342,7 +346,7 @@ judged every cell of each level against that rule.
 
 Static drop at placement (``make ir``: every net at a tenth of the clock, the
 memories at their views' power, fed over the M6 pins), run ``place-tsw8-3``,
-against the partitions' share of 1%:
+against the partitions' share of 0.8%:
 
 ==========  ==========  ========  ========
 Level       Power (mW)  VDD drop  VSS drop
@@ -421,7 +425,8 @@ hold check holds its output path to at least that long after its mean clock
 arrival, and a smaller one that the receiving partition takes as its minimum
 input delay. The two differ by 10 ps, which covers the skew between the mean
 port-register arrivals of two partitions, since the top balances its clock
-trunks on those arrivals to 5 ps at SS (Nuptse-SCH top: physical design, Clock tree).
+branches on those arrivals at SS, after its clock tree and again on the
+routed top (Nuptse-SCH top: physical design, Clock tree).
 The wire between the partitions is not counted. Flat timing at FF proves each
 pair.
 
@@ -456,7 +461,16 @@ budget, and at FF that register's arrival is tens of picoseconds away from
 the mean that sign-off counts from, each corner in a session of its own. In
 the joint session the arbiter read -28.7 ps of hold at SS and -14.7 ps at FF
 on bus inputs that met hold by more than 13 ps in a session of FF alone, and
-padded them. Setup is repaired in the joint session, where SS decides it.
+padded them. Setup is repaired in the joint session after the tree and on
+the global route, where SS decides it, and for the last time in ``11_eco``
+in a session of SS alone.
+
+Buffers that drive an output port or a memory's pin keep their cell through
+every hold repair (``hold_output_drivers`` in ``flow/setup.tcl``), and the
+repair pads ahead of them instead. Resized to a hold cell by the last hold
+repair, which no setup repair follows and which sees FF alone, one such
+buffer drove the top's 10 fF with 158 ps at SS, and another a memory's write
+data pin with a slew of 0.337 ns against the 0.32 ns limit.
 
 Modes are held by case analysis: ``scan_en`` and ``test_mode`` at 0 in
 functional mode and at 1 in shift mode. The arbiter holds no memory and does
@@ -548,11 +562,13 @@ Before the tree is built, a buffer (BUFx2) is placed at every port that
 meets logic or is driven by it, so that the port budgets meet the cells that
 the top will see. Behind the tree the constraints are read again with
 ``clock_tree_built`` set, so that every port budget counts from the register
-nearest the tree's mean arrival (``at_mean_arrival``), and setup is repaired
-in both modes at SS and FF together with a margin of 10 ps. Hold is repaired
-next (stage 8_hold) at FF alone, with a margin of 4 ps over the 8 ps of
-uncertainty, by the platform's hold buffers (HB1xp67 to HB4xp67), which the
-bar on weak sizes excludes everywhere else. The memories' inputs ask 50 ps of
+nearest the tree's mean arrival (``at_mean_arrival``). The port registers are
+balanced on that mean (Port registers' balance, below), the constraints are
+read once more, and setup is repaired in both modes at SS and FF together
+with a margin of 10 ps. Hold is repaired next (stage 8_hold) at FF alone,
+with a margin of 4 ps over the 8 ps of uncertainty, by the platform's hold
+buffers (HB1xp67 to HB4xp67), which the bar on weak sizes excludes
+everywhere else. The memories' inputs ask 50 ps of
 hold at every corner, which makes most of the tiles' hold buffers.
 
 Tree figures from the tree builder (SS, before routing) and hold buffers
@@ -568,6 +584,69 @@ sch_tile_s  4,494 + 16    192 - 209   17.2      50.3            2,308
 sch_arb     4,529         181 - 190   9.0       39.1            6,245
 ==========  ============  ==========  ========  ==============  ============
 
+Port registers' balance
+-----------------------
+
+The port registers are those that a port reaches through logic (``clk``,
+``scan_en`` and ``test_mode`` aside). Their port budgets count from the
+tree's mean arrival at SS, and the top balances its branches on the midpoint
+of each partition's port registers (Nuptse-SCH top: physical design, Clock
+tree). A port register away from the mean therefore spends that distance out
+of its boundary's budget, and the skew across a boundary holds the spread of
+the port registers on both sides. The tree builder balances a clock gate's
+branch against the free leaves only coarsely, and in run ``clean-3`` the port
+registers stood up to 15.2 ps from the mean at sign-off (Sign-off, below).
+
+After the tree is built, ``8_cts`` groups the port registers by the cell at
+the head of their clock, which is the clock gate above them or else their leaf
+buffer. A group whose mean arrival at SS lies more than
+``PORT_BALANCE_TOLERANCE`` (4 ps, in each level's settings) from the mean
+arrival over all registers is brought towards that mean:
+
+- The group's own buffers (those that its gate drives, or its leaf) take the
+  size and Vt that land the group nearest the mean, from one size either side
+  of their own at SLVT or LVT. Every buffer of a group takes the same cell.
+- A group that this leaves outside the tolerance moves the clock input of its
+  gate or leaf, once, to one of the six nearest clock nets at its driver's
+  depth, or to the net ahead of its driver. It keeps the net that lands it
+  nearest, and its buffers are sized again.
+
+Up to four rounds run, with detailed placement between them. A step of size
+or Vt moves a group by a few ps, and a delay cell, at 17 ps or more, would
+be too coarse. ``11_eco`` balances the groups once more on extracted wires,
+by the Vt of their buffers alone, which keeps the footprints and the wires,
+and moves no clock input.
+
+=====================================  ==============================================
+Report                                 Balance
+=====================================  ==============================================
+``reports/8_cts_port_balance.rpt``     after the tree, on placement estimates
+``reports/11_eco_port_balance.rpt``    on extracted wires, by Vt alone
+=====================================  ==============================================
+
+Each report gives the mean arrival at SS, the tolerance, the number of
+groups and of those resized and moved, the earliest, mean and latest arrival
+at the port registers before and after, and for every group its head, its
+count of registers and its arrival before and after. Run ``clean-5``,
+arrival at SS in ps, earliest, mean and latest, before and after each
+balance:
+
+==========  ===========================  ===========================  ======================
+Level       After the tree               On extracted wires           Groups resized, moved
+==========  ===========================  ===========================  ======================
+sch_tile_w  199.2 213.4 222.1 to         192.8 200.1 206.9,           18, 6
+            209.0 214.1 220.7            unchanged
+sch_tile_s  206.2 211.2 215.8 to         196.2 202.8 209.9 to         3, 0
+            206.9 211.3 216.1            198.7 203.0 209.9
+sch_arb     182.0 188.2 196.3 to         168.3 177.7 182.0 to         11, 4
+            182.0 188.1 192.5            172.9 177.8 182.0
+==========  ===========================  ===========================  ======================
+
+The timing views of the routed levels give the port registers 150.7 to
+160.2 ps after the clock pin in the arbiter, 168.3 to 182.3 ps in tile W and
+173.4 to 184.7 ps in tile S, against 145.8 to 164.9, 161.2 to 186.2 and
+171.7 to 183.1 ps in run ``clean-3``.
+
 Routing
 =======
 
@@ -577,17 +656,21 @@ then uses M2 to M6. A memory's M4 pins stand 0.048 um apart from its origin,
 so a memory is placed only on rows at which its pins meet the M4 tracks,
 every 2.16 um; on the plain row grid most of its pins had no access point.
 
-The ECO stage (``eco.tcl``) works on the routed database. It adds a port
-buffer where repair has taken one away, routes only the nets that changed,
-and makes a last setup repair on extracted wires with a margin of 10 ps, in
-which the repair may spend up to 20% of area for 1% of the period
-(``ECO_AREA_PER_PERIOD``). The hold stage (``hold.tcl``) then repairs hold on
-extracted wires at FF alone with a margin of 6 ps, as sign-off times that
-corner (see Port budgets). Earlier runs instead sized hold buffers from the
-slack lists of a sign-off run, because the joint session of SS and FF read
-port paths up to 7.5 ps off sign-off; with the least delays above, the port
-paths no longer fill the window between hold and setup, and no such list is
-used.
+The ECO stage (``eco.tcl``) works on the routed database at SS alone. It
+adds a port buffer where repair has taken one away, routes only the nets that
+changed, balances the port registers again by Vt (Clock tree, Port
+registers' balance), and makes a last setup repair on extracted wires with a
+margin of 10 ps, in which the repair may spend up to 20% of area for 1% of
+the period (``ECO_AREA_PER_PERIOD``). The hold stage (``hold.tcl``) then
+repairs hold on extracted wires at FF alone with a margin of 10 ps, as
+sign-off times that corner (see Port budgets), with the output ports'
+drivers kept. Both repairs are the router's own repair on extracted wires,
+called at the hook points ``routed_setup`` and ``routed_hold``
+(``tools/``), and route what they change. Earlier runs instead sized hold
+buffers from the slack lists of a sign-off run, because the joint session of
+SS and FF read port paths up to 7.5 ps off sign-off. With the least delays
+above, the port paths no longer fill the window between hold and setup, and
+no such list is used.
 Fillers of both Vts then fill every gap of the rows, and the router's check
 runs again.
 
@@ -629,22 +712,25 @@ are in Partition sign-off, in the runs folder, and their figures in
 ==================================  ============  ============  ============
 Figure                              sch_tile_w    sch_tile_s    sch_arb
 ==================================  ============  ============  ============
-run                                 clean-3       clean-3       clean-3
+run                                 clean-5       clean-5       clean-5
 verdict                             PASS          PASS          PASS
-setup slack at SS (ps)              +11.9         +11.4         +7.0
-hold slack at FF (ps)               +11.2         +9.6          +9.2
-hold slack at TT (ps)               +18.5         +16.3         +15.7
-mean clock arrival, SS / FF (ps)    199 / 126     200 / 131     176 / 111
-clock skew (ps)                     25.9          15.1          18.4
-port registers from the mean (ps)   15.2          7.0           9.5
-clock slew at TT (ps)               33.9          33.9          35.1
-static drop (limit 1%)              0.60%         0.75%         0.09%
+setup slack at SS (ps)              +6.0          +15.6         +15.6
+hold slack at FF (ps)               +11.7         +9.2          +9.0
+hold slack at TT (ps)               +18.4         +15.1         +11.7
+mean clock arrival, SS / FF (ps)    200 / 125     202 / 132     177 / 111
+port registers from the mean (ps)   7.7           6.8           4.8
+clock slew at TT (ps)               44.7          32.6          37.6
+static drop (limit 0.8%)            0.60%         0.75%         0.09%
 power at TT, workload (mW)          68.3          68.5          1.7
 synthesized cells                   20,791        20,791        18,354
-placed cells                        25,895        26,422        25,788
-wire (mm)                           280.2         287.0         174.3
+placed cells                        26,720        26,221        25,245
+wire (mm)                           285.9         290.9         173.8
 mutants, all and control            96.7%, 90%    90%, 90%      90%, 90%
 ==================================  ============  ============  ============
+
+Run ``clean-3`` (release 1.0) read +11.9, +11.4 and +7.0 ps of setup, +11.2,
++9.6 and +9.2 ps of hold and port registers up to 15.2, 7.0 and 9.5 ps from
+the mean.
 
 The tiles' power is almost all the memories' stated 3, 1.5 and 1 mW each.
 Every level keeps more than 5 ps over the uncertainty at SS and FF in both
@@ -655,9 +741,13 @@ input banks.
 Open items
 ==========
 
-- The routed levels hold about 2,300 hold buffers each in the tiles and
-  3,460 in the arbiter, for the memories' 50 ps of hold and the 10 ps hold
+- The routed levels of run ``clean-5`` hold 2,752 (tile W), 2,125 (tile S)
+  and 2,914 (arbiter) hold buffers, for the memories' 50 ps of hold and the 10 ps hold
   margin at FF, which takes the design over the planned cell count
   (Nuptse-SCH specification, Sizing; the pending list).
-- The hold repair at FF cannot see setup at SS, and on the arbiter's grant
-  outputs it cost 9 ps of setup after the flow's last setup reading.
+- The hold repair at FF cannot see setup at SS. On the arbiter's grant
+  outputs it cost 9 ps of setup after the flow's last setup reading in run
+  ``clean-3``. The output ports' drivers now keep their cell through it
+  (Port budgets, Least delays), and run ``clean-5`` reads +22.3 ps
+  at the arbiter's last setup reading in the flow against +15.6 ps by the
+  sign-off command.

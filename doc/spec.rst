@@ -635,6 +635,9 @@ sch_arb     +16.3                   +7.0                    +10.0               
 
 The flow's setup figure is taken before the hold repair, whose buffers cost
 the arbiter's grant outputs 9 ps at SS that the session of FF cannot see.
+Since then the buffers that drive output ports or memory pins keep their
+cell through every hold repair, and the repair pads ahead of them (Nuptse-SCH partitions:
+floorplans, Least delays).
 A session that held both corners read port paths up to 22 ps off at SS and
 about 30 ps off at FF, because the port budgets count from one reference register
 for both corners there (Nuptse-SCH partitions: floorplans, Port budgets).
@@ -680,7 +683,11 @@ floorplans, Port budgets) the tiles' synthesized area fell by 0.8%, and at
 the same utilization their outlines came out one row smaller: 146.178 x
 77.760 um (11,366.8 um2) for sch_tile_w and 77.598 x 146.340 um
 (11,355.7 um2) for sch_tile_s. The arbiter's is unchanged. Both stay inside
-the outlines above, which are the die-area goals of the locked limits.
+the outlines above, which are the die-area goals of the locked limits. The
+smaller outlines are those of release 1.0, and since then every level's
+outline, the top's L and block places included, is a fixed number in its
+settings, so that a change of the netlist no longer moves it (Nuptse-SCH partitions:
+floorplans, Outlines).
 
 The top is the L of Nuptse-SCH top: physical design, Outline: a 344.790 um
 square (345.600 um at the freeze) less the notch beyond the inner corner at

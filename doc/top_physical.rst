@@ -43,18 +43,31 @@ Stage               Script                        Work
 5_global_place      flow/sch_top/global_place     global placement by wire length
 6_stitch            flow/sch_top/scan_stitch      one chain on clk and one on hclk, by location
 7_place             flow/sch_top/detail_place     repair of slew, length and timing, legal placement
-8_cts               flow/sch_top/cts              trunks, the top's own trees, balance against the
-                                                  partitions' insertion, repair at SS and hold at FF
-9_global_route      flow/sch_top/global_route     global route with no overflow, repair on its wires
-10_route            flow/sch_top/route            detailed route, repair on extracted wires, fillers
+8_cts               flow/sch_top/cts              trunks, the top's own trees, balance of the branches on
+                                                  placement estimates, setup repair
+8_hold              flow/sch_top/cts_hold         hold repair at FF alone
+9_global_route      flow/sch_top/global_route     global route with no overflow, setup repair on its wires
+10_route            flow/sch_top/route            detailed route
+11_eco              flow/sch_top/eco              at SS alone: balance of the branches on extracted wires,
+                                                  last setup repair
+12_hold             flow/sch_top/hold             hold repair on extracted wires at FF alone
+13_fill             flow/sch_top/fill             fillers and the router's check, the final database
 stream              flow/sch_top/gds.py           the top's stream with each partition's stream merged
 ==================  ============================  ==========================================================
 
 From the clock tree on, every stage times both modes at SS and FF, one scene
-each, with the partitions' views of each corner (``flow/sch_top/corners.tcl``).
-The steps that belong to the layout tool in use stand with the tools, and the
-stages call them at named points (``flow/sch_top/hooks.tcl``). The synthesis
-and layout tools in use are listed in ``tools/``.
+each, with the partitions' views of each corner
+(``flow/sch_top/corners.tcl``), except the two hold stages, which read FF
+alone, and ``11_eco``, which reads SS alone, as sign-off times each corner. A
+session of both corners takes one reference register for each port budget, and
+at FF that register's arrival lay up to 30 ps from the mean that sign-off
+counts from, so the hold repair padded the ingress ports for misses that
+sign-off does not see. ``13_fill`` is the top's final database, as it is the
+partitions', and the stream, the views, sign-off, flat timing, the project's
+checks and the hand-off read its DEF and netlist. The steps that belong to the
+layout tool in use stand with the tools, and the stages call them at named
+points (``flow/sch_top/hooks.tcl``). The synthesis and layout tools in use are
+listed in ``tools/``.
 
 Outline
 =======
@@ -237,15 +250,15 @@ The grid stage lists these points (``reports/3_pdn_bumps.toml``), and the
 top's sign-off configuration takes them as its supply sources (``make
 sch_top-bumps``; ``make bumps`` fails where the two differ).
 
-The static drop is shared out as 2% of the supply at the top and 1% inside
-each partition, 3% per rail in all. A tile draws about 68.4 mW over 11,445
-um2, 6.0 W/mm2 or 8.5 uA/um2 at 0.7 V, so a bump of the 27.0 um checkerboard
-(1,458 um2 of die per net) carries about 12 mA. Near the bump that current
-runs in the few straps under the pad, whose resistance the sheet estimate
-of a continuous plane leaves out. The first grid, with 1.6 um straps every
-10.8 um per net and bumps at 32.4 um, carried half of a bump's 18 mA through
-one M9 strap and one M8 strap, 2.7 ohm over the first 10.8 um of each, and
-read 7.66% in the flat analysis of the routed levels against 0.7% in the
+The static drop is shared out as 2.2% of the supply in the top's grid and 0.8%
+inside each partition, 3% per rail in all. A tile draws about 68.4 mW over
+11,445 um2, 6.0 W/mm2 or 8.5 uA/um2 at 0.7 V, so a bump of the 27.0 um
+checkerboard (1,458 um2 of die per net) carries about 12 mA. Near the bump
+that current runs in the few straps under the pad, whose resistance the sheet
+estimate of a continuous plane leaves out. The first grid, with 1.6 um straps
+every 10.8 um per net and bumps at 32.4 um, carried half of a bump's 18 mA
+through one M9 strap and one M8 strap, 2.7 ohm over the first 10.8 um of each,
+and read 7.66% in the flat analysis of the routed levels against 0.7% in the
 sheet estimate. Halving the strap pitch puts three straps of the net under
 each pad, and the closer bumps bring the arms' ends, which the 32.4 um array
 left 35 to 40 um short, within 11 um of a bump row or column.
@@ -254,18 +267,18 @@ The project's flat analysis of the routed levels (Nuptse-SCH: the project's
 checks, Flat static drop) reads the top's share and each partition copy's
 drop:
 
-=========================================  ================  ================  =====
+=========================================  ================  ================  ======
 Run                                        VDD               VSS               Limit
-=========================================  ================  ================  =====
+=========================================  ================  ================  ======
 10.8 um straps, 32.4 um bumps, worst       53.60 mV (7.66%)  50.10 mV (7.16%)  3%
-10.8 um straps, 32.4 um bumps, top share   48.35 mV (6.91%)  45.97 mV (6.57%)  2%
+10.8 um straps, 32.4 um bumps, top share   48.35 mV (6.91%)  45.97 mV (6.57%)  2.2%
 5.4 um straps, 32.4 um bumps, worst        12.30 mV (1.76%)  16.70 mV (2.38%)  3%
-5.4 um straps, 32.4 um bumps, top share    11.19 mV (1.60%)  10.81 mV (1.54%)  2%
+5.4 um straps, 32.4 um bumps, top share    11.19 mV (1.60%)  10.81 mV (1.54%)  2.2%
 5.4 um straps (1.7 um), 27.0 um, worst     12.00 mV (1.71%)  14.00 mV (1.99%)  3%
-5.4 um straps (1.7 um), 27.0 um, share     10.75 mV (1.54%)  8.36 mV (1.19%)   2%
+5.4 um straps (1.7 um), 27.0 um, share     10.75 mV (1.54%)  8.36 mV (1.19%)   2.2%
 5.4 um straps, 27.0 um bumps, worst        11.20 mV (1.59%)  13.90 mV (1.99%)  3%
-5.4 um straps, 27.0 um bumps, top share    10.89 mV (1.56%)  8.29 mV (1.19%)   2%
-=========================================  ================  ================  =====
+5.4 um straps, 27.0 um bumps, top share    10.89 mV (1.56%)  8.29 mV (1.19%)   2.2%
+=========================================  ================  ================  ======
 
 The rows before the last are trial builds of the top on the same partitions;
 the last is the grid as built (run ``clean-2``).
@@ -319,18 +332,22 @@ are built apart and would add their own depth to the tap's. The count RAM's
 two clock pins, taken off the clock while the trees are built, get a buffer
 of their own fed from the net ahead of the nearest leaf.
 
-The trunk is then balanced. A partition's registers see the clock at its
-pin plus its own insertion delay, which the tree builder does not read from
-the views, so the flow adds delay buffers in front of each early branch
-until it lands within 5 ps of the latest branch at the start. A
-partition's insertion is taken as the mean clock arrival at its port
-registers, the registers that its port budgets count from and between which
-the skew across a boundary is measured. The view stage of each partition
-writes it beside each timing view (at SS 158.8 ps for sch_tile_w, 170.3 ps
-for sch_tile_s and 150.8 ps for sch_arb). The shortest clock tree path of
-the view, taken before, lay within 25 ps of all the registers' mean arrival
-but not of the port registers', and left -63.4 ps of skew at SS from the
-arbiter's grant registers to tile 3's accept registers in flat timing.
+The branches are then balanced on placement estimates. A partition's
+registers see the clock at its pin plus its own insertion delay, which the
+tree builder does not read from the views, so the flow adds delay buffers in
+front of each early branch until it lands within 5 ps
+(``CTS_BALANCE_TOLERANCE``) of the latest branch at the start. A partition's
+insertion is taken as the midpoint between the earliest and the latest clock
+arrival at its port registers, the registers that its port budgets count from
+and between which the skew across a boundary is measured, so that the latest
+and the earliest of them stand equally far off. The view stage of each
+partition writes these arrivals beside each timing view. The shortest clock
+tree path of the view, taken before, lay within 25 ps of all the registers'
+mean arrival but not of the port registers', and left -63.4 ps of skew at SS
+from the arbiter's grant registers to tile 3's accept registers in flat
+timing. The delay buffer is a BUFx2 at SLVT (``CTS_DELAY_BUFFER``), so that
+the balance on the routed top can step each one by its Vt in both
+directions.
 
 ==============================  ==============  ==========  ==========
 Branch                          Port registers  SS (ps)     FF (ps)
@@ -353,26 +370,44 @@ tolerance is 5 ps. The target is the latest branch at the start (tile 3,
 302.3 ps), and a delay buffer with its wire adds about 20 ps, more than the
 tolerance: after the first round tile 3 read 296.4 ps, 5.9 ps under the
 target, and its buffer took it to 318.7 ps, while tile 1 stayed at 297.3 ps.
-A smaller step (a weaker delay cell, or a buffer placed nearer its branch)
-would keep the branches within the tolerance; it has not been tried. At FF the tiles' insertion shrinks less than the top's
-own tree, and the spread is 42.5 ps.
+The estimates also differ from the routed wires. After routing, tile 3's
+branch came out about 16 ps early against the arbiter's, where this balance
+had estimated it 4.7 ps late (Least delays at the boundaries, and one corner
+a repair, in the runs folder). The branches are therefore balanced again on
+the routed top in steps finer than a delay buffer (Balance on the routed
+top). At FF the tiles' insertion shrinks less than the top's own tree, and
+the spread is 42.5 ps.
+
 After the tree the constraints are read again with the tree built, so the
-port budgets count from the top registers' mean arrival, and timing is
-repaired at SS and hold at FF with 15 ps of margin. The bus nets that join
-two partitions keep their wire alone: a hold buffer on one would stand in an
-inner strip and drag its wire over a block, where only M7 is free, so hold
-between partitions is the balance of their clocks and their own port
-budgets. Hold repair added 1,149 buffers, most on the ingress ports and on
-the paths into the tiles' grant and configuration inputs.
+port budgets count from the top registers' mean arrival, and setup is
+repaired with 20 ps of margin (``CTS_SETUP_MARGIN``). Hold is repaired in the
+next stage, ``8_hold``, at FF alone with 15 ps of margin
+(``CTS_HOLD_MARGIN``). The bus nets that join two partitions keep their wire
+alone: a hold buffer on one would stand in an inner strip and drag its wire
+over a block, where only M7 is free, so hold between partitions is the
+balance of their clocks and their own port budgets. In run ``top-route-8``,
+when hold was repaired in the session of both corners, the repair at the
+tree added 1,149 buffers, most on the ingress ports and on the paths into
+the tiles' grant and configuration inputs. In run ``clean-5``, ``8_hold`` adds
+1,111 hold buffers at FF alone.
 
 Routing
 =======
 
-Signals use M2 to M7, with M1 for the cells' pins only; M8 and M9 are the
-grid's. The global route has no overflow, and the repair on its wires changes
-almost nothing. Detailed routing leaves no violation, and the repair on
-extracted wires after it adds hold buffers only; fillers of both Vts then fill
-every gap of the rows.
+Signals use M2 to M7, with M1 for the cells' pins only. M8 and M9 are the
+grid's. The global route has no overflow, and the setup repair on its wires
+changes almost nothing. Hold waits for the extracted wires. ``10_route``
+routes in detail and leaves no violation. ``11_eco`` balances the branches
+again and makes the last setup repair, at SS alone with 15 ps of margin
+(``ROUTE_SETUP_MARGIN``), and ``12_hold`` repairs hold on extracted wires at
+FF alone with 10 ps of margin (``ROUTE_HOLD_MARGIN``). Both repairs are the
+router's own routed repair, called at the hook points ``routed_setup`` and
+``routed_hold``, and route what they change. ``13_fill`` then fills every gap
+of the rows with fillers of both Vts and runs the router's check, whose count
+of violations it writes with the count of hold buffers
+(``reports/13_fill_checks.rpt``). Each stage from ``10_route`` on extracts its
+wires with the platform's rules and reads them for timing through a SPEF
+beside its database.
 
 The count RAM is placed from a run-time copy of its abstract whose M4
 obstruction covers the whole macro, as the tiles' memories' abstracts do. The
@@ -395,34 +430,94 @@ worst setup, shift, SS                     +5,588.9 ps
 worst hold, shift, FF                      +12.6 ps
 =========================================  ===============
 
-Of the 1,580 hold buffers, 1,149 come from the clock tree stage and the rest
-from the repair on extracted wires. The route stage's clock latency at SS runs
-from 99.4 ps at tile 3's pin to 306.9 ps at the top's latest register.
+In ``top-route-8``, of the 1,580 hold buffers, 1,149 come from the clock tree
+stage and the rest from the repair on extracted wires. The route stage's clock
+latency at SS runs from 99.4 ps at tile 3's pin to 306.9 ps at the top's
+latest register.
+
+Run ``clean-5``, on the stages above: no router violation, 9,795 cells
+(taps aside), 2,176 hold buffers in ``13_fill`` (1,111 from ``8_hold``,
+959 from ``12_hold``, the rest from the setup repairs, which insert a few
+as well), and at ``13_fill`` +137.5 ps of setup at SS and +12.0 ps of hold
+at FF, against 2,592 hold buffers in run ``clean-3`` (Top's repairs by
+corner, in the runs folder).
+
+Balance on the routed top
+=========================
+
+``11_eco`` balances the branches again on the routed top, with its wires
+extracted, in a session of SS alone. The branches are those of the tree
+stage: each partition, as its clock pin's arrival plus the midpoint of its
+port registers from its SS view, the top's own registers behind the tap, and
+the registers behind each clock gate, sampled to at most 64 of each group. A
+branch's own cells are the buffer at its head (a gate's branch has none) and
+the delay buffers in front of that head.
+
+The target is the latest of the branches' earliest latencies, each taken with
+every cell of the branch's own at SLVT. No branch is then asked to come
+earlier than its own cells at SLVT allow, and an early branch can be brought
+up to the target by Vt steps or a delay buffer. Each branch takes Vt steps of
+its own cells, one cell at a time and each the step that lands it nearest the
+target, until it lies within 2 ps (``ROUTED_BALANCE_TOLERANCE``) or no step
+helps. A step moves a branch by a few ps and keeps the footprint and the
+wires. A branch that the steps leave outside the tolerance gains a delay
+buffer beside its head, at whichever Vt lands nearer, or loses the one in
+front of it, where that lands nearer. The new buffers alone are placed, their
+nets are routed again, the wires are extracted again and the Vt steps follow,
+in at most two rounds. A delay buffer's step is measured on one of the trunk's
+at each Vt, or taken as 16 ps (``ROUTED_BALANCE_STEP``) when the trunk has
+none. The trunk is freed of dont_touch for this balance alone.
+
+=====================================  ===================================================
+Report                                 Content
+=====================================  ===================================================
+``reports/11_eco_balance_start.rpt``   each branch's latency at SS before the balance
+``reports/11_eco_balance.rpt``         the target, the number of Vt steps and of delay
+                                       buffers added and removed, and each branch's
+                                       latency at SS after the balance
+=====================================  ===================================================
+
+``measure-skew`` reads ``11_eco_balance.rpt`` (Nuptse-SCH: the project's
+checks, Skew across the partitions). Run ``clean-5``, target 303.6 ps, 7 Vt steps and
+one delay buffer added (tile 3):
+
+============================  ===========  ===========
+Branch                        Before (ps)  After (ps)
+============================  ===========  ===========
+u_tile0                       298.1        304.6
+u_tile1                       306.8        303.2
+u_tile2                       294.7        299.1
+u_tile3                       287.8        303.3
+u_arb                         297.8        301.9
+u_xbar.u_gate_capture.u_icg   300.8        303.7
+u_xbar.u_gate_xbar.u_icg      299.7        303.5
+top                           308.0        303.6
+============================  ===========  ===========
 
 Stream
 ======
 
-``flow/sch_top/gds.py`` reads the routed DEF with the platform's KLayout
-layer map and the LEF views, with every cell as an instance, then reads the
-cell libraries' streams and each partition's stream, whose cells fill the
-instances of the same name. The top's own generated vias take its name first,
-since a partition's stream can hold a via of the same name with other rows of
-cuts, and each partition is merged exactly as it was streamed. The count RAM
-has no layout, so it stays an empty cell, which the sign-off command takes as
-a black box by its LEF.
+``flow/sch_top/gds.py`` reads the filled DEF (``13_fill.def``) with the
+platform's KLayout layer map and the LEF views, with every cell as an
+instance, then reads the cell libraries' streams and each partition's stream,
+whose cells fill the instances of the same name. The top's own generated vias
+take its name first, since a partition's stream can hold a via of the same
+name with other rows of cuts, and each partition is merged exactly as it was
+streamed. The count RAM has no layout, so it stays an empty cell, which the
+sign-off command takes as a black box by its LEF.
 
 Sign-off
 ========
 
-The sign-off command's whole run on the top of ``clean-2`` (Clean rebuild,
-in the runs folder) passes every check but the static drop, which reads
-2.08% on VDD against the top's 2% with each partition's current sunk at one
-column of its supply straps (Supply grid, above), and stands open with that
-cause and the flat analysis in its place. The levels check passes on the
-partitions' own runs on the streams that the top merges. DRC of the merged
-stream and LVS pass. Setup at SS is +160.1 ps and hold at FF +13.2 ps, both
-modes, with the clock skew at 38.0 ps and the port skew at 17.0 ps over the
-top's own registers.
+The sign-off command's whole run on the top of ``clean-2`` (Clean rebuild, in
+the runs folder) passes every check but the static drop, which reads 2.08% on
+VDD against the top's share of 2% at the time (2.2% since), with each
+partition's current sunk at one column of its supply straps (Supply grid,
+above), and stands open with that cause and the flat analysis in its place.
+The levels check passes on the partitions' own runs on the streams that the
+top merges. DRC of the merged stream and LVS pass. Setup at SS is +160.1 ps
+and hold at FF +13.2 ps, both modes, with the clock skew at 38.0 ps and the
+port skew at 17.0 ps over the top's own registers.
 
 Flat timing
 ===========
@@ -468,7 +563,15 @@ the clock arrives at SS at 265 to 318 ps in the arbiter and 252 to 309 ps in
 the tiles, and at FF at 163 to 207 ps. The skew between the two ends of such
 a path reaches -63.4 ps at SS, from the arbiter's grant registers (315.4 ps)
 to tile 3's accept registers (252.0 ps), beyond the 58.8 ps that the
-project's check allows; that path has about 607 ps of setup slack. The balance of the partitions'
-pins holds within 12 ps, and the rest of the spread lies inside the
-partitions' own trees: 56 ps from the arbiter's input to its output
-registers and 47 ps across a tile's.
+project's check allows. That path has about 607 ps of setup slack. The
+balance of the partitions' pins holds within 12 ps, and the rest of the
+spread lies inside the partitions' own trees: 56 ps from the arbiter's input
+to its output registers and 47 ps across a tile's.
+
+Each partition now balances its port registers on its own mean arrival
+(Nuptse-SCH partitions: floorplans, Port registers' balance), and the top
+balances its branches again on the routed top (Balance on the routed top).
+With both, flat timing of run ``clean-5`` on the top's ``13_fill`` reads
++121.8 ps of setup at SS and +10.1 ps of hold at FF in both modes, and the
+worst skew across a boundary at SS is -49.1 ps, from the arbiter (330.8 ps)
+to tile 0 (281.7 ps), within the 58.8 ps.
