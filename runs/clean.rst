@@ -160,3 +160,88 @@ The hand-off's manifests name the clone's commit with ``-dirty``, since the
 sign-off runs had rewritten ``runs/signoff.csv`` there (``--record``).
 
 
+
+clean-4
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``f125277``, with the partitions' port registers balanced and the top's new
+stages. Revision B's arbiter, ``sch_arb`` and ``sch_tile_s`` passed. Tile W
+failed on slew::
+
+    fail slew/func/SS: 1 pins over; worst rebuffer852/Y 0.3372 ns (at most 0.32)
+
+A hold repair at FF had resized the buffer on tile W's link memory's write
+data to a hold cell, and a hold session of FF alone does not see the slow
+corner's slew (Clock balance at the boundary). The run was stopped while
+the two tops were in sign-off, every check of theirs having passed up to
+then. Flat timing read +129.7 ps of setup at SS, +10.1 ps of hold at FF and
+a boundary skew of -54.6 ps.
+
+clean-5
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``7c0bc56``, after the buffers that drive memory pins were kept through
+every hold repair. Whole run: 106 minutes (774 minutes of processor time),
+exit code 0. It is release 1.1's run; the commits after ``7c0bc56`` change
+documents and run records only.
+
+::
+
+    SIGNOFF PASS sch_tile_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_tile_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  =========================================================
+Item                              Result
+================================  =========================================================
+sch_tile_w, sch_tile_s, sch_arb   SIGNOFF PASS; setup +6.0, +15.6, +15.6 ps at SS, hold
+                                  +11.7, +9.2, +9.0 ps at FF; drop 0.60, 0.75, 0.09% of
+                                  0.8%
+sch_top                           SIGNOFF PASS; setup +147.6 ps, hold +8.2 ps, 283.9 mW;
+                                  drop 2.07% VDD and 2.10% VSS of 2.2%
+revision B, sch_arb               SIGNOFF PASS; 96 cells added, none moved; setup +15.9
+                                  ps, hold +9.0 ps; frozen table and equivalence with the
+                                  patched RTL pass
+revision B, sch_top               SIGNOFF PASS; setup +147.6 ps, hold +8.0 ps
+flat timing, both revisions       setup +121.8 ps at SS, hold +10.1 ps at FF, both modes
+scan flush                        12 chains, 23,468 flops, on both revisions, and each
+                                  level's own chains
+reset from unknown                READY 169 cycles after reset, RTL and netlists, both
+                                  revisions
+Vt mix, top floorplan             8.3% SLVT of 140,922 cells; 63.3% of the top's core,
+                                  channels 10.8 to 11.9 um
+skew across the partitions        passes: -49.1 ps at SS (revision B -49.4 ps) against
+                                  58.8 ps
+flat static drop                  passes: worst 1.60% VDD and 1.97% VSS of 3%, top share
+                                  1.56% and 1.20% of 2.2%
+bump feed points                  pass
+hand-off                          52 files for each revision, with their manifests
+================================  =========================================================
+
+From the checks::
+
+    build/sch_top/13_fill.v: 12 chains flushed, 0 through black boxes, 23468 scan flops, 2521 cycles a pass, 0 faults
+    design        140922 cells,  11639 SLVT (8.3%), every copy of a partition counted
+    skew: 0 faults
+    top share 10.89 mV (1.56%), limit 2.2%
+    whole rail 13.80 mV (1.97%), limit 3.0%
+    FLAT IR PASS
+    handoff eco: 52 files in build/handoff/eco, commit 7c0bc5612c5ae6e656a7a21abb51184426ab31f0-dirty
+
+In the two manifests the tiles' 13 files each are equal, and of the top's
+13 its DEF, netlist, abstract, pin order, parasitics of every corner and
+constraints of both modes (9); the top's stream and timing views differ, as
+they hold the revised arbiter, and so do the arbiter's own files but its
+abstract, pin order and constraints. The manifests name the clone's commit
+with ``-dirty``, since the sign-off runs rewrote ``runs/signoff.csv`` there
+(``--record``); that file is committed from the clone.
+
+Not run in this rebuild: pictures (made from its databases afterwards, in
+the same clone) and ``make ci``, run apart in a clean clone with an empty
+home folder at ``7c0bc56``, which passed (33 minutes at low priority beside
+this run).

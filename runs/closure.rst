@@ -59,14 +59,14 @@ port registers, met flat setup at SS by 129.3 ps and flat hold at FF by
 Sign-off of ``closure-3``
 -------------------------
 
-======================  ==========  ==========  ==========
+=======================  ==========  ==========  ==========
 Sign-off, ``closure-3``  sch_arb     sch_tile_w  sch_tile_s
-======================  ==========  ==========  ==========
-setup at SS (ps)        +24.0       +28.3       -15.6
-hold at FF (ps)         +2.8        +2.5        +7.5
-flow, setup at SS (ps)  +16.1       +3.9        +6.5
-flow, hold at FF (ps)   +6.1        +6.2        +7.5
-======================  ==========  ==========  ==========
+=======================  ==========  ==========  ==========
+setup at SS (ps)         +24.0       +28.3       -15.6
+hold at FF (ps)          +2.8        +2.5        +7.5
+flow, setup at SS (ps)   +16.1       +3.9        +6.5
+flow, hold at FF (ps)    +6.1        +6.2        +7.5
+=======================  ==========  ==========  ==========
 
 ``sch_tile_s`` missed setup at SS on 282 request outputs::
 
@@ -101,15 +101,15 @@ arbiter takes each bus bit into a port buffer and a register.
 which leaves the top's 741 ps unchanged. Every partition then signed off
 with more than 5 ps on both checks:
 
-======================  ==========  ==========  ==========
+=======================  ==========  ==========  ==========
 Sign-off, ``closure-5``  sch_arb     sch_tile_w  sch_tile_s
-======================  ==========  ==========  ==========
-setup at SS (ps)        +7.0        +11.9       +11.4
-hold at FF (ps)         +9.2        +11.2       +9.6
-flow, setup at SS (ps)  +16.3       +12.0       +11.4
-flow, hold at FF (ps)   +10.0       +12.3       +10.1
-verdict                 record      PASS        PASS
-======================  ==========  ==========  ==========
+=======================  ==========  ==========  ==========
+setup at SS (ps)         +7.0        +11.9       +11.4
+hold at FF (ps)          +9.2        +11.2       +9.6
+flow, setup at SS (ps)   +16.3       +12.0       +11.4
+flow, hold at FF (ps)    +10.0       +12.3       +10.1
+verdict                  record      PASS        PASS
+=======================  ==========  ==========  ==========
 
 The arbiter's run failed only the record check, whose figures were those of
 run ``clean-2``. Its setup at SS lost 9 ps after the flow's last reading,

@@ -96,6 +96,22 @@ clean-3         sch_tile_w  sign-off   +11.9   0       +11.2    0         0     
 clean-3         sch_tile_s  sign-off   +11.4   0       +9.6     0         0      n/r     26,422
 clean-3         sch_top     sign-off   +197.0  0       +14.0    0         0      n/r     10,890
 clean-3 eco     sch_arb     sign-off   +6.2    0       +9.2     0         0      n/r     25,884
+skew-6          sch_tile_w  sign-off   -4.0    n/r     +11.3    n/r       n/r    n/r     n/r
+skew-7          sch_arb     sign-off   +15.6   0       +9.0     n/r       n/r    n/r     25,245
+skew-7          sch_tile_w  sign-off   +10.0   0       +11.8    n/r       n/r    n/r     26,929
+skew-7          sch_tile_s  sign-off   +15.8   0       +8.2     n/r       n/r    n/r     26,244
+skew-7          sch_top     sign-off   +159.7  0       +12.6    n/r       n/r    n/r     9,947
+clean-4         sch_arb     sign-off   +15.6   0       +9.0     0         0      n/r     25,245
+clean-4         sch_tile_w  sign-off   +10.0   0       +11.8    0         0      n/r     26,929
+clean-4         sch_tile_s  sign-off   +15.8   0       +8.2     0         0      n/r     26,244
+clean-4 eco     sch_arb     sign-off   +15.9   0       +9.0     0         0      n/r     25,341
+skew-8          sch_tile_w  sign-off   +6.0    0       +11.7    n/r       n/r    n/r     26,720
+clean-5         sch_arb     sign-off   +15.6   0       +9.0     0         0      n/r     25,245
+clean-5         sch_tile_w  sign-off   +6.0    0       +11.7    0         0      n/r     26,720
+clean-5         sch_tile_s  sign-off   +15.6   0       +9.2     0         0      n/r     26,221
+clean-5         sch_top     sign-off   +147.6  0       +8.2     0         0      n/r     9,795
+clean-5 eco     sch_arb     sign-off   +15.9   0       +9.0     0         0      n/r     25,341
+clean-5 eco     sch_top     sign-off   +147.6  0       +8.0     0         0      n/r     9,795
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -138,6 +154,17 @@ partitions came out byte for byte as ``route-9`` and ``route-10``.
 ``trial-grid-1`` and ``trial-grid-2`` rebuilt the top of ``clean-1`` with the
 new supply grid (Top supply grid from flat drop); ``trial-grid-1`` kept no
 stage report.
+The ``skew-`` runs rebuilt the partitions from their clock trees and the top
+with the port registers' balance and the top's routed balance, in a build
+folder of their own (Clock balance at the boundary); their sign-off rows are
+the command's timing checks alone (``--only slack``, and ``electrical`` for
+``skew-8``). ``clean-4`` and ``clean-5`` are ``make signoff`` of both
+revisions from a clean checkout (Clean rebuild):
+``clean-4`` failed tile W on slew and was stopped during the tops' sign-off,
+and ``clean-5``, after the fix of ``skew-8``, is release 1.1's run. The
+records of release 1.1's other items: Outlines as numbers (``outline-1``),
+Credit load of 0 during a matched cell time (``credit-zero-1``) and Top's
+repairs by corner.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
@@ -200,3 +227,16 @@ equivalence check of sch_tile_w).
 
    sch_arb, run clean-3, routed and filled (revision B differs by 96 cells
    beside the eligibility registers).
+
+.. figure:: clean-5_sch_tile_w.png
+
+   sch_tile_w, run clean-5 (release 1.1), routed and filled.
+
+.. figure:: clean-5_sch_tile_s.png
+
+   sch_tile_s, run clean-5 (release 1.1), routed and filled.
+
+.. figure:: clean-5_sch_arb.png
+
+   sch_arb, run clean-5 (release 1.1), routed and filled (revision B differs
+   by 96 cells beside the eligibility registers).
