@@ -331,6 +331,39 @@ cycles after ``rst_n`` rises at the tile's pin. Nothing else runs before the
 first cell start after the reset.
 ``enq_ready`` stays low and configuration accesses wait until then.
 
+``enq_ready`` stays low and configuration accesses wait until then.
+
+Memory clocks
+-------------
+
+Each memory is clocked only at the edges at which it is accessed. Its wrapper
+holds a clock gate (``sch_clock_gate``) whose enable is the memory's own chip
+enable for that edge, the same signal that drives the macro's ``ce_in``, so a
+memory sees a clock edge exactly when the slot table gives it an access. A
+flow RAM's bank comes from the flow number, which at edges 3, 13 and 14 is a
+field of the word read at the edge before, so the two flow RAMs' enables at
+those edges depend on a memory output within the cycle. Setup at the gates
+has more than 100 ps to spare at SS.
+
+=============================  ===================================  ======================================
+Condition                      Flow and list RAMs                   Link RAM
+=============================  ===================================  ======================================
+functional, after the walk     clocked at their slots' accesses     clocked at its slots' accesses
+core reset asserted            flow RAM of flows 0 to 31 and the    not clocked
+                               list RAM clocked every edge, each
+                               writing word 0
+initialization walk            list RAM every edge; each flow RAM   not clocked (``enq_ready`` is low)
+                               on the 32 edges of its bank
+``test_mode``, ``scan_en``     every edge, chip enable low          every edge, chip enable low
+high (shift)
+``test_mode`` high,            not clocked                          not clocked
+``scan_en`` low (capture)
+=============================  ===================================  ======================================
+
+A memory's read data is defined only in the cycle after its read, as
+before: between accesses the macro keeps its last output, where an
+ungated macro would have driven an undefined word.
+
 Feedthrough
 -----------
 
@@ -505,6 +538,13 @@ read.
 After every core reset a count walk writes zero to all 128 RAM words, one an
 edge. The low bits and pending bits are cleared by the reset.
 
+The count RAM's read and write ports are clocked apart, each through its own
+clock gate enabled by that port's enable. The read clock runs at a register
+read and at a carry's read, and the write clock at a carry's write and at
+every edge of the count walk, which starts while the core reset is still
+asserted. In scan shift both clocks run with both enables low, and in
+capture neither runs.
+
 Register bank and crossing
 --------------------------
 
@@ -663,6 +703,15 @@ Synthesis had folded the core reset's select into one OA222 with a consensus
 term, so the crossing check found a path from ``rst_n`` to the top's reset
 registers that case analysis of ``test_mode`` could not cut, and the crossing
 was listed as unverified. The function is unchanged.
+
+A second change came with release 1.2: every memory is clocked through a
+clock gate in its wrapper, enabled by its access (Memory clocks). The
+sign-off power report of release 1.1 (run ``clean-5``) gave the top 283.9 mW,
+of which 150.9 mW were the 66 memory clock pins, since the memories' views
+charge 1.345 pJ at each rise and each fall of their clock whether or not the
+memory is enabled, and every memory was clocked at all 16 edges of a cell
+time. The memories' words, slots and outputs are unchanged, and the match
+trace equals the model's over the sustained workload.
 
 Outlines at the starting utilization (tiles 52%, arbiter 48%), from the
 floorplan stage of the frozen RTL (``reports/2_floorplan_area.rpt`` of each

@@ -3,6 +3,7 @@ module sch_count
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               test_mode,
   input  logic               count_match,
   input  logic [PORTS-1:0]   served_valid,
@@ -131,13 +132,14 @@ module sch_count
   assign ram_wdata = walk_done ? {4'd0, word_next} : 64'd0;
 
   sch_ram_count u_ram_count (
-    .clk  (clk),
-    .re   (ram_re),
-    .raddr(ram_raddr),
-    .rdata(ram_rdata),
-    .we   (ram_we),
-    .waddr(ram_waddr),
-    .wdata(ram_wdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .re     (ram_re),
+    .raddr  (ram_raddr),
+    .rdata  (ram_rdata),
+    .we     (ram_we),
+    .waddr  (ram_waddr),
+    .wdata  (ram_wdata)
   );
 
   // one word register serves both the engine and register reads, which

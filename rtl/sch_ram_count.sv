@@ -1,5 +1,6 @@
 module sch_ram_count (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        re,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -8,9 +9,27 @@ module sch_ram_count (
   input  logic [63:0] wdata
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port clocked only at its accesses
+  sch_clock_gate u_read_gate (
+    .clk    (clk),
+    .enable (re),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  sch_clock_gate u_write_gate (
+    .clk    (clk),
+    .enable (we),
+    .scan_en(scan_en),
+    .gclk   (write_clk)
+  );
+
   fakeregfile_128x64 u_ram (
-    .rclk     (clk),
-    .wclk     (clk),
+    .rclk     (read_clk),
+    .wclk     (write_clk),
     .ren_in   (re),
     .raddr_in (raddr),
     .rdata_out(rdata),

@@ -2,6 +2,7 @@ module sch_ram_flow
   import sch_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   ce,
   input  logic                   we,
   input  logic [4:0]             addr,
@@ -9,8 +10,18 @@ module sch_ram_flow
   output logic [FLOW_WORD_W-1:0] rdata
 );
 
-  fakeram_32x46 u_ram (
+  logic ram_clk;
+
+  // clocked only at its accesses, since the macro's view charges every edge
+  sch_clock_gate u_clock_gate (
     .clk    (clk),
+    .enable (ce),
+    .scan_en(scan_en),
+    .gclk   (ram_clk)
+  );
+
+  fakeram_32x46 u_ram (
+    .clk    (ram_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),

@@ -2,6 +2,7 @@ module sch_ram_list
   import sch_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   ce,
   input  logic                   we,
   input  logic [5:0]             addr,
@@ -9,8 +10,18 @@ module sch_ram_list
   output logic [LIST_WORD_W-1:0] rdata
 );
 
-  fakeram7_64x28 u_ram (
+  logic ram_clk;
+
+  // clocked only at its accesses, since the macro's view charges every edge
+  sch_clock_gate u_clock_gate (
     .clk    (clk),
+    .enable (ce),
+    .scan_en(scan_en),
+    .gclk   (ram_clk)
+  );
+
+  fakeram7_64x28 u_ram (
+    .clk    (ram_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),

@@ -198,39 +198,43 @@ module sch_tile_input
 
   // memories
   sch_ram_flow u_flow_low (
-    .clk  (clk),
-    .ce   (flow_ce & !flow_addr[5] & !test_mode),
-    .we   (flow_we),
-    .addr (flow_addr[4:0]),
-    .wdata(flow_wdata),
-    .rdata(flow_rdata_low)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (flow_ce & !flow_addr[5] & !test_mode),
+    .we     (flow_we),
+    .addr   (flow_addr[4:0]),
+    .wdata  (flow_wdata),
+    .rdata  (flow_rdata_low)
   );
 
   sch_ram_flow u_flow_high (
-    .clk  (clk),
-    .ce   (flow_ce & flow_addr[5] & !test_mode),
-    .we   (flow_we),
-    .addr (flow_addr[4:0]),
-    .wdata(flow_wdata),
-    .rdata(flow_rdata_high)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (flow_ce & flow_addr[5] & !test_mode),
+    .we     (flow_we),
+    .addr   (flow_addr[4:0]),
+    .wdata  (flow_wdata),
+    .rdata  (flow_rdata_high)
   );
 
   sch_ram_link u_link (
-    .clk  (clk),
-    .ce   (link_ce & !test_mode),
-    .we   (link_we),
-    .addr (link_addr),
-    .wdata(link_wdata),
-    .rdata(link_rdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (link_ce & !test_mode),
+    .we     (link_we),
+    .addr   (link_addr),
+    .wdata  (link_wdata),
+    .rdata  (link_rdata)
   );
 
   sch_ram_list u_list (
-    .clk  (clk),
-    .ce   (list_ce & !test_mode),
-    .we   (list_we),
-    .addr (list_addr),
-    .wdata(list_wdata),
-    .rdata(list_rdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (list_ce & !test_mode),
+    .we     (list_we),
+    .addr   (list_addr),
+    .wdata  (list_wdata),
+    .rdata  (list_rdata)
   );
 
   always_ff @(posedge clk) begin

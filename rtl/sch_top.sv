@@ -219,6 +219,7 @@ module sch_top
   sch_count u_count (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .count_match (count_match),
     .served_valid(served_valid),
