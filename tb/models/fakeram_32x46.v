@@ -23,16 +23,35 @@ module fakeram_32x46 (
 
   // a read after 16 busy cycles is outside the slot table, since every cell
   // time leaves idle slots and only the initialization walk, which writes,
-  // runs longer
-  reg [15:0] busy_cycles = 16'h0000;
-  reg        slot_reported = 1'b0;
+  // runs longer. the clock pin is gated by the accesses, so idle cycles show
+  // as gaps between edges and are counted in time. the core clock period is
+  // taken as the least of the spacings between rising edges and of twice the
+  // high pulses, since the gate passes the high phase whole and a first pulse
+  // already gives the period
+  realtime last_rise = -1.0;
+  realtime period = 0.0;
+  integer  busy_cycles = 0;
+  reg      slot_reported = 1'b0;
+
+  always @(negedge clk) begin
+    if (last_rise >= 0.0 && $realtime > last_rise && (period == 0.0 || 2.0 * ($realtime - last_rise) < period)) begin
+      period = 2.0 * ($realtime - last_rise);
+    end
+  end
 
   always @(posedge clk) begin
-    busy_cycles <= {busy_cycles[14:0], ce_in === 1'b1};
-    if (&busy_cycles && ce_in === 1'b1 && we_in !== 1'b1 && !slot_reported) begin
-      slot_reported <= 1'b1;
+    if (last_rise >= 0.0 && $realtime > last_rise && (period == 0.0 || $realtime - last_rise < period)) begin
+      period = $realtime - last_rise;
+    end
+    if (last_rise < 0.0 || $realtime - last_rise > 1.5 * period) begin
+      busy_cycles = 0;
+    end
+    if (busy_cycles >= 16 && ce_in === 1'b1 && we_in !== 1'b1 && !slot_reported) begin
+      slot_reported = 1'b1;
       $error("%m: read after 16 busy cycles, outside the slots of a cell time");
     end
+    busy_cycles = (ce_in === 1'b1) ? busy_cycles + 1 : 0;
+    last_rise = $realtime;
   end
 
 endmodule
