@@ -56,7 +56,7 @@ endef
 # a timing view at one corner: $(1) level, $(2) corner, $(3) abstract or nothing
 define view_stage
 	@echo "view $(1) $(2)"
-	@env $(call layout_env,$(1)) LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_CORNER=$(2) \
+	@env $(LEVEL_SETTINGS_$(1)) $(call layout_env,$(1)) LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_CORNER=$(2) \
 	  VIEW_SDC=$(BUILD)/$(1)/views/$(1).sdc VIEW_LIB=$(BUILD)/$(1)/views/$(1)_$(2).lib $(if $(3),VIEW_LEF=$(3)) \
 	$(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/views.tcl > $(BUILD)/$(1)/views/$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/views/$(1)_$(2).log; exit 1)
