@@ -121,7 +121,7 @@ $(BUILD)/%/7_place.inputs: $(BUILD)/%/6_stitch.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/detail_place.tcl,$(LEVEL_SETTINGS_$*))
 
 $(BUILD)/%/8_cts.inputs: $(BUILD)/%/7_place.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/port_balance.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+	$(call stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/memory_clock.tcl flow/port_balance.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/8_hold.inputs: $(BUILD)/%/8_cts.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/cts_hold.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))

@@ -15,6 +15,13 @@ detailed_placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [split $::env(CTS_BUFFERS) ,] \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
+if {[info exists ::env(MEMORY_HOLD_MARGIN)]} {
+  estimate_parasitics -placement
+  read_constraints 1
+  set memory_clock_report 8_cts_memory_clock.rpt
+  source $::env(FLOW_DIR)/memory_clock.tcl
+}
+
 estimate_parasitics -placement
 read_constraints 1
 estimate_parasitics -placement

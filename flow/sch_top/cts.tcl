@@ -56,15 +56,6 @@ foreach inst $partitions {
 set west_strip [ord::dbu_to_microns [expr {($tile_w_right + $notch_x) / 2}]]
 set south_strip [ord::dbu_to_microns [expr {($tile_s_top + $notch_y) / 2}]]
 
-# the count RAM leaves the clock until the register tree stands, so that the
-# tree builder does not put it on a tree of its own ahead of the flops
-set count_ram [lindex [instances_of fakeregfile_128x64] 0]
-set ram_clocks {}
-foreach pin {wclk rclk} {
-  lappend ram_clocks [$count_ram findITerm $pin]
-  [$count_ram findITerm $pin] disconnect
-}
-
 # trunk: a root at the foot of the west inner strip, above the gap to the
 # arbiter, which has no rows; one branch per arm down its inner strip, a
 # buffer beside each partition's clock pin, and a tap for the top's own tree
@@ -101,6 +92,18 @@ foreach name $trunk {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# the count RAM's clock gates, which drive its clock pins
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend memory_gates $inst
+      }
+    }
+  }
+}
+
 # the top's own trees: the tap's flops and clock gates, the flops behind the
 # two gates, and hclk in the north end strip
 set tree_nets [list clk_top [[[$block findBTerm hclk] getNet] getName]]
@@ -113,7 +116,11 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list [split $::env(CTS_BUFFERS) ,
 
 # the tree behind each gate is built apart and is not balanced against the
 # tap's, so each gate leaves its leaf net for the root's net, ahead of the
-# tap and its whole tree, and becomes a branch of the balance below
+# tap and its whole tree, and becomes a branch of the balance below. The
+# count RAM's two gates stay there unbalanced: their clocks then reach the
+# RAM a tap and a tree ahead of the flops that launch its inputs, which
+# meets its 50 ps of input hold without hold buffers (Nuptse-SCH top:
+# physical design, Count RAM clocks).
 set tap [$block findNet clk_top]
 set gates {}
 foreach inst [$block getInsts] {
@@ -121,53 +128,12 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     $pin disconnect
     $pin connect $root
-    lappend gates $inst
-  }
-}
-
-# count RAM: a strong buffer of its own beside its clock pins, fed from the net
-# ahead of the nearest leaf of the tap's tree, so that it sees the clock with
-# the flops; hung on the leaf itself, its 50 fF of clock pins had slowed that
-# leaf's edge to 127 ps at TT
-set ram_point [centre [[lindex $ram_clocks 0] getBBox]]
-set best ""
-set best_distance 0
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || ![string match *BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getInst] ne $inst} {
-      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-        break
-      }
+    if {[lsearch $memory_gates $inst] < 0} {
+      lappend gates $inst
     }
   }
-  if {!$leaf} {
-    continue
-  }
-  lassign [centre [$inst getBBox]] x y
-  set distance [expr {abs($x - [lindex $ram_point 0]) + abs($y - [lindex $ram_point 1])}]
-  if {$best eq "" || $distance < $best_distance} {
-    set best $inst
-    set best_distance $distance
-  }
-}
-lassign [lmap value $ram_point { ord::dbu_to_microns $value }] ram_x ram_y
-trunk_buffer clk_count_ram $::env(CTS_BRANCH_BUFFER) [[$best findITerm A] getNet] \
-  [expr {$ram_x + 1.5}] $ram_y {}
-foreach iterm $ram_clocks {
-  $iterm connect [$block findNet clk_count_ram]
 }
 detailed_placement
-puts "count RAM clock beside the leaf [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its pins"
 estimate_parasitics -placement
 
 # balance: each partition's registers see the clock at its pin plus its own
@@ -270,6 +236,14 @@ set slow [branch_latencies ss]
 set fast [branch_latencies ff]
 dict for {branch latency} $slow {
   puts $report [format "%-28s SS %7.1f  FF %7.1f" $branch $latency [dict get $fast $branch]]
+}
+set count_ram [lindex [instances_of fakeregfile_128x64] 0]
+foreach pin {rclk wclk} {
+  foreach corner {ss ff} {
+    set latency [dict get [expr {$corner eq "ss" ? $slow : $fast}] top]
+    set ahead [expr {$latency - [clock_arrival [$count_ram getName]/$pin func_$corner]}]
+    puts $report [format "count RAM %-18s %s ahead of the top's registers by %.1f ps" $pin [string toupper $corner] $ahead]
+  }
 }
 close $report
 

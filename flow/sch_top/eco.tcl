@@ -31,10 +31,14 @@ proc sample {registers} {
   }
   return $taken
 }
+# the count RAM's gates clock no register and stay out of the balance
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict set groups [$inst getName] [sample [registers_below [[$inst findITerm GCLK] getNet]]]
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers]} {
+      dict set groups [$inst getName] [sample $registers]
+    }
   }
 }
 dict set groups top [sample [registers_below [$block findNet clk_top]]]
