@@ -1,11 +1,16 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 5_global_place
 
-# chains by location: the scan flops are ordered in a serpentine over bands
-# of rows from the south edge, and the serpentine is cut into equal chains
+# Chains by clock and location: the scan flops are grouped by the net on
+# their clock pin (a clock gate's output, or the clock itself), the groups
+# follow each other in a serpentine of their centres over bands of rows from
+# the south edge, each group's flops in a serpentine of their own, and the
+# whole is cut into equal chains. Stitched by location alone, three links in
+# four joined flops behind different gates, whose clocks stand up to 30 ps
+# apart after the tree, and half of those needed hold buffers in shift.
 set block [ord::get_db_block]
 set band [micron $::env(SCAN_BAND)]
-set flops {}
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
     continue
@@ -13,9 +18,25 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
-  lappend flops [list $row $key $inst]
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $row $key $inst $x $y]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set order {}
+dict for {clock members} $groups {
+  set x_sum 0
+  set y_sum 0
+  foreach member $members {
+    incr x_sum [lindex $member 3]
+    incr y_sum [lindex $member 4]
+  }
+  set x [expr {$x_sum / [llength $members]}]
+  set row [expr {$y_sum / [llength $members] / $band}]
+  lappend order [list $row [expr {$row % 2 ? -$x : $x}] $clock]
+}
+set flops {}
+foreach group [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+  set members [dict get $groups [lindex $group 2]]
+  set flops [concat $flops [lsort -integer -index 0 [lsort -integer -index 1 $members]]]
+}
 
 set chains $::env(SCAN_CHAINS)
 set count [llength $flops]
@@ -69,7 +90,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  puts $report "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+  set crossings 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set before [[[[lindex $members [expr {$index - 1}] 2] findITerm CLK] getNet] getName]
+    if {[[[[lindex $members $index 2] findITerm CLK] getNet] getName] ne $before} {
+      incr crossings
+    }
+  }
+  puts $report "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\], $crossings links between clock nets"
 }
 close $report
 

@@ -27,9 +27,11 @@ proc clock_port {iterm} {
   return ""
 }
 
-# flops in a serpentine over bands of rows, by domain
+# flops by domain, grouped by the net on their clock pin as in the
+# partitions, the groups in a serpentine of their centres over bands of rows
+# and each group's flops in a serpentine of their own
 set band [micron $::env(SCAN_BAND)]
-set flops [dict create clk {} hclk {}]
+set groups [dict create clk {} hclk {}]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
     continue
@@ -37,7 +39,29 @@ foreach inst [$block getInsts] {
   set port [clock_port [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
-  dict lappend flops $port [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  dict set groups $port [[[$inst findITerm CLK] getNet] getName] [list]
+  dict lappend members_of [[[$inst findITerm CLK] getNet] getName] [list $row [expr {$row % 2 ? -$x : $x}] $inst $x $y]
+}
+set flops [dict create clk {} hclk {}]
+foreach port {clk hclk} {
+  set order {}
+  foreach clock [dict keys [dict get $groups $port]] {
+    set members [dict get $members_of $clock]
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      incr x_sum [lindex $member 3]
+      incr y_sum [lindex $member 4]
+    }
+    set x [expr {$x_sum / [llength $members]}]
+    set row [expr {$y_sum / [llength $members] / $band}]
+    lappend order [list $row [expr {$row % 2 ? -$x : $x}] $clock]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+    set ordered [concat $ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members_of [lindex $group 2]]]]]
+  }
+  dict set flops $port $ordered
 }
 
 # the buffer master of the other output ports
@@ -50,7 +74,7 @@ foreach iterm [[[$block findBTerm {xbar_sel[0]}] getNet] getITerms] {
 
 set report [open $::env(REPORTS_DIR)/6_scan_chains.rpt w]
 dict for {port chain} $chain_of {
-  set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $port]]]
+  set members [dict get $flops $port]
 
   # a chain must not end on a synchronizer's first stage, whose output
   # then leaves the domain through the scan port; the database escapes the
