@@ -35,6 +35,9 @@ set bus_registered [expr {$registered + 50}]
 # against this level's timing view guarantees.
 set least_output 30
 set least_input 20
+# the request and accept bus takes 5 ps more on both sides, which its
+# capture registers behind the per-input clock gates need
+set least_bus_input 25
 # The grant registers sit behind a clock gate for each input and see the
 # clock late at SS, so the grants keep 10 ps less on each side, which their
 # setup window at SS needs.
@@ -44,7 +47,7 @@ set credit [expr {590 + 30}]
 
 # requests and accepts of the four tiles, grants back
 set_input_delay {*}$outside -max $bus_registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
-set_input_delay {*}$outside -min $least_input [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_input_delay {*}$outside -min $least_bus_input [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_output_delay {*}$outside -max $registered [get_ports {gnt_valid*}]
 set_output_delay {*}$outside -min -$least_grant_output [get_ports {gnt_valid*}]
 

@@ -42,6 +42,14 @@ set bus_registered [expr {$registered - 50}]
 # against this level's timing view guarantees.
 set least_output 30
 set least_input 20
+# The request and accept bus guarantees 5 ps more on both sides. The
+# arbiter's capture registers sit behind a clock gate for each input and see
+# the clock about 20 ps after its mean at FF, so at 20 ps most bus inputs
+# there took a hold buffer, while these outputs leave their registers 43 ps
+# or more after the mean without padding; at 45 and 35 the tiles' outputs
+# took about 1,000 hold buffers each instead.
+set least_bus_output 35
+set least_bus_input 25
 # the arbiter's grants keep 10 ps less on each side, for their setup at SS
 set least_grant_input 10
 set least_grant_output 20
@@ -56,15 +64,15 @@ set grant_feedthrough_out [expr {$period - $setup_uncertainty - 700}]
 
 # request and accept bus to the arbiter, grants back
 set_output_delay {*}$outside -max $bus_registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]
-set_output_delay {*}$outside -min -$least_output [get_ports {req_valid* req_key* acc_valid* acc_output*}]
+set_output_delay {*}$outside -min -$least_bus_output [get_ports {req_valid* req_key* acc_valid* acc_output*}]
 set_input_delay {*}$outside -max $registered [get_ports {gnt_valid*}]
 set_input_delay {*}$outside -min $least_grant_input [get_ports {gnt_valid*}]
 
 # feedthrough of the next tile outward
 set_input_delay {*}$outside -max $feedthrough_in [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
-set_input_delay {*}$outside -min $least_input [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
+set_input_delay {*}$outside -min $least_bus_input [get_ports {ft_req_valid_in* ft_req_key_in* ft_acc_valid_in* ft_acc_output_in*}]
 set_output_delay {*}$outside -max $feedthrough_out [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
-set_output_delay {*}$outside -min -$least_output [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
+set_output_delay {*}$outside -min -$least_bus_output [get_ports {ft_req_valid_out* ft_req_key_out* ft_acc_valid_out* ft_acc_output_out*}]
 set_input_delay {*}$outside -max $grant_feedthrough_in [get_ports {ft_gnt_valid_in*}]
 set_input_delay {*}$outside -min $least_grant_input [get_ports {ft_gnt_valid_in*}]
 set_output_delay {*}$outside -max $grant_feedthrough_out [get_ports {ft_gnt_valid_out*}]

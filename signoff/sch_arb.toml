@@ -29,7 +29,7 @@ sdc = ["constraints/sch_arb_shift.sdc"]
 # port budgets of the partition, from the bus transfer and the top's port budgets
 [[timing.port]]
 name = "*"
-input_ns = [0.020, 0.620]
+input_ns = [0.025, 0.620]
 output_ns = [0.0, 0.941]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -37,12 +37,12 @@ load_ff = 10
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.020, 0.991]
+input_ns = [0.025, 0.991]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-input_ns = [0.020, 0.991]
+input_ns = [0.025, 0.991]
 
 [[timing.port]]
 name = "gnt_valid*"
@@ -58,6 +58,23 @@ input_ns = [0.020, 0.620]
 name = "match_*"
 modes = ["func"]
 output_ns = [0.0, 0.941]
+
+# the control and scan inputs keep the least delay of 20 ps
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.020, 0.620]
+
+[[timing.port]]
+name = "cell_start"
+input_ns = [0.020, 0.620]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.020, 0.620]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.020, 0.620]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,7 +29,7 @@ sdc = ["constraints/sch_tile_shift.sdc"]
 # port budgets of the partition, from the bus transfer and the top's port budgets
 [[timing.port]]
 name = "*"
-input_ns = [0.020, 0.200]
+input_ns = [0.025, 0.200]
 output_ns = [0.0, 0.441]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -52,12 +52,12 @@ input_ns = [0.010, 0.941]
 [[timing.port]]
 name = "ft_req_*_in*"
 modes = ["func"]
-input_ns = [0.020, 0.200]
+input_ns = [0.025, 0.200]
 
 [[timing.port]]
 name = "ft_acc_*_in*"
 modes = ["func"]
-input_ns = [0.020, 0.200]
+input_ns = [0.025, 0.200]
 
 [[timing.port]]
 name = "ft_req_*_out*"
@@ -108,6 +108,23 @@ output_ns = [0.0, 0.500]
 name = "deq_data*"
 modes = ["func"]
 output_ns = [0.0, 0.500]
+
+# the control and scan inputs keep the least delay of 20 ps
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.020, 0.200]
+
+[[timing.port]]
+name = "cell_start"
+input_ns = [0.020, 0.200]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.020, 0.200]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.020, 0.200]
 
 [[inserted]]
 hold = { scan_en = 0 }
