@@ -9,11 +9,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-hold_output_drivers 1
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
-hold_output_drivers 0
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 check_placement
 global_route -end_incremental
