@@ -208,7 +208,36 @@ foreach name [port_registers] {
   }
 }
 
-set target [all_register_mean]
+# The registers that take the ingress ports (PORT_BALANCE_EARLY_PORTS) aim
+# PORT_BALANCE_EARLY ahead of the mean. The top drives those ports from its
+# own pins, whose budgets count from the top's own registers, and with the
+# capture registers at the tile's mean the top padded about 2,100 enqueue
+# bits with hold buffers at FF. An earlier capture clock only adds setup
+# slack on these inputs' 500 ps budget and takes none from their hold.
+# A group is early only when every register of it takes those ports, so
+# that no register that meets another partition moves.
+set early [dict create]
+if {[info exists ::env(PORT_BALANCE_EARLY_PORTS)]} {
+  set ingress [input_registers [split $::env(PORT_BALANCE_EARLY_PORTS) ,]]
+  dict for {head registers} $groups {
+    set all 1
+    foreach register $registers {
+      if {[$register getName] ni $ingress} {
+        set all 0
+      }
+    }
+    if {$all} {
+      dict set early $head 1
+    }
+  }
+}
+set mean [all_register_mean]
+proc group_target {head} {
+  if {[dict exists $::early $head]} {
+    return [expr {$::mean - $::env(PORT_BALANCE_EARLY)}]
+  }
+  return $::mean
+}
 set before [dict create]
 dict for {head registers} $groups {
   dict set before $head [group_arrival $registers]
@@ -220,6 +249,7 @@ set resized 0
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
   dict for {head registers} $groups {
+    set target [group_target $head]
     set arrival [group_arrival $registers]
     set error [expr {$arrival - $target}]
     if {abs($error) <= $tolerance} {
@@ -286,13 +316,13 @@ for {set round 0} {$round < 4} {incr round} {
 
 # arrivals at SS before and after, each group against the tree's mean
 set report [open $::env(REPORTS_DIR)/$balance_report w]
-puts $report [format "tree mean arrival at SS %.1f ps, tolerance %s ps, %d groups, %d resized, %d moved up" \
-  $target $tolerance [dict size $groups] $resized [llength $moved_up]]
+puts $report [format "tree mean arrival at SS %.1f ps, tolerance %s ps, %d groups (%d early), %d resized, %d moved up" \
+  $mean $tolerance [dict size $groups] [dict size $early] $resized [llength $moved_up]]
 puts $report [format "port registers at SS before: earliest %.1f mean %.1f latest %.1f ps" {*}$spread_before]
 puts $report [format "port registers at SS after:  earliest %.1f mean %.1f latest %.1f ps" {*}[port_spread]]
 puts $report [format "tree mean arrival at SS after %.1f ps" [all_register_mean]]
 dict for {head registers} $groups {
-  puts $report [format "%-60s %4d  before %6.1f  after %6.1f" [$head getName] [llength $registers] \
-    [dict get $before $head] [group_arrival $registers]]
+  puts $report [format "%-60s %4d  target %6.1f  before %6.1f  after %6.1f" [$head getName] [llength $registers] \
+    [group_target $head] [dict get $before $head] [group_arrival $registers]]
 }
 close $report

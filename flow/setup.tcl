@@ -278,6 +278,42 @@ proc is_register {inst} {
   return [expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]}]
 }
 
+# registers that the input ports matching one of the patterns reach through
+# logic
+proc input_registers {patterns} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set found [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # registers that a port reaches through logic, by the database's netlist
 proc port_registers {} {
   set found [dict create]

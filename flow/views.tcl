@@ -17,8 +17,13 @@ if {[info exists ::env(VIEW_LEF)]} {
 }
 
 # mean, earliest and latest clock arrival at the port registers, which the
-# top's balance of its trunks reads
+# top's balance of its trunks reads; the ingress registers that are clocked
+# early (PORT_BALANCE_EARLY_PORTS) meet no other partition and are left out
 set registers [port_registers]
+if {[info exists ::env(PORT_BALANCE_EARLY_PORTS)]} {
+  set early [input_registers [split $::env(PORT_BALANCE_EARLY_PORTS) ,]]
+  set registers [lmap register $registers { expr {$register in $early ? [continue] : $register} }]
+}
 set arrivals {}
 foreach register $registers {
   set clock_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/CLK"]
