@@ -4,7 +4,9 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and pins only: the supply grid would hide them
-save_image -width 600 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# macros and placed cells only: the wires and the fill cells would hide them
+save_image -width 800 \
+  -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Clock false} -display_option {Nets/Scan false} \
+  -display_option [list "Instances/Physical/Fill cell" false] -display_option [list "Instances/Physical/Welltap" false] \
   $::env(PICTURE_PNG)
