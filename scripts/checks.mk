@@ -13,7 +13,7 @@ SCAN_STAGE ?= 7_place
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/$(SCAN_STAGE).v) $(BUILD)/$(1)/$(SCAN_STAGE).def))
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
-.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew \
+.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew measure-hold \
   flat-ir flat-ir-lumped bumps sch_top-bumps
 
 checks: scan-flush reset-x measure flat-ir bumps
@@ -81,6 +81,14 @@ measure-top:
 measure-skew:
 	@status=0; for report in $(SKEW_REPORTS); do echo "skew from $$report"; \
 	  python3 scripts/measure.py skew $$report || status=1; done; exit $$status
+
+# hold buffers of the routed levels by cause, against the release 1.2
+# target of 6,000 over the whole design; outside make checks, whose release
+# run it would fail while that target stays open (the pending list)
+HOLD_BUFFER_LIMIT ?= 6000
+measure-hold:
+	@python3 scripts/hold_classes.py --copies sch_tile_w=2 --copies sch_tile_s=2 --most $(HOLD_BUFFER_LIMIT) \
+	  $(foreach level,$(CHECK_LEVELS),$(level)=$(BUILD)/$(level)/13_fill.v)
 
 # static drop of the routed top with every partition's cells and grid in
 # place (flat-ir), or with the partitions as blocks, each drawing its level's

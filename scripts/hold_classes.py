@@ -351,6 +351,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF of the macros and partitions that a netlist instantiates")
     parser.add_argument("--list", help="write each hold buffer's cause, source and first sinks to this file")
+    parser.add_argument("--copies", action="append", default=[], help="LEVEL=N, copies of a level in the design")
+    parser.add_argument("--most", type=int, help="fail when the design holds more hold buffers than this")
     args = parser.parse_args()
     directions = lef_directions(args.lef)
     listing = open(args.list, "w") if args.list else None
@@ -385,6 +387,21 @@ def main():
             print("%-20s" % label + "".join("%12d" % count for count in row) + "%12d" % sum(row))
         row = [sum(table[level].values()) for level in levels]
         print("%-20s" % "all" + "".join("%12d" % count for count in row) + "%12d" % sum(row))
+
+    # the whole design, each level once for every copy
+    copies = {level: int(count) for level, _, count in (item.partition("=") for item in args.copies)}
+    design = sum(copies.get(level, 1) * sum(causes.values()) for level, causes in table.items())
+    if copies:
+        print("design, with %s: %d hold buffers" % (", ".join("%s x %d" % item for item in sorted(copies.items())), design))
+    if args.most is not None:
+        if status or len(table) != len(args.netlists):
+            print("FAIL: not every level was read, so the design's count is not known")
+            status = 1
+        elif design > args.most:
+            print("FAIL: the design holds %d hold buffers, more than %d" % (design, args.most))
+            status = 1
+        else:
+            print("PASS: the design holds %d hold buffers, at most %d" % (design, args.most))
     return status
 
 

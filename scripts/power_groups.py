@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Sign-off power of a level by group, from the sign-off command's run folder."""
+
+import argparse
+import csv
+import json
+import sys
+from pathlib import Path
+
+MEMORY_PREFIX = ("fakeram", "fakeregfile")
+
+
+def figures(report):
+    found = {}
+    for check in report["checks"].values():
+        for name, value in check.get("figures", {}).items():
+            found[name] = value["value"] if isinstance(value, dict) else value
+    return found
+
+
+def groups(run):
+    if not (run / "report.json").exists():
+        raise SystemExit("FAIL %s: no sign-off report" % run)
+    report = json.loads((run / "report.json").read_text())
+    total = figures(report).get("power_mw")
+    clock = figures(report).get("clock_power_mw")
+    table = run / "power" / "instances.tsv"
+    if total is None or clock is None or not table.exists():
+        raise SystemExit("FAIL %s: no power figures or instance table" % run)
+
+    memory_internal = 0.0
+    memory_leakage = 0.0
+    memories = 0
+    cells = 0.0
+    with table.open() as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            values = [float(row[key] or 0) * 1e3 for key in ("internal_w", "switching_w", "leakage_w", "total_w")]
+            if row["cell"].startswith(MEMORY_PREFIX):
+                memory_internal += values[0]
+                memory_leakage += values[2]
+                memories += 1
+            elif not row["cell"].startswith("sch_"):
+                cells += values[3]
+
+    # the stated power of each memory, and at the top each hardened level's
+    # own run, come on top of the instance table: what the table leaves out
+    # of the total
+    stated = total - memory_internal - memory_leakage - cells
+    return {
+        "memories": memories,
+        "memory clock pins": memory_internal,
+        "memory leakage": memory_leakage,
+        "clock tree": clock,
+        "registers and logic": cells - clock,
+        "stated memory power": stated,
+        "total": total,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="LEVEL=sign-off run folder (build/signoff/LEVEL)")
+    parser.add_argument("--top", help="the level whose run counts the others' power as its own")
+    parser.add_argument("--copies", action="append", default=[], help="LEVEL=N, copies of a level in the top")
+    args = parser.parse_args()
+    rows = []
+    for item in args.runs:
+        level, _, path = item.partition("=")
+        rows.append((level, groups(Path(path))))
+    names = [name for name in rows[0][1] if name != "memories"]
+
+    # the whole design: every copy of a level, and the top's own share
+    if args.top:
+        copies = {level: int(count) for level, _, count in (item.partition("=") for item in args.copies)}
+        levels = dict(rows)
+        if args.top not in levels:
+            raise SystemExit("FAIL: no run of the top %s" % args.top)
+        design = {name: 0.0 for name in names}
+        for level, values in rows:
+            if level == args.top:
+                continue
+            for name in names:
+                design[name] += copies.get(level, 1) * values[name]
+        own = dict(levels[args.top])
+        own["stated memory power"] -= design["total"]
+        for name in names:
+            design[name] += own[name] if name != "total" else 0.0
+        design["total"] = levels[args.top]["total"]
+        rows = [(level, own if level == args.top else values) for level, values in rows]
+        rows.append(("design", design))
+    print("%-32s" % "mW" + "".join("%14s" % level for level, _ in rows))
+    for name in names:
+        print("%-32s" % name + "".join("%14.2f" % values[name] for _, values in rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
