@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -57,12 +58,46 @@ def groups(run):
     }
 
 
+def clocked_edges(run):
+    """Clock edges per cell time of 16 cycles at each memory clock pin, from
+    the activity of the power run: the pin's transitions against the clock
+    port's."""
+    activity = run / "activity" / "activity.tcl"
+    if not activity.exists():
+        raise SystemExit("FAIL %s: no activity of the power run" % run)
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+    clock = None
+    pins = {}
+    for line in activity.read_text().splitlines():
+        match = pattern.match(line)
+        if not match:
+            continue
+        name, rate = match.group(1).replace("\\", ""), float(match.group(2))
+        if name == "clk":
+            clock = rate
+        elif re.search(r"u_ram\.(clk|rclk|wclk)$", name):
+            pins[name] = rate
+    if not clock or not pins:
+        raise SystemExit("FAIL %s: no clock or memory clock pin in the activity" % run)
+    return {name: 16.0 * rate / clock for name, rate in pins.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="LEVEL=sign-off run folder (build/signoff/LEVEL)")
     parser.add_argument("--top", help="the level whose run counts the others' power as its own")
     parser.add_argument("--copies", action="append", default=[], help="LEVEL=N, copies of a level in the top")
+    parser.add_argument("--edges", action="store_true", help="clock edges per cell time at each memory's clock pin instead")
     args = parser.parse_args()
+    if args.edges:
+        for item in args.runs:
+            level, _, path = item.partition("=")
+            edges = clocked_edges(Path(path))
+            for name, count in sorted(edges.items()):
+                print("%-12s %-60s %5.2f" % (level, name, count))
+            print("%-12s %-60s %5.2f of 16 (%.1f%%)" % (level, "mean over %d pins" % len(edges),
+                  sum(edges.values()) / len(edges), 100.0 * sum(edges.values()) / len(edges) / 16))
+        return 0
     rows = []
     for item in args.runs:
         level, _, path = item.partition("=")
