@@ -21,7 +21,7 @@ INVERTERS = ["INV*", "CKINV*"]
 def read_report(path):
     """Chains of a chain report: index to (clock or None, length)."""
     chains = {}
-    pattern = re.compile(r"^chain (\d+)(?: \((\w+)\))?: (\d+) flops, scan_in\[(\d+)\] to scan_out\[(\d+)\]\s*$")
+    pattern = re.compile(r"^chain (\d+)(?: \((\w+)\))?: (\d+) flops, scan_in\[(\d+)\] to scan_out\[(\d+)\](?:, \d+ links between clock nets)?\s*$")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip():
