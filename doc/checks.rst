@@ -23,6 +23,7 @@ Target             Script                        Inputs
                    ``flow/flat_ir.tcl``          power from its last sign-off run
 ``bumps``          ``scripts/bump_sources.py``   the grid stage's bump report and the top's
                                                  sign-off configuration
+``measure-hold``   ``scripts/hold_classes.py``   each routed level's netlist, outside ``checks``
 =================  ============================  =================================================
 
 ``bumps`` fails where the supply sources of the top's sign-off configuration
@@ -204,6 +205,32 @@ design      118,940, 133,729, 137,206   11,740 (9.9%)   14,130 (10.6%)  14,473 (
 ==========  ==========================  ==============  ==============  ==============
 
 The ``11_fill`` design figure counts the top at ``8_cts``.
+
+Hold buffers and power
+----------------------
+
+``measure-hold`` counts the hold buffers of each routed level (``13_fill.v``,
+cells named ``hold*``) and sorts each by cause: a chain of buffers is traced
+back to its source and forward, through buffers and logic, to every sink,
+and takes the first class that fits, in this order: memory inputs (a sink
+is a memory's input pin), scan shift (every sink is a scan input or a scan
+port), partition inputs (the source is an input port, a partition's pin at
+the top, or logic with an input port at most two cells behind it),
+partition outputs (a sink is an output port or a partition's input pin),
+clock tree stage (every sink is a register, and a capture register sits
+behind another clock gate than every launch register) and other. It also
+sorts them by the port they hang on. The whole design counts each tile
+twice, and the check fails above 6,000 (``HOLD_BUFFER_LIMIT``), the target
+of release 1.2; it failed on run ``clean-5``'s 14,844. It stands outside
+``make checks`` while that target is open (the pending list).
+
+``scripts/power_groups.py`` splits the power of a level's sign-off run into
+the memories' clock pins, their leakage, the clock tree, the other cells, and
+the stated power of each memory, and with ``--top`` the whole design. With
+``--edges`` it gives each memory's clock edges per cell time at the
+workload, from the activity of the sign-off command's power run. It fails
+on a run folder without a report, a power table or an activity file. It
+judges no limit, since sign-off measures the power.
 
 Top floorplan
 -------------

@@ -7,8 +7,11 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows R1 to R10 come from the review of the plan of
 record, rows S1 to S6 from a second review of the plan and the requirements,
-and rows V1 to V5 from the review of revision B, given only the requirements
-and the revision's specification (Nuptse-SCH specification, Revision B).
+rows V1 to V5 from the review of revision B, given only the requirements
+and the revision's specification (Nuptse-SCH specification, Revision B), and
+rows P1 to P4 from the review of release 1.2's plan for the memory clock
+gating and the hold recovery, with rows M1 to M6 for the cases that the
+change itself raises.
 Test names are the testbench's runs (``+test=NAME``), the project's scripts and
 the flow's stages.
 
@@ -197,3 +200,91 @@ the flow's stages.
      - The specification requires a core reset of the minimum length after a
        scan shift and before functional traffic.
      - none: a reset after scan is a rule for the chip's test program
+   * - P1
+     - Each memory model failed a run on a read after 16 busy edges of its
+       own clock. Behind a clock gate every edge is busy, so a correct flow
+       RAM read failed all twelve runs of the top's bench.
+     - high
+     - The models count busy core-clock cycles in time: an edge within 1.5
+       core periods of the previous one continues the run. The models stay out
+       of the lock for this reason alone, and no clock edge was added to the
+       design for the bench.
+     - runs ``slot-1`` to ``slot-5`` (Memory slot check on gated memory
+       clocks): every level's bench passes, chip enables forced high in the
+       link, flow and list RAMs fail every run, mutants 28 and 104 caught
+   * - P2
+     - Enables by slot alone clock a tile's memories on 30 of 64 edges per
+       input and leave the top at about 202 mW, over the 190 mW target.
+     - high
+     - The gate's enable is the memory's chip enable itself, the same net
+       as the macro's ``ce_in``.
+     - the release run's power report by group and the clocked edges per cell
+       time at the workload (runs, Release 1.2 power and area)
+   * - P3
+     - A routed hold margin equal to the flow-to-sign-off difference (about
+       1 ps) would leave sign-off near +1 ps at FF, under the specification's
+       5 ps.
+     - medium
+     - The routed hold repair takes 6 ps, 5 ps and the measured difference
+       (Nuptse-SCH specification, Timing margins).
+     - sign-off hold at FF at every level of the release run
+   * - P4
+     - 133,000 placed cells from 140,922 needs 7,922 out, and the hold
+       classes other than memory inputs held about 5,870 buffers at
+       release 1.1, so the two targets disagreed.
+     - medium
+     - The cell target binds; hold buffers are broken down by cause and each
+       class is fixed at its cause (memory clocks, scan order, the bus's least
+       delays, the routed margin).
+     - ``scripts/hold_classes.py`` on the release run's routed levels (runs,
+       Release 1.2 power and area)
+   * - M1
+     - A clock gate whose enable missed an access (a registered copy one edge
+       late, or a slot term without the flow RAM's bank) would drop a read or
+       a write, and the memory's output would hold the previous word.
+     - high
+     - The enable is the chip enable of that edge, including the bank from a
+       memory output at edges 3, 13 and 14, so no access can miss its edge.
+       Setup at the gates has over 100 ps at SS.
+     - every run of the bench at every level; the match trace against the
+       model (21,687 matches identical); the gates' enable setup in the
+       memory clock stage's report
+   * - M2
+     - The initialization walk writes a flow and a list word at every edge
+       for 64 cycles, which the slot check could read as an overrun.
+     - low
+     - The walk only writes, and the slot check exempts writes; the walk's
+       clocks are stated in Nuptse-SCH specification, Memory clocks.
+     - ``+test=reset_core``, ``+test=reset_both``, ``+test=reset_cross``;
+       the reset check from unknown
+   * - M3
+     - A register read of the count RAM in the first cycle after a core reset
+       would meet a read clock that the walk keeps off.
+     - medium
+     - The slave answers ERROR until the core is ready, which follows the
+       count walk, and the read clock runs at the read's own edge.
+     - ``+test=reset_core`` and ``+test=reset_both`` (an access in the first
+       cycle after each reset ends)
+   * - M4
+     - In scan shift a gated memory clock could stop, or run with the memory
+       enabled, and shift would change the memories' words.
+     - medium
+     - The gates' test enable is ``scan_en``, so every memory clock runs in
+       shift, with ``test_mode`` holding every chip enable low.
+     - scan flush of every chain on the routed levels (``make scan-flush``);
+       sign-off's shift mode timing
+   * - M5
+     - Revision B is built on the gated tiles, and its patches could meet a
+       changed wrapper or bench.
+     - low
+     - The revision's patches touch the arbiter and the bench only; the tiles
+       and the models are shared.
+     - ``make trace-eco`` and revision B's sign-off in the release run
+   * - M6
+     - Mutants 96 and 108 add a list RAM read at edge 2 of an enqueue to an
+       active flow, and now also a clock edge there. The bench cannot see it:
+       edge 2 is a legal slot, the read follows an idle cycle and no output
+       uses the word.
+     - low
+     - None in the design; the cost is power only. Listed as survivors.
+     - the top's mutant check (28 of 30, 17 of 20)

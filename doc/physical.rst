@@ -438,12 +438,21 @@ for each input and see the clock about 27 ps after the mean at SS. At a
 30 ps guarantee their port buffers became hold cells and the grants missed
 setup at SS by 22 ps, so the grants keep 10 ps less on both sides.
 
+The request and accept bus keeps 5 ps more on both sides, 35 ps driven and
+25 ps received. The arbiter's capture registers sit behind a clock gate for
+each input and see the clock about 20 ps after its mean at FF, so at 20 ps
+the arbiter held 2,146 hold buffers on the bus in run ``clean-5``, against
+about 470 at 25 ps. The tiles' bus outputs leave their registers 43 ps or
+more after the mean at FF without padding; at 45 and 35 ps instead the
+tiles took about 1,000 hold buffers each on them, so 35 and 25 is where the
+two sides' buffers add up to the fewest.
+
 ===============================================  ============  =============  ================================
 Boundary class                                   Driving side  Receiving      Proved by
                                                  (ps)          side (ps)
 ===============================================  ============  =============  ================================
-request and accept bus, tile to arbiter          30            20             flat timing at FF
-feedthrough of requests and accepts, tile        30            20             flat timing at FF
+request and accept bus, tile to arbiter          35            25             flat timing at FF
+feedthrough of requests and accepts, tile        35            25             flat timing at FF
 to tile
 grants, arbiter to tile, and their feedthrough   20            10             flat timing at FF
 configuration, cell start and reset, top to      top's own     20             the top's hold check against the
@@ -455,7 +464,10 @@ match, configuration answers and ingress         0             top's own      th
 outputs, partition to top                                      check
 ===============================================  ============  =============  ================================
 
-Hold is repaired in sessions of FF alone (stages 8_hold and 12_hold). A
+Hold is repaired in sessions of FF alone (stages 8_hold and 12_hold), with
+margins of 4 ps after the tree and 8 ps (tiles) or 6 ps (arbiter) on
+extracted wires, over the 8 ps of uncertainty. The global-route stage repairs setup only: its session holds
+both corners, and its hold repair padded paths that met hold at FF alone. A
 session that holds both corners takes one reference register for each port
 budget, and at FF that register's arrival is tens of picoseconds away from
 the mean that sign-off counts from, each corner in a session of its own. In
@@ -497,9 +509,16 @@ Scan
 Every flop is a scan flop. After the floorplan each DFFHQN is made anew as the
 SDFH of the same drive and Vt under its own name, with SE on ``scan_en``; the
 RTL's clock gates already take ``scan_en`` on their test enable. After global
-placement the scan flops are ordered in a serpentine over 5.4 um bands of rows
-from the south edge and the serpentine is cut into two equal chains, from
-``scan_in[c]`` to ``scan_out[c]``. Each chain is turned so that it ends at its
+placement the scan flops are grouped by the net on their clock pin (a clock
+gate's output, or the clock itself), the groups follow each other in a
+serpentine of their centres over 5.4 um bands of rows from the south edge,
+each group's flops in a serpentine of their own, and the whole is cut into two
+equal chains, from ``scan_in[c]`` to ``scan_out[c]``. Ordered by location
+alone (up to release 1.1), most links joined flops behind different clock
+gates, whose clocks stand up to 30 ps apart after the tree, and about half of
+those took a hold buffer for shift: 5,476 over the design in run ``clean-5``.
+Grouped, a chain crosses between clock nets about once for each gate
+(``reports/6_scan_chains.rpt`` counts the crossings). Each chain is turned so that it ends at its
 flop nearest ``scan_out[c]``, because in functional mode that output is timed
 with the 150 ps budget of a control port; the one long hop that this leaves in
 the chain is timed at the shift period only. The SDFH has only an inverted
@@ -552,11 +571,55 @@ off the insertion delay for 325 to 400 buffers, a small part of the SLVT
 share. The RTL's clock gates stay where they are and get branches of their
 own, balanced against the free ones.
 
-The memories keep their clock pins during the build, and the tree gives each
-one a leaf buffer beside it at the depth of the register leaves. Taken off
-the clock and hung on the nearest register leaf afterwards, they stood at the
-end of long leaf wires, clocked up to 150 ps after their data's registers,
-and hold repair ran out of room (Clock tree and routing, in the runs folder).
+Memory clocks
+-------------
+
+Each memory is clocked through its own clock gate (Nuptse-SCH
+specification, Memory clocks), and the tree builder gives every gate a place
+in the register tree, at the depth of the register leaves, with one buffer
+between the gate and the memory's clock pin. Clocked with the registers that
+launch their inputs, the memories' inputs missed their 50 ps of hold at FF by
+up to 34 ps in ``sch_tile_w`` and 21 ps in ``sch_tile_s`` after the tree,
+which took 472 and 589 hold buffers per tile in release 1.1.
+
+The memory clock stage (``flow/memory_clock.tcl``, sourced in the tree stage
+right after the tree is built) gives the memories a branch of their own: one
+BUFx16f beside the root buffer, driven by the clock port, with the memories'
+clock gates as its only loads. The branch skips the register tree's levels
+below the root, so a memory on it is clocked ahead of the registers, and it
+loads no net of the register tree, so no register's clock moves. Two other
+schedules were tried first and dropped: a gate moved up the register tree,
+or a buffer per input hung on the root buffer's net, loaded the tree's upper
+nets with long wires, moved the registers below them by 5 to 29 ps and
+raised the hold misses between registers; a branch hung on the clock port's
+net without a buffer of its own slowed the whole tree by 20 ps through the
+port's load, which the top then had to balance.
+
+A gate moves onto the branch while its memory's inputs miss
+``MEMORY_HOLD_MARGIN`` (8 ps) of hold at FF, and stays there only if that
+brings its memory at least 1 ps earlier. The advance is bounded by what
+setup into the memories allows at SS: with 5% OCV on the cells and 10% on
+the memories, whose views are typical-only, the memories' inputs and the
+gates' enables keep over 100 ps of setup slack at SS after the move, so the
+branch costs no setup. The memories' outputs have about 120 ps of hold to
+spare, since a memory's clock-to-output is 218 ps. The stage writes
+``reports/8_cts_memory_clock.rpt``: each memory's worst input hold at FF
+before and after, its clock's advance on the register mean at FF and SS, and
+the worst hold at FF and setup at SS over all memory inputs and gate
+enables.
+
+The branch's reach depends on where the memories lie against the clock pin.
+In ``sch_tile_s`` every gate takes the branch and the memories lead the
+register mean by about 25 to 46 ps at FF, which meets their hold. In
+``sch_tile_w`` the clock pin is on the east edge and the row of memories runs
+along the whole north edge, so the branch's wire to the far memories is as
+slow as the register tree's levels, and the western memories gain little:
+most of that level's remaining memory hold buffers stand there (Release 1.2
+power and area, in the runs folder).
+
+At the top the count RAM's two gates hang on the root buffer's net, ahead of
+the tap of the top's own tree, and stay out of the trunk balance
+(Nuptse-SCH top: physical design, Count RAM clocks).
 
 Before the tree is built, a buffer (BUFx2) is placed at every port that
 meets logic or is driven by it, so that the port budgets meet the cells that
@@ -611,6 +674,20 @@ arrival over all registers is brought towards that mean:
   depth, or to the net ahead of its driver. It keeps the net that lands it
   nearest, and its buffers are sized again.
 
+In the tiles the groups whose registers all take the enqueue ports
+(``PORT_BALANCE_EARLY_PORTS``) aim 30 ps ahead of the mean instead
+(``PORT_BALANCE_EARLY``). The top drives those ports from its own pins, with
+the budgets of the specification counted from the top's own registers, which
+see the clock about 15 ps before the tiles' at FF once the branches are
+balanced at SS, and it padded some 2,100 enqueue bits with three or four hold
+buffers each in release 1.1. A capture register clocked earlier gains hold
+on those inputs and spends only setup, of which their 500 ps budget leaves
+several hundred picoseconds. These registers meet no other partition, so the
+views leave them out of the port-register arrivals that the top balances on,
+and sign-off's port skew (at most 58.8 ps) holds them. The registers that
+they feed inside the tile see a launch 30 ps earlier, which costs some hold
+buffers there.
+
 Up to four rounds run, with detailed placement between them. A step of size
 or Vt moves a group by a few ps, and a delay cell, at 17 ps or more, would
 be too coarse. ``11_eco`` balances the groups once more on extracted wires,
@@ -662,7 +739,9 @@ changed, balances the port registers again by Vt (Clock tree, Port
 registers' balance), and makes a last setup repair on extracted wires with a
 margin of 10 ps, in which the repair may spend up to 20% of area for 1% of
 the period (``ECO_AREA_PER_PERIOD``). The hold stage (``hold.tcl``) then
-repairs hold on extracted wires at FF alone with a margin of 10 ps, as
+repairs hold on extracted wires at FF alone with a margin of 8 ps in the
+tiles and 6 ps in the arbiter (5 ps and each level's measured difference to
+sign-off, Nuptse-SCH specification, Timing margins), as
 sign-off times that corner (see Port budgets), with the output ports'
 drivers kept. Both repairs are the router's own repair on extracted wires,
 called at the hook points ``routed_setup`` and ``routed_hold``
@@ -741,10 +820,14 @@ input banks.
 Open items
 ==========
 
-- The routed levels of run ``clean-5`` hold 2,752 (tile W), 2,125 (tile S)
-  and 2,914 (arbiter) hold buffers, for the memories' 50 ps of hold and the 10 ps hold
-  margin at FF, which takes the design over the planned cell count
-  (Nuptse-SCH specification, Sizing; the pending list).
+- The routed levels of run ``clean-7`` hold 1,492 (tile W), 915 (tile S)
+  and 511 (arbiter) hold buffers, and the top 2,254, 7,579 over the design
+  against release 1.2's target of 6,000 (from 14,844 in run ``clean-5``; the
+  pending list). Tile W keeps 423 on memory inputs, since its memory row
+  spans the north edge far from its clock pin (Clock tree, Memory clocks),
+  and about 600 on paths from its request registers, which feed both the bus
+  outputs and the accept trees; the top keeps about 2,000 on the enqueue
+  ports.
 - The hold repair at FF cannot see setup at SS. On the arbiter's grant
   outputs it cost 9 ps of setup after the flow's last setup reading in run
   ``clean-3``. The output ports' drivers now keep their cell through it

@@ -652,6 +652,29 @@ cells of the unused feedthrough inputs come on top of 4,200 cells of logic.
 The request bus at TS_W = 8 is 2,816 bits (valid and 10-bit key for each input
 and output), and the whole bus 3,152 bits, 788 per tile.
 
+The routed design holds more than the synthesized one, since layout adds hold
+buffers, a buffer at every switching port (a sign-off rule), the clock trees
+and the repairs' buffers. Release 1.2 brought the placed total from 140,922
+(run ``clean-5``) to 132,547 (run ``clean-7``, taps and fill not counted), and
+the planned size is corrected to that breakdown:
+
+==========  =======  ===========  ============  ===========  ===========  ==========
+Level       Copies   Placed       Hold          Port and     Clock tree   Logic and
+                     cells        buffers       I/O buffers  cells        repair
+==========  =======  ===========  ============  ===========  ===========  ==========
+sch_tile_w  2        25,253       1,492         1,059        314          22,388
+sch_tile_s  2        24,631       915           1,078        380          22,258
+sch_arb     1        22,866       511           3,306        308          18,741
+sch_top     1        9,913        2,254         1,104        130          6,425
+design               132,547      7,579         8,684        1,826        114,458
+==========  =======  ===========  ============  ===========  ===========  ==========
+
+The logic and its repair buffers alone come to about 114,500, near the
+requirement's figure. The rest is what the layout adds at this clock, so the
+planned size of the placed design is about 133,000. The hold buffers stay
+above the release's target of 6,000, on the causes given in the run record
+(Release 1.2 power and area, in the runs folder).
+
 
 Timing margins
 ==============
@@ -660,7 +683,12 @@ Every level aims at 5 ps over its uncertainty in sign-off, for setup at SS
 and hold at FF in both modes. The flow reaches that by repairing each check
 in a session of the one corner that decides it, as sign-off times each
 corner alone: setup at SS with a margin of 10 ps after routing, and hold at
-FF with a margin of 4 ps before routing and 10 ps after it. The difference
+FF with a margin of 4 ps before routing and, after it, 5 ps plus the
+measured difference between the flow and sign-off at FF: 8 ps in the tiles,
+where sign-off read 2.5 ps (tile W) and 1.8 ps (tile S) under the flow in run
+``clean-6``, and 6 ps in the arbiter, which sign-off read 1 ps better. Up to
+release 1.1 it was 10 ps everywhere, which left 9 to 12 ps at sign-off and a
+hold buffer on many paths that needed none. The difference
 between the flow's last reading and sign-off's, on the same database, was
 measured in run ``closure-5``:
 

@@ -328,9 +328,20 @@ tile's clock pin. The tree builder then builds the top's own trees on the
 tap's net, on the nets behind the two clock gates of the crossbar selects,
 and on ``hclk`` in the north end strip, and leaves the trunk alone. The
 gates are then fed from the root's net, ahead of the tap, since their trees
-are built apart and would add their own depth to the tap's. The count RAM's
-two clock pins, taken off the clock while the trees are built, get a buffer
-of their own fed from the net ahead of the nearest leaf.
+are built apart and would add their own depth to the tap's.
+
+Count RAM clocks
+----------------
+
+The count RAM's read and write clocks each pass a clock gate of its wrapper
+(Nuptse-SCH specification, Served-cell counters). Both gates also hang on the
+root's net, ahead of the tap and its tree, but stay out of the balance below,
+so the RAM is clocked a tap and a tree ahead of the top's registers that
+launch its inputs: about 145 ps at SS and 68 ps at FF in the balance report.
+That meets the RAM's 50 ps of input hold at FF without hold buffers, where
+release 1.1, which clocked it with the registers, held 138 of them. Setup
+into the RAM keeps several hundred picoseconds, since its inputs come from
+registers of the top and its word is read back a cycle later.
 
 The branches are then balanced on placement estimates. A partition's
 registers see the clock at its pin plus its own insertion delay, which the
@@ -381,8 +392,10 @@ the spread is 42.5 ps.
 After the tree the constraints are read again with the tree built, so the
 port budgets count from the top registers' mean arrival, and setup is
 repaired with 20 ps of margin (``CTS_SETUP_MARGIN``). Hold is repaired in the
-next stage, ``8_hold``, at FF alone with 15 ps of margin
-(``CTS_HOLD_MARGIN``). The bus nets that join two partitions keep their wire
+next stage, ``8_hold``, at FF alone with 8 ps of margin
+(``CTS_HOLD_MARGIN``, 15 ps up to release 1.1), and again on the routed top
+with 6 ps (``ROUTE_HOLD_MARGIN``), 5 ps and the measured difference to
+sign-off (Nuptse-SCH specification, Timing margins). The bus nets that join two partitions keep their wire
 alone: a hold buffer on one would stand in an inner strip and drag its wire
 over a block, where only M7 is free, so hold between partitions is the
 balance of their clocks and their own port budgets. In run ``top-route-8``,
@@ -400,7 +413,7 @@ changes almost nothing. Hold waits for the extracted wires. ``10_route``
 routes in detail and leaves no violation. ``11_eco`` balances the branches
 again and makes the last setup repair, at SS alone with 15 ps of margin
 (``ROUTE_SETUP_MARGIN``), and ``12_hold`` repairs hold on extracted wires at
-FF alone with 10 ps of margin (``ROUTE_HOLD_MARGIN``). Both repairs are the
+FF alone with 6 ps of margin (``ROUTE_HOLD_MARGIN``). Both repairs are the
 router's own routed repair, called at the hook points ``routed_setup`` and
 ``routed_hold``, and route what they change. ``13_fill`` then fills every gap
 of the rows with fillers of both Vts and runs the router's check, whose count

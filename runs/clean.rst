@@ -245,3 +245,57 @@ Not run in this rebuild: pictures (made from its databases afterwards, in
 the same clone) and ``make ci``, run apart in a clean clone with an empty
 home folder at ``7c0bc56``, which passed (33 minutes at low priority beside
 this run).
+
+clean-6
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``062bcd8``, the first rebuild of release 1.2. The partitions and revision
+B's arbiter gave SIGNOFF PASS, with hold at FF of +4.0 ps (tile W), +4.5 ps
+(tile S) and +7.1 ps (arbiter), under the specification's 5 ps in the tiles,
+where the flow had read +6.5 and +6.3 ps. The tiles' routed hold margin went
+from 6 to 8 ps (5 ps and the measured difference), and the run was stopped
+during the tops' sign-off to give its cores to ``clean-7``; every check that
+the tops had finished by then had passed.
+
+clean-7
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``825aef6``. It is release 1.2's run; the commits after ``825aef6`` change
+documents, run records and the scan flush's reader of chain reports, which
+it runs again on this build. Whole run: about 120 minutes, the first 30 of
+them beside the end of ``clean-6``.
+
+::
+
+    SIGNOFF PASS sch_tile_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_tile_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  =========================================================
+Item                              Result
+================================  =========================================================
+sch_tile_w, sch_tile_s, sch_arb   SIGNOFF PASS; setup +11.2, +39.6, +28.8 ps at SS, hold
+                                  +4.6, +6.4, +7.1 ps at FF; drop 0.21, 0.32, 0.11% of
+                                  0.8%; 32.5, 32.4, 1.62 mW
+sch_top                           SIGNOFF PASS; setup +122.6 ps, hold +8.6 ps, 135.7 mW;
+                                  drop 1.00% of 2.2%
+revision B, sch_arb               SIGNOFF PASS; 96 cells added, none moved; setup +29.1
+                                  ps, hold +7.1 ps
+revision B, sch_top               SIGNOFF PASS; setup +122.6 ps, hold +8.6 ps
+flat timing, both revisions       setup +115.1 ps at SS, hold +4.1 ps at FF, both modes
+scan flush                        failed in the run on the chain reports' new count of
+                                  links between clock nets ("cannot read"); run again on
+                                  this build with the reader fixed: 12 chains, 23,468
+                                  flops, and each level's own chains
+reset from unknown                READY 169 cycles after reset, RTL and netlists
+Vt mix, top floorplan             9.6% SLVT of 132,547 cells; 63.3% of the top's core,
+                                  channels 10.8 to 11.9 um
+skew across the partitions        fails: -66.2 ps at SS against 58.8 ps (Release 1.2
+                                  power and area)
+bump feed points                  pass
+================================  =========================================================

@@ -112,6 +112,16 @@ clean-5         sch_tile_s  sign-off   +15.6   0       +9.2     0         0     
 clean-5         sch_top     sign-off   +147.6  0       +8.2     0         0      n/r     9,795
 clean-5 eco     sch_arb     sign-off   +15.9   0       +9.0     0         0      n/r     25,341
 clean-5 eco     sch_top     sign-off   +147.6  0       +8.0     0         0      n/r     9,795
+clean-6         sch_tile_w  sign-off   +11.6   0       +4.0     0         0      n/r     25,236
+clean-6         sch_tile_s  sign-off   +39.6   0       +4.5     0         0      n/r     24,623
+clean-6         sch_arb     sign-off   +28.8   0       +7.1     0         0      n/r     22,866
+clean-6 eco     sch_arb     sign-off   +29.1   0       +7.1     0         0      n/r     22,962
+clean-7         sch_tile_w  sign-off   +11.2   0       +4.6     0         0      n/r     25,253
+clean-7         sch_tile_s  sign-off   +39.6   0       +6.4     0         0      n/r     24,631
+clean-7         sch_arb     sign-off   +28.8   0       +7.1     0         0      n/r     22,866
+clean-7         sch_top     sign-off   +122.6  0       +8.6     0         0      n/r     9,913
+clean-7 eco     sch_arb     sign-off   +29.1   0       +7.1     0         0      n/r     22,962
+clean-7 eco     sch_top     sign-off   +122.6  0       +8.6     0         0      n/r     9,913
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -165,6 +175,16 @@ and ``clean-5``, after the fix of ``skew-8``, is release 1.1's run. The
 records of release 1.1's other items: Outlines as numbers (``outline-1``),
 Credit load of 0 during a matched cell time (``credit-zero-1``) and Top's
 repairs by corner.
+
+Release 1.2's layout runs ``r12-1`` to ``r12-9`` were judged in the flow by
+their hold buffers and cells (Release 1.2 power and area, which also
+compares ``clean-5`` and ``clean-7`` by power, cells and hold buffers), and
+the memory models' runs ``slot-1`` to ``slot-5`` by the bench (Memory slot
+check on gated memory clocks). ``clean-6`` and ``clean-7`` are ``make
+signoff`` of both revisions from a clean checkout (Clean rebuild):
+``clean-6`` was stopped during the tops' sign-off after its tiles read hold
+under the 5 ps aimed at, and ``clean-7`` is release 1.2's run. Its routed
+partitions are shown at the end, as macros and placed cells.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
@@ -240,3 +260,19 @@ equivalence check of sch_tile_w).
 
    sch_arb, run clean-5 (release 1.1), routed and filled (revision B differs
    by 96 cells beside the eligibility registers).
+
+.. figure:: clean-7_sch_tile_w.png
+
+   sch_tile_w, run clean-7 (release 1.2), routed and filled, drawn without
+   wires and fill: the memories along the north edge, the cells below them.
+
+.. figure:: clean-7_sch_tile_s.png
+
+   sch_tile_s, run clean-7 (release 1.2), routed and filled, drawn without
+   wires and fill: the memories in two columns along the east edge.
+
+.. figure:: clean-7_sch_arb.png
+
+   sch_arb, run clean-7 (release 1.2), routed and filled, drawn without wires
+   and fill (revision B differs by 96 cells beside the eligibility
+   registers).

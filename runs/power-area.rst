@@ -1,0 +1,225 @@
+==============================
+Release 1.2 power and area
+==============================
+
+Release 1.1 (run ``clean-5``) signed off at 283.9 mW and 140,922 placed cells,
+14,844 of them hold buffers. The sign-off power report split as follows
+(``scripts/power_groups.py`` on the sign-off runs of ``clean-5``):
+
+==============================  ==========  ==========  =======  ==========  ==========
+mW                              sch_tile_w  sch_tile_s  sch_arb  sch_top     design
+                                                                 (own)
+==============================  ==========  ==========  =======  ==========  ==========
+memory clock pins               36.61       36.61       0        4.58        151.02
+memory leakage                  2.06        2.06        0        0.13        8.38
+clock tree                      0.95        1.11        0.73     0.64        5.48
+registers and logic             0.66        0.69        0.96     0.82        4.48
+stated memory power             28.01       28.01       0        2.50        114.53
+total                           68.29       68.47       1.69     8.67        283.89
+==============================  ==========  ==========  =======  ==========  ==========
+
+The design column counts both copies of each tile. The memories' views
+charge 1.345 pJ at each rise and each fall of their clock, and every memory
+was clocked at all 16 edges of a cell time, so the 66 clock pins took 151 mW
+whether the memories were enabled or not. The memory figures rest on the
+platform's typical-only memory views and are estimates.
+
+Memory clock gating
+===================
+
+Each memory wrapper now holds a clock gate whose enable is the memory's chip
+enable (Nuptse-SCH specification, Memory clocks). The match trace stays
+identical to the model's over the sustained workload (21,687 matches), and
+every level's bench passes once the memory models count busy cycles in time
+(Memory slot check on gated memory clocks).
+
+Hold buffers by cause
+=====================
+
+``scripts/hold_classes.py`` on the routed netlists of ``clean-5`` breaks the
+hold buffers down by cause. A chain that reaches several kinds of sink takes
+the first class of the list; a buffer whose chain ends both at an output port
+and at registers inside counts as a partition output.
+
+==================  ==========  ==========  =======  =======  ======
+Cause               tile W      tile S      arbiter  top      design
+                    (each)      (each)
+==================  ==========  ==========  =======  =======  ======
+memory inputs       472         589         0        138      2,260
+scan shift          1,381       970         540      234      5,476
+partition inputs    407         309         2,146    1,562    5,140
+partition outputs   391         257         195      77       1,568
+clock tree stage    98          0           33       162      391
+other               3           0           0        3        9
+all                 2,752       2,125       2,914    2,176    14,844
+==================  ==========  ==========  =======  =======  ======
+
+Timed at FF in OpenROAD on the routed layouts and sign-off's parasitics, the
+classes have these causes. Scan chains were stitched by location, so most
+links joined flops behind different clock gates, whose clocks stood about
+21 ps apart (median of 300 links in tile W). The arbiter's bus inputs took a
+least delay of 20 ps, counted from the early reference register, while their
+capture registers sit behind a clock gate for each input and see the clock
+117 to 122 ps after the clock pin against a reference at 102 ps. The top
+drives the tiles' enqueue inputs from its own pins, whose budgets count from
+the top's registers, 30 to 35 ps ahead of the tiles' capture registers at
+FF. The memories' inputs missed their 50 ps of hold by up to 29 ps in tile W
+and 35 ps in tile S. Every partition-output buffer met hold by 12.9 ps or
+more without its buffer in the final layout: they were placed on placement
+estimates and never taken out, and the repair's smallest hold cell adds about
+12 ps where most paths were a few picoseconds short.
+
+Attempts
+========
+
+Three attempts of different kinds were made on the hold buffers, each judged
+on the routed levels of the flow (stage ``12_hold`` and, for the top, its
+``13_fill``). Hold buffers per level, design total with both tile copies:
+
+==========  =================================================  ======  ======  =====  =====  ======
+Run         Change                                             tile W  tile S  arb    top    design
+==========  =================================================  ======  ======  =====  =====  ======
+clean-5     release 1.1                                        2,752   2,125   2,914  2,176  14,844
+r12-1       gated memory clocks on a branch per input hung     1,899   1,510   1,643
+            on the clock port's net; routed hold margin 6 ps
+r12-2       no hold repair in the global-route stage           1,248   1,466   1,306
+r12-3       scan by clock net, bus least delays 45 and 35,     2,340   1,549   350    2,084  10,212
+            memory branches per input on the root's net
+r12-4       no hold repair before routing                      1,725   1,191   345
+r12-5       bus least delays 35 and 25, hold repair after      2,021   996     511
+            the tree restored
+r12-6       memory gates moved up their own tree level by      1,592   796     511    2,530  7,817
+            level
+r12-7       one memory branch from the clock port, gates       1,441   1,011   511    2,213  7,628
+            only where it helps; ingress 25 ps early
+r12-8       ingress registers 40 ps early                      1,482   990     511    1,886  7,341
+r12-9       ingress registers 30 ps early, only groups of      1,475   907     511    2,112  7,387
+            ingress registers alone
+==========  =================================================  ======  ======  =====  =====  ======
+
+The first attempt schedules the memory clocks early. The branch hung on the
+clock port's net (``r12-1``) led the registers by 46 to 78 ps at FF, but its
+wires loaded the port and slowed each tile's whole tree by about 20 ps, and
+the top's balance, which had read its latencies before the branch, left the
+tiles 20 to 40 ps late. Branches per input on the root buffer's net, and
+gates moved up their own tree level by level (``r12-6``), loaded the tree's
+upper nets with long wires and moved the registers below them by 5 to 29 ps,
+which raised the misses between registers. The kept schedule (``r12-7`` on)
+drives one branch from the clock port through a buffer of its own beside the
+root buffer and moves a gate onto it only where that brings its memory
+earlier; no register of the tree moves. Tile S's memory-input buffers fell
+from 589 to about 20. Tile W's memory row spans the whole north edge, far
+from the clock pin on the east edge, and the branch's wire reaches its
+western memories no sooner than the tree does, so about 420 remain. The
+routed hold margin fell from 10 to 6 ps in the same attempt (design review
+P3), and the global-route stage stopped repairing hold in its session of both
+corners (``r12-2``).
+
+The second attempt works on the scan order and the bus. Grouped by clock
+net, the chains took the scan buffers from 5,476 to under 100. The bus's least
+delays were raised on both sides. At 45 and 35 ps (``r12-3``) the arbiter's
+bus buffers fell from 2,146 to about 300, but the tiles' outputs took about
+1,000 each; with no hold repair before routing (``r12-4``) the router's setup
+repair of the global-route stage repaired hold in its session of both corners
+all the same, so the repair after the tree was restored. At 35 and 25 ps the
+two sides add up to about 1,500.
+
+The third attempt clocks the tiles' enqueue capture registers ahead of the
+tree mean, so that the top's enqueue ports meet hold with fewer buffers. At
+25, 40 and 30 ps early the top's ingress buffers fell from about 2,100 to
+1,700 to 1,900: the top's enqueue paths miss hold by about 30 ps at FF, three
+hold buffers each, and the registers that the early ones feed inside the
+tile took some buffers in turn.
+
+Release run
+===========
+
+Run ``clean-7`` (Clean rebuild) against ``clean-5``. Power is sign-off's, at
+TT over the sustained workload:
+
+==============================  ==========  ==========  =======  ==========  ==========
+mW, clean-7 (clean-5)           sch_tile_w  sch_tile_s  sch_arb  sch_top     design
+                                                                 (own)
+==============================  ==========  ==========  =======  ==========  ==========
+memory clock pins               0.81        0.80        0        0.05        3.26
+                                (36.61)     (36.61)              (4.58)      (151.02)
+memory leakage                  2.06        2.06        0        0.13        8.38
+clock tree                      1.02        0.86        0.66     0.72        5.14
+registers and logic             0.65        0.64        0.96     0.82        4.37
+stated memory power             28.00       28.00       0        2.50        114.51
+total                           32.55       32.36       1.62     4.22        135.66
+                                (68.29)     (68.47)     (1.69)   (8.67)      (283.89)
+==============================  ==========  ==========  =======  ==========  ==========
+
+The memories' clock pins see 0.35 edges a cell time in the tiles and 0.18
+at the count RAM (2.2% and 1.1% of the 16 edges; ``power_groups.py
+--edges``), against 16 in ``clean-5``. The sustained workload of the
+testbench enqueues and matches far below the line rate at each input, so the
+figure is that workload's, and a busier one clocks the memories more; at one
+enqueue and one match per input in every cell time, the slot table gives
+about 3 to 6 accesses per memory a cell time, 20 to 40% of the edges.
+
+==========  ============  ============  ============  ============  ==========================
+Level       Placed cells  Hold buffers  Setup at SS   Hold at FF    Sign-off
+            clean-7       clean-7       (ps)          (ps)
+            (clean-5)     (clean-5)     clean-7       clean-7
+                                        (clean-5)     (clean-5)
+==========  ============  ============  ============  ============  ==========================
+sch_tile_w  25,253        1,492         +11.2 (+6.0)  +4.6 (+11.7)  PASS
+            (26,720)      (2,752)
+sch_tile_s  24,631        915           +39.6         +6.4 (+9.2)   PASS
+            (26,221)      (2,125)       (+15.6)
+sch_arb     22,866        511           +28.8         +7.1 (+9.0)   PASS
+            (25,245)      (2,914)       (+15.6)
+sch_top     9,913         2,254         +122.6        +8.6 (+8.2)   PASS
+            (9,795)       (2,176)       (+147.6)
+design      132,547       7,579
+            (140,922)     (14,844)
+==========  ============  ============  ============  ============  ==========================
+
+Revision B's arbiter reads +29.1 ps and +7.1 ps with 96 cells added and none
+moved, and its top as the base's. Setup and hold are the worst over both
+modes. Flat timing of both revisions reads +115.1 ps at SS and +4.1 ps at FF
+(+121.8 and +10.1 ps in ``clean-5``).
+
+Hold buffers by cause in ``clean-7`` (``make measure-hold``):
+
+==================  ==========  ==========  =======  =======  ======
+Cause               tile W      tile S      arbiter  top      design
+                    (each)      (each)
+==================  ==========  ==========  =======  =======  ======
+memory inputs       423         25          0        0        896
+scan shift          20          19          9        33       120
+partition inputs    377         262         474      2,014    3,766
+partition outputs   617         510         18       17       2,289
+clock tree stage    55          99          10       123      441
+other               0           0           0        67       67
+all                 1,492       915         511      2,254    7,579
+==================  ==========  ==========  =======  =======  ======
+
+The hold buffers stay above the 6,000 of the target after the three
+attempts, and the pending list keeps the row ``hold_buffers``. Tile W's
+memory inputs and the top's enqueue ports hold most of what is left. Tile
+W's "partition outputs" are mostly on paths from the request registers,
+which feed both the bus outputs and the accept trees inside, so they count
+in that class by the rule's order.
+
+Two more results of the release run are misses of this release:
+
+- Tile W's hold at FF reads +4.6 ps in sign-off against the 5 ps that the
+  specification aims at, on ``cfg_flow[5]``, an input whose port budget
+  sign-off counts from a reference register 3.5 ps off the flow's (the flow
+  read +8.1 ps). Run ``clean-6``, with a routed margin of 6 ps, read +4.0 ps
+  there and +4.5 ps in tile S; the margin of 8 ps brought tile S to +6.4 ps.
+- The skew across the partitions reads -66.2 ps at SS against the project's
+  58.8 ps (-49.1 ps in ``clean-5``), from the arbiter's latest grant register
+  at 354.4 ps to tile 3's earliest capture register at 288.2 ps. The routed
+  balance reads every branch within 7 ps of the others; the arbiter's
+  boundary registers came out about 20 ps later in flat timing than in
+  ``clean-5`` and tile 3's about 5 ps, and the cause of that difference was
+  not established in this release.
+
+The count RAM's read data at SS shows the cost of its early clock: its
+clock pin leads the registers that take its word by about 208 ps there, and
+flat timing reads that path's hold at SS at +2.6 ps (met; hold at FF there
+is larger).
