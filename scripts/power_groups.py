@@ -118,6 +118,7 @@ def main():
                 design[name] += copies.get(level, 1) * values[name]
         own = dict(levels[args.top])
         own["stated memory power"] -= design["total"]
+        own["total"] -= design["total"]
         for name in names:
             design[name] += own[name] if name != "total" else 0.0
         design["total"] = levels[args.top]["total"]
