@@ -25,6 +25,7 @@ extract_routed $::env(RESULTS_DIR)/11_eco_start.spef
 set routed_balance 1
 set balance_report 11_eco_port_balance.rpt
 source $::env(FLOW_DIR)/port_balance.tcl
+read_routed_constraints $::env(RESULTS_DIR)/11_eco_start.spef
 
 # setup repair on extracted wires at SS alone, with the margin that the top
 # needs; hold follows in a session of FF alone. Area is cheap at this
@@ -34,4 +35,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/11_eco_drc.rpt -verbose 1
 save_stage 11_eco
 
 extract_routed $::env(RESULTS_DIR)/11_eco.spef
+read_routed_constraints $::env(RESULTS_DIR)/11_eco.spef
 report_stage 11_eco

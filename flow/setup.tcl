@@ -76,6 +76,22 @@ proc read_corner_constraints {corner} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# A port budget counts from the register nearest the mean clock arrival that
+# the constraints find when they are read, and sign-off reads them on its
+# extracted wires. Read before any parasitics, they took a register of tile W
+# 3.5 ps off sign-off's, so that the flow read +8.1 ps of hold where sign-off
+# read +4.6 ps. A routed stage therefore reads its constraints again once the
+# wires are extracted, and then the parasitics again, since a load that the
+# constraints set is timed wrongly until they are read.
+proc read_routed_constraints {spef} {
+  foreach mode {func shift} {
+    set_mode $mode
+    read_sdc -mode $mode [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
+    set_propagated_clock [all_clocks]
+  }
+  read_spef $spef
+}
+
 # steps that belong to the layout tool in use stand with the tools; a stage
 # calls the hook at its named points, and a point that the tool needs
 # nothing at passes
