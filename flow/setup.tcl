@@ -330,8 +330,9 @@ proc input_registers {patterns} {
   return [dict keys $found]
 }
 
-# registers that a port reaches through logic, by the database's netlist
-proc port_registers {} {
+# registers that a port reaches through logic, by the database's netlist:
+# both sides, or those of the input or the output ports alone
+proc port_registers {{side both}} {
   set found [dict create]
   set seen [dict create]
   set forward {}
@@ -342,8 +343,10 @@ proc port_registers {} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward $net
-    } else {
+      if {$side ne "output"} {
+        lappend forward $net
+      }
+    } elseif {$side ne "input"} {
       lappend backward $net
     }
   }

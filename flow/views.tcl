@@ -16,24 +16,47 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
-# mean, earliest and latest clock arrival at the port registers, which the
-# top's balance of its trunks reads; the ingress registers that are clocked
-# early (PORT_BALANCE_EARLY_PORTS) meet no other partition and are left out
-set registers [port_registers]
+# Clock arrival at the port registers, which the top's balance of its
+# trunks reads. The top drives the clock pin from a branch buffer
+# (VIEW_CLOCK_DRIVER, with VIEW_CLOCK_SLEW ps at its input), so the arrivals
+# are read behind that driver once the view is written: with the ideal edge
+# of the view's constraints they came out 7 to 8.5 ps earlier than in flat
+# timing, unequally between the levels. The ingress registers that are
+# clocked early (PORT_BALANCE_EARLY_PORTS) meet no other partition and are
+# left out. The file holds the mean, the count, the earliest and the latest
+# of all of them, then the mean of the input ports' registers and the mean
+# of the output ports' registers: the skew across a boundary sets one
+# partition's output registers against another's input registers.
+set_driving_cell -lib_cell $::env(VIEW_CLOCK_DRIVER) -pin Y \
+  -input_transition_rise $::env(VIEW_CLOCK_SLEW) -input_transition_fall $::env(VIEW_CLOCK_SLEW) [get_ports clk]
+set early {}
 if {[info exists ::env(PORT_BALANCE_EARLY_PORTS)]} {
   set early [input_registers [split $::env(PORT_BALANCE_EARLY_PORTS) ,]]
-  set registers [lmap register $registers { expr {$register in $early ? [continue] : $register} }]
 }
-set arrivals {}
-foreach register $registers {
-  set clock_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/CLK"]
-  if {$clock_pin eq ""} {
-    continue
+proc arrivals_of {registers early} {
+  set arrivals {}
+  foreach register $registers {
+    if {$register in $early} {
+      continue
+    }
+    set clock_pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/CLK"]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    lappend arrivals [clock_pin_arrival $clock_pin]
   }
-  lappend arrivals [clock_pin_arrival $clock_pin]
+  if {![llength $arrivals]} {
+    error "no port register with a clock pin"
+  }
+  return $arrivals
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set arrivals [arrivals_of [port_registers] $early]
+set inputs [arrivals_of [port_registers input] $early]
+set outputs [arrivals_of [port_registers output] $early]
 set arrival [open [file rootname $::env(VIEW_LIB)].port_arrival w]
-puts $arrival [format "%.2f %d %.2f %.2f" $mean [llength $arrivals] \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts $arrival [format "%.2f %d %.2f %.2f %.2f %.2f" [mean_of $arrivals] [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $inputs] [mean_of $outputs]]
 close $arrival

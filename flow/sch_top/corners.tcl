@@ -148,14 +148,24 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# midpoint between the earliest and the latest clock arrival at a
-# partition's port registers after its clock pin, which its view stage
-# writes beside the timing view of each corner
+# a partition's insertion after its clock pin, which its view stage writes
+# beside the timing view of each corner: the midpoint between the mean clock
+# arrival at its input ports' registers and that at its output ports'. A
+# path across a boundary runs from one partition's output registers to
+# another's input registers, so a branch on that midpoint gives the paths of
+# both directions the same skew. The midpoint of the earliest and the latest
+# port register, used before, follows the two outliers alone: run clean-7,
+# balanced on it, read -66.2 ps from the arbiter to tile 3 and -35.7 ps back
+# in flat timing at SS.
 proc port_arrival {lib} {
   set handle [open [file rootname $lib].port_arrival]
-  lassign [gets $handle] mean count earliest latest
+  set fields [gets $handle]
   close $handle
-  return [expr {($earliest + $latest) / 2}]
+  if {[llength $fields] != 6} {
+    error "[file rootname $lib].port_arrival: six fields expected, read '$fields'"
+  }
+  lassign $fields mean count earliest latest inputs outputs
+  return [expr {($inputs + $outputs) / 2}]
 }
 
 # registers below a clock net, through the tree's buffers

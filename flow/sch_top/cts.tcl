@@ -145,10 +145,11 @@ estimate_parasitics -placement
 # This balance reads placement estimates; the routed top is balanced again
 # on extracted wires, in steps finer than a delay buffer.
 read_constraints 1
-# Each partition counts as the midpoint of its port registers' arrivals,
-# since the skew across a boundary lies between a launch register of one
-# partition and a capture register of the other, in both directions, and the
-# midpoint leaves the latest and the earliest equally far off. The views'
+# Each partition counts as its pin plus the insertion that its view stage
+# writes (port_arrival in corners.tcl: the midpoint between its input and
+# its output port registers), since the skew across a boundary lies between
+# a launch register of one partition and a capture register of the other,
+# in both directions. The views'
 # shortest clock tree path, used before, left -63.4 ps of skew at SS from the
 # arbiter's grant registers to tile 3's accept registers in flat timing, and
 # the port registers' mean -63.1 ps: the arbiter's grant registers, behind a

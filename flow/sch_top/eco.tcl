@@ -179,32 +179,48 @@ proc vt_steps {branch} {
   return $steps
 }
 
-# a delay buffer's own delay at each Vt, from one in the trunk
+# The delay cells that a branch may take (ROUTED_BALANCE_DELAY_CELLS), each
+# with its delay in the trunk, read by swapping one delay buffer of the trunk
+# to it. In run clean-7 the menu was the delay buffer at its two Vts (21.7
+# and 27.6 ps): tile 3 came out of routing 29 ps early, took a buffer of
+# 27.6 ps and stayed 6.6 ps early, since a second one overshot and its cells
+# were at the slower Vt already. The hold cells of the menu give the steps
+# between.
 proc cell_delay {inst} {
   return [expr {[clock_arrival [$inst getName]/Y func_ss] - [clock_arrival [$inst getName]/A func_ss]}]
 }
 proc delay_steps {} {
+  set cells [split $::env(ROUTED_BALANCE_DELAY_CELLS) ,]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *_delay* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[string match *_delay* [$inst getName]] && [[$inst getMaster] getName] in $cells} {
       set master [[$inst getMaster] getName]
-      set steps [dict create $master [cell_delay $inst]]
-      $inst swapMaster [[ord::get_db] findMaster [other_vt $master]]
-      dict set steps [other_vt $master] [cell_delay $inst]
+      set steps [dict create]
+      foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        dict set steps $cell [cell_delay $inst]
+      }
       $inst swapMaster [[ord::get_db] findMaster $master]
       return $steps
     }
   }
-  return [dict create $::env(CTS_DELAY_BUFFER) $::env(ROUTED_BALANCE_STEP)]
+  error "routed balance: no delay buffer of [join $cells {, }] in the trunk"
 }
 
+# the delay buffers of a branch, nearest its head first
+proc branch_delays {branch} {
+  return [lmap cell [branch_cells $branch] { expr {[string match *_delay* [$cell getName]] ? $cell : [continue]} }]
+}
+
+unset_dont_use [get_lib_cells [split $::env(ROUTED_BALANCE_DELAY_CELLS) ,]]
 set swaps 0
 set added {}
 set removed {}
-for {set round 0} {$round < 2} {incr round} {
+set resized {}
+for {set round 0} {$round < $::env(ROUTED_BALANCE_ROUNDS)} {incr round} {
   set steps [delay_steps]
-  set step [tcl::mathfunc::min {*}[dict values $steps]]
-  puts "routed balance round $round: delay buffers [dict map {cell value} $steps { format %.1f $value }] ps"
+  puts "routed balance round $round: delay cells [dict map {cell value} $steps { format %.1f $value }] ps"
   set changes 0
+  set touched {}
   dict for {branch value} $start {
     incr swaps [vt_steps $branch]
     set error [expr {[latency $branch] - $target}]
@@ -212,58 +228,88 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
 
-    # a whole delay buffer more or less, where that lands nearer; its Vt
-    # steps follow once routed
-    set head [head_of $branch]
-    set input [head_input $head]
-    set cell ""
-    dict for {master delay} $steps {
-      if {abs($error + $delay) < abs($error) && ($cell eq "" || abs($error + $delay) < abs($error + [dict get $steps $cell]))} {
-        set cell $master
+    # of one delay cell more, one less, or one of the branch's delay cells
+    # swapped for another of the menu, the change that lands nearest; its
+    # Vt steps follow once routed
+    set best [list none "" "" [expr {abs($error)}]]
+    dict for {cell delay} $steps {
+      set left [expr {abs($error + $delay)}]
+      if {$error < 0 && $left < [lindex $best 3] - 0.5} {
+        set best [list add $cell "" $left]
       }
     }
-    if {$error < 0 && $cell ne ""} {
-      set box [$head getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set name [string map {. _} [$head getName]]_delay_routed_[llength $added]
-      set pad [insert_buffer -buffer_cell $cell \
-        -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net]
-      lappend added [get_full_name $pad]
-      incr changes
-      puts [format "routed balance round %d: %s %+.1f ps, %s added" $round $branch $error $cell]
-    } elseif {$error > 0 && abs($error - $step) < abs($error)} {
-      set pad [driver_of $input]
-      if {$pad eq "NULL" || ![string match *_delay* [$pad getName]]} {
+    foreach pad [branch_delays $branch] {
+      if {![dict exists $steps [[$pad getMaster] getName]]} {
         continue
       }
-      set upstream [[$pad findITerm A] getNet]
-      set downstream [[$pad findITerm Y] getNet]
-      foreach iterm [$downstream getITerms] {
-        if {[$iterm getInst] ne $pad} {
-          $iterm disconnect
-          $iterm connect $upstream
+      set own [dict get $steps [[$pad getMaster] getName]]
+      set left [expr {abs($error - $own)}]
+      if {$left < [lindex $best 3] - 0.5} {
+        set best [list remove "" $pad $left]
+      }
+      dict for {cell delay} $steps {
+        set left [expr {abs($error + $delay - $own)}]
+        if {$cell ne [[$pad getMaster] getName] && $left < [lindex $best 3] - 0.5} {
+          set best [list swap $cell $pad $left]
         }
       }
-      lappend removed [$pad getName]
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $downstream
-      if {[$upstream getWire] ne "NULL"} {
-        odb::dbWire_destroy [$upstream getWire]
-      }
-      incr changes
-      puts [format "routed balance round %d: %s %+.1f ps, a delay buffer of %.1f ps removed" $round $branch $error $step]
     }
+    lassign $best action cell pad left
+    set head [head_of $branch]
+    set input [head_input $head]
+    switch $action {
+      add {
+        set box [$head getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set name [string map {. _} [$head getName]]_delay_routed_[llength $added]
+        set new [insert_buffer -buffer_cell $cell \
+          -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+        lappend added [get_full_name $new]
+        lappend touched [get_full_name $new]
+        puts [format "routed balance round %d: %s %+.1f ps, %s added" $round $branch $error $cell]
+      }
+      swap {
+        set was [[$pad getMaster] getName]
+        $pad swapMaster [[ord::get_db] findMaster $cell]
+        lappend resized [$pad getName]
+        lappend touched [$pad getName]
+        puts [format "routed balance round %d: %s %+.1f ps, %s swapped from %s to %s" $round $branch $error [$pad getName] $was $cell]
+      }
+      remove {
+        set upstream [[$pad findITerm A] getNet]
+        set downstream [[$pad findITerm Y] getNet]
+        foreach iterm [$downstream getITerms] {
+          if {[$iterm getInst] ne $pad} {
+            $iterm disconnect
+            $iterm connect $upstream
+          }
+        }
+        lappend removed [$pad getName]
+        puts [format "routed balance round %d: %s %+.1f ps, %s of %.1f ps removed" $round $branch $error [$pad getName] \
+          [dict get $steps [[$pad getMaster] getName]]]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $downstream
+        if {[$upstream getWire] ne "NULL"} {
+          odb::dbWire_destroy [$upstream getWire]
+        }
+      }
+      default {
+        continue
+      }
+    }
+    incr changes
   }
   if {!$changes} {
     break
   }
 
-  # the new buffers go into place alone, and their nets are routed again
+  # the new and swapped cells go into place alone, and their nets are
+  # routed again
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -272,7 +318,7 @@ for {set round 0} {$round < 2} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach name $added {
+  foreach name $touched {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue
@@ -295,10 +341,11 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+set_dont_use $::env(DONT_USE_CELLS)
 
 set finish [latencies]
 set report [open $::env(REPORTS_DIR)/11_eco_balance.rpt w]
-puts $report "branch latency (ps) on extracted wires, mean register arrival or pin arrival plus view insertion; target [format %.1f $target] ps, $swaps Vt steps, [llength $added] delay buffers added, [llength $removed] removed"
+puts $report "branch latency (ps) on extracted wires, mean register arrival or pin arrival plus view insertion; target [format %.1f $target] ps, $swaps Vt steps, [llength $added] delay cells added, [llength $resized] swapped, [llength $removed] removed"
 dict for {branch value} $start {
   puts $report [format "%-28s SS %7.1f" $branch [dict get $finish $branch]]
 }
