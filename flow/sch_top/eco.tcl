@@ -358,6 +358,53 @@ close $record
 
 # the last setup repair on extracted wires, at SS alone
 hook routed_setup
+
+# Hold at SS, which no later stage sees. The count RAM's read clock runs
+# about 146 ps ahead of the top's registers at SS (Count RAM clocks in the
+# top's physical design), and its read data reached them with -0.2 ps of
+# hold there. The routed hold repair at SS padded those paths with four
+# buffers or more each (350 for 49 endpoints at a margin of 3 ps, 328 for
+# 14 at 1 ps), so a hold cell goes in front of each endpoint below
+# ROUTE_SLOW_HOLD_MARGIN instead; the new cells alone are placed, and their
+# nets are routed below.
+extract_routed $::env(RESULTS_DIR)/11_eco_start.spef
+set slow_hold {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ROUTE_SLOW_HOLD_MARGIN)] {
+  lappend slow_hold [get_full_name [get_property $end endpoint]]
+}
+set slow_hold [lsort -unique $slow_hold]
+unset_dont_use [get_lib_cells $::env(ROUTE_SLOW_HOLD_CELL)]
+set padded {}
+foreach name $slow_hold {
+  set cell_name hold_slow_[llength $padded]
+  set pad [insert_buffer -buffer_cell $::env(ROUTE_SLOW_HOLD_CELL) -load_pins [get_pins $name] \
+    -buffer_name $cell_name -net_name ${cell_name}_net]
+  lappend padded [get_full_name $pad]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+puts "hold at SS: [llength $padded] hold cells, in front of [join $slow_hold {, }]"
+if {[llength $padded]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $padded} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $padded {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/11_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
