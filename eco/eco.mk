@@ -38,6 +38,7 @@ MACRO_LIBS_sch_arb_eco :=
 MACRO_LEFS_sch_arb_eco :=
 SDC_FUNC_sch_arb_eco := $(SDC_FUNC_sch_arb)
 SDC_SHIFT_sch_arb_eco := $(SDC_SHIFT_sch_arb)
+LEVEL_SETTINGS_sch_arb_eco := $(LEVEL_SETTINGS_sch_arb)
 
 .PHONY: sch_arb_eco sch_arb_eco-signoff sch_top_eco sch_top_eco-signoff
 sch_arb_eco: $(ECO_ARB)/14_final.gds $(ECO_ARB)/1_synth.v
