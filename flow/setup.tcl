@@ -331,8 +331,9 @@ proc input_registers {patterns} {
 }
 
 # registers that a port reaches through logic, by the database's netlist:
-# both sides, or those of the input or the output ports alone
-proc port_registers {{side both}} {
+# both sides, or those of the input or the output ports alone, of the ports
+# whose names match one of the patterns
+proc port_registers {{side both} {patterns *}} {
   set found [dict create]
   set seen [dict create]
   set forward {}
@@ -340,6 +341,15 @@ proc port_registers {{side both}} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getName] in {clk scan_en test_mode}} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {

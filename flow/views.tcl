@@ -25,8 +25,9 @@ if {[info exists ::env(VIEW_LEF)]} {
 # clocked early (PORT_BALANCE_EARLY_PORTS) meet no other partition and are
 # left out. The file holds the mean, the count, the earliest and the latest
 # of all of them, then the mean of the input ports' registers and the mean
-# of the output ports' registers: the skew across a boundary sets one
-# partition's output registers against another's input registers.
+# of the output ports' registers among the ports that meet another partition
+# (VIEW_BALANCE_PORTS): the skew across a boundary sets one partition's
+# output registers against another's input registers on those ports.
 set_driving_cell -lib_cell $::env(VIEW_CLOCK_DRIVER) -pin Y \
   -input_transition_rise $::env(VIEW_CLOCK_SLEW) -input_transition_fall $::env(VIEW_CLOCK_SLEW) [get_ports clk]
 set early {}
@@ -54,8 +55,9 @@ proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 set arrivals [arrivals_of [port_registers] $early]
-set inputs [arrivals_of [port_registers input] $early]
-set outputs [arrivals_of [port_registers output] $early]
+set bus [split $::env(VIEW_BALANCE_PORTS) ,]
+set inputs [arrivals_of [port_registers input $bus] $early]
+set outputs [arrivals_of [port_registers output $bus] $early]
 set arrival [open [file rootname $::env(VIEW_LIB)].port_arrival w]
 puts $arrival [format "%.2f %d %.2f %.2f %.2f %.2f" [mean_of $arrivals] [llength $arrivals] \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $inputs] [mean_of $outputs]]
