@@ -247,9 +247,19 @@ for {set round 0} {$round < $::env(ROUTED_BALANCE_ROUNDS)} {incr round} {
       if {$left < [lindex $best 3] - 0.5} {
         set best [list remove "" $pad $left]
       }
+      # a swap is timed in place, with the cell's own load: the menu's
+      # delays, read on another branch's cell, put one swap of skew-11 at
+      # +6.6 ps where it moved tile 3 by +13 ps, and the next round swapped
+      # it back
+      set was [[$pad getMaster] getName]
       dict for {cell delay} $steps {
-        set left [expr {abs($error + $delay - $own)}]
-        if {$cell ne [[$pad getMaster] getName] && $left < [lindex $best 3] - 0.5} {
+        if {$cell eq $was} {
+          continue
+        }
+        $pad swapMaster [[ord::get_db] findMaster $cell]
+        set left [expr {abs([latency $branch] - $target)}]
+        $pad swapMaster [[ord::get_db] findMaster $was]
+        if {$left < [lindex $best 3] - 0.5} {
           set best [list swap $cell $pad $left]
         }
       }
