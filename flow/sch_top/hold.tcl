@@ -2,9 +2,13 @@ source $::env(FLOW_DIR)/sch_top/corners.tcl
 load_stage 11_eco 1
 extract_routed $::env(RESULTS_DIR)/12_hold_start.spef
 
-# hold on extracted wires at the fast corner alone
+# hold on extracted wires at the fast corner alone, with the hold cells
+# freed as in the partitions: the enqueue ports' paths miss hold by some
+# 20 ps at FF, which took two or three delay buffers each
 set before [hold_buffers]
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 hook routed_hold
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_route -output_drc $::env(REPORTS_DIR)/12_hold_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 puts "hold buffers on extracted wires: [expr {[hold_buffers] - $before}] added"
