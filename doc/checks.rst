@@ -221,8 +221,10 @@ clock tree stage (every sink is a register, and a capture register sits
 behind another clock gate than every launch register) and other. It also
 sorts them by the port they hang on. The whole design counts each tile
 twice, and the check fails above 6,000 (``HOLD_BUFFER_LIMIT``), the target
-of release 1.2; it failed on run ``clean-5``'s 14,844. It stands outside
-``make checks`` while that target is open (the pending list).
+of release 1.2; it failed on run ``clean-5``'s 14,844 and on ``clean-7``'s
+7,579, and passes on ``clean-8``'s 5,501 (run on that build after the run).
+It stands outside ``make checks``, so that ``make signoff`` of the release
+commit ran without it.
 
 ``scripts/power_groups.py`` splits the power of a level's sign-off run into
 the memories' clock pins, their leakage, the clock tree, the other cells, and
@@ -322,6 +324,19 @@ and ``measure-skew`` passes on both revisions (revision B: -49.4 ps). The
 arbiter's port registers take the clock at 150.7 to 160.2 ps and tile W's
 at 168.3 to 182.3 ps after their clock pins at SS, against 145.8 to 164.9 ps
 and 161.2 to 186.2 ps in run ``clean-3``.
+
+Release 1.2's first run, ``clean-7``, failed the measure at -66.2 ps at SS,
+from the arbiter (354.4 ps) to tile 3 (288.2 ps), with -35.7 ps on the way
+back: the routed balance had left tile 3 6.6 ps early, and it balanced each
+partition on the midpoint of its earliest and latest port register, read
+behind an ideal clock edge. Each partition is now balanced on the midpoint of
+its input and output bus registers, read behind the top's branch buffer, and
+the routed balance steps in finer delay cells (Clock balance at the boundary,
+in the runs folder). In run ``clean-8`` the routed balance puts every branch
+within 1.3 ps of the target (325.7 to 328.2 ps at SS), and flat timing reads
+at worst -55.7 ps at SS (the arbiter to tile 3, 3.1 ps inside the limit) and
+-52.3 ps back, and +47.3 ps at FF; ``measure-skew`` passes on both revisions
+(revision B: -55.7 ps).
 
 Flat static drop
 ================

@@ -13,13 +13,13 @@ Signals use M1 to M7 and the supply M8 and M9. What the ports and registers
 do is given in Nuptse-SCH interface, and the layout in Nuptse-SCH top:
 physical design.
 
-In run ``clean-7`` (release 1.2) every level of both revisions gave SIGNOFF
-PASS and flat timing is met on both. Of the project's own checks, the skew
-measure across the partitions fails at -66.2 ps against its 58.8 ps
-(README, Status), and the hold-buffer target of the release is open. Figures
-below come from run ``clean-5`` (release 1.1) and its hand-off of both
-revisions where release 1.2 did not change them, and otherwise from
-``clean-7``.
+In run ``clean-8`` (release 1.2) every level of both revisions gave SIGNOFF
+PASS, flat timing is met on both, and the project's own checks pass. The
+top reads +1.0 ps of hold at FF on its enqueue ports, met but under the
+5 ps over the uncertainty that the specification aims at (README, Status;
+the pending list). Figures below come from run ``clean-5`` (release 1.1) and
+its hand-off of both revisions where release 1.2 did not change them, and
+otherwise from ``clean-8``.
 
 Hand-off
 ========
@@ -295,7 +295,7 @@ these points in ``reports/3_pdn_bumps.toml`` of the top's build folder
 The static drop is at most 3% of the supply per rail, counted from the bump
 pads, shared as 2.2% in the top's grid and 0.8% inside each partition. The drop
 in the bumps, the package and the chip's own grid is not part of it. The
-power at TT over the sustained workload is 135.7 mW in release 1.2 (283.9 mW
+power at TT over the sustained workload is 135.6 mW in release 1.2 (283.9 mW
 in release 1.1), of which each tile draws about 32.5 mW, almost all of it the
 memories' stated power. Each memory is clocked only at its accesses, so a
 workload that enqueues and matches more often than the testbench's

@@ -477,6 +477,32 @@ padded them. Setup is repaired in the joint session after the tree and on
 the global route, where SS decides it, and for the last time in ``11_eco``
 in a session of SS alone.
 
+A port budget counts from the register nearest the mean clock arrival at the
+moment the constraints are read, and sign-off reads them on its extracted
+wires. Read before any parasitics, tile W's constraints took a reference
+register 3.5 ps off sign-off's, so that the flow read +8.1 ps of hold at FF
+where sign-off read +4.6 ps on the input ``cfg_flow[5]`` (run ``clean-7``).
+``11_eco`` and ``12_hold`` therefore read the constraints again once the
+wires are extracted (``read_routed_constraints`` in ``flow/setup.tcl``), and
+the parasitics after them; on ``clean-7``'s tile W the flow then reads
++4.25 ps, as sign-off does.
+
+``12_hold`` first takes out the hold buffers that the routed layout no
+longer needs (``hold_buffer_recovery`` in ``flow/hold.tcl``). The repairs
+after the tree and on the global route pad paths on estimated wires, and
+what changes after them (routing, the port registers' balance, the last
+setup repair) leaves many of those paths with slack to spare: in tile W of
+run ``skew-9``, 963 of 1,487 hold buffers each read 8 ps or more of hold at
+FF with their own delay taken off. The hold buffers that drive one another
+form a group; in each group the buffer that leaves its paths the most hold
+without it goes, if that is at least ``HOLD_RECOVERY_MARGIN`` (the routed
+margin and 2 ps: 10 ps in the tiles, 8 ps in the arbiter). Buffers on a net
+with a port or a memory pin stay. Two rounds run, each routed and extracted
+again, and the routed hold repair then puts back what a path lacks. In run
+``skew-12`` the step took out 332 (tile W), 88 (tile S) and 12 (arbiter),
+and the levels ended with 1,190, 824 and 434 hold buffers against 1,487, 907
+and 459 without it, at the same hold slack.
+
 Buffers that drive an output port or a memory's pin keep their cell through
 every hold repair (``hold_output_drivers`` in ``flow/setup.tcl``), and the
 repair pads ahead of them instead. Resized to a hold cell by the last hold
@@ -653,8 +679,8 @@ Port registers' balance
 The port registers are those that a port reaches through logic (``clk``,
 ``scan_en`` and ``test_mode`` aside). Their port budgets count from the
 tree's mean arrival at SS, and the top balances its branches on the midpoint
-of each partition's port registers (Nuptse-SCH top: physical design, Clock
-tree). A port register away from the mean therefore spends that distance out
+between the mean arrivals at each partition's input and output port
+registers (Nuptse-SCH top: physical design, Clock tree). A port register away from the mean therefore spends that distance out
 of its boundary's budget, and the skew across a boundary holds the spread of
 the port registers on both sides. The tree builder balances a clock gate's
 branch against the free leaves only coarsely, and in run ``clean-3`` the port
@@ -767,6 +793,21 @@ that the fast view keeps the fast clock-to-output. The constraints of the
 view are the level's functional ones without ``set_driving_cell``, which a
 view would otherwise count into every arc.
 
+Beside each view the stage writes the clock arrival at the port registers
+(``LEVEL_CORNER.port_arrival``), which the top's balance reads (Nuptse-SCH
+top: physical design, Clock tree). Once the view is written, the clock pin is
+driven by the top's branch buffer (``VIEW_CLOCK_DRIVER``, a BUFx12f at LVT,
+with ``VIEW_CLOCK_SLEW`` of 20 ps at its input), as it is at the top. With
+the ideal edge of the view's constraints the port registers came out 7.0 ps
+(tile W), 7.7 ps (tile S) and 8.5 ps (arbiter) earlier than in flat timing of
+run ``clean-7``; behind the driver they lie within 1.2 ps of it. The file
+gives, on one line, the mean, the count, the earliest and the latest arrival
+over the port registers (the early ingress registers aside), then the mean
+over the input ports' registers and the mean over the output ports'
+registers among the ports that meet another partition
+(``VIEW_BALANCE_PORTS``: ``req_*``, ``gnt_*`` and ``acc_*``), whose
+registers the skew across a boundary sets against each other.
+
 ==========================================  ==================================
 File                                        Content
 ==========================================  ==================================
@@ -809,25 +850,29 @@ mutants, all and control            96.7%, 90%    90%, 90%      90%, 90%
 
 Run ``clean-3`` (release 1.0) read +11.9, +11.4 and +7.0 ps of setup, +11.2,
 +9.6 and +9.2 ps of hold and port registers up to 15.2, 7.0 and 9.5 ps from
-the mean.
+the mean. Run ``clean-8`` (release 1.2) reads +12.0, +34.7 and +28.8 ps of
+setup at SS, +7.5, +7.5 and +7.1 ps of hold at FF, 32.5, 32.4 and 1.62 mW at
+the workload, static drops of 0.21, 0.32 and 0.11%, and 24,967, 24,556 and
+22,789 placed cells.
 
 The tiles' power is almost all the memories' stated 3, 1.5 and 1 mW each.
-Every level keeps more than 5 ps over the uncertainty at SS and FF in both
-modes (Nuptse-SCH specification, Timing margins). The arbiter's setup at SS
+Every level keeps more than 5 ps over the uncertainty for setup at SS and
+hold at FF in both modes (Nuptse-SCH specification, Timing margins). The arbiter's setup at SS
 is its grant outputs, whose registers sit behind the clock gates of their
 input banks.
 
 Open items
 ==========
 
-- The routed levels of run ``clean-7`` hold 1,492 (tile W), 915 (tile S)
-  and 511 (arbiter) hold buffers, and the top 2,254, 7,579 over the design
-  against release 1.2's target of 6,000 (from 14,844 in run ``clean-5``; the
-  pending list). Tile W keeps 423 on memory inputs, since its memory row
-  spans the north edge far from its clock pin (Clock tree, Memory clocks),
-  and about 600 on paths from its request registers, which feed both the bus
-  outputs and the accept trees; the top keeps about 2,000 on the enqueue
-  ports.
+- The routed levels of run ``clean-8`` hold 1,190 (tile W), 824 (tile S)
+  and 434 (arbiter) hold buffers, and the top 1,039, 5,501 over the design,
+  inside release 1.2's target of 6,000 (from 14,844 in run ``clean-5``).
+  Tile W keeps 336 on memory inputs, since its memory row spans the north
+  edge far from its clock pin (Clock tree, Memory clocks), and about 540 on
+  paths from its request registers, which feed both the bus outputs and the
+  accept trees; the top keeps about 850 on the partitions' inputs, most of
+  them on the enqueue ports, which follow the branches' latencies at FF
+  closely (Release 1.2 power and area, in the runs folder).
 - The hold repair at FF cannot see setup at SS. On the arbiter's grant
   outputs it cost 9 ps of setup after the flow's last setup reading in run
   ``clean-3``. The output ports' drivers now keep their cell through it

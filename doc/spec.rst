@@ -655,24 +655,27 @@ and output), and the whole bus 3,152 bits, 788 per tile.
 The routed design holds more than the synthesized one, since layout adds hold
 buffers, a buffer at every switching port (a sign-off rule), the clock trees
 and the repairs' buffers. Release 1.2 brought the placed total from 140,922
-(run ``clean-5``) to 132,547 (run ``clean-7``, taps and fill not counted), and
-the planned size is corrected to that breakdown:
+(run ``clean-5``) to 130,528 (run ``clean-8``, taps and fill not counted, as
+``make measure-hold`` counts them), and the planned size is corrected to
+that breakdown. Hold buffers are the cells named ``hold*``, port and I/O
+buffers those named ``port_buffer*``, ``input*`` and ``output*``, and clock
+tree cells the tree's buffers and the top's trunk and delay cells:
 
 ==========  =======  ===========  ============  ===========  ===========  ==========
 Level       Copies   Placed       Hold          Port and     Clock tree   Logic and
                      cells        buffers       I/O buffers  cells        repair
 ==========  =======  ===========  ============  ===========  ===========  ==========
-sch_tile_w  2        25,253       1,492         1,059        314          22,388
-sch_tile_s  2        24,631       915           1,078        380          22,258
-sch_arb     1        22,866       511           3,306        308          18,741
-sch_top     1        9,913        2,254         1,104        130          6,425
-design               132,547      7,579         8,684        1,826        114,458
+sch_tile_w  2        24,967       1,190         1,059        314          22,404
+sch_tile_s  2        24,556       824           1,078        380          22,274
+sch_arb     1        22,789       434           3,306        308          18,741
+sch_top     1        8,693        1,039         1,103        154          6,397
+design               130,528      5,501         8,683        1,850        114,494
 ==========  =======  ===========  ============  ===========  ===========  ==========
 
 The logic and its repair buffers alone come to about 114,500, near the
 requirement's figure. The rest is what the layout adds at this clock, so the
-planned size of the placed design is about 133,000. The hold buffers stay
-above the release's target of 6,000, on the causes given in the run record
+planned size of the placed design is about 133,000; run ``clean-8`` holds
+130,528, with 5,501 hold buffers against the release's target of 6,000
 (Release 1.2 power and area, in the runs folder).
 
 
@@ -709,6 +712,15 @@ floorplans, Least delays).
 A session that held both corners read port paths up to 22 ps off at SS and
 about 30 ps off at FF, because the port budgets count from one reference register
 for both corners there (Nuptse-SCH partitions: floorplans, Port budgets).
+Within one corner the reference register also depends on the wires that the
+constraints are read with: read before any parasitics, tile W's took one
+3.5 ps off sign-off's, and the flow read +8.1 ps of hold at FF where
+sign-off read +4.6 ps in run ``clean-7``. The partitions' routed stages now
+read their constraints again on extracted wires (Nuptse-SCH partitions:
+floorplans, Least delays). The top's do not yet: its flow read +6.1 ps of
+hold at FF where sign-off read +1.0 ps in run ``clean-8``, under the 5 ps
+aimed at, and the fix tried in this release is open (Nuptse-SCH top:
+physical design, Routing; the pending list).
 
 RTL freeze
 ==========

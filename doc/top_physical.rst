@@ -348,15 +348,21 @@ registers see the clock at its pin plus its own insertion delay, which the
 tree builder does not read from the views, so the flow adds delay buffers in
 front of each early branch until it lands within 5 ps
 (``CTS_BALANCE_TOLERANCE``) of the latest branch at the start. A partition's
-insertion is taken as the midpoint between the earliest and the latest clock
-arrival at its port registers, the registers that its port budgets count from
-and between which the skew across a boundary is measured, so that the latest
-and the earliest of them stand equally far off. The view stage of each
-partition writes these arrivals beside each timing view. The shortest clock
-tree path of the view, taken before, lay within 25 ps of all the registers'
-mean arrival but not of the port registers', and left -63.4 ps of skew at SS
-from the arbiter's grant registers to tile 3's accept registers in flat
-timing. The delay buffer is a BUFx2 at SLVT (``CTS_DELAY_BUFFER``), so that
+insertion is taken as the midpoint between the mean clock arrival at its input
+ports' registers and the mean at its output ports' registers, over the ports
+that meet another partition (the request, grant and accept buses), which the
+view stage of each partition writes beside each timing view with the clock
+pin driven by the top's branch buffer (Nuptse-SCH partitions: floorplans,
+Views for the top). A path across a boundary runs from one partition's output
+registers to another's input registers, so a branch on that midpoint gives
+the paths of both directions the same skew. The midpoint between the
+earliest and the latest port register, taken in release 1.2's run
+``clean-7``, followed two outliers: it read -66.2 ps at SS from the arbiter to
+tile 3 and -35.7 ps back, in flat timing. The shortest clock tree path of the
+view, taken before that, lay within 25 ps of all the registers' mean arrival
+but not of the port registers', and left -63.4 ps of skew at SS from the
+arbiter's grant registers to tile 3's accept registers in flat timing. The
+delay buffer is a BUFx2 at SLVT (``CTS_DELAY_BUFFER``), so that
 the balance on the routed top can step each one by its Vt in both
 directions.
 
@@ -395,7 +401,8 @@ repaired with 20 ps of margin (``CTS_SETUP_MARGIN``). Hold is repaired in the
 next stage, ``8_hold``, at FF alone with 8 ps of margin
 (``CTS_HOLD_MARGIN``, 15 ps up to release 1.1), and again on the routed top
 with 6 ps (``ROUTE_HOLD_MARGIN``), 5 ps and the measured difference to
-sign-off (Nuptse-SCH specification, Timing margins). The bus nets that join two partitions keep their wire
+sign-off (Nuptse-SCH specification, Timing margins). The bus nets that join
+two partitions keep their wire
 alone: a hold buffer on one would stand in an inner strip and drag its wire
 over a block, where only M7 is free, so hold between partitions is the
 balance of their clocks and their own port budgets. In run ``top-route-8``,
@@ -415,12 +422,33 @@ again and makes the last setup repair, at SS alone with 15 ps of margin
 (``ROUTE_SETUP_MARGIN``), and ``12_hold`` repairs hold on extracted wires at
 FF alone with 6 ps of margin (``ROUTE_HOLD_MARGIN``). Both repairs are the
 router's own routed repair, called at the hook points ``routed_setup`` and
-``routed_hold``, and route what they change. ``13_fill`` then fills every gap
-of the rows with fillers of both Vts and runs the router's check, whose count
-of violations it writes with the count of hold buffers
-(``reports/13_fill_checks.rpt``). Each stage from ``10_route`` on extracts its
-wires with the platform's rules and reads them for timing through a SPEF
-beside its database.
+``routed_hold``, and route what they change.
+
+The top's routed stages read their constraints before the wires are
+extracted, and a port budget counts from the register nearest the mean
+clock arrival that the constraints find when they are read. The reference
+register of the top's inputs then stands about 5 ps off sign-off's at FF: in
+run ``clean-8`` the flow read +6.1 ps of hold on the enqueue ports where
+sign-off read +1.0 ps, under the 5 ps aimed at (the pending list). Reading
+the constraints again on the extracted wires, as the partitions' routed
+stages do, makes the flow read +0.98 ps on the same layout. The repair then
+has some 20 ps to add at FF on each enqueue path, two or three delay buffers
+each (2,112 hold buffers at the top in run ``skew-13``, 6,574 in the
+design); with the hold cells HB1xp67 to HB4xp67 freed for it, 1,465
+(``skew-14``). Run ``clean-9`` signed that off with +9.5 ps of hold at FF at
+the top, but the repair had made 293 of the top's input buffers hold cells,
+and one, an HB1xp67 on the 18.8 fF wire from ``scan_in[1]`` to tile 0,
+broke the slew limit at SS (0.362 ns against 0.320), which the repair's
+session of FF alone cannot see. Keeping the cell of every buffer on a net
+over 12 fF (run ``skew-15``) leaves the design at 5,928 hold buffers in the
+flow; it had no sign-off run in this release, so the release keeps the
+stages of ``clean-8``.
+
+``13_fill`` then fills every gap of the rows with fillers of both Vts and
+runs the router's check, whose count of violations it writes with the count
+of hold buffers (``reports/13_fill_checks.rpt``). Each stage from
+``10_route`` on extracts its wires with the platform's rules and reads them
+for timing through a SPEF beside its database.
 
 The count RAM is placed from a run-time copy of its abstract whose M4
 obstruction covers the whole macro, as the tiles' memories' abstracts do. The
@@ -473,21 +501,43 @@ up to the target by Vt steps or a delay buffer. Each branch takes Vt steps of
 its own cells, one cell at a time and each the step that lands it nearest the
 target, until it lies within 2 ps (``ROUTED_BALANCE_TOLERANCE``) or no step
 helps. A step moves a branch by a few ps and keeps the footprint and the
-wires. A branch that the steps leave outside the tolerance gains a delay
-buffer beside its head, at whichever Vt lands nearer, or loses the one in
-front of it, where that lands nearer. The new buffers alone are placed, their
-nets are routed again, the wires are extracted again and the Vt steps follow,
-in at most two rounds. A delay buffer's step is measured on one of the trunk's
-at each Vt, or taken as 16 ps (``ROUTED_BALANCE_STEP``) when the trunk has
-none. The trunk is freed of dont_touch for this balance alone.
+wires. A branch that the steps leave outside the tolerance takes the one
+change that lands it nearest the target: a delay cell more beside its head,
+one of its delay cells fewer, or one of its delay cells swapped for another.
+The cells are those of ``ROUTED_BALANCE_DELAY_CELLS``: the delay buffer
+(BUFx2) and the hold cells HB1xp67 and HB2xp67, each at LVT and SLVT, whose
+delays in the trunk (20.9 to 41.5 ps at SS in run ``skew-9``) are read by
+swapping one delay buffer of the trunk to each. A swap is timed in place,
+on the branch's own cell and load; timed by the menu's delays, a swap in
+run ``skew-11`` that was to move tile 3 by +6.6 ps moved it by +13 ps, the
+next round swapped it back, and the balance ended with tile 3 7.1 ps late.
+The new and swapped cells alone are placed, their nets are routed again, the
+wires are extracted again and the Vt steps follow, in at most three rounds
+(``ROUTED_BALANCE_ROUNDS``). With the delay buffer at its two
+Vts alone and two rounds, run ``clean-7`` left tile 3 6.6 ps early: it came
+out of routing 29 ps early, took a buffer of 27.6 ps, and a second one
+overshot. The trunk is freed of dont_touch for this balance alone, and the
+hold cells are barred again after it.
+
+Hold at SS is met in the same session, after the last setup repair: no later
+stage of the top times SS. The count RAM's read clock runs about 146 ps ahead
+of the top's registers at SS (Count RAM clocks, above), and its read data
+reached them with -0.2 ps of hold there once the branches were balanced as
+above. The router's own hold repair at SS padded those paths with four
+buffers or more each (350 for 49 endpoints at a margin of 3 ps, 328 for 14 at
+1 ps), so the stage puts one hold cell (``ROUTE_SLOW_HOLD_CELL``, HB1xp67 at
+LVT) in front of each endpoint whose hold at SS lies below 3 ps
+(``ROUTE_SLOW_HOLD_MARGIN``): 48 cells in run ``skew-9``, all in front of
+the count words' registers, after which flat timing read +3.0 ps of hold at
+SS, and 60 in run ``clean-8``, whose flat timing reads +12.3 ps there.
 
 =====================================  ===================================================
 Report                                 Content
 =====================================  ===================================================
 ``reports/11_eco_balance_start.rpt``   each branch's latency at SS before the balance
 ``reports/11_eco_balance.rpt``         the target, the number of Vt steps and of delay
-                                       buffers added and removed, and each branch's
-                                       latency at SS after the balance
+                                       cells added, swapped and removed, and each
+                                       branch's latency at SS after the balance
 =====================================  ===================================================
 
 ``measure-skew`` reads ``11_eco_balance.rpt`` (Nuptse-SCH: the project's
@@ -505,6 +555,22 @@ u_arb                         297.8        301.9
 u_xbar.u_gate_capture.u_icg   300.8        303.7
 u_xbar.u_gate_xbar.u_icg      299.7        303.5
 top                           308.0        303.6
+============================  ===========  ===========
+
+Run ``clean-8`` (release 1.2), target 327.0 ps, 9 Vt steps and one delay
+cell swapped (tile 3's, from BUFx2 at LVT to HB1xp67 at SLVT):
+
+============================  ===========  ===========
+Branch                        Before (ps)  After (ps)
+============================  ===========  ===========
+u_tile0                       321.9        327.2
+u_tile1                       330.8        327.0
+u_tile2                       324.6        328.2
+u_tile3                       315.5        328.0
+u_arb                         316.6        325.7
+u_xbar.u_gate_capture.u_icg   323.2        326.8
+u_xbar.u_gate_xbar.u_icg      323.5        327.2
+top                           321.6        326.7
 ============================  ===========  ===========
 
 Stream

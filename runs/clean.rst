@@ -299,3 +299,72 @@ skew across the partitions        fails: -66.2 ps at SS against 58.8 ps (Release
                                   power and area)
 bump feed points                  pass
 ================================  =========================================================
+
+clean-8
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``ed4bc64``. It is release 1.2's run: the commits after ``ed4bc64`` change
+documents and run records, and the top's routed stages, which they take
+back to ``ed4bc64``'s (see ``clean-9``). Whole run: 95 minutes, part of it
+beside the flow runs ``skew-13`` and ``skew-14`` and the probes of flat
+timing (4 threads each). ``make signoff`` ended with exit code 0.
+
+::
+
+    SIGNOFF PASS sch_tile_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_tile_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  =========================================================
+Item                              Result
+================================  =========================================================
+sch_tile_w, sch_tile_s, sch_arb   SIGNOFF PASS; setup +12.0, +34.7, +28.8 ps at SS, hold
+                                  +7.5, +7.5, +7.1 ps at FF; drop 0.21, 0.32, 0.11% of
+                                  0.8%; 32.5, 32.4, 1.62 mW
+sch_top                           SIGNOFF PASS; setup +110.6 ps, hold +1.0 ps at FF (under
+                                  the 5 ps aimed at; pending list), 135.6 mW; drop 1.00%
+                                  of 2.2%
+revision B, sch_arb               SIGNOFF PASS; 96 cells added, none moved; setup +29.1
+                                  ps, hold +7.1 ps
+revision B, sch_top               SIGNOFF PASS; setup +110.6 ps, hold +1.0 ps
+flat timing, both revisions       setup +99.1 ps at SS, hold +6.7 ps at FF and +12.3 ps at
+                                  SS, both modes
+scan flush                        12 chains, 23,468 flops, both revisions, and each level's
+                                  own chains
+reset from unknown                READY 169 cycles after reset, RTL and netlists
+Vt mix, top floorplan             9.8% SLVT of 130,458 cells; 63.2% of the top's core,
+                                  channels 10.8 to 11.9 um
+skew across the partitions        -55.7 ps at worst at SS (arbiter to tile 3), both
+                                  revisions, against 58.8 ps
+flat static drop, bumps           pass (top share 0.58 and 0.51%)
+hold buffers (measure-hold, run   5,501 against 6,000; 130,528 placed cells
+on the build after the run)
+================================  =========================================================
+
+clean-9
+=======
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``a2d0159``, with the top's routed stages reading their constraints on
+extracted wires and its hold repair free to use hold cells. The partitions
+and revision B's arbiter were those of ``clean-8`` and gave the same
+verdicts and figures. The tops failed:
+
+::
+
+    SIGNOFF FAIL sch_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL sch_top_eco (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold at FF read +9.5 ps at the top (+1.0 ps in ``clean-8``) and setup
++110.4 ps, but two pins broke the slew limit at SS: ``u_tile0/scan_in[1]``
+at 0.362 ns and its driver ``input2170/Y`` at 0.357 ns, against 0.320 ns.
+The hold repair had made that input buffer, on an 18.8 fF wire, an
+HB1xp67. Flat timing read +98.9 ps at SS and +7.2 ps of hold at FF, the
+skew measure -55.9 ps, and ``make measure-hold`` 5,927 hold buffers. The run
+was stopped after the tops' sign-off, during the project's checks, to give
+its cores to a sign-off of the top with the guard of ``skew-15``, and the
+release keeps ``clean-8``'s flow.

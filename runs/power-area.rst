@@ -95,6 +95,20 @@ r12-7       one memory branch from the clock port, gates       1,441   1,011   5
 r12-8       ingress registers 40 ps early                      1,482   990     511    1,886  7,341
 r12-9       ingress registers 30 ps early, only groups of      1,475   907     511    2,112  7,387
             ingress registers alone
+clean-7     release 1.2's first sign-off run                   1,492   915     511    2,254  7,579
+skew-9      constraints read again on extracted wires; the     1,487   907     459    1,253  6,500
+            top's balance on the views' input and output
+            registers behind its branch buffer
+skew-10     the partitions' hold stage takes out the hold      1,190   824     434    973    5,435
+            buffers that the routed layout no longer needs
+skew-12     skew-10, the balance on the bus registers, each    1,190   824     434    1,039  5,501
+            swap timed in place (clean-8, the release)
+skew-13     skew-12, the top's constraints read on extracted   1,190   824     434    2,112  6,574
+            wires, routed margin 5 ps
+skew-14     skew-13, hold cells in the top's routed repair     1,190   824     434    1,465  5,927
+            (clean-9: slew failure at SS)
+skew-15     skew-14, buffers on nets over 12 fF keep their     1,190   824     434    1,466  5,928
+            cell; not signed off
 ==========  =================================================  ======  ======  =====  =====  ======
 
 The first attempt schedules the memory clocks early. The branch hung on the
@@ -131,33 +145,114 @@ tree mean, so that the top's enqueue ports meet hold with fewer buffers. At
 hold buffers each, and the registers that the early ones feed inside the
 tile took some buffers in turn.
 
+The fourth attempt takes out hold buffers that the routed layout no longer
+needs. Timed at FF on ``skew-9``'s routed tile W, with the constraints read
+on extracted wires, 963 of its 1,487 hold buffers each left 8 ps or more of
+hold on their paths with their own delay taken off: the repairs after the
+tree and on the global route had padded those paths on estimated wires.
+The partitions' hold stage now takes out, in each group of hold buffers that
+drive one another, the one that leaves the most, where that is at least the
+routed margin and 2 ps, in two rounds, and the routed repair puts back what
+a path then lacks (Nuptse-SCH partitions: floorplans, Least delays). It took
+out 332, 88 and 12 buffers, and the levels ended 297, 83 and 25 buffers
+lighter at the same hold slack. The top's buffers on partition inputs moved
+with the balance: 1,115 in ``skew-9``, 784 in ``skew-10``, 1,739 in
+``skew-11``, whose balance left tile 3 7.1 ps late, and 847 in ``skew-12``.
+The top's enqueue paths lie within a few picoseconds of needing one more
+buffer each, so the top's count follows the branches' latencies at FF
+closely.
+
 Release run
 ===========
 
-Run ``clean-7`` (Clean rebuild) against ``clean-5``. Power is sign-off's, at
+Run ``clean-8`` (Clean rebuild) against ``clean-5``. Power is sign-off's, at
 TT over the sustained workload:
 
 ==============================  ==========  ==========  =======  ==========  ==========
-mW, clean-7 (clean-5)           sch_tile_w  sch_tile_s  sch_arb  sch_top     design
+mW, clean-8 (clean-5)           sch_tile_w  sch_tile_s  sch_arb  sch_top     design
                                                                  (own)
 ==============================  ==========  ==========  =======  ==========  ==========
 memory clock pins               0.81        0.80        0        0.05        3.26
                                 (36.61)     (36.61)              (4.58)      (151.02)
 memory leakage                  2.06        2.06        0        0.13        8.38
-clock tree                      1.02        0.86        0.66     0.72        5.14
+clock tree                      1.02        0.86        0.66     0.68        5.10
 registers and logic             0.65        0.64        0.96     0.82        4.37
 stated memory power             28.00       28.00       0        2.50        114.51
-total                           32.55       32.36       1.62     4.22        135.66
+total                           32.55       32.36       1.62     4.18        135.62
                                 (68.29)     (68.47)     (1.69)   (8.67)      (283.89)
 ==============================  ==========  ==========  =======  ==========  ==========
 
-The memories' clock pins see 0.35 edges a cell time in the tiles and 0.18
-at the count RAM (2.2% and 1.1% of the 16 edges; ``power_groups.py
---edges``), against 16 in ``clean-5``. The sustained workload of the
-testbench enqueues and matches far below the line rate at each input, so the
-figure is that workload's, and a busier one clocks the memories more; at one
-enqueue and one match per input in every cell time, the slot table gives
-about 3 to 6 accesses per memory a cell time, 20 to 40% of the edges.
+The memories' clock pins see 0.35 edges a cell time in tile W, 0.34 in tile S
+and 0.18 at the count RAM (2.2%, 2.1% and 1.1% of the 16 edges;
+``power_groups.py --edges``), against 16 in ``clean-5``. The sustained
+workload of the testbench enqueues and matches far below the line rate at
+each input, so the figure is that workload's, and a busier one clocks the
+memories more; at one enqueue and one match per input in every cell time,
+the slot table gives about 3 to 6 accesses per memory a cell time, 20 to 40%
+of the edges.
+
+==========  ============  ============  ============  ============  ==========================
+Level       Placed cells  Hold buffers  Setup at SS   Hold at FF    Sign-off
+            clean-8       clean-8       (ps)          (ps)
+            (clean-5)     (clean-5)     clean-8       clean-8
+                                        (clean-5)     (clean-5)
+==========  ============  ============  ============  ============  ==========================
+sch_tile_w  24,967        1,190         +12.0 (+6.0)  +7.5 (+11.7)  PASS
+            (26,720)      (2,752)
+sch_tile_s  24,556        824           +34.7         +7.5 (+9.2)   PASS
+            (26,221)      (2,125)       (+15.6)
+sch_arb     22,789        434           +28.8         +7.1 (+9.0)   PASS
+            (25,245)      (2,914)       (+15.6)
+sch_top     8,693         1,039         +110.6        +1.0 (+8.2)   PASS; hold under the 5 ps
+            (9,795)       (2,176)       (+147.6)                    aimed at (pending list)
+design      130,528       5,501
+            (140,922)     (14,844)
+==========  ============  ============  ============  ============  ==========================
+
+Revision B's arbiter reads +29.1 ps and +7.1 ps with 96 cells added and none
+moved, and its top as the base's. Setup and hold are the worst over both
+modes. Flat timing of both revisions reads +99.1 ps at SS and +6.7 ps at FF
+(+121.8 and +10.1 ps in ``clean-5``), and the skew across the partitions
+-55.7 ps at worst at SS (-49.1 ps in ``clean-5``; Clock balance at the
+boundary).
+
+Hold buffers by cause in ``clean-8`` (``make measure-hold`` on its build):
+
+==================  ==========  ==========  =======  =======  ======
+Cause               tile W      tile S      arbiter  top      design
+                    (each)      (each)
+==================  ==========  ==========  =======  =======  ======
+memory inputs       336         24          0        0        720
+scan shift          20          20          11       10       101
+partition inputs    243         289         251      847      2,162
+partition outputs   539         391         169      80       2,029
+clock tree stage    52          100         3        42       349
+other               0           0           0        60       140
+all                 1,190       824         434      1,039    5,501
+==================  ==========  ==========  =======  =======  ======
+
+The hold buffers meet the target of 6,000 after the fourth attempt. The
+top's "other" are the 60 hold cells that the routed top puts in front of
+the count words' registers for hold at SS (Nuptse-SCH top: physical design,
+Routing).
+
+The top's hold at FF reads +1.0 ps in sign-off against the 5 ps that the
+specification aims at, on the enqueue ports, where the flow read +6.1 ps:
+the top's routed stages read their constraints before the wires are
+extracted, so their reference register for the port budgets stands about
+5 ps off sign-off's. Read on extracted wires, the repair has some 20 ps to
+add on each enqueue path at FF: 6,574 hold buffers in the design with delay
+buffers alone (``skew-13``), and 5,927 with the hold cells freed
+(``skew-14``), which run ``clean-9`` signed off at +9.5 ps but with a slew
+failure at SS on one input buffer made a hold cell. That row stays in the
+pending list (Nuptse-SCH top: physical design, Routing).
+
+First release run
+=================
+
+Run ``clean-7`` (at ``825aef6``) against ``clean-5``, before the fourth
+attempt and the skew work; its power was that of ``clean-8`` within 0.05 mW
+at every level:
 
 ==========  ============  ============  ============  ============  ==========================
 Level       Placed cells  Hold buffers  Setup at SS   Hold at FF    Sign-off
@@ -197,29 +292,30 @@ other               0           0           0        67       67
 all                 1,492       915         511      2,254    7,579
 ==================  ==========  ==========  =======  =======  ======
 
-The hold buffers stay above the 6,000 of the target after the three
-attempts, and the pending list keeps the row ``hold_buffers``. Tile W's
-memory inputs and the top's enqueue ports hold most of what is left. Tile
-W's "partition outputs" are mostly on paths from the request registers,
-which feed both the bus outputs and the accept trees inside, so they count
-in that class by the rule's order.
+The hold buffers stayed above the 6,000 of the target after the three
+attempts, with tile W's memory inputs and the top's enqueue ports holding
+most of what was left. Tile W's "partition outputs" are mostly on paths from
+the request registers, which feed both the bus outputs and the accept trees
+inside, so they count in that class by the rule's order.
 
-Two more results of the release run are misses of this release:
+Two more results of that run were misses, both closed in ``clean-8``:
 
-- Tile W's hold at FF reads +4.6 ps in sign-off against the 5 ps that the
+- Tile W's hold at FF read +4.6 ps in sign-off against the 5 ps that the
   specification aims at, on ``cfg_flow[5]``, an input whose port budget
   sign-off counts from a reference register 3.5 ps off the flow's (the flow
-  read +8.1 ps). Run ``clean-6``, with a routed margin of 6 ps, read +4.0 ps
-  there and +4.5 ps in tile S; the margin of 8 ps brought tile S to +6.4 ps.
-- The skew across the partitions reads -66.2 ps at SS against the project's
+  read +8.1 ps). The flow took its reference register before the wires were
+  extracted; its partitions' routed stages now read the constraints again
+  on extracted wires (Nuptse-SCH partitions: floorplans, Least delays), and
+  tile W reads +7.5 ps in ``clean-8``.
+- The skew across the partitions read -66.2 ps at SS against the project's
   58.8 ps (-49.1 ps in ``clean-5``), from the arbiter's latest grant register
-  at 354.4 ps to tile 3's earliest capture register at 288.2 ps. The routed
-  balance reads every branch within 7 ps of the others; the arbiter's
-  boundary registers came out about 20 ps later in flat timing than in
-  ``clean-5`` and tile 3's about 5 ps, and the cause of that difference was
-  not established in this release.
+  at 354.4 ps to tile 3's earliest capture register at 288.2 ps. The causes
+  and the fix are in Clock balance at the boundary (in this folder); it reads
+  -55.7 ps in ``clean-8``.
 
 The count RAM's read data at SS shows the cost of its early clock: its
 clock pin leads the registers that take its word by about 208 ps there, and
-flat timing reads that path's hold at SS at +2.6 ps (met; hold at FF there
-is larger).
+flat timing of ``clean-7`` read that path's hold at SS at +2.6 ps. With the
+branches balanced anew it read -0.2 ps in run ``skew-9``, and the routed top
+now puts a hold cell in front of each count word's register that lies
+under 3 ps at SS (60 in ``clean-8``, which reads +12.3 ps there).

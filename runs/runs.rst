@@ -122,6 +122,22 @@ clean-7         sch_arb     sign-off   +28.8   0       +7.1     0         0     
 clean-7         sch_top     sign-off   +122.6  0       +8.6     0         0      n/r     9,913
 clean-7 eco     sch_arb     sign-off   +29.1   0       +7.1     0         0      n/r     22,962
 clean-7 eco     sch_top     sign-off   +122.6  0       +8.6     0         0      n/r     9,913
+skew-12         sch_tile_w  12_hold    +12.2   0       +8.2     0         n/r    n/r     24,967
+skew-12         sch_tile_s  12_hold    +11.1   0       +8.1     0         n/r    n/r     24,556
+skew-12         sch_arb     12_hold    +27.6   0       +7.2     0         n/r    n/r     22,789
+skew-12         sch_top     13_fill    +99.1   0       +6.1     0         n/r    n/r     8,693
+clean-8         sch_tile_w  sign-off   +12.0   0       +7.5     0         0      n/r     24,967
+clean-8         sch_tile_s  sign-off   +34.7   0       +7.5     0         0      n/r     24,556
+clean-8         sch_arb     sign-off   +28.8   0       +7.1     0         0      n/r     22,789
+clean-8         sch_top     sign-off   +110.6  0       +1.0     0         0      n/r     8,693
+clean-8 eco     sch_arb     sign-off   +29.1   0       +7.1     0         0      n/r     22,885
+clean-8 eco     sch_top     sign-off   +110.6  0       +1.0     0         0      n/r     8,693
+skew-13         sch_top     13_fill    +99.2   0       +10.0    0         n/r    n/r     n/r
+skew-14         sch_top     13_fill    +98.9   0       +10.0    0         n/r    n/r     9,119
+skew-15         sch_top     13_fill    +99.7   0       +10.0    0         n/r    n/r     n/r
+clean-9         sch_top     sign-off   +110.4  0       +9.5     0         0      n/r     9,119
+                            (fails
+                            slew)
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -178,13 +194,28 @@ repairs by corner.
 
 Release 1.2's layout runs ``r12-1`` to ``r12-9`` were judged in the flow by
 their hold buffers and cells (Release 1.2 power and area, which also
-compares ``clean-5`` and ``clean-7`` by power, cells and hold buffers), and
+compares ``clean-5`` with ``clean-7`` and ``clean-8`` by power, cells and
+hold buffers), and
 the memory models' runs ``slot-1`` to ``slot-5`` by the bench (Memory slot
 check on gated memory clocks). ``clean-6`` and ``clean-7`` are ``make
 signoff`` of both revisions from a clean checkout (Clean rebuild):
 ``clean-6`` was stopped during the tops' sign-off after its tiles read hold
-under the 5 ps aimed at, and ``clean-7`` is release 1.2's run. Its routed
-partitions are shown at the end, as macros and placed cells.
+under the 5 ps aimed at, and ``clean-7`` was release 1.2's first run, which
+left the skew across the partitions, the hold-buffer target and tile W's
+hold margin open. ``skew-9`` to ``skew-15`` were judged in one build of
+their own by flat timing's boundary skew and the hold buffers (Clock balance
+at the boundary; Release 1.2 power and area); their stage rows are the
+flow's last reading, at SS for setup and FF for hold. ``clean-8`` and
+``clean-9`` are ``make signoff`` of both revisions from a clean checkout
+(Clean rebuild). ``clean-8`` passed every sign-off and every project check
+and is release 1.2's run; it left the top's hold at FF at +1.0 ps, under the
+5 ps aimed at, which the flow had read as +6.1 ps. ``clean-9`` tried the
+top's fix (``skew-13`` and ``skew-14``): its top read +9.5 ps of hold at FF
+but failed the slew limit at SS on one input buffer that the hold repair
+had made a hold cell, and the run was stopped after the tops' sign-off; the
+release keeps ``clean-8``'s flow (Nuptse-SCH top: physical design, Routing).
+The routed partitions of ``clean-8`` are shown at the end, as macros and
+placed cells.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
@@ -261,18 +292,18 @@ equivalence check of sch_tile_w).
    sch_arb, run clean-5 (release 1.1), routed and filled (revision B differs
    by 96 cells beside the eligibility registers).
 
-.. figure:: clean-7_sch_tile_w.png
+.. figure:: clean-8_sch_tile_w.png
 
-   sch_tile_w, run clean-7 (release 1.2), routed and filled, drawn without
+   sch_tile_w, run clean-8 (release 1.2), routed and filled, drawn without
    wires and fill: the memories along the north edge, the cells below them.
 
-.. figure:: clean-7_sch_tile_s.png
+.. figure:: clean-8_sch_tile_s.png
 
-   sch_tile_s, run clean-7 (release 1.2), routed and filled, drawn without
+   sch_tile_s, run clean-8 (release 1.2), routed and filled, drawn without
    wires and fill: the memories in two columns along the east edge.
 
-.. figure:: clean-7_sch_arb.png
+.. figure:: clean-8_sch_arb.png
 
-   sch_arb, run clean-7 (release 1.2), routed and filled, drawn without wires
+   sch_arb, run clean-8 (release 1.2), routed and filled, drawn without wires
    and fill (revision B differs by 96 cells beside the eligibility
    registers).

@@ -129,3 +129,94 @@ and the partitions' own port registers still spread by 9.5 to 14.0 ps at
 SS; the balance at the tree reads placement estimates, which after routing
 were off by up to 5 ps a group, and the Vt steps on extracted wires cannot
 make an SLVT buffer faster or an LVT one slower.
+
+Release 1.2
+===========
+
+Run ``clean-7`` (release 1.2's first sign-off run, commit 825aef6) failed the
+measure again at -66.2 ps at SS, from the arbiter's grant registers (354.4
+ps) to tile 3's accept registers (288.2 ps), with -35.7 ps on the way back.
+Flat timing of ``clean-7``, read again in a session of SS, once with the 5%
+derates and once with them set to 1, split that as follows:
+
+- derates and the libraries' capacitance ranges: the early and the late
+  clock arrival at one register lie 54 ps apart at SS (300.3 and 354.4 ps at
+  the grant register), so a boundary path starts with some -53 ps whatever
+  the balance;
+- the routed balance left tile 3's branch 6.6 ps early: it came out of
+  routing 29 ps early, took one delay buffer of 27.6 ps, and a second one of
+  either Vt overshot;
+- the view insertion: behind the ideal edge of the views' constraints the
+  port registers' midpoint read 8.5 ps (arbiter), 7.0 ps (tile W) and 7.7 ps
+  (tile S) early against flat timing, so that the arbiter came out about
+  1.5 ps later than the tiles;
+- the balance point: the midpoint between the earliest and the latest port
+  register follows two outliers, and the arbiter's grant registers sit
+  2.2 ps after its midpoint while tile 3's accept registers sit 2.8 ps
+  before tile 3's.
+
+Changes, in one rebuild of the partitions and the top (``skew-9``, a build
+of its own):
+
+- the view stage reads the port registers' arrivals behind the top's branch
+  buffer (a BUFx12f at LVT with 20 ps at its input), which brings them within
+  1.2 ps of flat timing, and writes the means over the input ports' and the
+  output ports' registers apart;
+- the top takes each partition's insertion as the midpoint of those two
+  means;
+- the routed balance takes delay cells from a menu of six (the delay buffer
+  and two hold cells at both Vts, 20.9 to 41.5 ps at SS), adds, swaps or
+  removes one a round, in up to three rounds.
+
+The routed balance of ``skew-9`` took 7 Vt steps, one delay cell added (tile
+3) and two swapped (tile 0, tile 2), and left every branch within 2 ps of the
+target of 319.9 ps (318.9 to 321.7 ps). Flat timing, worst path of each
+direction:
+
+======  =================================  ============================  ============================
+Corner  Pair (worst path)                  clean-7                       skew-9
+======  =================================  ============================  ============================
+SS      arbiter to tile 3, max             354.4 to 288.2 ps, -66.2 ps   340.6 to 286.7 ps, -53.9 ps
+SS      tile 3 to arbiter, max             339.4 to 303.7 ps, -35.7 ps   343.2 to 291.8 ps, -51.4 ps
+SS      arbiter to tile 0, max             352.7 to 294.2 ps, -58.5 ps   339.2 to 284.1 ps, -55.1 ps
+SS      tile 0 to arbiter, max             347.3 to 299.9 ps, -47.4 ps   335.7 to 288.9 ps, -46.8 ps
+FF      arbiter to tile 3, min             178.6 to 220.7 ps, +42.1 ps   176.6 to 222.2 ps, +45.6 ps
+======  =================================  ============================  ============================
+
+``measure-skew`` passes in ``skew-9`` with 3.7 ps in hand. The derates'
+share stays: with both clock paths near 320 ps at SS, a balance within 2 ps
+leaves about 4 ps for the registers' place inside their partitions.
+
+Later runs of the same build, each on the one before:
+
+==========  =====================================================  ======================  ======================
+Run         Change                                                 Worst arbiter to tile   Worst tile to arbiter
+==========  =====================================================  ======================  ======================
+skew-9      as above                                               -55.1 ps (tile 0)       -51.4 ps (tile 3)
+skew-10     the partitions' hold stage takes out the hold buffers  -58.4 ps (tile 3)       -49.4 ps (tile 3)
+            that the routed layout no longer needs
+skew-10b    skew-10, the partitions' branches behind one more      -58.6 ps (tile 3)       -51.3 ps (tile 3)
+            shared trunk buffer; dropped (target +15 ps, hold at
+            SS -2.4 ps in flat timing)
+skew-11     skew-10, the views' balance registers on the bus       -54.6 ps (tile 0)       -58.4 ps (tile 3)
+            ports alone; the routed balance swapped tile 3's
+            delay cell back and forth and left it 7.1 ps late
+skew-12     skew-11, each swap timed in place                      -55.7 ps (tile 3)       -52.3 ps (tile 3)
+==========  =====================================================  ======================  ======================
+
+Flat timing of ``skew-10`` read the clock at the four bus groups: the
+arbiter's grant and request registers at 319.5 and 320.8 ps (midpoint of
+early and late at SS), the tiles' accept and key registers at 313.7 to 317.8
+ps, while the balance report put the branches within 2.4 ps of each other. The
+partitions' bus registers thus stand 4 to 8 ps off the branch latencies that
+the balance reads, unequally between the levels, and the register pair that
+the worst path picks moves the measure by a few picoseconds from one build
+to the next: the margin left in ``skew-12`` is 3.1 ps.
+
+Run ``clean-8`` (release 1.2's run) rebuilt ``skew-12``'s flow from a clean
+checkout and read the same: the routed balance within 1.3 ps of its target
+of 327.0 ps, and flat timing's worst boundary skew -55.7 ps at SS (the
+arbiter to tile 3) and -52.3 ps back, on both revisions, and +47.3 ps at FF.
+``measure-skew`` passes with 3.1 ps in hand. Run ``clean-9``, whose top was
+built with its constraints read on extracted wires and the hold cells freed,
+read -55.9 ps.
