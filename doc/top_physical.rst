@@ -441,8 +441,10 @@ and one, an HB1xp67 on the 18.8 fF wire from ``scan_in[1]`` to tile 0,
 broke the slew limit at SS (0.362 ns against 0.320), which the repair's
 session of FF alone cannot see. Keeping the cell of every buffer on a net
 over 12 fF (run ``skew-15``) leaves the design at 5,928 hold buffers in the
-flow; it had no sign-off run in this release, so the release keeps the
-stages of ``clean-8``.
+flow, and the sign-off command's timing checks alone (``--only timing``) on
+that top passed: +9.5 ps of hold at FF, +111.3 ps of setup at SS and no pin
+over the slew limit. It had no whole sign-off run in this release, so the
+release keeps the stages of ``clean-8``.
 
 ``13_fill`` then fills every gap of the rows with fillers of both Vts and
 runs the router's check, whose count of violations it writes with the count

@@ -366,5 +366,9 @@ The hold repair had made that input buffer, on an 18.8 fF wire, an
 HB1xp67. Flat timing read +98.9 ps at SS and +7.2 ps of hold at FF, the
 skew measure -55.9 ps, and ``make measure-hold`` 5,927 hold buffers. The run
 was stopped after the tops' sign-off, during the project's checks, to give
-its cores to a sign-off of the top with the guard of ``skew-15``, and the
-release keeps ``clean-8``'s flow.
+its cores to a sign-off of the top with the guard of ``skew-15``. That ran
+the sign-off command's timing checks alone (``--only timing``, on the build
+of ``skew-15``): electrical, parasitics, slack, corners, exceptions, clocks,
+constrained and sdc passed, with +9.5 ps of hold at FF and +111.3 ps of setup
+at SS. The release keeps ``clean-8``'s flow, since the guard had no whole
+sign-off run.

@@ -108,7 +108,7 @@ skew-13     skew-12, the top's constraints read on extracted   1,190   824     4
 skew-14     skew-13, hold cells in the top's routed repair     1,190   824     434    1,465  5,927
             (clean-9: slew failure at SS)
 skew-15     skew-14, buffers on nets over 12 fF keep their     1,190   824     434    1,466  5,928
-            cell; not signed off
+            cell; sign-off's timing checks alone passed
 ==========  =================================================  ======  ======  =====  =====  ======
 
 The first attempt schedules the memory clocks early. The branch hung on the
