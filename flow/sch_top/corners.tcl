@@ -58,11 +58,27 @@ proc load_stage {stage {tree_built 0}} {
   hook load
 }
 
-# parasitics of the routed wires, by the platform's extraction rules
+# Parasitics of the routed wires, by the platform's extraction rules. A port
+# budget counts from the register nearest the mean clock arrival that the
+# constraints find when they are read, and sign-off reads them on its
+# extracted wires; read before the wires, the top's constraints took a
+# register 5 ps off sign-off's at FF, and the flow read +6.1 ps of hold on
+# the enqueue ports where sign-off read +1.0 ps (run clean-8). Behind the
+# tree the constraints are therefore read again once the wires are, and the
+# parasitics after them, since a load that the constraints set is timed
+# wrongly until they are read.
 proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+  if {$::clock_tree_built} {
+    foreach mode {func shift} {
+      set_mode $mode
+      read_sdc -mode $mode [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
+      set_propagated_clock [all_clocks]
+    }
+    read_spef $spef
+  }
 }
 
 proc save_stage {stage} {
