@@ -139,7 +139,7 @@ $(BUILD)/%/12_hold.inputs: $(BUILD)/%/11_eco.odb FORCE
 	$(call stamp,$< $(FLOW_COMMON) flow/hold.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
 
 $(BUILD)/%/13_fill.inputs: $(BUILD)/%/12_hold.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/fill.tcl,$(LEVEL_SETTINGS_$*) $(FAST_LIB_FILES))
+	$(call stamp,$< $(FLOW_COMMON) flow/fill.tcl $(SDC_FUNC_$*) $(SDC_SHIFT_$*),$(LEVEL_SETTINGS_$*))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 	$(call layout_stage,$*,floorplan)
@@ -178,7 +178,7 @@ $(BUILD)/%/12_hold.odb: $(BUILD)/%/12_hold.inputs
 	$(call fast_stage,$*,hold)
 
 $(BUILD)/%/13_fill.odb: $(BUILD)/%/13_fill.inputs
-	$(call corner_stage,$*,fill)
+	$(call slow_stage,$*,fill)
 
 $(BUILD)/%/reports/7_place_congestion.rpt: $(BUILD)/%/7_place.odb flow/congestion.tcl
 	$(call layout_stage,$*,congestion)
