@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(BASE_DB)
 read_constraints 1
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Revision B: an output matched in the previous cell time needs two credits.
 # The eligibility register loads enable and count >= 1 at a cell start, so the
@@ -10,8 +9,10 @@ set db [ord::get_db]
 # bit and a count of exactly one meet:
 #   kill_n = ~(cell_start_q & match_valid[o] & count[0] & ~count[7:1])
 #   D' = D & kill_n
-# Every register here is a scan flop with QN alone, and QN is the complement
-# of the register's value.
+# The change is metal-only: every gate is a spare cell of the base, which
+# keeps every instance, fill included, in its place with its master. Every
+# register here is a scan flop with QN alone, and QN is the complement of
+# the register's value.
 
 # the QN pin of the one register whose name starts with the given name; the
 # database may keep a backslash before each bracket
@@ -29,14 +30,6 @@ proc register_output {prefix} {
   return [[lindex $found 0] findITerm QN]
 }
 
-proc new_cell {master name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::added $inst
-  return $inst
-}
-
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   lappend ::touched $net
@@ -44,126 +37,94 @@ proc new_net {name} {
 }
 
 proc join_net {iterm net} {
-  $iterm connect $net
-  if {[lsearch -exact $::touched $net] < 0} {
-    lappend ::touched $net
+  if {[$iterm getNet] ne "NULL"} {
+    lappend ::touched [$iterm getNet]
+    $iterm disconnect
   }
+  $iterm connect $net
+  lappend ::touched $net
 }
 
-# a spare gate of an output, freed of its tie
-proc spare {output kind} {
-  set inst [[ord::get_db_block] findInst spare_${output}_$kind]
+# a spare cell of the base, freed of its tie
+proc spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    error "no spare spare_${output}_$kind"
+    error "no spare $name"
   }
   $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-    }
-  }
-  lappend ::used $inst
+  lappend ::used $name
   return $inst
 }
 
-# every start cell stays where it is; fillers give way to the new cells
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr fillers
-  }
-}
-puts "fillers removed: $fillers"
-set start_cells [$block getInsts]
+set instances_before [llength [$block getInsts]]
 global_route -start_incremental
 
-set added {}
 set touched {}
 set used {}
-set start_not [register_output {cell_start_q$}]
-lassign [[$start_not getInst] getLocation] start_x start_y
+set start_not [[register_output {cell_start_q$}] getNet]
 for {set output 0} {$output < 16} {incr output} {
-  set register [[register_output "eligible\[$output\]"] getInst]
-  lassign [$register getLocation] x y
-  set data [$register findITerm D]
+  set data [[[register_output "eligible\[$output\]"] getInst] findITerm D]
   set base_term [$data getNet]
-
-  # The match register drives an output port with little setup to spare, so
-  # a buffer beside it carries its value to the new gate.
-  set match_register_not [register_output "match_valid\[$output\]"]
-  lassign [[$match_register_not getInst] getLocation] match_x match_y
-  set match_not [new_net eco_${output}_match_not]
-  set gate [new_cell BUFx2_ASAP7_75t_L eco_${output}_match_tap $match_x $match_y]
-  join_net [$gate findITerm A] [$match_register_not getNet]
-  join_net [$gate findITerm Y] $match_not
+  set match_not [[register_output "match_valid\[$output\]"] getNet]
   set count_not {}
   for {set bit 0} {$bit < 8} {incr bit} {
-    lappend count_not [register_output "g_credit\[$output\].u_credit.count\[$bit\]"]
+    lappend count_not [[register_output "g_credit\[$output\].u_credit.count\[$bit\]"] getNet]
   }
 
-  # The cell start register feeds every output's new gate, across the
-  # arbiter, so each output takes it through a buffer of its own beside it.
+  # the match and cell start registers, through the set's buffers beside them
+  set match_tap [new_net eco_${output}_match_not]
+  set gate [spare spare_${output}_match_tap]
+  join_net [$gate findITerm A] $match_not
+  join_net [$gate findITerm Y] $match_tap
   set start_tap [new_net eco_${output}_start_not]
-  set gate [new_cell BUFx2_ASAP7_75t_L eco_${output}_start_tap $start_x $start_y]
-  join_net [$gate findITerm A] [$start_not getNet]
+  set gate [spare spare_${output}_start_tap]
+  join_net [$gate findITerm A] $start_not
   join_net [$gate findITerm Y] $start_tap
 
   # count[0] & cell_start_q & match_valid
   set start_match [new_net eco_${output}_start_match]
-  set gate [new_cell NOR3x1_ASAP7_75t_L eco_${output}_start_match_nor $x $y]
-  join_net [$gate findITerm A] [[lindex $count_not 0] getNet]
+  set gate [spare spare_${output}_nor3x1_8]
+  join_net [$gate findITerm A] [lindex $count_not 0]
   join_net [$gate findITerm B] $start_tap
-  join_net [$gate findITerm C] $match_not
+  join_net [$gate findITerm C] $match_tap
   join_net [$gate findITerm Y] $start_match
 
   # ~count[4:1] and ~count[7:5]
   set low_zero [new_net eco_${output}_low_zero]
-  set gate [new_cell AND4x1_ASAP7_75t_L eco_${output}_low_zero_and $x $y]
+  set gate [spare spare_${output}_and4x1_9]
   foreach pin {A B C D} bit {1 2 3 4} {
-    join_net [$gate findITerm $pin] [[lindex $count_not $bit] getNet]
+    join_net [$gate findITerm $pin] [lindex $count_not $bit]
   }
   join_net [$gate findITerm Y] $low_zero
   set high_zero [new_net eco_${output}_high_zero]
-  set gate [new_cell AND3x1_ASAP7_75t_L eco_${output}_high_zero_and $x $y]
+  set gate [spare spare_${output}_and3x1_10]
   foreach pin {A B C} bit {5 6 7} {
-    join_net [$gate findITerm $pin] [[lindex $count_not $bit] getNet]
+    join_net [$gate findITerm $pin] [lindex $count_not $bit]
   }
   join_net [$gate findITerm Y] $high_zero
 
   set kill_n [new_net eco_${output}_kill_n]
-  set gate [new_cell NAND3x1_ASAP7_75t_L eco_${output}_kill_nand $x $y]
+  set gate [spare spare_${output}_nand3x1_11]
   join_net [$gate findITerm A] $start_match
   join_net [$gate findITerm B] $low_zero
   join_net [$gate findITerm C] $high_zero
   join_net [$gate findITerm Y] $kill_n
 
-  # the spare AND2 beside the register takes the base term and the kill
-  set gate [spare $output and2x2_4]
+  # the spare AND2 takes the base term and the kill
+  set gate [spare spare_${output}_and2x2_4]
   set revised [new_net eco_${output}_eligible_next]
-  $data disconnect
   join_net [$gate findITerm A] $base_term
   join_net [$gate findITerm B] $kill_n
   join_net [$gate findITerm Y] $revised
   join_net $data $revised
 }
-puts "cells added: [llength $added], spares used: [llength $used]"
-
-# only the new cells move into place
-foreach inst $start_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+set touched [lsort -unique $touched]
+puts "spares used: [llength $used], nets touched: [llength $touched]"
+if {[llength [$block getInsts]] != $instances_before} {
+  error "the instance count changed from $instances_before to [llength [$block getInsts]]"
 }
-detailed_placement
-foreach inst $start_cells {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
 
-# the touched nets are routed again
+# only the touched nets are routed again
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -172,10 +133,8 @@ foreach net $touched {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/13_fill_drc.rpt -verbose 1
 
-filler_placement [split $::env(FILL_CELLS) ,]
 global_connect
 check_placement
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/13_fill_drc.rpt
 save_stage 13_fill
 write_verilog $::env(RESULTS_DIR)/13_fill.v
 

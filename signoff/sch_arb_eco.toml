@@ -94,14 +94,13 @@ synth = "build/sch_arb_eco/1_synth.v"
 def = "build/sch_arb_eco/13_fill.def"
 gds = "build/sch_arb_eco/14_final.gds"
 
-# the ECO starts from the base's final routed layout
+# the ECO starts from the base's final routed layout and changes metal
+# alone: every cell of the base, fill included, keeps its place and master
 [frozen]
 start = "build/sch_arb/13_fill.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# at most 2% of the base's 25,788 placed cells (taps and fillers aside)
-# added or moved
 [[goal]]
 figure = "cells_changed"
-value = "cells_added + cells_moved"
-max = 515
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
