@@ -12,7 +12,7 @@
          eligible[o] = 1'b0;
        end else begin
          skipped_cells = skipped_cells + 1;
-@@ -2234,9 +2234,9 @@
+@@ -2237,9 +2237,9 @@
                         pulse_at, out_deq_cycle[3], out_deq_count[3] - count_before, od));
        end
        cells(4);
@@ -24,7 +24,7 @@
        end
        reg_expect(credit_addr(3), 32'h100, "CREDIT after a pulse beside the debit");
      end
-@@ -2805,6 +2805,7 @@
+@@ -2808,6 +2808,7 @@
      $display("test %s, seed %0d, clk %.3f ns, TS_W %0d", test_name, seed, clk_ns, ts_w);
  
      case (test_name)
@@ -32,7 +32,7 @@
        "workload": test_workload();
        "permutation": test_permutation();
        "reserve": test_reserve();
-@@ -2848,4 +2849,6 @@
+@@ -2851,4 +2852,6 @@
      finish_run();
    end
  

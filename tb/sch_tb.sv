@@ -1642,16 +1642,19 @@ module sch_tb;
     cells_run = 480;
     start_total = deq_total;
     meas_on = 1'b1;
+    $display("FIGURE traffic_start_ns %.3f", $realtime);
     for (int n = 0; n < cells_run / 16; n++) begin
       cells(16);
       reg_read(count_addr(pick(rng_test, 16), pick(rng_test, 4)), rdata);
     end
     meas_on = 1'b0;
+    $display("FIGURE traffic_end_ns %.3f", $realtime);
 
     interval = (meas_count > 1) ? real'(meas_last - meas_first) / real'(meas_count - 1) : 16.0 * meas_cells;
     $display("workload: %0d cell times measured, %0d with a matching, %0d dequeue words (%.2f per cell time)",
              meas_cells, meas_count, deq_total - start_total, real'(deq_total - start_total) / real'(meas_cells));
     $display("FIGURE match_interval_cycles %.2f", interval);
+    $display("FIGURE traffic_dequeue_words_per_cell %.2f", real'(deq_total - start_total) / real'(meas_cells));
     if (meas_count < meas_cells - 1) fail($sformatf("workload: %0d of %0d cell times had no matching", meas_cells - meas_count, meas_cells));
 
     drain(400);
