@@ -88,6 +88,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the arbiter holds no memory, so test mode has nothing to hold idle in it"
 
+# power over the workload's measured cell times
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # revision B: the patched RTL synthesized, and the ECO's routed layout
 [files]
 synth = "build/sch_arb_eco/1_synth.v"

@@ -137,6 +137,11 @@ what = "constant_output"
 names = ["cfg_rdata[6]", "cfg_rdata[7]"]
 reason = "bits 7:6 of a FLOW read hold no field and read as zero, so the tile ties them"
 
+# power over the workload's measured cell times
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 [files]
 synth = "build/sch_tile_s/1_synth.v"
 def = "build/sch_tile_s/13_fill.def"
