@@ -11,7 +11,9 @@ rows V1 to V5 from the review of revision B, given only the requirements
 and the revision's specification (Nuptse-SCH specification, Revision B), and
 rows P1 to P4 from the review of release 1.2's plan for the memory clock
 gating and the hold recovery, with rows M1 to M6 for the cases that the
-change itself raises.
+change itself raises. Rows F1 to F3 are findings from reading release 1.2's
+results, and rows E1 to E4 come from the review of release 1.3's plan
+(Nuptse-SCH design review of the plan, Release 1.3).
 Test names are the testbench's runs (``+test=NAME``), the project's scripts and
 the flow's stages.
 
@@ -288,3 +290,74 @@ the flow's stages.
      - low
      - None in the design; the cost is power only. Listed as survivors.
      - the top's mutant check (28 of 30, 17 of 20)
+   * - F1
+     - The sign-off power averaged the whole workload run (61,658 core
+       cycles), whose measured cell times are 14% of it and run at 14.25
+       dequeue words a cell time; the configuration of every flow and the
+       drain make up the rest. Power, the memories' clocked edges and the
+       static drop were those of a mostly idle run.
+     - medium
+     - The workload run prints the start and end of its measured cell times
+       (``traffic_start_ns``, ``traffic_end_ns``), and every level's power
+       and drop take them as their window. The whole-run figures stay in the
+       run record beside the window's.
+     - power and ir of every level in the release run; run record Power over
+       the traffic
+   * - F2
+     - The top read +1.0 ps of hold at FF on the enqueue ports against the
+       5 ps aimed at, because its routed stages took their port-budget
+       reference register before the wires were extracted.
+     - medium
+     - The routed stages read the constraints again on extracted wires, the
+       routed hold repair may use hold cells, and a buffer on a net above
+       12 fF keeps its cell so that no hold cell drives a heavy wire at SS.
+     - the top's sign-off in the release run (hold at SS, TT and FF);
+       ``make measure-hold``; run record Top hold margin at FF
+   * - F3
+     - Sign-off's hold figure is the worst over the corners, and the README
+       showed FF alone. The arbiter read +4.4 ps of hold at SS (revision B
+       +4.1 ps) on request 9's key ports, behind a clock gate that clocks
+       them late.
+     - medium
+     - The partitions' fill stage repairs hold at SS in a session of that
+       corner alone, first with slower cells for the port and hold buffers
+       that drive an endpoint alone, and the README gives hold at SS beside
+       FF.
+     - sign-off slack at SS of every level in the release run
+   * - E1
+     - Barring hold and SLVT cells from the top's clock branches would break
+       the balance: tile 3 reached its target only by a swap to an SLVT
+       HB1xp67, and without it the skew from the arbiter to tile 3 would move
+       from -55.7 to about -68 ps against 58.8 ps.
+     - high
+     - The delay cells stay in the branches where the skew needs their steps,
+       and the top's hold at FF is worked at its cause (row F2).
+     - ``make measure-skew`` and the hold buffer count of the release run
+   * - E2
+     - No spare set could build revision B's rule: it needs about ten
+       signals, eight two- and three-input gates reach at most nine, and the
+       counter's own terms all include bit 0.
+     - medium
+     - Each set gains NOR3, AND4, AND3 and NAND3, a buffer beside the match
+       register and one beside the cell start register, so that no spare's
+       input wire loads the match register's short port path. The base is
+       signed off with them, and revision B uses spares alone.
+     - frozen ``base_layers`` and equivalence of revision B's arbiter in the
+       release run; run record Revision B as a metal-only ECO
+   * - E3
+     - A per-level power limit that compared a traffic window with release
+       1.1's whole-run figures would fail the arbiter with nothing changed,
+       since its registers and logic rise with the request captures.
+     - medium
+     - Release 1.1's figures are compared with whole-run figures, which the
+       run record keeps, and the window's figures stand against the top's
+       190 mW.
+     - run record Power over the traffic
+   * - E4
+     - With the bench and revision B's bench patch held fixed, the FIGURE
+       lines would fail CI, and a patch that no longer applied would fail
+       first in ``make signoff`` at both revision B levels.
+     - medium
+     - Neither file is held fixed during this job, and CI applies revision
+       B's patches and runs its match trace.
+     - CI on every landing

@@ -147,9 +147,11 @@ previous cell time joins arbitration only with at least two credits
 (Nuptse-SCH specification, Eligibility and credits). Revision B goes with the
 egress block's longer credit return, and the base revision without it.
 
-Revision B changes the arbiter only, as an ECO on its routed database
-(``eco/sch_arb_rev_b.tcl``): 80 cells are added beside the eligibility
-registers and 16 spare AND2 gates are used, and no cell of the base moves.
+Revision B changes the arbiter only, as a metal-only ECO on its routed
+database (``eco/sch_arb_rev_b.tcl``). It connects 7 spare cells of each
+output's set (112 in all) and routes again only the nets that it touches, on
+M2 to M6. Every cell of the base, fill included, keeps its place and master,
+so only the masks of the routing layers and their vias change.
 Revision B's top, tiles, floorplan, pins, memories and clock tree are the
 base's databases, copied by make. The top's routed database is copied
 unchanged into ``build/sch_top_eco``, where the revised arbiter's stream is
@@ -159,7 +161,8 @@ and the chip can take either unchanged. The sign-off configuration of
 revision B's top has no frozen table, since such a check would compare the
 base's database with its own copy. The frozen table stands at the arbiter,
 the level that the ECO changes, and holds its ports, pins, pin order,
-outline, clock tree and placement to the base's routed arbiter.
+outline, clock tree and every cell of the base with its place and master
+(``base_layers``) to the base's routed arbiter.
 
 A revision is chosen by building its hand-off (``make handoff REVISION=eco``)
 and taking the views of its folder. Revision B's hand-off reads the arbiter

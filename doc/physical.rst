@@ -309,14 +309,19 @@ the north-east corner (picture of run ``place-tsw8-3``).
 Spare cells
 -----------
 
-Revision B changes the eligibility term at the root of each grant tree. After
-global placement, one set of spare cells is placed beside each output's
-eligibility register: NAND2, NOR2, AOI21, OAI21, AND2, OR2 and two inverters,
-their inputs tied low by a TIELO of their own, all dont_touch, and one SDFH
-flop with its data tied low, on the clock and in the scan chain. The flops are
-left free of dont_touch, since the clock tree builder stops at a dont_touch
-flop. That is 16 x 10 = 160 cells, 0.8% of the placed arbiter, which leaves
-the 2% of revision B for the change itself.
+Revision B changes the eligibility term at the root of each grant tree, and
+it is built as a change of metal alone. After global placement, one set of
+spare cells is placed beside each output's eligibility register: NAND2, NOR2,
+AOI21, OAI21, AND2, OR2, two inverters, and the gates of revision B's rule
+(NOR3, AND4, AND3 and NAND3), their inputs tied low by a TIELO of their own,
+all dont_touch, and one SDFH flop with its data tied low, on the clock and in
+the scan chain. Each set also keeps a BUFx2 beside the output's match
+register, with a TIELO of its own, and one beside the cell start register,
+where one TIELO serves the 16 buffers. The match register drives a port
+whose setup is short, so revision B loads it with one buffer pin at the
+register and no long wire. The flops are left free of dont_touch, since the
+clock tree builder stops at a dont_touch flop. That is 16 x 17 + 1 = 273
+cells, 1.2% of the placed arbiter.
 
 Power grid
 ==========

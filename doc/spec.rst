@@ -483,6 +483,23 @@ Cell time  Count at edge 1  Matched in the previous     Eligible and matched
 
 With a third credit, revision B also matches the output in every cell time.
 
+Revision B is built after the base's masks, as a change of metal and vias
+alone. Every output's set of spare cells in the base arbiter holds the gates
+of the rule, and the ECO connects them:
+
+.. code-block:: text
+
+   kill_n[o]   = ~(cell_start_q & match_valid[o] & count[o][0] & ~|count[o][7:1])
+   eligible_d' = eligible_d & kill_n[o]
+
+A NOR3 takes the cell start, the match bit and bit 0 of the count, an AND4
+and an AND3 test bits 7:1 for zero, a NAND3 gives ``kill_n`` and an AND2
+puts it on the eligibility register's data. The match bit and the cell start
+reach the NOR3 through a buffer beside each register. No cell of the base is
+added, removed, moved or resized. The new nets run on M2 to M6, with the
+buffers' outputs mostly on M4 and M5 and the gates' own nets on M2 and M3,
+and the nets that the change touches are routed again on the same layers.
+
 Matching
 --------
 

@@ -420,31 +420,25 @@ changes almost nothing. Hold waits for the extracted wires. ``10_route``
 routes in detail and leaves no violation. ``11_eco`` balances the branches
 again and makes the last setup repair, at SS alone with 15 ps of margin
 (``ROUTE_SETUP_MARGIN``), and ``12_hold`` repairs hold on extracted wires at
-FF alone with 6 ps of margin (``ROUTE_HOLD_MARGIN``). Both repairs are the
+FF alone with 5 ps of margin (``ROUTE_HOLD_MARGIN``). Both repairs are the
 router's own routed repair, called at the hook points ``routed_setup`` and
 ``routed_hold``, and route what they change.
 
-The top's routed stages read their constraints before the wires are
-extracted, and a port budget counts from the register nearest the mean
-clock arrival that the constraints find when they are read. The reference
-register of the top's inputs then stands about 5 ps off sign-off's at FF: in
-run ``clean-8`` the flow read +6.1 ps of hold on the enqueue ports where
-sign-off read +1.0 ps, under the 5 ps aimed at (the pending list). Reading
-the constraints again on the extracted wires, as the partitions' routed
-stages do, makes the flow read +0.98 ps on the same layout. The repair then
-has some 20 ps to add at FF on each enqueue path, two or three delay buffers
-each (2,112 hold buffers at the top in run ``skew-13``, 6,574 in the
-design); with the hold cells HB1xp67 to HB4xp67 freed for it, 1,465
-(``skew-14``). Run ``clean-9`` signed that off with +9.5 ps of hold at FF at
-the top, but the repair had made 293 of the top's input buffers hold cells,
-and one, an HB1xp67 on the 18.8 fF wire from ``scan_in[1]`` to tile 0,
-broke the slew limit at SS (0.362 ns against 0.320), which the repair's
-session of FF alone cannot see. Keeping the cell of every buffer on a net
-over 12 fF (run ``skew-15``) leaves the design at 5,928 hold buffers in the
-flow, and the sign-off command's timing checks alone (``--only timing``) on
-that top passed: +9.5 ps of hold at FF, +111.3 ps of setup at SS and no pin
-over the slew limit. It had no whole sign-off run in this release, so the
-release keeps the stages of ``clean-8``.
+A port budget counts from the register nearest the mean clock arrival that
+the constraints find when they are read, and sign-off reads them on its
+extracted wires. The top's routed stages therefore read their constraints
+again once the wires are extracted, as the partitions' do. Read before
+extraction, the reference register of the top's inputs stood about 5 ps off
+sign-off's at FF, and in run ``clean-8`` the flow read +6.1 ps of hold on the
+enqueue ports where sign-off read +1.0 ps. On the right reference the repair
+has some 20 ps to add at FF on each enqueue path, so the hold cells HB1xp67
+to HB4xp67 are freed for it (``HOLD_CELLS``). The repair's session of FF
+cannot see slew at SS, and in run ``clean-9`` it had made an input buffer on
+the 18.8 fF wire from ``scan_in[1]`` to tile 0 an HB1xp67, which broke the
+slew limit at SS (0.362 ns against 0.320). A buffer on a net over 12 fF
+therefore keeps its cell through the repair (``HOLD_GUARD_CAP``); in run
+``meco-1`` the guard held 558 buffers. The attempts are in the run record
+Top hold margin at FF.
 
 ``13_fill`` then fills every gap of the rows with fillers of both Vts and
 runs the router's check, whose count of violations it writes with the count
