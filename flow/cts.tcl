@@ -12,8 +12,12 @@ detailed_placement
 # leaf buffer of its own in the register tree. Taken off and hung on the
 # nearest register leaf afterwards, they sat at the end of long leaf wires,
 # and the fast corner's hold misses tripled.
+set sink_buffer {}
+if {[info exists ::env(CTS_SINK_BUFFER)]} {
+  set sink_buffer [list -sink_clustering_buffer $::env(CTS_SINK_BUFFER)]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [split $::env(CTS_BUFFERS) ,] \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) {*}$sink_buffer
 
 if {[info exists ::env(MEMORY_HOLD_MARGIN)]} {
   estimate_parasitics -placement
