@@ -41,14 +41,16 @@ Stage            Script                  Work
 11_eco           ``eco.tcl``             port registers' balance by Vt, last setup repair on
                                          extracted wires, at SS alone
 12_hold          ``hold.tcl``            last hold repair on extracted wires, at FF alone
-13_fill          ``fill.tcl``            fillers in every gap of the rows, router's check
+13_fill          ``fill.tcl``            hold repair at SS alone, fillers in every gap of the
+                                         rows, router's check
 14_final.gds     ``gds.py``              GDS stream of the filled DEF with the cells' layouts
 views            ``views.tcl``           abstract LEF and timing views at SS, TT and FF
 ===============  ======================  ========================================================
 
 From stage 8 on, every stage times both modes (``func`` and ``shift``) at
 SS and FF, one scene each, in one session, except the two hold stages, which
-time FF alone, and ``11_eco``, which times SS alone (see Port budgets). From
+time FF alone, and ``11_eco`` and ``13_fill``, which time SS alone (see Port
+budgets). From
 ``10_route`` on, the extracted wires are read for timing through a SPEF
 beside each stage's database. ``make LEVEL-route``, ``LEVEL-gds``,
 ``LEVEL-views`` and ``LEVEL-signoff`` take a level on to its filled layout,
@@ -507,6 +509,19 @@ again, and the routed hold repair then puts back what a path lacks. In run
 ``skew-12`` the step took out 332 (tile W), 88 (tile S) and 12 (arbiter),
 and the levels ended with 1,190, 824 and 434 hold buffers against 1,487, 907
 and 459 without it, at the same hold slack.
+
+Hold at SS is repaired last, in ``13_fill`` before the fillers, in a session
+of SS alone. Port paths into registers behind a clock gate that clocks them
+late read their least hold at SS, not at FF: in run ``clean-8`` the arbiter
+read +4.4 ps of hold at SS on request 9's key ports and +7.1 ps at FF. An
+endpoint below ``SLOW_HOLD_MARGIN`` (7 ps) first has the buffer that drives
+it alone, which is mostly its port buffer, made one step slower in
+``SLOW_HOLD_MENU`` (BUFx2, HB1xp67, HB2xp67, HB3xp67), a step a round while
+its setup at SS keeps ``SLOW_HOLD_SETUP_MARGIN`` (10 ps). An endpoint left
+below the margin gets an HB1xp67 in front if setup allows. Only the changed
+cells are placed and their nets routed again. In run ``meco-2`` the arbiter
+had 125 port buffers made slower and no cell added, and the tiles needed
+nothing.
 
 Buffers that drive an output port or a memory's pin keep their cell through
 every hold repair (``hold_output_drivers`` in ``flow/setup.tcl``), and the

@@ -700,10 +700,12 @@ Timing margins
 ==============
 
 Every level aims at 5 ps over its uncertainty in sign-off, for setup at SS
-and hold at FF in both modes. The flow reaches that by repairing each check
-in a session of the one corner that decides it, as sign-off times each
-corner alone: setup at SS with a margin of 10 ps after routing, and hold at
-FF with a margin of 4 ps before routing and, after it, 5 ps plus the
+and hold at every corner (SS, TT and FF) in both modes. The flow reaches that
+by repairing each check in a session of the one corner that decides it, as
+sign-off times each corner alone: setup at SS with a margin of 10 ps after
+routing, hold at SS before fill with a margin of 7 ps (slower port and hold
+buffers first, setup keeping 10 ps), and hold at FF with a margin of 4 ps
+before routing and, after it, 5 ps plus the
 measured difference between the flow and sign-off at FF: 8 ps in the tiles,
 where sign-off read 2.5 ps (tile W) and 1.8 ps (tile S) under the flow in run
 ``clean-6``, and 6 ps in the arbiter, which sign-off read 1 ps better. Up to
@@ -734,10 +736,15 @@ constraints are read with: read before any parasitics, tile W's took one
 3.5 ps off sign-off's, and the flow read +8.1 ps of hold at FF where
 sign-off read +4.6 ps in run ``clean-7``. The partitions' routed stages now
 read their constraints again on extracted wires (Nuptse-SCH partitions:
-floorplans, Least delays). The top's do not yet: its flow read +6.1 ps of
-hold at FF where sign-off read +1.0 ps in run ``clean-8``, under the 5 ps
-aimed at, and the fix tried in this release is open (Nuptse-SCH top:
-physical design, Routing; the pending list).
+floorplans, Least delays). So do the top's since release 1.3. Before, its
+flow read +6.1 ps of hold at FF where sign-off read +1.0 ps in run
+``clean-8`` (Nuptse-SCH top: physical design, Routing).
+
+Hold at SS is decided by port paths into registers that a clock gate clocks
+late. In run ``clean-8`` the arbiter read +4.4 ps there, on request 9's key
+ports, while its hold at FF was +7.1 ps. The partitions' fill stage now
+repairs hold at SS in a session of that corner alone (Nuptse-SCH partitions:
+floorplans, Least delays).
 
 RTL freeze
 ==========
