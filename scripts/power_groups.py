@@ -11,12 +11,55 @@ from pathlib import Path
 MEMORY_PREFIX = ("fakeram", "fakeregfile")
 
 
+WINDOW_NOTE = re.compile(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)")
+COUNTED_NOTE = re.compile(r"each (\S+) counts with the ([\d.]+) mW of its own run")
+
+
 def figures(report):
     found = {}
     for check in report["checks"].values():
         for name, value in check.get("figures", {}).items():
             found[name] = value["value"] if isinstance(value, dict) else value
     return found
+
+
+def power_notes(run):
+    if not (run / "report.json").exists():
+        raise SystemExit("FAIL %s: no sign-off report" % run)
+    report = json.loads((run / "report.json").read_text())
+    return report["checks"].get("power", {}).get("notes", [])
+
+
+def window(run):
+    """Start, end and length of the run in ns where the power run counted its
+    activity over a window, else None."""
+    for note in power_notes(run):
+        match = WINDOW_NOTE.search(note)
+        if match:
+            return tuple(float(value) for value in match.groups())
+    return None
+
+
+def counted(run):
+    """Power in mW that a top's run counted for each copy of a hardened level."""
+    found = {}
+    for note in power_notes(run):
+        match = COUNTED_NOTE.search(note)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    return found
+
+
+def common_window(runs):
+    windows = {level: window(path) for level, path in runs}
+    missing = [level for level, found in windows.items() if found is None]
+    if missing:
+        raise SystemExit("FAIL %s: no power window in the sign-off run" % ", ".join(missing))
+    if len(set(windows.values())) > 1:
+        raise SystemExit("FAIL windows differ: " + ", ".join(
+            "%s %.1f to %.1f ns" % (level, found[0], found[1]) for level, found in windows.items()))
+    start, end, length = next(iter(windows.values()))
+    print("window %.1f to %.1f ns of the run's %.1f ns (%.1f%%)" % (start, end, length, 100.0 * (end - start) / length))
 
 
 def groups(run):
@@ -88,20 +131,20 @@ def main():
     parser.add_argument("--top", help="the level whose run counts the others' power as its own")
     parser.add_argument("--copies", action="append", default=[], help="LEVEL=N, copies of a level in the top")
     parser.add_argument("--edges", action="store_true", help="clock edges per cell time at each memory's clock pin instead")
+    parser.add_argument("--window", action="store_true", help="every run's power over one and the same window")
     args = parser.parse_args()
+    runs = [(level, Path(path)) for level, _, path in (item.partition("=") for item in args.runs)]
+    if args.window:
+        common_window(runs)
     if args.edges:
-        for item in args.runs:
-            level, _, path = item.partition("=")
-            edges = clocked_edges(Path(path))
+        for level, path in runs:
+            edges = clocked_edges(path)
             for name, count in sorted(edges.items()):
                 print("%-12s %-60s %5.2f" % (level, name, count))
             print("%-12s %-60s %5.2f of 16 (%.1f%%)" % (level, "mean over %d pins" % len(edges),
                   sum(edges.values()) / len(edges), 100.0 * sum(edges.values()) / len(edges) / 16))
         return 0
-    rows = []
-    for item in args.runs:
-        level, _, path = item.partition("=")
-        rows.append((level, groups(Path(path))))
+    rows = [(level, groups(path)) for level, path in runs]
     names = [name for name in rows[0][1] if name != "memories"]
 
     # the whole design: every copy of a level, and the top's own share
@@ -116,12 +159,24 @@ def main():
                 continue
             for name in names:
                 design[name] += copies.get(level, 1) * values[name]
+
+        # The top's run counts each level at that level's run in its own
+        # folder, which can be a whole run where this table takes a window.
+        top_counted = counted(dict(runs)[args.top])
+        held = 0.0
+        for level, values in rows:
+            if level == args.top:
+                continue
+            each = top_counted.get(level, values["total"])
+            held += copies.get(level, 1) * each
+            if abs(each - values["total"]) >= 0.005:
+                print("%s counts %s at %.2f mW, this table at %.2f mW" % (args.top, level, each, values["total"]))
         own = dict(levels[args.top])
-        own["stated memory power"] -= design["total"]
-        own["total"] -= design["total"]
+        own["stated memory power"] -= held
+        own["total"] -= held
         for name in names:
             design[name] += own[name] if name != "total" else 0.0
-        design["total"] = levels[args.top]["total"]
+        design["total"] += own["total"]
         rows = [(level, own if level == args.top else values) for level, values in rows]
         rows.append(("design", design))
     print("%-32s" % "mW" + "".join("%14s" % level for level, _ in rows))
