@@ -67,7 +67,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-trace ci-signoff ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-trace ci-eco ci-signoff ci-flow check-floorplan early clean FORCE
 .SECONDARY:
 
 all: place
@@ -240,7 +240,7 @@ $(BUILD)/signoff/%/report.json: $(BUILD)/%/14_final.gds $(BUILD)/%/13_fill.odb s
 
 # continuous integration: the project's tests, the CI flow, and every placed
 # level held to its floorplan settings and to the sign-off command's early checks
-ci: tools-present ci-tests ci-trace ci-signoff ci-flow check-floorplan early
+ci: tools-present ci-tests ci-trace ci-eco ci-signoff ci-flow check-floorplan early
 
 # function checks of the sign-off command at every level: the testbench on
 # the RTL, and at the top its coverage and mutants as well
@@ -256,6 +256,9 @@ ci-signoff:
 # match trace of the RTL against the reference model over the sustained workload
 ci-trace:
 	scripts/run_trace.sh
+
+# revision B: its patches applied to a copy, and its match trace
+ci-eco: trace-eco
 
 ci-tests:
 	python3 -m pytest -q tests

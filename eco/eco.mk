@@ -13,14 +13,15 @@ $(ECO_BUILD)/src.inputs: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,)
 
 # The copy is made afresh each time, so a patch never meets its own earlier
-# result. A hunk that does not apply stops the build.
+# result. A hunk that does not apply stops the build, and so does one whose
+# context lines have changed, since patch would otherwise take it with fuzz.
 $(ECO_BUILD)/src.done: $(ECO_BUILD)/src.inputs
 	@echo "patched sources $(ECO_SRC)"
 	@rm -rf $(ECO_SRC) $@ && mkdir -p $(ECO_SRC)/tests
 	@cp -r rtl tb $(ECO_SRC)/
 	@cp -r tests/trace $(ECO_SRC)/tests/
 	@for file in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --forward --batch --silent -d $(ECO_SRC) -i $(CURDIR)/$$file \
+	  patch -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 --silent -d $(ECO_SRC) -i $(CURDIR)/$$file \
 	    || { echo "$$file does not apply"; exit 1; }; done
 	@if [ -n "$$(find $(ECO_SRC) -name '*.rej' -o -name '*.orig')" ]; then echo "rejected hunks in $(ECO_SRC)"; exit 1; fi
 	@touch $@
