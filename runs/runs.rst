@@ -138,6 +138,10 @@ skew-15         sch_top     13_fill    +99.7   0       +10.0    0         n/r   
 clean-9         sch_top     sign-off   +110.4  0       +9.5     0         0      n/r     9,119
                             (fails
                             slew)
+pw-1            sch_tile_w  clean-8    n/r     n/r     n/r      n/r       n/r    n/r     24,967
+pw-1            sch_tile_s  clean-8    n/r     n/r     n/r      n/r       n/r    n/r     24,556
+pw-1            sch_arb     clean-8    n/r     n/r     n/r      n/r       n/r    n/r     22,789
+pw-1            sch_top     clean-8    n/r     n/r     n/r      n/r       n/r    n/r     8,693
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -216,6 +220,13 @@ had made a hold cell, and the run was stopped after the tops' sign-off; the
 release keeps ``clean-8``'s flow (Nuptse-SCH top: physical design, Routing).
 The routed partitions of ``clean-8`` are shown at the end, as macros and
 placed cells.
+
+``pw-1`` is the sign-off command's power and static drop alone, on
+``clean-8``'s build, over the workload's measured cell times instead of the
+whole run (Power over the traffic window, in this folder): 155.9 mW for the
+design against 135.6 mW over the whole run, with the tiles' memories clocked
+at 13% of their edges and 14.25 dequeue words a cell time. Its rows hold no
+timing.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
