@@ -234,6 +234,18 @@ workload, from the activity of the sign-off command's power run. It fails
 on a run folder without a report, a power table or an activity file. It
 judges no limit, since sign-off measures the power.
 
+The sign-off configurations take power over the workload's measured cell
+times, from the bench's figure ``traffic_start_ns`` to ``traffic_end_ns``,
+and the activity, and so the edges per cell time, cover that window alone.
+``--window`` prints the window and fails unless every run given has one and
+the same window. The top's run counts each partition at the power of that
+level's run in its own folder (``build/signoff/LEVEL``), which can be
+another run than the one given, for example a whole run beside a window
+run. ``--top`` therefore takes the top's own share as its total less the
+power that its report says it counted for each level, and builds the design
+from that share and the levels' runs as given; it prints each level whose
+counted power differs from the given run's.
+
 Top floorplan
 -------------
 
@@ -587,6 +599,8 @@ fill cell
 bump report and configuration in    bumps        sources that differ from the report, a report
 ``tests/test_bump_sources.py``                   without VSS, a configuration without
                                                  ``[power]``
+run folders in                      power        with ``--window``, a run without a power window
+``tests/test_power_groups.py``      groups       among window runs, and two windows that differ
 ==================================  ===========  =================================================
 
 The reset case patches a copy of the RTL under ``build/checks/tests`` and

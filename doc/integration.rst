@@ -298,13 +298,14 @@ these points in ``reports/3_pdn_bumps.toml`` of the top's build folder
 The static drop is at most 3% of the supply per rail, counted from the bump
 pads, shared as 2.2% in the top's grid and 0.8% inside each partition. The drop
 in the bumps, the package and the chip's own grid is not part of it. The
-power at TT over the sustained workload is 135.6 mW in release 1.2 (283.9 mW
-in release 1.1), of which each tile draws about 32.5 mW, almost all of it the
-memories' stated power. Each memory is clocked only at its accesses, so a
-workload that enqueues and matches more often than the testbench's
-sustained workload draws more at the memories' clock pins, up to about
-2.3 mW for each memory clocked at every edge (Nuptse-SCH specification,
-Memory clocks).
+power at TT over the sustained workload's measured cell times, with 14.25
+of 16 outputs matched in the average cell time, is 155.9 mW on release
+1.2's layout, of which each tile draws about 37.3 mW, three quarters of it
+the memories' stated power (run ``pw-1``). Averaged over the whole bench
+run, most of which is idle, it is 135.6 mW (283.9 mW in release 1.1). Each
+memory is clocked only at its accesses, about 2 of the 16 edges of a cell
+time at that load; one clocked at every edge would draw about 2.3 mW at its
+clock pin (Nuptse-SCH specification, Memory clocks).
 
 ================================================  ================================  =====
 Drop                                              Figure                            Limit

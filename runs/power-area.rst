@@ -166,7 +166,7 @@ Release run
 ===========
 
 Run ``clean-8`` (Clean rebuild) against ``clean-5``. Power is sign-off's, at
-TT over the sustained workload:
+TT, averaged over the whole workload run of the testbench:
 
 ==============================  ==========  ==========  =======  ==========  ==========
 mW, clean-8 (clean-5)           sch_tile_w  sch_tile_s  sch_arb  sch_top     design
@@ -184,12 +184,14 @@ total                           32.55       32.36       1.62     4.18        135
 
 The memories' clock pins see 0.35 edges a cell time in tile W, 0.34 in tile S
 and 0.18 at the count RAM (2.2%, 2.1% and 1.1% of the 16 edges;
-``power_groups.py --edges``), against 16 in ``clean-5``. The sustained
-workload of the testbench enqueues and matches far below the line rate at
-each input, so the figure is that workload's, and a busier one clocks the
-memories more; at one enqueue and one match per input in every cell time,
-the slot table gives about 3 to 6 accesses per memory a cell time, 20 to 40%
-of the edges.
+``power_groups.py --edges``), against 16 in ``clean-5``. These figures and
+the power above are averages over the whole run, of which the workload's
+measured cell times are only 14.4%; the rest is configuration, fill and
+drain with the inputs mostly idle. Over the measured cell times the bench
+reads 14.25 dequeue words a cell time (89% of a full matching), the tiles'
+memories are clocked at 2.08 and 2.04 edges a cell time (13.0% and 12.8%)
+and the count RAM at 0.89, and the design draws 155.9 mW (run ``pw-1`` on
+this run's build; Power over the traffic window, in this folder).
 
 ==========  ============  ============  ============  ============  ==========================
 Level       Placed cells  Hold buffers  Setup at SS   Hold at FF    Sign-off
