@@ -142,3 +142,16 @@ bumps:
 
 sch_top-bumps: $(BUILD)/sch_top/3_pdn.odb
 	@python3 scripts/bump_sources.py $(BUMP_REPORT) signoff/sch_top.toml
+
+# power over the whole workload run, as release 1.1 measured it, beside the
+# sign-off runs' traffic window; each level into a folder of its own. The
+# top's run counts each partition with its own sign-off run, whose figure is
+# that of the window.
+POWER_WHOLE_LEVELS := sch_tile_w sch_tile_s sch_arb sch_top sch_arb_eco sch_top_eco
+.PHONY: power-whole
+power-whole: $(foreach level,$(POWER_WHOLE_LEVELS),power-whole-$(level))
+power-whole-%:
+	@mkdir -p $(BUILD)/signoff
+	@signoff run -j $(THREADS) signoff/$*.toml --only power -D power_from=run_start_ns -D power_to=run_end_ns \
+	  --out $(BUILD)/signoff/whole-$* > $(BUILD)/signoff/whole-$*.log 2>&1 || { tail -5 $(BUILD)/signoff/whole-$*.log; exit 1; }
+	@grep -h "activity is counted\|^figures:" $(BUILD)/signoff/whole-$*.log | sed 's/^ */$* /'

@@ -88,10 +88,15 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the arbiter holds no memory, so test mode has nothing to hold idle in it"
 
-# power over the workload's measured cell times
+# the power window: the workload's measured cell times; make power-whole
+# takes the whole run (run_start_ns to run_end_ns) into a folder of its own
+[vars]
+power_from = "traffic_start_ns"
+power_to = "traffic_end_ns"
+
 [power]
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # revision B: the patched RTL synthesized, and the ECO's routed layout
 [files]

@@ -137,10 +137,15 @@ what = "constant_output"
 names = ["cfg_rdata[6]", "cfg_rdata[7]"]
 reason = "bits 7:6 of a FLOW read hold no field and read as zero, so the tile ties them"
 
-# power over the workload's measured cell times
+# the power window: the workload's measured cell times; make power-whole
+# takes the whole run (run_start_ns to run_end_ns) into a folder of its own
+[vars]
+power_from = "traffic_start_ns"
+power_to = "traffic_end_ns"
+
 [power]
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/sch_tile_w/1_synth.v"

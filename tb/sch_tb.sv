@@ -2835,6 +2835,8 @@ module sch_tb;
       $display("%0d cycles with unknown control outputs, %0d dequeue words with unknown bits", unknown_cycles, unknown_words);
     end
     $display("%0d cycles, %0d dequeue words, %0d register accesses, %0d errors", cycle, deq_total, ahb_next_id, total);
+    $display("FIGURE run_start_ns %.3f", 0.0);
+    $display("FIGURE run_end_ns %.3f", $realtime);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
