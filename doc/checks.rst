@@ -246,6 +246,22 @@ power that its report says it counted for each level, and builds the design
 from that share and the levels' runs as given; it prints each level whose
 counted power differs from the given run's.
 
+Each configuration names its window by the variables ``power_from`` and
+``power_to``. ``make power-whole`` runs the sign-off command's power check
+of every level with them set to ``run_start_ns`` and ``run_end_ns``, which
+the bench prints at the end of every run, into
+``build/signoff/whole-LEVEL``, for the comparison with release 1.1's
+whole-run figures. The top's run counts the partitions with their sign-off
+runs, so the design's whole-run figure is ``power_groups.py --top`` over the
+``whole-`` runs. For revision B's top that figure is not right: its report
+counts the revised arbiter as ``sch_arb``, and the script then takes off the
+arbiter's given run in place of what the top counted.
+
+``scripts/eco_nets.py`` lists the signal nets whose pins or wires differ
+between two DEFs, as new, rerouted or removed, with the length of each on
+each layer. It gives the layers of revision B's nets, and fails when the two
+DEFs hold the same nets or a DEF has no nets section; it judges nothing.
+
 Top floorplan
 -------------
 
@@ -601,6 +617,8 @@ bump report and configuration in    bumps        sources that differ from the re
                                                  ``[power]``
 run folders in                      power        with ``--window``, a run without a power window
 ``tests/test_power_groups.py``      groups       among window runs, and two windows that differ
+two small DEFs in                   ECO nets     equal layouts, a DEF without nets; with the
+``tests/test_eco_nets.py``                       comparison taken out, a changed net went unlisted
 ==================================  ===========  =================================================
 
 The reset case patches a copy of the RTL under ``build/checks/tests`` and

@@ -13,13 +13,12 @@ Signals use M1 to M7 and the supply M8 and M9. What the ports and registers
 do is given in Nuptse-SCH interface, and the layout in Nuptse-SCH top:
 physical design.
 
-In run ``clean-8`` (release 1.2) every level of both revisions gave SIGNOFF
-PASS, flat timing is met on both, and the project's own checks pass. The
-top reads +1.0 ps of hold at FF on its enqueue ports, met but under the
-5 ps over the uncertainty that the specification aims at (README, Status;
-the pending list). Figures below come from run ``clean-5`` (release 1.1) and
-its hand-off of both revisions where release 1.2 did not change them, and
-otherwise from ``clean-8``.
+In run ``clean-10`` (release 1.3) every level of both revisions gave SIGNOFF
+PASS, flat timing is met on both, and the project's own checks pass. Every
+level holds at least 5 ps over the uncertainty for setup at SS and for hold
+at SS, TT and FF (README, Status). Figures below come from run ``clean-5``
+(release 1.1) and its hand-off of both revisions where later releases did
+not change them, and otherwise from ``clean-10``.
 
 Hand-off
 ========
@@ -299,26 +298,27 @@ The static drop is at most 3% of the supply per rail, counted from the bump
 pads, shared as 2.2% in the top's grid and 0.8% inside each partition. The drop
 in the bumps, the package and the chip's own grid is not part of it. The
 power at TT over the sustained workload's measured cell times, with 14.25
-of 16 outputs matched in the average cell time, is 155.9 mW on release
-1.2's layout, of which each tile draws about 37.3 mW, three quarters of it
-the memories' stated power (run ``pw-1``). Averaged over the whole bench
-run, most of which is idle, it is 135.6 mW (283.9 mW in release 1.1). Each
-memory is clocked only at its accesses, about 2 of the 16 edges of a cell
-time at that load; one clocked at every edge would draw about 2.3 mW at its
-clock pin (Nuptse-SCH specification, Memory clocks).
+of 16 outputs matched in the average cell time, is 155.9 mW, of which each
+tile draws about 37.3 mW, three quarters of it the memories' stated power
+(run ``clean-10``). Averaged over the whole bench run, of which the traffic
+fills 14%, it is about 135 mW (283.9 mW in release 1.1; Power over the
+traffic window, in the runs folder). Each memory is clocked only at its
+accesses, about 2 of the 16 edges of a cell time at that load; one clocked
+at every edge would draw about 2.3 mW at its clock pin (Nuptse-SCH
+specification, Memory clocks). The drops below are at the window's power.
 
 ================================================  ================================  =====
 Drop                                              Figure                            Limit
 ================================================  ================================  =====
-inside ``sch_tile_w``, its own run                0.60%                             0.8%
-inside ``sch_tile_s``, its own run                0.75%                             0.8%
-inside ``sch_arb``, its own run                   0.09%                             0.8%
-top's grid, flat analysis                         1.56% on VDD, 1.20% on VSS        2.2%
-whole rail, flat analysis                         1.60% on VDD, 1.97% on VSS        3%
-top, sign-off command's lumped model              2.07% on VDD, 2.10% on VSS        2.2%
+inside ``sch_tile_w``, its own run                0.26%                             0.8%
+inside ``sch_tile_s``, its own run                0.36%                             0.8%
+inside ``sch_arb``, its own run                   0.16%                             0.8%
+top's grid, flat analysis                         0.62% on VDD, 0.57% on VSS        2.2%
+whole rail, flat analysis                         0.77% on VDD, 0.95% on VSS        3%
+top, sign-off command's lumped model              1.15%                             2.2%
 ================================================  ================================  =====
 
-The sign-off figures of a partition and of the top add up to at most 2.85%
+The sign-off figures of a partition and of the top add up to at most 1.51%
 on either rail.
 The sign-off command sinks each partition's current at one column of its
 supply straps, which overstates the drop near that column. Run ``clean-3``

@@ -617,6 +617,14 @@ off the insertion delay for 325 to 400 buffers, a small part of the SLVT
 share. The RTL's clock gates stay where they are and get branches of their
 own, balanced against the free ones.
 
+In the arbiter the leaf clusters are driven by BUFx4 (``CTS_SINK_BUFFER``).
+Left to choose, the builder sized its leaves by its own balance, and after
+the spare sets of release 1.3 changed the placement it built them of BUFx8
+and BUFx12f: 0.12 mW more of internal power in the clock buffers, which took
+the arbiter's whole-run power from 1.617 to 1.751 mW, over release 1.1's
+1.69 mW (run ``meco-1``). With BUFx4 leaves the tree has 499 buffers and the
+whole run reads 1.667 mW (``meco-2``).
+
 Memory clocks
 -------------
 

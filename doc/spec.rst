@@ -497,8 +497,9 @@ and an AND3 test bits 7:1 for zero, a NAND3 gives ``kill_n`` and an AND2
 puts it on the eligibility register's data. The match bit and the cell start
 reach the NOR3 through a buffer beside each register. No cell of the base is
 added, removed, moved or resized. The new nets run on M2 to M6, with the
-buffers' outputs mostly on M4 and M5 and the gates' own nets on M2 and M3,
-and the nets that the change touches are routed again on the same layers.
+buffers' long outputs on M3 to M6 and the gates' own nets on M2 and M3, and
+the nets that the change touches are routed again on the same layers (318
+nets in run ``clean-10``).
 
 Matching
 --------
@@ -674,26 +675,29 @@ buffers, a buffer at every switching port (a sign-off rule), the clock trees
 and the repairs' buffers. Release 1.2 brought the placed total from 140,922
 (run ``clean-5``) to 130,528 (run ``clean-8``, taps and fill not counted, as
 ``make measure-hold`` counts them), and the planned size is corrected to
-that breakdown. Hold buffers are the cells named ``hold*``, port and I/O
-buffers those named ``port_buffer*``, ``input*`` and ``output*``, and clock
-tree cells the tree's buffers and the top's trunk and delay cells:
+that breakdown. Release 1.3 adds the arbiter's larger spare sets (273 cells
+in place of 160) and takes out hold buffers. Hold buffers are the cells
+named ``hold*``, port and I/O buffers those named ``port_buffer*``,
+``input*`` and ``output*``, and clock tree cells those named ``clkbuf*`` and
+``clk_*``. Run ``clean-10``:
 
 ==========  =======  ===========  ============  ===========  ===========  ==========
 Level       Copies   Placed       Hold          Port and     Clock tree   Logic and
                      cells        buffers       I/O buffers  cells        repair
 ==========  =======  ===========  ============  ===========  ===========  ==========
-sch_tile_w  2        24,967       1,190         1,059        314          22,404
-sch_tile_s  2        24,556       824           1,078        380          22,274
-sch_arb     1        22,789       434           3,306        308          18,741
-sch_top     1        8,693        1,039         1,103        154          6,397
-design               130,528      5,501         8,683        1,850        114,494
+sch_tile_w  2        24,967       1,190         1,059        313          22,405
+sch_tile_s  2        24,556       824           1,078        379          22,275
+sch_arb     1        22,696       68            3,307        499          18,822
+sch_top     1        8,867        1,247         1,103        92           6,425
+design               130,609      5,343         8,684        1,975        114,607
 ==========  =======  ===========  ============  ===========  ===========  ==========
 
-The logic and its repair buffers alone come to about 114,500, near the
-requirement's figure. The rest is what the layout adds at this clock, so the
-planned size of the placed design is about 133,000; run ``clean-8`` holds
-130,528, with 5,501 hold buffers against the release's target of 6,000
-(Release 1.2 power and area, in the runs folder).
+The logic and its repair buffers alone come to about 114,600, near the
+requirement's figure, spare cells and memories included. The rest is what
+the layout adds at this clock, so the planned size of the placed design is
+about 133,000; run ``clean-10`` holds 130,609, with 5,343 hold buffers
+against the target of 6,000 (Release 1.2 power and area, in the runs
+folder, for release 1.2's breakdown).
 
 
 Timing margins

@@ -372,3 +372,62 @@ of ``skew-15``): electrical, parasitics, slack, corners, exceptions, clocks,
 constrained and sdc passed, with +9.5 ps of hold at FF and +111.3 ps of setup
 at SS. The release keeps ``clean-8``'s flow, since the guard had no whole
 sign-off run.
+
+clean-10
+========
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``51f2e7a``. It is release 1.3's run: the commits after ``51f2e7a`` change
+documents, run records, ``runs/signoff.csv``, the pictures and the pending
+list. Whole run: 85 minutes, part of it beside a sign-off of the top in the
+development build. ``make signoff`` ended with exit code 0. Its layouts are
+byte for byte those of run ``meco-2`` (the partitions', revision B's and the
+top's DEFs).
+
+::
+
+    SIGNOFF PASS sch_arb: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_tile_w: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_tile_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sch_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  =========================================================
+Item                              Result
+================================  =========================================================
+sch_tile_w, sch_tile_s, sch_arb   SIGNOFF PASS; setup +12.0, +34.7, +41.5 ps at SS; hold
+                                  +20.3, +15.5, +6.8 ps at SS, +13.2, +12.4, +7.3 ps at TT,
+                                  +7.5, +7.5, +5.9 ps at FF; drop 0.26, 0.36, 0.16% of
+                                  0.8%; 37.42, 37.23, 2.164 mW over the traffic window
+sch_top                           SIGNOFF PASS; setup +101.8 ps; hold +13.2, +15.6, +9.3 ps
+                                  at SS, TT and FF; 155.9 mW over the window; drop 1.15%
+                                  of 2.2%
+revision B, sch_arb               SIGNOFF PASS; no cell added, removed, resized or moved,
+                                  318 nets rerouted; setup +41.3 ps, hold +6.6, +7.5,
+                                  +6.0 ps at SS, TT and FF
+revision B, sch_top               SIGNOFF PASS; as the base top, 155.9 mW
+flat timing, both revisions       setup +90.1 ps at SS, hold +7.9 ps at SS and +6.4 ps at
+                                  FF (+6.6 ps in revision B), both modes
+scan flush                        12 chains, 23,468 flops, both revisions, and each level's
+                                  own chains
+reset from unknown                READY 169 cycles after reset, RTL and netlists
+Vt mix, top floorplan             10.0% SLVT of 130,539 cells; 63.2% of the top's core,
+                                  channels 10.8 to 11.9 um
+skew across the partitions        -57.6 ps at worst at SS (arbiter to tile 0), -57.9 ps in
+                                  revision B, against 58.8 ps
+flat static drop, bumps           pass (top share 0.62 and 0.57%, rails 0.77 and 0.95%)
+match traces                      21,687 (base) and 21,655 (revision B) lines identical
+                                  to the model's (make ci-trace, make trace-eco, after the
+                                  run)
+hold buffers (measure-hold, run   5,343 against 6,000; 130,609 placed cells
+on the build after the run)
+power over the whole run          32.55, 32.36, 1.667 mW; revision B's arbiter 1.675 mW;
+(power-whole, after the run)      design 135.7 mW
+outlines, pins, grid, macros      die area, pins, macro places and special nets of every
+                                  level's routed DEF equal to ``clean-8``'s
+================================  =========================================================
+
+The skew measure has 1.2 ps in hand (3.1 ps in ``clean-8``): the arbiter's
+new clock tree (BUFx4 leaves) launches at up to 346.7 ps at SS toward tile
+0, whose earliest capture register sees the clock at 289.1 ps.

@@ -54,52 +54,56 @@ Results
 =======
 
 Run ``meco-1`` rebuilt the base with the new sets and the partitions' hold
-repair at SS, then ran the ECO. The router ended with no violation. The
-sign-off command's frozen, equivalence, RTL and timing checks of revision B
-(``--only frozen,equiv,rtl,timing``) passed:
+repair at SS, then ran the ECO; its frozen, equivalence, RTL and timing
+checks passed (``--only``). ``meco-2`` gave the arbiter's clock tree BUFx4
+leaves (Nuptse-SCH partitions: floorplans, Clock tree), and the release run
+``clean-10`` rebuilt the same layouts, byte for byte, and signed off
+revision B's arbiter in full. The router ended with no violation. From
+``clean-10``'s report:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 36 s
-   PASS  equiv        5 of 5 items passed, 60 s
-   PASS  rtl          5 of 5 items passed, 74 s
-   PASS  slack        30 of 30 items passed, 109 s
-   base_layers 0 changes, ports 0, pins 0, pin_order 0, outline 0, clock_tree 0
-   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 324
+   SIGNOFF PASS sch_arb_eco: 28 passed
+   frozen: base_layers 0 changes, ports 0, pins 0, pin_order 0, outline 0, clock_tree 0
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 318
+   goal cells_changed = cells_added + cells_removed + cells_resized + cells_moved: 0 (max 0)
 
 ``scripts/eco_nets.py`` compares the base's DEF with revision B's. It lists
-112 new nets and 213 existing nets whose pins or wires changed, among them
-nets that the router moved beside the touched ones:
+112 new nets and 206 existing nets whose pins or wires changed, 318 as the
+sign-off command counts, among them nets that the router moved beside the
+touched ones:
 
 ==================  ======  ======  ======  ======  ======  =======
 Nets                M2      M3      M4      M5      M6      Total
                     (um)    (um)    (um)    (um)    (um)    (um)
 ==================  ======  ======  ======  ======  ======  =======
-112 new             198     365     381     354     300     1,599
-213 rerouted        570     1,056   658     287     145     2,716
+112 new             158     322     362     396     356     1,594
+206 rerouted        544     956     587     291     174     2,552
 ==================  ======  ======  ======  ======  ======  =======
 
 The buffers' output nets, from the match and cell start registers to the
-NOR3 beside the eligibility register, are the long ones
-(``eco_3_match_not`` 63 um, ``eco_3_start_not`` 58 um, mostly on M4 and
-M5); the gates' own nets stay on M2 and M3 within 2 um.
+NOR3 beside the eligibility register, are the long ones (``eco_3_match_not``
+62 um, ``eco_3_start_not`` 56 um, on M3 to M6); the gates' own nets stay on
+M2 and M3 within 2 um.
 
 Timing of the changed paths, at the eligibility registers' data pins, in
-the flow's sessions of one corner on extracted wires (functional mode):
+the flow's sessions of one corner on extracted wires (functional mode,
+``clean-10``'s layouts):
 
 ======  ==================  ==================  ==================
 Output  Setup at SS (ps)    Hold at SS (ps)     Hold at FF (ps)
         base, revision B    base, revision B    base, revision B
 ======  ==================  ==================  ==================
-0       509, 481            116, 120            51, 54
-3       421, 385            82, 108             36, 50
-13      525, 495            77, 98              34, 45
-worst   421, 385            75, 98              33, 44
+0       545, 522            114, 134            51, 61
+3       479, 446            82, 107             36, 49
+13      568, 543            77, 95              34, 40
+worst   479, 446            75, 90              33, 38
 ======  ==================  ==================  ==================
 
-The rule adds about 35 ps to the eligibility paths, which had over 400 ps
+The rule adds 23 to 35 ps to the eligibility paths, which had over 470 ps
 to spare. Revision B's worst slacks over the level, in sign-off: setup
-+37.0 ps at SS, hold +5.9 ps at SS, +8.3 ps at TT and +7.7 ps at FF.
++41.3 ps at SS, hold +6.6 ps at SS, +7.5 ps at TT and +6.0 ps at FF, in both
+modes (the base: +41.5, +6.8, +7.3 and +5.9 ps).
 
-Not checked in ``meco-1``: drc, lvs, power and the match trace of revision
-B's netlist, which the release run makes.
+Revision B's top is the base's routed top with revision B's arbiter views,
+and ``clean-10`` signs it off with the rest of the release.

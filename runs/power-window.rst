@@ -131,13 +131,48 @@ traffic. Release 1.1's figures were whole-run averages, so each level is
 held to them by its whole-run figure, and the window stands against the
 top's 190 mW.
 
+Release run
+===========
+
+Run ``clean-10`` signs off every level with the window, so the top now
+counts each partition at its window power. ``make power-whole`` on the same
+build runs the power check of every level over the whole run (``run_start_ns``
+to ``run_end_ns``, which the bench prints at the end of every run), each into
+``build/signoff/whole-LEVEL``:
+
+==============  ==========  ==========  ==========  ============
+Level           Window      Whole run   Release     Static drop
+                (mW)        (mW)        1.1 (mW)    window
+==============  ==========  ==========  ==========  ============
+sch_tile_w      37.42       32.55       68.29       0.26%
+sch_tile_s      37.23       32.36       68.47       0.36%
+sch_arb         2.164       1.667       1.689       0.16%
+sch_arb_eco     2.176       1.675       1.697       0.16%
+sch_top         155.93      135.67      283.89      1.15%
+sch_top_eco     155.94      n/r         283.90      1.15%
+==============  ==========  ==========  ==========  ============
+
+The top's window figure is its sign-off run. Its whole-run figure is
+``power_groups.py --top sch_top`` over the ``whole-`` runs, since the top's
+own whole-run check counts the partitions with their sign-off runs, which
+hold the window. Power by group over the window is that of ``pw-1`` within
+0.06 mW in every group (the arbiter's clock tree 0.71 mW against 0.65, its
+registers and logic 1.46 mW), and the memories see 2.08 (tile W), 2.04
+(tile S) and 0.89 (count RAM) clocked edges per cell time of 16. The
+arbiter's whole run stays 0.022 mW under release 1.1's figure only since
+its clock tree's leaves were held to BUFx4 (Nuptse-SCH partitions:
+floorplans, Clock tree).
+
+Revision B's top has no whole-run design figure: the top's run names the
+revised arbiter ``sch_arb``, and ``power_groups.py --top sch_top_eco`` then
+takes off the arbiter's whole-run figure in place of the 2.176 mW that the
+top counted, which reads 0.50 mW high (136.18 mW). Its levels' own figures
+are in the table.
+
 Not run
 =======
 
-Revision B's levels (``sch_arb_eco``, ``sch_top_eco``) were not measured.
-Their configurations take the same window and validate, and revision B's
-bench prints the same window (57,401.1 to 67,826.4 ns). No whole sign-off
-run was made on the new configurations, so the top's sign-off drop with
-the partitions at their window power is not known; the flat analysis
-above stands in for it. Glitch power is left out, since the activity comes
-from a simulation without cell delays.
+In ``pw-1`` revision B's levels were not measured, and no whole sign-off
+run was made on the new configurations; ``clean-10`` made both. Glitch
+power is left out, since the activity comes from a simulation without cell
+delays.

@@ -142,6 +142,19 @@ pw-1            sch_tile_w  clean-8    n/r     n/r     n/r      n/r       n/r   
 pw-1            sch_tile_s  clean-8    n/r     n/r     n/r      n/r       n/r    n/r     24,556
 pw-1            sch_arb     clean-8    n/r     n/r     n/r      n/r       n/r    n/r     22,789
 pw-1            sch_top     clean-8    n/r     n/r     n/r      n/r       n/r    n/r     8,693
+meco-1          sch_arb     eco        +37.0   0       +7.7     n/r       0      n/r     22,830
+                            sign-off
+                            (partial)
+meco-1          sch_top     sign-off   +90.0   0       +5.7     0         n/r    n/r     n/r
+                            (timing)
+meco-2          sch_arb     sign-off   +41.5   0       +5.9     0         0      n/r     22,696
+meco-2          sch_top     sign-off   +101.8  0       +9.3     0         0      n/r     8,867
+clean-10        sch_tile_w  sign-off   +12.0   0       +7.5     0         0      n/r     24,967
+clean-10        sch_tile_s  sign-off   +34.7   0       +7.5     0         0      n/r     24,556
+clean-10        sch_arb     sign-off   +41.5   0       +5.9     0         0      n/r     22,696
+clean-10        sch_top     sign-off   +101.8  0       +9.3     0         0      n/r     8,867
+clean-10 eco    sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
+clean-10 eco    sch_top     sign-off   +101.8  0       +9.3     0         0      n/r     8,867
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -227,6 +240,21 @@ whole run (Power over the traffic window, in this folder): 155.9 mW for the
 design against 135.6 mW over the whole run, with the tiles' memories clocked
 at 13% of their edges and 14.25 dequeue words a cell time. Its rows hold no
 timing.
+
+Release 1.3's runs ``meco-1`` and ``meco-2`` were made in one development
+build. ``meco-1`` rebuilt the partitions with the new spare sets and the
+hold repair at SS, the top with the routed stages of ``skew-15``, and
+revision B as a metal-only ECO; its rows are the sign-off command's checks
+alone (frozen, equivalence, RTL and timing for revision B's arbiter, timing
+for the top). ``meco-2`` gave the arbiter's clock tree BUFx4 leaves, after
+``meco-1``'s arbiter read 1.751 mW over the whole run, and its rows are whole
+sign-off runs, which failed only the record of their figures (Revision B as
+a metal-only ECO; Top hold margin at FF). ``clean-10`` is ``make signoff`` of
+both revisions from a clean checkout and is release 1.3's run (Clean
+rebuild): every level of both revisions passed, and its layouts equal
+``meco-2``'s. Its hold column is hold at FF; hold at SS and TT is in the
+clean rebuild record. The routed partitions of ``clean-10`` are shown at
+the end.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
@@ -318,3 +346,19 @@ equivalence check of sch_tile_w).
    sch_arb, run clean-8 (release 1.2), routed and filled, drawn without wires
    and fill (revision B differs by 96 cells beside the eligibility
    registers).
+
+.. figure:: clean-10_sch_tile_w.png
+
+   sch_tile_w, run clean-10 (release 1.3), routed and filled, drawn without
+   wires and fill.
+
+.. figure:: clean-10_sch_tile_s.png
+
+   sch_tile_s, run clean-10 (release 1.3), routed and filled, drawn without
+   wires and fill.
+
+.. figure:: clean-10_sch_arb.png
+
+   sch_arb, run clean-10 (release 1.3), routed and filled, drawn without wires
+   and fill (revision B has the same cells in the same places, and differs
+   in the wires of 318 nets).

@@ -29,16 +29,23 @@ clean-9     sign-off of ``skew-14``: slew at SS failed       +9.5         1,465 
 skew-15     and a buffer on a net over 12 fF keeps its cell  +9.5 timing  1,466      5,928
 meco-1      ``skew-15``'s stages on release 1.3's            +5.7 timing  989        5,382
             partitions
+meco-2      the same, with the arbiter's BUFx4 clock leaves  +9.3         1,247      5,343
+clean-10    release run of ``meco-2``'s flow                 +9.3         1,247      5,343
 ==========  ===============================================  ===========  =========  ===========
 
 Rows marked flow are the flow's figure, timing rows the sign-off command's
-timing checks alone (``--only timing``), and the others whole sign-off runs.
+timing checks alone (``--only timing``), and the others whole sign-off runs
+of the top.
 
-In ``meco-1`` the enqueue ports read +8.1 ps at FF. The worst hold of the
-top is now +5.7 ps, on the bus slave's write data (``ahb_hwdata`` into
-``u_slave.xfer_wdata``, clock ``hclk``), which the routed repair's 5 ps
-margin reaches with little to spare. Setup at SS is +90.0 ps (+110.6 in
-``clean-8``), hold at SS +12.8 ps and at TT +11.9 ps.
+In ``meco-1`` the enqueue ports read +8.1 ps at FF, and the worst hold of the
+top was +5.7 ps, on the bus slave's write data (``ahb_hwdata`` into
+``u_slave.xfer_wdata``, clock ``hclk``). ``meco-2``, after the arbiter's
+tree changed, is a whole sign-off run of the top: every timing check
+passed, with hold at +9.3 ps at FF, +13.2 ps at SS and +15.6 ps at TT in
+both modes and setup at +101.8 ps at SS (+110.6 in ``clean-8``). It failed
+only the record of its figures and the partitions' own verdicts, which the
+release run ``clean-10`` records; ``clean-10`` reads the same figures and
+passes both tops.
 
 The balance cells were not made to track the partitions' trees across the
 corners. The top's routed balance reaches its 2 ps tolerance only with its
