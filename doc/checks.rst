@@ -253,9 +253,10 @@ the bench prints at the end of every run, into
 ``build/signoff/whole-LEVEL``, for the comparison with release 1.1's
 whole-run figures. The top's run counts the partitions with their sign-off
 runs, so the design's whole-run figure is ``power_groups.py --top`` over the
-``whole-`` runs. For revision B's top that figure is not right: its report
-counts the revised arbiter as ``sch_arb``, and the script then takes off the
-arbiter's given run in place of what the top counted.
+``whole-`` runs. Revision B's top counts the revised arbiter as
+``sch_arb``, so its run is given under that name
+(``sch_arb=build/signoff/whole-sch_arb_eco``); under its own name the script
+takes off the given run in place of what the top counted.
 
 ``scripts/eco_nets.py`` lists the signal nets whose pins or wires differ
 between two DEFs, as new, rerouted or removed, with the length of each on

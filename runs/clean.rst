@@ -423,7 +423,7 @@ match traces                      21,687 (base) and 21,655 (revision B) lines id
 hold buffers (measure-hold, run   5,343 against 6,000; 130,609 placed cells
 on the build after the run)
 power over the whole run          32.55, 32.36, 1.667 mW; revision B's arbiter 1.675 mW;
-(power-whole, after the run)      design 135.7 mW
+(power-whole, after the run)      design 135.7 mW in both revisions
 outlines, pins, grid, macros      die area, pins, macro places and special nets of every
                                   level's routed DEF equal to ``clean-8``'s
 ================================  =========================================================

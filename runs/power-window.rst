@@ -149,7 +149,7 @@ sch_tile_s      37.23       32.36       68.47       0.36%
 sch_arb         2.164       1.667       1.689       0.16%
 sch_arb_eco     2.176       1.675       1.697       0.16%
 sch_top         155.93      135.67      283.89      1.15%
-sch_top_eco     155.94      n/r         283.90      1.15%
+sch_top_eco     155.94      135.68      283.90      1.15%
 ==============  ==========  ==========  ==========  ============
 
 The top's window figure is its sign-off run. Its whole-run figure is
@@ -163,11 +163,12 @@ arbiter's whole run stays 0.022 mW under release 1.1's figure only since
 its clock tree's leaves were held to BUFx4 (Nuptse-SCH partitions:
 floorplans, Clock tree).
 
-Revision B's top has no whole-run design figure: the top's run names the
-revised arbiter ``sch_arb``, and ``power_groups.py --top sch_top_eco`` then
-takes off the arbiter's whole-run figure in place of the 2.176 mW that the
-top counted, which reads 0.50 mW high (136.18 mW). Its levels' own figures
-are in the table.
+Revision B's top names the revised arbiter ``sch_arb``, so its arbiter run
+is given to ``power_groups.py --top sch_top_eco`` under that name
+(``sch_arb=build/signoff/whole-sch_arb_eco``): the design reads 135.68 mW
+over the whole run. Given as ``sch_arb_eco``, the script takes off the
+arbiter's given run in place of the 2.176 mW that the top counted, and reads
+0.50 mW high.
 
 Not run
 =======
