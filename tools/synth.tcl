@@ -17,7 +17,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# levels that stand as black boxes where their views are not built yet
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+  foreach box $::env(BLACKBOXES) {
+    lappend boxes -blackbox $box
+  }
+}
+read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 
 # registers keep their names and polarity, so that the layout can be proved
 # register by register against the RTL

@@ -17,7 +17,7 @@ define synthesize
 	@DESIGN=$(or $(TOP_$(1)),$(1)) SYNTH_DIR=$(2) THREADS=$(THREADS) \
 	SYNTH_LIBS="$(LIB_FILES)" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(SC_LEF)" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
-	RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_FUNC_$(1)) \
+	RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_FUNC_$(1)) BLACKBOXES="$(BLACKBOXES_$(1))" \
 	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1
 endef
 
