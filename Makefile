@@ -4,6 +4,12 @@ LEVELS := sch_tile_w sch_tile_s sch_arb
 THREADS ?= 4
 BUILD := build
 
+# a recipe fails where any command of a pipe fails, and a target whose recipe
+# failed is deleted, so that the next make does not take it as current
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
 # platform views: slow corner, LVT then SLVT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -67,7 +73,7 @@ space := $(subst ,, )
 EQUIV_BUDGET ?= 1800
 CI_LEVEL := sch_tile_w
 
-.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-trace ci-eco ci-signoff ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff congestion ir ci ci-tests ci-trace ci-eco ci-signoff ci-flow check-floorplan early early-sch_top $(foreach l,$(LEVELS),early-$(l)) clean FORCE
 .SECONDARY:
 
 all: place
@@ -230,13 +236,24 @@ $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/13_fill.odb $(BUILD)/$(1)/views/$
 endef
 $(foreach l,$(LEVELS),$(eval $(call level_view_rules,$(l))))
 
+# A whole sign-off run of a level: $(1) level, $(2) log, $(3) options. Only
+# SIGNOFF PASS, or SIGNOFF OPEN with every failure on the pending list, passes
+# the rule. Any other verdict or exit status fails it and renames the report
+# to report.failed.json, so that the next make runs the level again.
+define signoff_run
+	@echo "signoff $(1)"
+	@signoff run -j $(THREADS) $(3) signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(2) 2>&1; \
+	  status=$$?; verdict=$$(tail -1 $(2)); echo "$$verdict"; \
+	  case "$$status $$verdict" in "0 SIGNOFF PASS "*|"0 SIGNOFF OPEN "*) ;; \
+	    *) echo "$(1): exit status $$status, not signed off"; \
+	      mv -f $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1)/report.failed.json 2> /dev/null; exit 1 ;; esac
+endef
+
 # the whole sign-off run of a level, on the filled layout and its GDS;
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 $(BUILD)/signoff/%/report.json: $(BUILD)/%/14_final.gds $(BUILD)/%/13_fill.odb signoff/%.toml
-	@echo "signoff $*"
-	@signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/$*/logs/signoff.log 2>&1; \
-	  tail -1 $(BUILD)/$*/logs/signoff.log
+	$(call signoff_run,$*,$(BUILD)/$*/logs/signoff.log,$(SIGNOFF_ARGS))
 
 # continuous integration: the project's tests, the CI flow, and every placed
 # level held to its floorplan settings and to the sign-off command's early checks
@@ -272,10 +289,42 @@ ci-flow: $(BUILD)/$(CI_LEVEL)/6_stitch.odb
 	  || (grep FAIL $(BUILD)/$(CI_LEVEL)/reports/checks.rpt; tail -5 $(BUILD)/$(CI_LEVEL)/logs/checks.log; exit 1)
 	$(call equivalence,$(CI_LEVEL),$(BUILD)/$(CI_LEVEL)/6_stitch.v,$(realpath $(BUILD))/$(CI_LEVEL)/equivalence)
 
-# constraints and taps of each placed level, judged by the sign-off command
-early: place
-	@for level in $(LEVELS); do signoff run -j $(THREADS) signoff/$$level.toml --early $(BUILD)/$$level/7_place.def > $(BUILD)/$$level/logs/early.log 2>&1; \
-	  tail -1 $(BUILD)/$$level/logs/early.log; grep -q "SIGNOFF PARTIAL" $(BUILD)/$$level/logs/early.log || exit 1; done
+# The top's constraints on a netlist of the top alone, synthesized with the
+# partitions as black boxes, since CI builds no views of them. Paths into and
+# out of the partitions are then not judged.
+CI_TOP := $(BUILD)/ci-sch_top
+TOP_ci-sch_top := sch_top
+BLACKBOXES_ci-sch_top := sch_tile_w sch_tile_s sch_arb
+RTL_ci-sch_top = $(RTL_sch_top) $(foreach l,$(BLACKBOXES_ci-sch_top),rtl/$(l).sv)
+MACRO_LIBS_ci-sch_top = $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS_ci-sch_top = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+SDC_FUNC_ci-sch_top = $(SDC_FUNC_sch_top)
+
+$(CI_TOP)/1_synth.inputs: FORCE
+	$(call stamp,$(RTL_ci-sch_top) $(SDC_FUNC_ci-sch_top) tools/synth.tcl,$(BLACKBOXES_ci-sch_top) $(SYNTH_DONT_USE) $(LIB_FILES) $(TOOL_VERSIONS))
+
+$(CI_TOP)/1_synth.v: $(CI_TOP)/1_synth.inputs
+	rm -rf $(CI_TOP)/synth && mkdir -p $(CI_TOP)/synth
+	$(call synthesize,ci-sch_top,$(CI_TOP)/synth)
+	cp $(CI_TOP)/synth/netlist.v $@
+
+# constraints and taps of each placed level, and the top's constraints on
+# its netlist, judged by the sign-off command; its best verdict here is
+# SIGNOFF PARTIAL
+define early_run
+	@signoff run -j $(THREADS) signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(1).early > $(3) 2>&1; \
+	  status=$$?; verdict=$$(tail -1 $(3)); echo "$$verdict"; \
+	  case "$$status $$verdict" in "0 SIGNOFF PARTIAL "*) ;; *) echo "$(1): early checks failed, exit status $$status"; exit 1 ;; esac
+endef
+
+early: $(foreach l,$(LEVELS),early-$(l)) early-sch_top
+define early_rule
+early-$(1): $(BUILD)/$(1)/7_place.odb
+	$$(call early_run,$(1),$(BUILD)/$(1)/7_place.def,$(BUILD)/$(1)/logs/early.log)
+endef
+$(foreach l,$(LEVELS),$(eval $(call early_rule,$(l))))
+early-sch_top: $(CI_TOP)/1_synth.v
+	$(call early_run,sch_top,$(CI_TOP)/1_synth.v,$(CI_TOP)/early.log)
 
 # placed levels held to their floorplan and scan settings
 check-floorplan: place

@@ -65,9 +65,7 @@ $(ECO_ARB)/13_fill.odb: $(ECO_ARB)/13_fill.inputs
 $(eval $(call level_view_rules,sch_arb_eco))
 
 $(BUILD)/signoff/sch_arb_eco/report.json: $(ECO_ARB)/14_final.gds $(ECO_ARB)/13_fill.odb $(ECO_ARB)/1_synth.v signoff/sch_arb_eco.toml
-	@echo "signoff sch_arb_eco"
-	@signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sch_arb_eco.toml --out $(BUILD)/signoff/sch_arb_eco > $(ECO_ARB)/logs/signoff.log 2>&1; \
-	  tail -1 $(ECO_ARB)/logs/signoff.log
+	$(call signoff_run,sch_arb_eco,$(ECO_ARB)/logs/signoff.log,$(SIGNOFF_ARGS))
 sch_arb_eco-signoff: $(BUILD)/signoff/sch_arb_eco/report.json
 
 # revision B of the top: the base's routed top, unchanged, with the revised
@@ -94,9 +92,7 @@ $(ECO_TOP)/sch_top.gds: $(ECO_TOP)/sch_top_gds.inputs
 
 $(BUILD)/signoff/sch_top_eco/report.json: $(ECO_TOP)/sch_top.gds $(ECO_TOP)/13_fill.def $(ECO_ARB)/views/sch_arb_eco_ff.lib $(ECO_ARB)/views/sch_arb_eco_tt.lib \
   signoff/sch_top_eco.toml $(BUILD)/signoff/sch_arb_eco/report.json $(BUILD)/signoff/sch_tile_w/report.json $(BUILD)/signoff/sch_tile_s/report.json
-	@echo "signoff sch_top_eco"
-	@signoff run -j $(THREADS) $(TOP_SIGNOFF_ARGS) signoff/sch_top_eco.toml --out $(BUILD)/signoff/sch_top_eco > $(ECO_TOP)/logs/signoff.log 2>&1; \
-	  tail -1 $(ECO_TOP)/logs/signoff.log
+	$(call signoff_run,sch_top_eco,$(ECO_TOP)/logs/signoff.log,$(TOP_SIGNOFF_ARGS))
 sch_top_eco-signoff: $(BUILD)/signoff/sch_top_eco/report.json
 
 # flat timing of revision B: the revised arbiter's routed database with the
@@ -118,6 +114,7 @@ $(ECO_FLAT_REPORT): private flat_env += BUILD_DIR=$(ECO_FLAT_BUILD) FLAT_DB_sch_
 $(ECO_FLAT_REPORT): $(ECO_FLAT_BUILD)/sch_top/flat_timing.inputs
 	@mkdir -p $(dir $@)
 	$(call flat_timing,$(ECO_FLAT_BUILD)/sch_top/logs/flat_timing.log)
+	$(call flat_slack,$(ECO_FLAT_REPORT))
 
 # the scan flush, the reset check and the skew across the partitions on
 # revision B: the revised arbiter's routed netlist in place of the base's,

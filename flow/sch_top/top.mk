@@ -174,9 +174,7 @@ $(TOP_BUILD)/signoff.inputs: $(TOP_GDS) $(TOP_VIEW_TYPICAL_LIBS) FORCE
 # TOP_SIGNOFF_ARGS=--record records the top's figures alone
 TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 $(TOP_SIGNOFF)/report.json: $(TOP_BUILD)/signoff.inputs $(foreach l,$(TOP_PARTITIONS),$(BUILD)/signoff/$(l)/report.json)
-	@echo "signoff sch_top"
-	@signoff run signoff/sch_top.toml -j $(THREADS) $(TOP_SIGNOFF_ARGS) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/logs/signoff.log 2>&1; \
-	  tail -1 $(TOP_BUILD)/logs/signoff.log
+	$(call signoff_run,sch_top,$(TOP_BUILD)/logs/signoff.log,$(TOP_SIGNOFF_ARGS))
 
 # a trial global route of the placed top, for its congestion only
 sch_top-congestion: $(TOP_BUILD)/reports/7_place_congestion.rpt
@@ -221,3 +219,10 @@ $(TOP_BUILD)/flat_timing.inputs: $(FLAT_DBS) FORCE
 
 $(FLAT_REPORT): $(TOP_BUILD)/flat_timing.inputs
 	$(call flat_timing,$(TOP_BUILD)/logs/flat_timing.log)
+	$(call flat_slack,$(FLAT_REPORT))
+
+# a negative worst slack at any corner and mode, or a report without one,
+# fails the rule and renames the report, so that the next make times again
+define flat_slack
+	@python3 scripts/flat_slack.py $(1) || { mv -f $(1) $(1:.rpt=.failed.rpt); exit 1; }
+endef
