@@ -53,14 +53,23 @@ set least_bus_input 25
 # the arbiter's grants keep 10 ps less on each side, for their setup at SS
 set least_grant_input 10
 set least_grant_output 20
-# ingress ports take the top's 470 ps and 30 ps for its port buffer and wire;
-# the bus's 600 ps of top wire are shared as 50 across the channel between
-# tiles, 200 through this tile's feedthrough and 350 through the corner band
+# ingress ports take the top's 470 ps and 30 ps for its port buffer and wire
 set ingress [expr {470 + 30}]
-set feedthrough_in 200
-set feedthrough_out [expr {$period - $setup_uncertainty - 400}]
-set grant_feedthrough_in 500
-set grant_feedthrough_out [expr {$period - $setup_uncertainty - 700}]
+
+# The bus's 600 ps of top wire are shared as 50 across the channel between
+# tiles, 200 through this tile's feedthrough and 350 through the corner band.
+# The feedthrough inputs take what the launching side may use: the outer
+# tile's requests and accepts leave it up to 250 ps after its clock and the
+# arbiter's grants 200 ps, so they arrive here at 300 and 550 ps, and leave
+# at 500 and 750 ps, which reach the arbiter at 850 ps (it allows 991) and
+# the outer tile at 800 ps (it allows 941).
+set channel 50
+set feedthrough 200
+set corner_band 350
+set feedthrough_in [expr {$period - $setup_uncertainty - $bus_registered + $channel}]
+set feedthrough_out [expr {$period - $setup_uncertainty - $feedthrough_in - $feedthrough}]
+set grant_feedthrough_in [expr {$pin_share + $corner_band}]
+set grant_feedthrough_out [expr {$period - $setup_uncertainty - $grant_feedthrough_in - $feedthrough}]
 
 # request and accept bus to the arbiter, grants back
 set_output_delay {*}$outside -max $bus_registered [get_ports {req_valid* req_key* acc_valid* acc_output*}]

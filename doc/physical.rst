@@ -382,7 +382,15 @@ own logic, while the arbiter takes each bit into a port buffer and a
 register, and the tiles missed setup at SS on those outputs by 8 to 17 ps
 with 200 each (run ``closure-4``). The 600 ps are shared as 50 ps across
 the channel between two tiles, 200 ps through the feedthrough of the inner
-tile and 350 ps through the corner band to the arbiter. The ingress and
+tile and 350 ps through the corner band to the arbiter. The feedthrough's
+inputs are budgeted from what the launching side may use, so that a
+partition that uses its own budget in full still fits its neighbour's. The
+outer tile's requests and accepts leave it up to 250 ps after its clock and
+reach the inner tile's feedthrough at 300 ps, leave it at 500 ps and reach
+the arbiter at 850 ps, within the 991 ps that the arbiter allows. The
+arbiter's grants leave it at 200 ps and reach the inner tile's feedthrough at
+550 ps, leave it at 750 ps and reach the outer tile at 800 ps, within the
+941 ps that the tile allows. The ingress and
 credit ports take the top's budgets plus 30 ps for the top's port buffer
 (about 18 ps for a BUFx4 driving 10 fF at SS), up to 10 um of wire and the
 clock arrival between the top's registers and the partition's.
@@ -396,10 +404,10 @@ Ports                                        Dir.     Delay (ps)  Derivation
 ``gnt_valid`` (tile)                         in       941         1,176 - 35 - 200
 ``req_*``, ``acc_*`` (arbiter)               in       991         1,176 - 35 - 150
 ``gnt_valid`` (arbiter)                      out      941         1,176 - 35 - 200
-``ft_req_*_in``, ``ft_acc_*_in``             in       200         150 launch + 50 channel
-``ft_req_*_out``, ``ft_acc_*_out``           out      741         1,176 - 35 - 400, so 200 inside
-``ft_gnt_valid_in``                          in       500         150 launch + 350 corner band
-``ft_gnt_valid_out``                         out      441         1,176 - 35 - 700, so 200 inside
+``ft_req_*_in``, ``ft_acc_*_in``             in       300         250 launch + 50 channel
+``ft_req_*_out``, ``ft_acc_*_out``           out      641         1,176 - 35 - 500, so 200 inside
+``ft_gnt_valid_in``                          in       550         200 launch + 350 corner band
+``ft_gnt_valid_out``                         out      391         1,176 - 35 - 750, so 200 inside
 ``enq_valid``, ``enq_data``, ``deq_ready``   in       500         470 + 30
 ``enq_ready``, ``deq_valid``, ``deq_data``   out      500         470 + 30
 ``egr_credit`` (arbiter)                     in       620         590 + 30

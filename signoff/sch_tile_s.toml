@@ -30,7 +30,7 @@ sdc = ["constraints/sch_tile_shift.sdc"]
 [[timing.port]]
 name = "*"
 input_ns = [0.025, 0.200]
-output_ns = [0.0, 0.441]
+output_ns = [0.0, 0.391]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -52,32 +52,32 @@ input_ns = [0.010, 0.941]
 [[timing.port]]
 name = "ft_req_*_in*"
 modes = ["func"]
-input_ns = [0.025, 0.200]
+input_ns = [0.025, 0.300]
 
 [[timing.port]]
 name = "ft_acc_*_in*"
 modes = ["func"]
-input_ns = [0.025, 0.200]
+input_ns = [0.025, 0.300]
 
 [[timing.port]]
 name = "ft_req_*_out*"
 modes = ["func"]
-output_ns = [0.0, 0.741]
+output_ns = [0.0, 0.641]
 
 [[timing.port]]
 name = "ft_acc_*_out*"
 modes = ["func"]
-output_ns = [0.0, 0.741]
+output_ns = [0.0, 0.641]
 
 [[timing.port]]
 name = "ft_gnt_valid_in*"
 modes = ["func"]
-input_ns = [0.010, 0.500]
+input_ns = [0.010, 0.550]
 
 [[timing.port]]
 name = "ft_gnt_valid_out*"
 modes = ["func"]
-output_ns = [0.0, 0.441]
+output_ns = [0.0, 0.391]
 
 [[timing.port]]
 name = "enq_valid*"
