@@ -220,7 +220,9 @@ floorplans, Port budgets.
 Clocks
 ======
 
-``clk`` and ``hclk`` are asynchronous to each other. In shift mode both run at
+``clk`` and ``hclk`` are asynchronous to each other. The crossing between them
+is a full handshake, so ``hclk`` may run at any ratio to ``clk``, at most at
+250 MHz, the period that its constraints time. In shift mode both run at
 10 ns. Insertion delay is the clock tree path of the top's timing view from
 the clock pin to the registers, rising, at the smallest input slew of its
 table:
@@ -246,9 +248,8 @@ the resets directly.
 =========  =====================================================  ==========================================
 Reset      Minimum length                                         Afterwards
 =========  =====================================================  ==========================================
-rst_n      32 cycles of ``clk`` and 8 of ``hclk``, whichever is   STATUS.READY about 136 ``clk`` cycles after
-           longer, with both clocks running                       release; until then AHB-Lite answers
-                                                                  ERROR and ``enq_ready`` is low
+rst_n      32 cycles of ``clk`` and 8 of ``hclk``, whichever is   AHB-Lite answers ERROR until STATUS.READY
+           longer, with both clocks running                       is set (Nuptse-SCH interface, Resets)
 hresetn    8 cycles of ``hclk``                                   slave idle, core state kept
 =========  =====================================================  ==========================================
 

@@ -331,8 +331,6 @@ cycles after ``rst_n`` rises at the tile's pin. Nothing else runs before the
 first cell start after the reset.
 ``enq_ready`` stays low and configuration accesses wait until then.
 
-``enq_ready`` stays low and configuration accesses wait until then.
-
 Memory clocks
 -------------
 
@@ -602,7 +600,7 @@ the same depth as the partitions.
 Reset           Minimum length                            Effect
 ==============  ========================================  ===================================================
 rst_n           32 cycles of clk and 8 cycles of hclk,    core registers cleared; walks run after release;
-                whichever is longer, with both clocks     ``enq_ready`` low and AHB-Lite ERROR until ready
+                whichever is longer, with both clocks     AHB-Lite ERROR until ready
                 running
 hresetn         8 cycles of hclk                          slave and its side of the crossing cleared; a
                                                           transfer in flight on the core side completes and
@@ -616,7 +614,8 @@ slave dropping a pending request (1 hclk cycle) and that request's
 synchronization back into clk (3 clk cycles), with margin. A reset of the core
 alone therefore never leaves a request that the core side would see after its
 reset. After rst_n rises, the walks take 128 cycles (the count walk is the
-longest), and the core is ready at about cycle 136.
+longest), and STATUS.READY follows at the cycle that the interface gives
+(Nuptse-SCH interface, Resets).
 
 A core reset alone loses the cells queued in the scheduler: their descriptors
 are returned to no manager. Credits are disabled until software loads them
@@ -629,7 +628,7 @@ Clocks and test
 Clock  Port    Function period   Shift period   Domain
 =====  ======  ================  =============  ==========================================
 clk    clk     1.176 ns          10 ns          everything but the AHB-Lite slave
-hclk   hclk    4.0 ns            10 ns          AHB-Lite slave and its side of the crossing
+hclk   hclk    4.0 ns or longer  10 ns          AHB-Lite slave and its side of the crossing
 =====  ======  ================  =============  ==========================================
 
 Every flop is a scan flop. Chains are per partition and per clock domain: two
