@@ -13,12 +13,12 @@ Signals use M1 to M7 and the supply M8 and M9. What the ports and registers
 do is given in Nuptse-SCH interface, and the layout in Nuptse-SCH top:
 physical design.
 
-In run ``clean-10`` (release 1.3) every level of both revisions gave SIGNOFF
-PASS, flat timing is met on both, and the project's own checks pass. Every
-level holds at least 5 ps over the uncertainty for setup at SS and for hold
-at SS, TT and FF (README, Status). Figures below come from run ``clean-5``
-(release 1.1) and its hand-off of both revisions where later releases did
-not change them, and otherwise from ``clean-10``.
+In run ``clean-11`` every level of both revisions gave SIGNOFF PASS, flat
+timing is met on both, and the project's own checks pass. Every level holds
+at least 5 ps over the uncertainty for setup at SS and for hold at SS, TT and
+FF (README, Status). Figures below come from run ``clean-5`` (release 1.1)
+and its hand-off of both revisions where later releases did not change them,
+and otherwise from ``clean-11``.
 
 Hand-off
 ========
@@ -299,9 +299,9 @@ The static drop is at most 3% of the supply per rail, counted from the bump
 pads, shared as 2.2% in the top's grid and 0.8% inside each partition. The drop
 in the bumps, the package and the chip's own grid is not part of it. The
 power at TT over the sustained workload's measured cell times, with 14.25
-of 16 outputs matched in the average cell time, is 155.9 mW, of which each
+of 16 outputs matched in the average cell time, is 155.7 mW, of which each
 tile draws about 37.3 mW, three quarters of it the memories' stated power
-(run ``clean-10``). Averaged over the whole bench run, of which the traffic
+(run ``clean-11``). Averaged over the whole bench run, of which the traffic
 fills 14%, it is about 135 mW (283.9 mW in release 1.1; Power over the
 traffic window, in the runs folder). Each memory is clocked only at its
 accesses, about 2 of the 16 edges of a cell time at that load; one clocked
@@ -314,12 +314,12 @@ Drop                                              Figure                        
 inside ``sch_tile_w``, its own run                0.26%                             0.8%
 inside ``sch_tile_s``, its own run                0.36%                             0.8%
 inside ``sch_arb``, its own run                   0.16%                             0.8%
-top's grid, flat analysis                         0.62% on VDD, 0.57% on VSS        2.2%
+top's grid, flat analysis                         0.62% on VDD, 0.58% on VSS        2.2%
 whole rail, flat analysis                         0.77% on VDD, 0.95% on VSS        3%
-top, sign-off command's lumped model              1.15%                             2.2%
+top, sign-off command's lumped model              1.14%                             2.2%
 ================================================  ================================  =====
 
-The sign-off figures of a partition and of the top add up to at most 1.51%
+The sign-off figures of a partition and of the top add up to at most 1.50%
 on either rail.
 The sign-off command sinks each partition's current at one column of its
 supply straps, which overstates the drop near that column. Run ``clean-3``

@@ -63,8 +63,9 @@ nothing, an illegal macro or an open supply (``flow/checks.tcl``), and then
 proves the stitched netlist equal to the RTL in functional mode.
 ``make check-floorplan`` holds each placed DEF to its settings
 (``scripts/check_floorplan.py``), and ``make early`` runs the sign-off
-command's early checks on each. ``make ci`` runs the project's tests and all
-three, about 9 minutes on 3 threads from a clean checkout. ``make congestion``
+command's early checks on each, and on the top's constraints with a netlist
+of the top in which the partitions are black boxes. ``make ci`` runs the
+project's tests and all of these (README, Building and testing). ``make congestion``
 and ``make ir`` report a global route and the static drop of each placed
 level. The thread count of every run is ``THREADS`` (4 unless given).
 

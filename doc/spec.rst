@@ -497,7 +497,7 @@ reach the NOR3 through a buffer beside each register. No cell of the base is
 added, removed, moved or resized. The new nets run on M2 to M6, with the
 buffers' long outputs on M3 to M6 and the gates' own nets on M2 and M3, and
 the nets that the change touches are routed again on the same layers (318
-nets in run ``clean-10``).
+nets in run ``clean-11``).
 
 Matching
 --------
@@ -678,23 +678,23 @@ that breakdown. Release 1.3 adds the arbiter's larger spare sets (273 cells
 in place of 160) and takes out hold buffers. Hold buffers are the cells
 named ``hold*``, port and I/O buffers those named ``port_buffer*``,
 ``input*`` and ``output*``, and clock tree cells those named ``clkbuf*`` and
-``clk_*``. Run ``clean-10``:
+``clk_*``. Run ``clean-11``:
 
 ==========  =======  ===========  ============  ===========  ===========  ==========
 Level       Copies   Placed       Hold          Port and     Clock tree   Logic and
                      cells        buffers       I/O buffers  cells        repair
 ==========  =======  ===========  ============  ===========  ===========  ==========
-sch_tile_w  2        24,967       1,190         1,059        313          22,405
-sch_tile_s  2        24,556       824           1,078        379          22,275
+sch_tile_w  2        24,787       926           1,117        259          22,485
+sch_tile_s  2        24,880       834           1,187        422          22,437
 sch_arb     1        22,696       68            3,307        499          18,822
-sch_top     1        8,867        1,247         1,103        92           6,425
-design               130,609      5,343         8,684        1,975        114,607
+sch_top     1        9,367        1,341         1,101        98           6,827
+design               131,397      4,929         9,016        1,959        115,493
 ==========  =======  ===========  ============  ===========  ===========  ==========
 
-The logic and its repair buffers alone come to about 114,600, near the
+The logic and its repair buffers alone come to about 115,500, near the
 requirement's figure, spare cells and memories included. The rest is what
 the layout adds at this clock, so the planned size of the placed design is
-about 133,000; run ``clean-10`` holds 130,609, with 5,343 hold buffers
+about 133,000; run ``clean-11`` holds 131,397, with 4,929 hold buffers
 against the target of 6,000 (Release 1.2 power and area, in the runs
 folder, for release 1.2's breakdown).
 

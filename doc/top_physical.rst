@@ -601,7 +601,10 @@ Flat timing
 top and reads each level's extracted parasitics at its instances, with the
 clocks propagated through the top's tree and the partitions' own. Port
 budgets then count from the mean arrival over every register of the flat
-design. Setup is reported at SS and hold at FF, in both modes. Run
+design. Setup is reported at SS and hold at FF, in both modes.
+``scripts/flat_slack.py`` then reads the worst setup and hold slack of SS and
+FF in both modes from the report, and fails the rule where one is negative
+or missing; the report is then renamed ``flat_timing.failed.rpt``. Run
 ``clean-2``:
 
 =======  ======  ===========  ==========

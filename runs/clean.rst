@@ -431,3 +431,75 @@ outlines, pins, grid, macros      die area, pins, macro places and special nets 
 The skew measure has 1.2 ps in hand (3.1 ps in ``clean-8``): the arbiter's
 new clock tree (BUFx4 leaves) launches at up to 346.7 ps at SS toward tile
 0, whose earliest capture register sees the clock at 289.1 ps.
+
+clean-11
+========
+
+``make -j3 -k signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh clone at
+``72a720f``, with the sign-off gate and the tiles' feedthrough budgets of
+that commit (Sign-off gate and feedthrough budgets). Whole run: 86 minutes,
+part of it beside other runs. ``make signoff`` ended with exit code 0, which
+now requires a passing verdict at every level, flat timing without a
+negative slack and every check. The partitions' synthesized netlists and
+the arbiter's and revision B's layouts equal those of release 1.3 byte for
+byte. Both tiles were laid out again, and the top, whose synthesis and
+layout read the tiles' new timing views, was synthesized and laid out
+again. The clone had no locked
+limits beside it, so the lock check was not applicable; it passed at every
+level in the development checkout.
+
+::
+
+    SIGNOFF PASS sch_tile_w: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb_eco: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_arb: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS flat timing: no negative slack
+    PASS flat timing: no negative slack
+    SIGNOFF PASS sch_tile_s: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sch_top_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sch_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+================================  =========================================================
+Item                              Result
+================================  =========================================================
+sch_tile_w, sch_tile_s, sch_arb   SIGNOFF PASS; setup +19.0, +36.8, +41.5 ps at SS; hold
+                                  +19.0, +13.3, +6.8 ps at SS, +13.2, +9.7, +7.3 ps at TT,
+                                  +10.2, +7.7, +5.9 ps at FF; drop 0.26, 0.36, 0.16% of
+                                  0.8%; 37.15, 37.36, 2.164 mW over the traffic window
+sch_top                           SIGNOFF PASS; setup +102.5 ps; hold +6.4, +15.8, +8.8 ps
+                                  at SS, TT and FF; 155.7 mW over the window; drop 1.14%
+                                  of 2.2%
+revision B, sch_arb               SIGNOFF PASS; no cell added, removed, resized or moved,
+                                  318 nets rerouted; setup +41.3 ps, hold +6.6, +7.5,
+                                  +6.0 ps at SS, TT and FF
+revision B, sch_top               SIGNOFF PASS; as the base top, 155.7 mW
+flat timing, both revisions       setup +90.8 ps at SS, hold +3.9 ps at SS and +6.4 ps at
+                                  FF (+6.6 ps in revision B), both modes
+scan flush                        12 chains, 23,468 flops, both revisions, and each level's
+                                  own chains; lengths and polarities as before
+reset from unknown                READY 169 cycles after reset, RTL and netlists
+Vt mix, top floorplan             9.2% SLVT of 131,327 cells; 63.3% of the top's core,
+                                  channels 10.8 to 11.9 um
+skew across the partitions        -56.4 ps at worst at SS (arbiter to tile 3), -56.6 ps in
+                                  revision B, against 58.8 ps
+flat static drop, bumps           pass (top share 0.62 and 0.58%, rails 0.77 and 0.95%)
+match traces                      21,687 (base) and 21,655 (revision B) lines identical
+                                  to the model's (``make ci`` in a fresh clone, after the
+                                  run)
+hold buffers (measure-hold, run   4,929 against 6,000; 131,397 placed cells
+on the build after the run)
+power over the whole run          32.30, 32.48, 1.667 mW; revision B's arbiter 1.675 mW;
+(power-whole, after the run)      design 135.4 mW in both revisions
+memory clock edges                2.08 and 2.04 of 16 a cell time in the window
+(power_groups.py --edges)
+outlines, pins, grid, macros      die area, pin places, macro places and special nets of
+                                  every level's routed DEF equal to release 1.3's; only the
+                                  nets at the tiles' scan outputs are named differently
+================================  =========================================================
+
+The top's hold at SS reads +6.4 ps, from +13.2 in ``clean-10``, on the count
+RAM's read data into its word register (the RAM's read clock arrives at
+133 ps, the register's at 341 ps). The top's flow read +3.9 ps there and
+flat timing +3.9 ps; the top has no hold repair at SS, which the partitions'
+fill stage has. The tiles' new layouts moved 1,190 and 824 hold buffers to
+926 and 834, and the top's from 1,247 to 1,341.

@@ -155,6 +155,15 @@ clean-10        sch_arb     sign-off   +41.5   0       +5.9     0         0     
 clean-10        sch_top     sign-off   +101.8  0       +9.3     0         0      n/r     8,867
 clean-10 eco    sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
 clean-10 eco    sch_top     sign-off   +101.8  0       +9.3     0         0      n/r     8,867
+r13-repeat      sch_tile_s  sign-off   +34.7   0       +7.5     0         0      n/r     24,556
+r13-repeat      sch_arb     sign-off   +41.5   0       +5.9     0         0      n/r     22,696
+r13-repeat eco  sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
+clean-11        sch_tile_w  sign-off   +19.0   0       +10.2    0         0      n/r     24,787
+clean-11        sch_tile_s  sign-off   +36.8   0       +7.7     0         0      n/r     24,880
+clean-11        sch_arb     sign-off   +41.5   0       +5.9     0         0      n/r     22,696
+clean-11        sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
+clean-11 eco    sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
+clean-11 eco    sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -253,8 +262,18 @@ a metal-only ECO; Top hold margin at FF). ``clean-10`` is ``make signoff`` of
 both revisions from a clean checkout and is release 1.3's run (Clean
 rebuild): every level of both revisions passed, and its layouts equal
 ``meco-2``'s. Its hold column is hold at FF; hold at SS and TT is in the
-clean rebuild record. The routed partitions of ``clean-10`` are shown at
-the end.
+clean rebuild record.
+
+``r13-repeat`` rebuilt release 1.3 in a scratch clone at ``fd79c4b`` on this
+machine; it was stopped during the tops' flat timing, once its partitions'
+runs had given the feedthrough paths and the layouts to compare with
+(Sign-off gate and feedthrough budgets, which also gives the make exit
+status before and after the sign-off gate on its layouts). Its rows equal
+``clean-10``'s. ``clean-11`` is ``make signoff`` of both revisions from a
+clean checkout with the sign-off gate and the tiles' feedthrough budgets
+(Clean rebuild): every level of both revisions passed, the arbiter's and
+revision B's layouts equal release 1.3's, and the tiles and the top were
+laid out again. The routed partitions of ``clean-11`` are shown at the end.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
@@ -362,3 +381,18 @@ equivalence check of sch_tile_w).
    sch_arb, run clean-10 (release 1.3), routed and filled, drawn without wires
    and fill (revision B has the same cells in the same places, and differs
    in the wires of 318 nets).
+
+.. figure:: clean-11_sch_tile_w.png
+
+   sch_tile_w, run clean-11, routed and filled, drawn without wires and
+   fill.
+
+.. figure:: clean-11_sch_tile_s.png
+
+   sch_tile_s, run clean-11, routed and filled, drawn without wires and
+   fill.
+
+.. figure:: clean-11_sch_arb.png
+
+   sch_arb, run clean-11, routed and filled, drawn without wires and fill;
+   its layout is release 1.3's.
