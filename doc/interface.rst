@@ -209,10 +209,14 @@ FLOW                                    9 to 24        8 to 13
 With a core answer of N cycles a transfer takes at most 5 + ceil((N + 2) x
 Tclk / Thclk) wait states, where Tclk and Thclk are the periods of ``clk``
 and ``hclk``, so a slower ``hclk`` gives fewer. At the nominal clocks that
-is at most 13, under the 16 that AHB-Lite recommends. A transfer
-whose address phase falls in the first ``hclk`` cycle after ``hresetn``
-rises is held until the slave's reset synchronizer releases it, which adds
-up to three wait states (at most 16 at the nominal clocks). A transfer that a
+is at most 13, under the 16 that AHB-Lite recommends. The slave leaves
+its own reset through a two-stage synchronizer on ``hclk``, at the second
+``hclk`` rising edge after ``hresetn`` rises or at the third if the first
+stage resolves late. A transfer whose address phase ends at one of those
+first three edges, while the synchronizer still holds the slave in reset,
+is kept in its data phase until the synchronizer releases it. This adds up
+to three wait states to the count above (at most 16 at the nominal clocks);
+the earlier the address phase ends, the more it adds. A transfer that a
 slave reset cut ends on the core side within the minimum length of
 ``hresetn`` at these clocks, so the next transfer does not wait for it.
 
