@@ -2,6 +2,10 @@
 # the cells' timing left out; {files} is a file list, {top} the top module
 FOUR_STATE_SIM := poppy sim --timescale 1ns/1ps -nospecify -f {files} --top {top}
 
+# simulator of the top's unit bench, in four states from unknown; the bench
+# gives its delays in picoseconds
+UNIT_SIM := poppy sim --timescale 1ps/1ps -f {files} --top {top}
+
 # static drop of a merged top (flow/flat_ir.tcl) by OpenROAD's analysis, the
 # one that sign-off runs. laypnr's spreads a block's current over all of the
 # block's supply pins and read 2.52% where sign-off reads 5.09%
