@@ -257,7 +257,7 @@ $(BUILD)/signoff/%/report.json: $(BUILD)/%/14_final.gds $(BUILD)/%/13_fill.odb s
 
 # continuous integration: the project's tests, the CI flow, and every placed
 # level held to its floorplan settings and to the sign-off command's early checks
-ci: tools-present ci-tests ci-trace ci-eco ci-signoff ci-flow check-floorplan early
+ci: tools-present ci-tests unit-top ci-trace ci-eco ci-signoff ci-flow check-floorplan early
 
 # function checks of the sign-off command at every level: the testbench on
 # the RTL, and at the top its coverage and mutants as well

@@ -10,7 +10,9 @@ the DEFs, and the clock skew across the partitions is read from the layout
 flow's reports. A fifth stands in for a figure that the command does measure
 but models too coarsely: the static drop of the top with every partition's
 own cells and grid in place. ``make checks`` runs all of them, and each also
-has a target of its own.
+has a target of its own. ``make ci`` also runs the top's unit bench
+(``unit-top``), which reaches counts that the sign-off command's testbench
+cannot.
 
 =================  ============================  =================================================
 Target             Script                        Inputs
@@ -24,6 +26,8 @@ Target             Script                        Inputs
 ``bumps``          ``scripts/bump_sources.py``   the grid stage's bump report and the top's
                                                  sign-off configuration
 ``measure-hold``   ``scripts/hold_classes.py``   each routed level's netlist, outside ``checks``
+``unit-top``       ``scripts/checks.mk``         the RTL and ``tb/unit/top``, in ``make ci``,
+                                                 outside ``checks``
 =================  ============================  =================================================
 
 ``bumps`` fails where the supply sources of the top's sign-off configuration
@@ -144,6 +148,7 @@ INEN                                 0x000C            0
 CTIME                                0x0010            known
 CREDIT of outputs 0 and 15           0x0040, 0x007C    0
 FLOW 0 of input 0, 63 of input 15    0x1000, 0x1FFC    0
+CNTH, before any CNTL read           0x2004            0
 CNTL and CNTH of (0, 0), (15, 3)     0x2000 to 0x21FC  0
 ===================================  ================  ============
 
@@ -179,6 +184,34 @@ READY is read 169 cycles after the release. The walks end at about cycle
 136, and the rest is taken by the poll's AHB-Lite transfers and the crossing.
 The control outputs are known from the fifth ``clk`` edge of the reset and
 the third ``hclk`` edge. Each run takes under 5 s.
+
+The read of CNTH before any CNTL read came after the runs in the table. Of
+them, only the RTL was run again with it (``make reset-x-rtl``: READY at 169,
+pass); the netlist runs were not repeated.
+
+Top unit bench
+==============
+
+The testbench ``tb/unit/top/sch_top_unit_tb.sv`` drives ``sch_top`` at its
+ports, with behavioural models of the tile core and of the arbiter in place
+of their RTL (``tb/unit/top/files.f``). It covers the AHB-Lite slave, the
+register crossing and bank, the crossbar selects and the served counts. Where
+traffic cannot reach a state in a short run, it writes the count RAM's model
+directly: a count across 2^32 starts from a preloaded word.
+
+Among its reads, two hold CNTH to its reset value (Nuptse-SCH interface,
+Registers): CNTH read before any CNTL read after the first reset, and CNTH
+read first after a core reset that follows a CNTL read whose high word was 1.
+Each must read zero. A read is compared with ``===``, so an unknown bit is a
+miss.
+
+``unit-top`` runs the bench in four states, from every register unknown, on
+the RTL or on a copy of its folder (``UNIT_TOP_RTL``). It passes on exit
+status 0 with the bench's ``BENCH PASS`` line and no ``MISS`` or ``BENCH
+FAIL`` line, and prints a ``FAIL`` line otherwise. On the RTL it made 7,471
+checks with no miss, in under a second. ``tb/unit/top/run.sh`` runs the same
+bench in Verilator from three random start states (seeds 1 to 3), outside
+CI: 7,437 to 7,482 checks, no miss.
 
 Measures
 ========
@@ -593,6 +626,14 @@ Case                                Check        Failure
 ``scan_long.rpt``                   scan flush   chain report one flop longer than the netlist
 copy of ``rtl/`` with no reset of   reset        ``enq_ready`` and ``ahb_hreadyout`` unknown after
 the tile's walk counter                          the release, READY never read
+copy of ``rtl/`` whose CNTH         reset        CNTH unknown when read before any CNTL read
+register takes the count unit's
+read register in every cycle but
+the one that answers a CNTL read
+the same copy                       unit bench   CNTH unknown before any CNTL read after the
+                                                 first reset, and 1 after the core reset
+stored logs in                      unit bench   exit status 1, a ``MISS`` beside the pass line,
+``tests/test_unit_top.py``                       no pass line
 ``top_bad.def``                     top          a 15 um channel, a RAM turned by 90 degrees
                                                  (E), ``clk`` on the south edge, a cell with no
                                                  LEF
@@ -622,8 +663,8 @@ two small DEFs in                   ECO nets     equal layouts, a DEF without ne
 ``tests/test_eco_nets.py``                       comparison taken out, a changed net went unlisted
 ==================================  ===========  =================================================
 
-The reset case patches a copy of the RTL under ``build/checks/tests`` and
-fails if the patch no longer applies. The log cases stand in for the simulator
+The reset and unit bench cases patch a copy of the RTL under
+``build/checks/tests`` and fail if the patch no longer applies. The log cases stand in for the simulator
 with a command that prints the stored log and exits with the given status, so
 they test the script's judgement alone::
 

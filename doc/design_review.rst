@@ -132,7 +132,8 @@ the flow's stages.
      - low
      - A CNTL read captures the high word of the same value for the next CNTH
        read.
-     - unit test of the top (carry across bit 32 with a preloaded RAM word);
+     - unit bench of the top, ``make unit-top`` (carry across bit 32 with a
+       preloaded RAM word; CNTH zero after a core reset);
        ``+test=permutation`` for values below 2^32
    * - S6
      - After a core reset a count read neither the old value nor zero.

@@ -164,6 +164,7 @@ clean-11        sch_arb     sign-off   +41.5   0       +5.9     0         0     
 clean-11        sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
 clean-11 eco    sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
 clean-11 eco    sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
+cnth-1          sch_top     RTL        n/r     n/r     n/r      n/r       n/r    n/r     n/r
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -274,6 +275,12 @@ clean checkout with the sign-off gate and the tiles' feedthrough budgets
 (Clean rebuild): every level of both revisions passed, the arbiter's and
 revision B's layouts equal release 1.3's, and the tiles and the top were
 laid out again. The routed partitions of ``clean-11`` are shown at the end.
+
+``cnth-1`` ran the benches on a copy of the RTL with the high word of CNTH
+captured in every cycle but the one that answers a CNTL read (CNTH after a
+reset: the missing test). The sign-off command's testbench passed it; the
+top's unit bench and reset from unknown, each with a CNTH read before any
+CNTL read, fail it. It holds no layout.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays

@@ -13,7 +13,7 @@ SCAN_STAGE ?= 7_place
 scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/$(SCAN_STAGE).v) $(BUILD)/$(1)/$(SCAN_STAGE).def))
 scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/reports/6_scan_chains.rpt)
 
-.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist measure measure-vt measure-top measure-skew measure-hold \
+.PHONY: checks scan-flush scan-flush-flat reset-x reset-x-rtl reset-x-netlist unit-top measure measure-vt measure-top measure-skew measure-hold \
   flat-ir flat-ir-lumped bumps sch_top-bumps
 
 checks: scan-flush reset-x measure flat-ir bumps
@@ -51,6 +51,22 @@ reset-x-rtl:
 	@python3 scripts/reset_x.py --rtl $(RESET_X_RTL) --work $(CHECKS)/reset_x/rtl --simulator '$(FOUR_STATE_SIM)' \
 	  > $(CHECKS)/reset_x/rtl.log 2>&1 || { cat $(CHECKS)/reset_x/rtl.log; exit 1; }
 	@grep -E "^(STATUS.READY|RESET X)" $(CHECKS)/reset_x/rtl.log
+
+# the top's unit bench (tb/unit/top) in four states from unknown, on the RTL
+# or a copy of its folder. It passes on exit status 0 with the bench's BENCH
+# PASS line and no MISS or BENCH FAIL line.
+UNIT_TOP_RTL ?= rtl
+
+unit-top:
+	@echo "top unit bench, RTL in $(UNIT_TOP_RTL)"
+	@mkdir -p $(CHECKS)/unit_top
+	@sed 's#^rtl/#$(UNIT_TOP_RTL)/#' tb/unit/top/files.f > $(CHECKS)/unit_top/files.f
+	@$(subst {files},$(CHECKS)/unit_top/files.f,$(subst {top},sch_top_unit_tb,$(UNIT_SIM))) \
+	  > $(CHECKS)/unit_top/bench.log 2>&1; status=$$?; \
+	  grep -E '^(MISS|BENCH|[0-9]+ checks)' $(CHECKS)/unit_top/bench.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(CHECKS)/unit_top/bench.log; echo "FAIL the simulation ended with $$status"; exit 1; fi; \
+	  if grep -qE '^(MISS|BENCH FAIL)' $(CHECKS)/unit_top/bench.log; then echo "FAIL the bench reported misses"; exit 1; fi; \
+	  grep -q '^BENCH PASS' $(CHECKS)/unit_top/bench.log || { echo "FAIL the pass line is missing"; exit 1; }
 
 reset-x-netlist:
 	@echo "reset from unknown, $(call scan_netlist,sch_top) with the partitions"

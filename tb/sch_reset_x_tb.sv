@@ -240,6 +240,7 @@ module sch_reset_x_tb;
       check_read(16'h007c, "CREDIT of output 15", 32'h0000_0000, 32'hffff_ffff);
       check_read(16'h1000, "FLOW 0 of input 0", 32'h0000_0000, 32'hffff_ffff);
       check_read(16'h1ffc, "FLOW 63 of input 15", 32'h0000_0000, 32'hffff_ffff);
+      check_read(16'h2004, "CNTH before any CNTL read", 32'h0000_0000, 32'hffff_ffff);
       check_read(16'h2000, "CNTL of output 0, priority 0", 32'h0000_0000, 32'hffff_ffff);
       check_read(16'h2004, "CNTH", 32'h0000_0000, 32'hffff_ffff);
       check_read(16'h21f8, "CNTL of output 15, priority 3", 32'h0000_0000, 32'hffff_ffff);

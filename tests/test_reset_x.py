@@ -36,6 +36,24 @@ def test_walk_counter_without_reset_fails():
     assert "RESET X PASS" not in result.stdout
 
 
+def test_high_word_captured_outside_cntl_answer_fails():
+    # CNTH's register takes the count unit's read register in every cycle but
+    # the one that answers a CNTL read; the read register starts unknown
+    copy = WORK / "rtl_cnth_capture_inverted"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", copy)
+    bank = copy / "sch_reg_bank.sv"
+    text = bank.read_text()
+    old = "end else if (state == WAIT && sel_cntl && count_done) begin"
+    assert text.count(old) == 1, "the capture of the high word is no longer where the patch expects it"
+    bank.write_text(text.replace(old, "end else if (!(state == WAIT && sel_cntl && count_done)) begin"))
+
+    result = reset_x(copy)
+    assert result.returncode != 0
+    assert "CNTH before any CNTL read (0x2004) reads xxxxxxxx" in result.stdout
+    assert "RESET X PASS" not in result.stdout
+
+
 # the simulator replaced by a command that prints a stored log and exits with a given status
 def replay(log_text, status, name):
     work = WORK / "replay" / name

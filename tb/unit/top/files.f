@@ -1,5 +1,6 @@
 rtl/sch_pkg.sv
 rtl/sch_sync.sv
+rtl/sch_reset_mux.sv
 rtl/sch_clock_gate.sv
 rtl/sch_ram_count.sv
 rtl/sch_top_reset.sv
@@ -12,6 +13,8 @@ rtl/sch_tile_w.sv
 rtl/sch_tile_s.sv
 rtl/sch_top.sv
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/INVx1_ASAP7_75t_L.v
+tb/models/AO22x1_ASAP7_75t_L.v
 tb/models/fakeregfile_128x64.v
 tb/unit/top/sch_tile_model.sv
 tb/unit/top/sch_arb_model.sv

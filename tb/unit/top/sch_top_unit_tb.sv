@@ -219,7 +219,7 @@ module sch_top_unit_tb;
   task automatic expect_read(input logic [15:0] addr, input logic [31:0] value);
     logic [31:0] rdata;
     read_ok(addr, rdata);
-    check(rdata == value, $sformatf("read 0x%04h: 0x%08h, expected 0x%08h", addr, rdata, value));
+    check(rdata === value, $sformatf("read 0x%04h: 0x%08h, expected 0x%08h", addr, rdata, value));
   endtask
 
   task automatic expect_error(input logic write, input logic [15:0] addr, input logic [2:0] size, input string what);
@@ -598,6 +598,10 @@ module sch_top_unit_tb;
       check(dut.u_count.u_ram_count.u_ram.mem[word] == 64'd0, "count walk left a word");
     end
 
+    // CNTH reads zero after the reset until the first CNTL read, whatever
+    // the count unit's read register held from its start, random or unknown
+    expect_read(ADDR_CNTL + 16'(9 * 8 + 4), 32'h0000_0000);
+
     // IDLE and BUSY get zero-wait OKAY and raise no request
     start_errors = requests;
     @(posedge hclk);
@@ -771,6 +775,10 @@ module sch_top_unit_tb;
     set_matching('0, '0, '0);
     wait_cell_times(2);
     xbar_checking = 1'b0;
+
+    // the last CNTL read before the core reset below captured a high word
+    // of 1, which the core reset must not leave readable through CNTH
+    expect_read(ADDR_CNTL + 16'(2 * 8 + 4), 32'h0000_0001);
     check(xbar_checks > 500, "crossbar selects hardly checked");
 
     // core reset alone while a transfer waits for a tile: ERROR, then
@@ -798,6 +806,7 @@ module sch_top_unit_tb;
     wait_ready(ready_polls);
     expect_read(ADDR_INEN, 32'h0);
     expect_read(ADDR_CREDIT, 32'h0);
+    expect_read(ADDR_CNTL + 16'(pair * 8 + 4), 32'h0000_0000);
     read_count(pair, value);
     check(value == 64'd0, "served count not cleared by the core reset");
     for (int p = 0; p < PORTS * PRIOS; p++) begin
