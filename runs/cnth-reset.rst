@@ -86,8 +86,10 @@ passes with READY at 169 cycles, as before. ``tests/test_unit_top.py`` and
 Not checked
 ===========
 
-- The mutant check of the sign-off command draws its own mutants; this fault
-  is not among the draw of run ``clean-11``, so the check's figures are
-  unchanged by these tests.
+- The mutant check of the sign-off command draws its own mutants, and this
+  fault is not among them: CI's run at commit ``4ab49cc`` listed no mutant of
+  ``sch_reg_bank.sv`` line 212 and read 28 of 30 over all modules and 17 of
+  20 in control logic, the figures of ``mutants-3``. The two benches changed
+  here are not the sign-off command's, so its figures do not count them.
 - Reset from unknown was not run again on the netlists here (Nuptse-SCH: the
   project's checks, Reset from unknown).
