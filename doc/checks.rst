@@ -185,9 +185,11 @@ READY is read 169 cycles after the release. The walks end at about cycle
 The control outputs are known from the fifth ``clk`` edge of the reset and
 the third ``hclk`` edge. Each run takes under 5 s.
 
-The read of CNTH before any CNTL read came after the runs in the table. Of
-them, only the RTL was run again with it (``make reset-x-rtl``: READY at 169,
-pass); the netlist runs were not repeated.
+The read of CNTH before any CNTL read came after the runs in the table. With
+it, run ``cnth-2`` (a clean rebuild of both revisions) passed on the RTL and
+on the routed top (``13_fill``) with the routed partitions of each revision,
+READY at 169 cycles each time; the placed and clock tree stages were not run
+again.
 
 Top unit bench
 ==============

@@ -91,5 +91,28 @@ Not checked
   ``sch_reg_bank.sv`` line 212 and read 28 of 30 over all modules and 17 of
   20 in control logic, the figures of ``mutants-3``. The two benches changed
   here are not the sign-off command's, so its figures do not count them.
-- Reset from unknown was not run again on the netlists here (Nuptse-SCH: the
-  project's checks, Reset from unknown).
+- Reset from unknown ran on the routed netlists in ``cnth-2`` (below), not
+  on the placed or clock tree stages of the table in Nuptse-SCH: the
+  project's checks, Reset from unknown.
+
+Clean rebuild with the new read
+===============================
+
+Run ``cnth-2`` is ``make -j3 -k signoff THREADS=4`` from a clean clone at
+commit ``f1db426`` in an empty build folder, to run reset from unknown with
+the added read on the routed netlists. It took 126 minutes and exited 0.
+Every level of both revisions read SIGNOFF PASS, and each of the 111
+figures that ``clean-11`` recorded (``runs/signoff.csv``) came out the same
+within the file's rounding, as did hold at SS and FF of every level and the
+Vt count (131,327 cells, 9.2% SLVT). Reset from unknown, from its logs::
+
+    build/checks/reset_x/netlist.log (sch_top 13_fill with the partitions)
+    STATUS.READY read 1, 169 clk cycles after the reset
+    read CNTH before any CNTL read    0x2004: 0x00000000
+    RESET X PASS
+    build/checks-eco/reset_x/netlist.log (revision B)
+    read CNTH before any CNTL read    0x2004: 0x00000000
+    RESET X PASS
+
+The run was not recorded with ``--record``, since its figures equal
+``clean-11``'s, and its pictures were not drawn.

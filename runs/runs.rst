@@ -165,6 +165,12 @@ clean-11        sch_top     sign-off   +102.5  0       +8.8     0         0     
 clean-11 eco    sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
 clean-11 eco    sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
 cnth-1          sch_top     RTL        n/r     n/r     n/r      n/r       n/r    n/r     n/r
+cnth-2          sch_tile_w  sign-off   +19.0   0       +10.2    0         0      n/r     24,787
+cnth-2          sch_tile_s  sign-off   +36.8   0       +7.7     0         0      n/r     24,880
+cnth-2          sch_arb     sign-off   +41.5   0       +5.9     0         0      n/r     22,696
+cnth-2          sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
+cnth-2 eco      sch_arb     sign-off   +41.3   0       +6.0     0         0      n/r     22,696
+cnth-2 eco      sch_top     sign-off   +102.5  0       +8.8     0         0      n/r     9,367
 ==============  ==========  =========  ======  ======  =======  ========  =====  ======  ======
 
 ``place-tsw10`` is the first placement of every level at TS_W = 10, from which
@@ -280,7 +286,10 @@ laid out again. The routed partitions of ``clean-11`` are shown at the end.
 captured in every cycle but the one that answers a CNTL read (CNTH after a
 reset: the missing test). The sign-off command's testbench passed it; the
 top's unit bench and reset from unknown, each with a CNTH read before any
-CNTL read, fail it. It holds no layout.
+CNTL read, fail it. It holds no layout. ``cnth-2`` is ``make signoff`` of
+both revisions from a clean checkout at ``f1db426``, run for the reset check
+on the routed netlists with the added read: every level passed, and its rows
+and recorded figures equal ``clean-11``'s.
 
 ``closure-1`` to ``closure-5`` set least delays at the partition
 boundaries and moved each repair to the corner that decides it (Least delays
